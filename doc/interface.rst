@@ -1,0 +1,199 @@
+Gyrfalcon-CHP interface
+=======================
+
+Gyrfalcon-CHP takes SRS channel estimates on the ``srs_`` stream, predicts the channel, and sends it on the
+``pred_`` stream. A register port on its own clock sets the number of paths and the target slot and reads the
+status. The arithmetic that links the two streams is in :doc:`arithmetic`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 678.168 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 4 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register port reset, active low
+   * - ``srs_valid``, ``srs_last``, ``srs_data``
+     - in
+     - 1, 1, 128
+     - ``clk``
+     - SRS stream
+   * - ``srs_ready``
+     - out
+     - 1
+     - ``clk``
+     - SRS stream
+   * - ``pred_valid``, ``pred_last``, ``pred_data``
+     - out
+     - 1, 1, 128
+     - ``clk``
+     - prediction stream
+   * - ``pred_ready``
+     - in
+     - 1
+     - ``clk``
+     - prediction stream
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``reg_clk``
+     - register port
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - register port
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 40
+     - shift clocks
+     - scan
+   * - ``scan_out``
+     - out
+     - 40
+     - shift clocks
+     - scan
+
+Streams
+-------
+
+Both streams move a beat at a rising edge of ``clk`` where ``valid`` and ``ready`` are both 1. A beat holds four
+samples. Sample i (0 to 3) is in bits [32i+31:32i], with I in the low 16 bits and Q in the high 16 bits, both
+signed.
+
+An SRS grid is 4,096 beats. Beat b carries occasion b div 512, subband (b div 16) mod 32 and antennas 4 (b mod
+16) to 4 (b mod 16) + 3. ``srs_last`` marks beat 4,095. ``srs_ready`` is 1 while a buffer is free or filling.
+
+A prediction is 512 beats in the same order over antennas and subbands, for the target slot. ``pred_last``
+marks beat 511. Predictions leave in the order in which their grids arrived. ``pred_valid`` may drop between
+beats, and ``pred_ready`` may stay low for any time without loss.
+
+A grid whose ``srs_last`` is not on its beat 4,095 is discarded and sets ``ERROR.framing``. If ``srs_last`` comes
+early, counting restarts at the next beat. If beat 4,095 lacks ``srs_last``, the beats up to and including the
+next ``srs_last`` are dropped, and counting restarts after it.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable. The device raises ``reg_ack`` with ``reg_rdata`` valid (for a read) once the access has been
+carried out in the core. The host then lowers ``reg_req``, and the device lowers ``reg_ack``. Addresses are byte
+addresses of 32-bit registers. A read of an address that is not in the map returns 0 and a write there has no
+effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4743_4850
+     - fixed identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``enable``: grids are accepted while 1. Clearing it lets the grid being filled complete.
+   * - 0x008
+     - ``PATHS``
+     - RW
+     - 16
+     - bits [4:0] K, the number of paths to extract (0 to 16). A write above 16 stores 16.
+   * - 0x00C
+     - ``TARGET_SLOT``
+     - RW
+     - 0x0800
+     - bits [15:0] target slot in occasions, unsigned with 8 fraction bits
+   * - 0x010
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 filling, bit 1 transforming, bit 2 extracting, bit 3 rebuilding, bit 4 page (the frozen page)
+   * - 0x014
+     - ``SATURATIONS``
+     - R, write clears
+     - 0
+     - count of saturated components (:doc:`arithmetic`), stops at 0xFFFF_FFFF
+   * - 0x018
+     - ``ERROR``
+     - R, write 1 clears
+     - 0
+     - bit 0 ``framing``: a grid was discarded for a misplaced ``srs_last``
+   * - 0x01C
+     - ``TRANSFORM_CYCLES``
+     - R
+     - 0
+     - cycles of the last grid's transform
+   * - 0x020
+     - ``GRIDS``
+     - R
+     - 0
+     - grids accepted
+   * - 0x024
+     - ``PREDICTIONS``
+     - R
+     - 0
+     - predictions sent
+   * - 0x100 + 16k
+     - ``PATH_GEOMETRY[k]``
+     - R
+     - 0
+     - frozen page, path k: bits [31:21] delay, [20:9] angle, [8:0] Doppler
+   * - 0x104 + 16k
+     - ``PATH_AMPLITUDE_I[k]``
+     - R
+     - 0
+     - frozen page, path k: amplitude I, 18 bits sign-extended
+   * - 0x108 + 16k
+     - ``PATH_AMPLITUDE_Q[k]``
+     - R
+     - 0
+     - frozen page, path k: amplitude Q, 18 bits sign-extended
+   * - 0x10C + 16k
+     - ``PATH_COUNT``
+     - R
+     - 0
+     - K of the frozen page (the same value at every k)
+
+``PATHS`` and ``TARGET_SLOT`` are sampled when an extraction starts, and frozen with its page when it ends. A
+write while the design is busy therefore applies from the next extraction on.
+
+Resets
+------
+
+A core reset (``rst_n``) alone returns every core unit to idle. Grids in flight and their predictions are lost,
+a partly sent prediction is cut without ``pred_last``, and the registers return to their reset values.
+``srs_ready`` drops as soon as ``rst_n`` falls, and neither stream moves a beat until the reset has been
+released and the design is idle. An open register access completes with ``reg_ack`` and ``reg_rdata`` of 0, a
+completed access is never repeated, and new accesses wait until the core is out of reset.
+
+A register port reset (``reg_rst_n``) alone lowers ``reg_ack`` and ends any open access. A write that the core
+has already carried out stays, and none is repeated. The core keeps running.
