@@ -1,0 +1,22 @@
+// Root clock gate of the bank, with its enable register on the ungated branch
+module bank_clock_control (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic reset_request,
+  input  logic wake,
+  output logic enable,
+  output logic gated_clk
+);
+
+  always_ff @(posedge clk) begin
+    enable <= reset_request || wake;
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+endmodule

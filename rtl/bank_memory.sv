@@ -1,0 +1,133 @@
+// The bank's eight SRAMs (buffer A in 0 to 3, buffer B in 4 to 7) with their request multiplexers, the pass's
+// read capture and the read data paths of the access port and the peak search.
+module bank_memory (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            advance,
+
+  // Fill beat: two words on the SRAM pair that its subband selects
+  input  logic            fill_valid,
+  input  logic            fill_buffer,
+  input  logic            fill_pair,
+  input  logic [7:0]      fill_address,
+  input  logic [127:0]    fill_data,
+
+  // Pass on the job's buffer
+  input  logic            job_buffer,
+  input  logic            read_issue,
+  input  logic [9:0]      read_location,
+  input  logic            write_issue,
+  input  logic [9:0]      write_location,
+  input  logic [63:0]     write_data,
+  input  logic            receive_issue,
+  input  logic [9:0]      receive_location,
+  input  logic [63:0]     receive_data,
+  output logic [63:0]     pass_data,
+
+  // Access port and peak search on the searched buffer
+  input  logic            searched_buffer,
+  input  logic            access_issue,
+  input  logic            access_write,
+  input  logic [9:0]      access_location,
+  input  logic [63:0]     access_data,
+  output logic [63:0]     access_read_data,
+  input  logic            rescan_issue,
+  input  logic [7:0]      rescan_address,
+  output logic [3:0][63:0] rescan_data
+);
+
+  logic [7:0]       sram_enable;
+  logic [7:0]       sram_write;
+  logic [7:0][7:0]  sram_address;
+  logic [7:0][63:0] sram_write_data;
+  logic [7:0][63:0] sram_read_data;
+  logic [7:0][2:0]  request_count;
+
+  for (genvar i = 0; i < 8; i++) begin : g_sram
+    localparam logic BUFFER = 1'(i / 4);
+    localparam logic [1:0] INDEX = 2'(i % 4);
+
+    logic fill_hit;
+    logic write_hit;
+    logic receive_hit;
+    logic read_hit;
+    logic access_hit;
+    logic rescan_hit;
+
+    assign fill_hit = fill_valid && fill_buffer == BUFFER && fill_pair == INDEX[1];
+    assign write_hit = write_issue && job_buffer == BUFFER && write_location[1:0] == INDEX;
+    assign receive_hit = receive_issue && job_buffer == BUFFER && receive_location[1:0] == INDEX;
+    assign read_hit = read_issue && job_buffer == BUFFER && read_location[1:0] == INDEX;
+    assign access_hit = access_issue && searched_buffer == BUFFER && access_location[1:0] == INDEX;
+    assign rescan_hit = rescan_issue && searched_buffer == BUFFER;
+
+    assign request_count[i] = 3'(fill_hit) + 3'(write_hit) + 3'(receive_hit) + 3'(read_hit) + 3'(access_hit)
+                              + 3'(rescan_hit);
+    assign sram_enable[i] = fill_hit || write_hit || receive_hit || read_hit || access_hit || rescan_hit;
+    assign sram_write[i] = fill_hit || write_hit || receive_hit || (access_hit && access_write);
+
+    always_comb begin
+      if (fill_hit) begin
+        sram_address[i] = fill_address;
+        sram_write_data[i] = INDEX[0] ? fill_data[127:64] : fill_data[63:0];
+      end else if (write_hit) begin
+        sram_address[i] = write_location[9:2];
+        sram_write_data[i] = write_data;
+      end else if (receive_hit) begin
+        sram_address[i] = receive_location[9:2];
+        sram_write_data[i] = receive_data;
+      end else if (read_hit) begin
+        sram_address[i] = read_location[9:2];
+        sram_write_data[i] = write_data;
+      end else if (access_hit) begin
+        sram_address[i] = access_location[9:2];
+        sram_write_data[i] = access_data;
+      end else begin
+        sram_address[i] = rescan_address;
+        sram_write_data[i] = access_data;
+      end
+    end
+
+    sram_sp_256x64 u_sram (
+      .clk        (clk),
+      .enable     (sram_enable[i]),
+      .write      (sram_write[i]),
+      .address    (sram_address[i]),
+      .write_data (sram_write_data[i]),
+      .read_data  (sram_read_data[i])
+    );
+  end
+
+  // Read selects, one cycle behind their requests
+  logic [2:0] pass_select;
+  logic [2:0] access_select;
+
+  always_ff @(posedge clk) begin
+    pass_select <= {job_buffer, read_location[1:0]};
+    access_select <= {searched_buffer, access_location[1:0]};
+  end
+
+  // Pass capture, the first register after the read multiplexer
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      pass_data <= sram_read_data[pass_select];
+    end
+  end
+
+  assign access_read_data = sram_read_data[access_select];
+
+  for (genvar k = 0; k < 4; k++) begin : g_rescan
+    assign rescan_data[k] = searched_buffer ? sram_read_data[4 + k] : sram_read_data[k];
+  end
+
+  // Each SRAM takes one request a cycle
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (request_count[i] <= 3'd1)
+        else $error("SRAM %0d has %0d requests in one cycle", i, request_count[i]);
+      end
+    end
+  end
+
+endmodule
