@@ -1,0 +1,167 @@
+// Prediction egress. Rebuild words from port 8 land in a reorder buffer of one subband row (32 words of two
+// samples), at the place of their bank and of their order within the bank's share. Beats leave in antenna order
+// as both of their words are present, and each bank gets four words of credit back once its two beats of the
+// row have left the buffer, so a rebuild word never waits at port 8.
+module egress
+  import gyrfalcon_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         port_enable,
+  input  logic         word_valid,
+  input  logic [63:0]  word_data,
+  input  logic [2:0]   word_bank,
+  output logic         credit_valid,
+  output logic [63:0]  credit_data,
+  output logic [2:0]   credit_dest,
+  input  logic         credit_stop,
+  output logic         pred_valid,
+  output logic         pred_last,
+  output logic [127:0] pred_data,
+  input  logic         pred_ready,
+  output logic         prediction_done,
+  output logic         busy
+);
+
+  localparam logic [3:0] ROW_CREDIT = 4'd4;
+
+  logic [31:0][63:0] row_buffer;
+  logic [31:0]       present;
+  logic [7:0][1:0]   share_position;
+  logic [4:0]        write_slot;
+  logic [3:0]        beat_column;
+  logic [4:0]        beat_row;
+  logic              beat_ready;
+  logic              beat_take;
+  logic              beat_last;
+  logic [127:0]      beat_data;
+  logic              station_stop;
+  logic              output_valid;
+  logic              output_last;
+  logic              output_stop;
+  logic [7:0]        credit_due;
+  logic [7:0]        credit_pick;
+  logic [2:0]        credit_pick_index;
+
+  // Reorder buffer write
+  // Bank p's share of a row is words 4p to 4p + 3, which arrive in antenna order.
+  assign write_slot = {word_bank, share_position[word_bank]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      share_position <= '0;
+    end else if (word_valid) begin
+      share_position[word_bank] <= share_position[word_bank] + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      row_buffer[write_slot] <= word_data;
+    end
+  end
+
+  // Beat order
+  assign beat_ready = present[{beat_column, 1'b0}] && present[{beat_column, 1'b1}];
+  assign beat_last = (&beat_row) && (&beat_column);
+  assign beat_data = {row_buffer[{beat_column, 1'b1}], row_buffer[{beat_column, 1'b0}]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_column <= '0;
+      beat_row <= '0;
+    end else if (beat_take) begin
+      beat_column <= beat_column + 4'd1;
+      if (&beat_column) begin
+        beat_row <= beat_row + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      present <= '0;
+    end else begin
+      for (int slot = 0; slot < 32; slot++) begin
+        if (word_valid && write_slot == 5'(slot)) begin
+          present[slot] <= 1'b1;
+        end else if (beat_take && beat_column == 4'(slot / 2)) begin
+          present[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Output station
+  // pred_ data comes straight from the station's main register. A beat leaves only while the core is out of
+  // reset, as pred_valid falls with the reset synchronizer.
+  assign beat_take = beat_ready && !station_stop;
+  assign output_stop = !(pred_ready && port_enable);
+
+  relay_station #(
+    .WIDTH (129)
+  ) u_output (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .in_valid  (beat_ready),
+    .in_data   ({beat_last, beat_data}),
+    .in_stop   (station_stop),
+    .out_valid (output_valid),
+    .out_data  ({output_last, pred_data}),
+    .out_stop  (output_stop)
+  );
+
+  assign pred_valid = output_valid && port_enable;
+  assign pred_last = output_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prediction_done <= 1'b0;
+    end else begin
+      prediction_done <= output_valid && !output_stop && output_last;
+    end
+  end
+
+  assign busy = (|present) || output_valid;
+
+  // Credits
+  // Every bank holds four words of credit after reset. A bank's credit comes back when the second of its two
+  // beats in the row has been taken.
+  always_comb begin
+    logic found;
+    credit_pick = '0;
+    credit_pick_index = '0;
+    found = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (credit_due[bank] && !found) begin
+        credit_pick[bank] = 1'b1;
+        credit_pick_index = 3'(bank);
+      end
+      found = found || credit_due[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_due <= '1;
+      credit_valid <= 1'b0;
+      credit_dest <= '0;
+    end else begin
+      if (!credit_valid || !credit_stop) begin
+        credit_valid <= |credit_due;
+        credit_dest <= credit_pick_index;
+        for (int bank = 0; bank < 8; bank++) begin
+          if (credit_pick[bank]) begin
+            credit_due[bank] <= 1'b0;
+          end
+        end
+      end
+      if (beat_take && beat_column[0]) begin
+        credit_due[beat_column[3:1]] <= 1'b1;
+      end
+    end
+  end
+
+  assign credit_data = {OP_CREDIT, 56'd0, ROW_CREDIT};
+
+endmodule

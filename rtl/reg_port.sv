@@ -1,0 +1,212 @@
+// Register port. The reg_clk side takes an access from the host and hands it to the clk side with a four-phase
+// request and acknowledge through synchronizers, while the address, data and read data wait in registers that
+// only change between accesses. A core reset raises a flag that the clk side holds until it sees the request
+// low, so the reg_clk side ends an open access with read data 0 and starts none while the flag stands.
+module reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_reset_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  input  logic        clk,
+  input  logic        reset_n,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [11:0] access_address,
+  output logic [31:0] access_write_data,
+  input  logic        access_done,
+  input  logic [31:0] access_read_data
+);
+
+  typedef enum logic [2:0] {
+    HOST_RECOVER,
+    HOST_IDLE,
+    HOST_BUSY,
+    HOST_DONE,
+    HOST_CLOSING
+  } host_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_ACCESS,
+    CORE_ACKED
+  } core_state_t;
+
+  host_state_t host_state;
+  logic        request_in;
+  logic        request_released;
+  logic        request;
+  logic        held_write;
+  logic [11:0] held_address;
+  logic [31:0] held_write_data;
+  logic        acknowledge_seen;
+  logic        core_reset_seen;
+  logic        ack;
+
+  core_state_t core_state;
+  logic        request_seen;
+  logic        core_reset_flag;
+  logic        acknowledge;
+  logic        request_dropped;
+
+  // Host side
+  // After its own reset the host side waits until reg_req has been seen low and the clk side has closed any
+  // access it was still carrying out, so that no access is taken twice. reg_req is sampled throughout the reset
+  // for this, and the record of a low request starts with the first reset cycle.
+  always_ff @(posedge reg_clk) begin
+    request_in <= reg_req;
+    request_released <= (host_state == HOST_RECOVER) && (request_released || !request_in);
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      host_state <= HOST_RECOVER;
+      request <= 1'b0;
+      ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      case (host_state)
+        HOST_RECOVER: begin
+          if (request_released && !acknowledge_seen) begin
+            host_state <= HOST_IDLE;
+          end
+        end
+        HOST_IDLE: begin
+          if (request_in && !core_reset_seen) begin
+            host_state <= HOST_BUSY;
+            request <= 1'b1;
+          end
+        end
+        HOST_BUSY: begin
+          if (acknowledge_seen) begin
+            host_state <= HOST_DONE;
+            request <= 1'b0;
+            ack <= 1'b1;
+            reg_rdata <= access_read_data;
+          end else if (core_reset_seen) begin
+            host_state <= HOST_DONE;
+            request <= 1'b0;
+            ack <= 1'b1;
+            reg_rdata <= '0;
+          end
+        end
+        HOST_DONE: begin
+          if (!request_in) begin
+            host_state <= HOST_CLOSING;
+            ack <= 1'b0;
+          end
+        end
+        HOST_CLOSING: begin
+          if (!acknowledge_seen) begin
+            host_state <= HOST_IDLE;
+          end
+        end
+        default: begin
+          host_state <= HOST_RECOVER;
+        end
+      endcase
+    end
+  end
+
+  // The access is taken from the pins, which the host holds while reg_req is high
+  always_ff @(posedge reg_clk) begin
+    if (host_state == HOST_IDLE && request_in && !core_reset_seen) begin
+      held_write <= reg_we;
+      held_address <= reg_addr;
+      held_write_data <= reg_wdata;
+    end
+  end
+
+  // reg_ack falls with the asynchronously asserted reset synchronizer
+  assign reg_ack = ack && reg_reset_n;
+
+  sync_bit u_acknowledge_sync (
+    .clk      (reg_clk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_seen)
+  );
+
+  sync_bit u_core_reset_sync (
+    .clk      (reg_clk),
+    .data_in  (core_reset_flag),
+    .data_out (core_reset_seen)
+  );
+
+  // Core side
+  sync_bit u_request_sync (
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  // Core reset flag
+  // It is set throughout a core reset and clears once the request is seen low, so a request left over from
+  // before the reset is never carried out.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_reset_flag <= 1'b1;
+    end else if (!request_seen) begin
+      core_reset_flag <= 1'b0;
+    end
+  end
+
+  // Core handshake
+  // A request withdrawn while its access runs, by a reset of the host side, is finished without an acknowledge.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_state <= CORE_IDLE;
+      access_valid <= 1'b0;
+      acknowledge <= 1'b0;
+      request_dropped <= 1'b0;
+    end else begin
+      access_valid <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          request_dropped <= 1'b0;
+          if (request_seen && !core_reset_flag) begin
+            core_state <= CORE_ACCESS;
+            access_valid <= 1'b1;
+          end
+        end
+        CORE_ACCESS: begin
+          if (!request_seen) begin
+            request_dropped <= 1'b1;
+          end
+          if (access_done) begin
+            if (request_dropped || !request_seen) begin
+              core_state <= CORE_IDLE;
+            end else begin
+              core_state <= CORE_ACKED;
+              acknowledge <= 1'b1;
+            end
+          end
+        end
+        CORE_ACKED: begin
+          if (!request_seen) begin
+            core_state <= CORE_IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+        default: begin
+          core_state <= CORE_IDLE;
+          acknowledge <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Access registers in the clk domain
+  // The held access has been stable for the two synchronizer cycles when the request is seen.
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_IDLE && request_seen && !core_reset_flag) begin
+      access_write <= held_write;
+      access_address <= held_address;
+      access_write_data <= held_write_data;
+    end
+  end
+
+endmodule
