@@ -239,7 +239,10 @@ cycle        bank
 If the ``xbo`` station is full, the response waits in a queue of ``READ_CREDITS`` entries and leaves ahead of every
 other word, so a read is always taken in the cycle it arrives. A cancellation write reads its word when the address
 word arrives and writes the merged word when the data word is at the head of the station, at least two cycles
-later. When the root gate was closed, the first request waits one cycle for it to open.
+later. The root gate's enable register takes the arriving ``xbi`` word as the station does, so a closed gate is
+open in the cycle that the request sits in the station, and the first request after an idle period waits no
+extra cycle. The cancellation write costs the refine engine 20 to 25 cycles of stop for the 56 words of a path,
+because each data word waits at the head of the station while its merge word is loaded.
 
 Rebuild
 -------
@@ -314,5 +317,9 @@ Trial synthesis of the bank alone (SS, LVT, no layout) gave the following. LANES
      - 9,669
      - -45 ps (power of the rescan samples)
 
-Not checked yet: the slot order rule at the crossbar and refine traffic during the turn, drift between banks,
-reset in mid-job, the gate opening on a fill after a long idle period, and a grid in buffer B.
+The top-level testbench then ran all eight banks on the crossbar, with grids in both buffers back to back, refine
+accesses during the turn pass (486 of them in its workload run), resets in mid-job and the gate opening on a
+fill and on a refine read after a long idle period. All its runs agree with the reference model. With a probe
+on those runs, no bank held more than 4 words of credit or more than one queued job, path words arrived during
+transform jobs, and the farthest banks answered refine reads in 8 cycles without contention, closed gate
+included. Drift between banks was only as large as those runs made it.

@@ -23,7 +23,7 @@ Spine units
      - One register per bank column along the spine
    * - ``u_xbar``
      - ``xbar``
-     - Nine-port crossbar with its stations, including both stations of port 8
+     - Nine-port crossbar with its stations, including port 8's command station and capture station
    * - ``u_refine``
      - ``refine``
      - Extraction and the path table
@@ -40,7 +40,7 @@ Spine units
      - ``reg_port``
      - The ``reg_clk`` side of the register port and the crossing into ``clk``
    * - ``u_core_reset_sync``, ``u_srs_reset_sync``, ``u_pred_reset_sync``, ``u_reg_reset_sync``,
-       ``u_reset_release``
+       ``u_reg_core_reset_sync``, ``u_reset_release``
      - ``reset_sync``, ``reset_release``
      - Reset synchronizers and the release order
 
@@ -71,8 +71,9 @@ Crossbar
 Every bank port has an input station and an output station at the switch. Banks 0, 3, 4 and 7 have a wire
 station each way in addition (parameter ``WIRE_STATIONS``, on by default), which the bank read latency table
 of the specification counts. The input station holds the destination decoded to one request bit for each
-output, so the switch compares no port numbers. Port 8's input station is the refine request register of the
-latency table, and its capture station is the refine capture register.
+output, so the switch compares no port numbers. Port 8's input station for refine traffic is the refine
+engine's own request register, which drives the switch directly, and its capture station is the refine capture
+register. These are cycles 0 and 8 of the latency table.
 
 The switch is the logic between the input stations and the output stations, and takes one cycle. Each input
 head goes to the one output it names, and an output grants at most one head a cycle.
@@ -84,7 +85,7 @@ head goes to the one output it names, and an output grants at most one head a cy
      - First
      - Then
    * - bank q
-     - the head of port 8 when it names bank q
+     - the refine request when it names bank q, else the head of port 8's command station when it names bank q
      - the turn word of the current slot, from bank (q - s) mod 8 in slot s
    * - port 8
      - kind ACCESS or CONTROL (refine responses and peak reports)
@@ -105,26 +106,40 @@ another is taken as a turn word, because the link carries no other bank-to-bank 
 Port 8
 ------
 
-The input station of port 8 takes one word a cycle from the spine units in a fixed order.
+Port 8 has two inputs into the switch. The refine engine's request register goes straight to the bank outputs,
+so a read reaches its bank's output station in the next cycle. The sequencer and the egress share a relay
+station, the command station, whose head waits in any cycle in which a refine word is offered. The spine units
+are therefore served in a fixed order.
 
 .. list-table::
    :header-rows: 1
 
    * - Order
      - Source
+     - Input
      - Words
    * - 1
      - refine engine
+     - its request register
      - reads, cancellation writes, ``OP_REPORT``
    * - 2
      - sequencer
+     - command station
      - ``OP_TRANSFORM``, ``OP_LAST_PASS``, ``OP_PATH_GEOMETRY``, ``OP_PATH_AMPLITUDE``, ``OP_REBUILD``
    * - 3
      - egress
+     - command station
      - ``OP_CREDIT``
 
-The stop seen by the refine engine is the station's registered stop. The sequencer's stop includes a pending
-refine request, and the egress's includes both others, so each keeps its word until the station takes it.
+The stop seen by the refine engine is the registered stop of the bank output station that its word names,
+selected by the word's destination. The sequencer's stop is the command station's stop, and the egress's also
+includes a pending command, so each keeps its word until it is taken. Words of one unit to one bank keep their
+order, which is all that the banks rely on.
+
+The refine words must not pass through the command station, since a register between the request register
+and the output station would make the farthest bank's read latency 9 cycles. A probe on the top-level
+testbench measures 8 cycles for banks 0, 3, 4 and 7 and 6 for the inner banks without contention, also for the
+first read after a bank's root gate has closed.
 
 The capture station hands each word to one unit by its kind, and every unit takes it in the same cycle.
 
@@ -237,6 +252,12 @@ A core reset sets a flag on the ``clk`` side that holds until the ``clk`` side s
 The ``clk`` side carries out no request while the flag stands, so a request left from before the reset is
 never carried out a second time.
 
+The flag reaches the ``reg_clk`` side only two ``reg_clk`` edges after the ``clk`` side has entered reset, and an
+access that the host sees acknowledged after ``rst_n`` has fallen is still open by the interface's rule. So
+``reg_rdata`` is also gated by ``u_reg_core_reset_sync``, a synchronizer of ``rst_n`` in the ``reg_clk`` domain
+whose output falls asynchronously with ``rst_n``. ``reg_rdata`` reads 0 from the moment ``rst_n`` falls until two
+``reg_clk`` edges after it rises.
+
 After a ``reg_rst_n`` reset the ``reg_clk`` side waits until it has seen ``reg_req`` low, sampled from the
 first reset edge on, and the acknowledge low. A host that keeps ``reg_req`` high through the reset must
 therefore lower it before its next access. The ``clk`` side finishes an access whose request was withdrawn
@@ -251,7 +272,7 @@ while it ran without raising the acknowledge.
      - ``reg_ack`` with ``reg_rdata`` 0. A write may or may not have been carried out before the reset, and the
        reset returns every register to its reset value in either case.
    * - Core reset, access completed but not yet acknowledged on ``reg_clk``
-     - ``reg_ack`` with the real read data or with 0, and the access is not repeated
+     - ``reg_ack`` with ``reg_rdata`` 0, and the access is not repeated
    * - Core reset, access raised during it
      - waits, and is carried out once the core has left reset
    * - ``reg_rst_n`` reset, access open

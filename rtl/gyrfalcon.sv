@@ -35,6 +35,7 @@ module gyrfalcon
   logic             srs_port_enable;
   logic             pred_port_enable;
   logic             register_reset_n;
+  logic             register_read_enable;
   logic [7:0]       bank_reset_n;
   logic             spine_reset_n;
 
@@ -144,6 +145,13 @@ module gyrfalcon
     .clk         (reg_clk),
     .reset_in_n  (reg_rst_n),
     .reset_out_n (register_reset_n)
+  );
+
+  // The core reset in the reg_clk domain clears the read data at the register port as soon as rst_n falls
+  reset_sync u_reg_core_reset_sync (
+    .clk         (reg_clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (register_read_enable)
   );
 
   reset_release u_reset_release (
@@ -518,6 +526,8 @@ module gyrfalcon
     .access_read_data      (access_read_data),
     .framing_error         (framing_error),
     .saturations           (saturations),
+    .bank_saturations_valid (status_valid),
+    .bank_saturations      (spine_data[31:0]),
     .status                (status),
     .transform_cycles      (transform_cycles),
     .grids                 (grids),
@@ -537,6 +547,7 @@ module gyrfalcon
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
     .reg_reset_n       (register_reset_n),
+    .read_data_enable  (register_read_enable),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

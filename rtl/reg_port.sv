@@ -5,6 +5,7 @@
 module reg_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
+  input  logic        read_data_enable,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -46,6 +47,7 @@ module reg_port (
   logic        acknowledge_seen;
   logic        core_reset_seen;
   logic        ack;
+  logic [31:0] read_data;
 
   core_state_t core_state;
   logic        request_seen;
@@ -67,7 +69,7 @@ module reg_port (
       host_state <= HOST_RECOVER;
       request <= 1'b0;
       ack <= 1'b0;
-      reg_rdata <= '0;
+      read_data <= '0;
     end else begin
       case (host_state)
         HOST_RECOVER: begin
@@ -86,12 +88,12 @@ module reg_port (
             host_state <= HOST_DONE;
             request <= 1'b0;
             ack <= 1'b1;
-            reg_rdata <= access_read_data;
+            read_data <= access_read_data;
           end else if (core_reset_seen) begin
             host_state <= HOST_DONE;
             request <= 1'b0;
             ack <= 1'b1;
-            reg_rdata <= '0;
+            read_data <= '0;
           end
         end
         HOST_DONE: begin
@@ -121,8 +123,11 @@ module reg_port (
     end
   end
 
-  // reg_ack falls with the asynchronously asserted reset synchronizer
+  // reg_ack falls with the asynchronously asserted reset synchronizer. The read data read 0 from the moment a
+  // core reset starts, through a synchronizer of the core reset in this domain, because the flag below reaches
+  // this side only a few reg_clk cycles later and an access acknowledged in between counts as open.
   assign reg_ack = ack && reg_reset_n;
+  assign reg_rdata = read_data & {32{read_data_enable}};
 
   sync_bit u_acknowledge_sync (
     .clk      (reg_clk),

@@ -16,6 +16,8 @@ module regs
 
   input  logic        framing_error,
   input  logic [1:0]  saturations,
+  input  logic        bank_saturations_valid,
+  input  logic [31:0] bank_saturations,
   input  logic [4:0]  status,
   input  logic [31:0] transform_cycles,
   input  logic [31:0] grids,
@@ -54,7 +56,8 @@ module regs
   logic        write_now;
   logic [31:0] saturation_count;
   logic [1:0]  saturations_seen;
-  logic [32:0] saturation_sum;
+  logic [31:0] bank_saturations_seen;
+  logic [33:0] saturation_sum;
   logic        framing;
   logic [31:0] register_value;
   logic [31:0] path_value;
@@ -133,19 +136,22 @@ module regs
   end
 
   // Saturation count
-  // The refine engine's count is registered first. A clearing write drops the count up to its cycle and keeps
-  // the saturations of that cycle, and the count stops at all ones.
-  assign saturation_sum = {1'b0, saturation_count} + {31'd0, saturations_seen};
+  // The refine engine's count and each bank's job count from its status word are registered first. A clearing
+  // write drops the count up to its cycle and keeps the saturations of that cycle, and the count stops at all
+  // ones.
+  assign saturation_sum = {2'b0, saturation_count} + {32'd0, saturations_seen} + {2'b0, bank_saturations_seen};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       saturations_seen <= '0;
+      bank_saturations_seen <= '0;
       saturation_count <= '0;
     end else begin
       saturations_seen <= saturations;
+      bank_saturations_seen <= bank_saturations_valid ? bank_saturations : 32'd0;
       if (write_now && access_address == ADDRESS_SATURATIONS) begin
-        saturation_count <= {30'd0, saturations_seen};
-      end else if (saturation_sum[32]) begin
+        saturation_count <= {30'd0, saturations_seen} + bank_saturations_seen;
+      end else if (saturation_sum[33:32] != 2'b00) begin
         saturation_count <= '1;
       end else begin
         saturation_count <= saturation_sum[31:0];

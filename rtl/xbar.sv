@@ -1,6 +1,7 @@
 // Nine-port crossbar: banks 0 to 7 and port 8, the spine endpoint. Every bank port has an input and an output
-// station at the switch, and the outer banks a wire station each way. Port 8's input station takes refine
-// requests first, then sequencer commands, then egress credits, and its capture station hands every word on.
+// station at the switch, and the outer banks a wire station each way. At port 8 the refine engine's request
+// register feeds the switch directly, ahead of a station shared by sequencer commands and egress credits, and
+// the capture station hands every word on.
 module xbar
   import gyrfalcon_pkg::*;
 #(
@@ -51,16 +52,18 @@ module xbar
 
   logic             entry_valid;
   logic [63:0]      entry_data;
-  logic [1:0]       entry_kind;
   logic [3:0]       entry_dest;
   logic [7:0]       entry_target;
   logic             entry_stop;
 
   logic             spine_head_valid;
   logic [63:0]      spine_head_data;
-  logic [1:0]       spine_head_kind;
   logic [7:0]       spine_head_target;
-  logic [7:0]       spine_grant;
+  logic [7:0]       refine_target;
+  logic [7:0]       port_target;
+  logic [63:0]      port_data;
+  logic [1:0]       port_kind;
+  logic [7:0]       port_grant;
 
   logic [7:0][7:0]  turn_request;
   logic [7:0][7:0]  turn_grant;
@@ -87,30 +90,32 @@ module xbar
     );
   end
 
-  // Port 8 input station
-  // The stop seen by the sequencer and the egress includes the requests ahead of them, so each keeps its word
-  // until the station takes it.
-  assign refine_stop = entry_stop;
-  assign command_stop = entry_stop || refine_valid;
-  assign credit_stop = entry_stop || refine_valid || command_valid;
+  // Port 8 inputs
+  // The refine engine's request register is port 8's input station for refine traffic, so a read reaches its
+  // bank's output station in the next cycle. Its stop is the registered stop of the output station that the
+  // word names. Sequencer commands and egress credits share a station behind it, whose head waits while a
+  // refine word is offered, and the egress's stop includes a pending command.
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      refine_target[bank] = (refine_dest == 4'(bank));
+    end
+  end
+
+  assign refine_stop = !(|port_grant);
+  assign command_stop = entry_stop;
+  assign credit_stop = entry_stop || command_valid;
 
   always_comb begin
-    if (refine_valid) begin
-      entry_data = refine_data;
-      entry_kind = refine_kind;
-      entry_dest = refine_dest;
-    end else if (command_valid) begin
+    if (command_valid) begin
       entry_data = command_data;
-      entry_kind = KIND_CONTROL;
       entry_dest = {1'b0, command_dest};
     end else begin
       entry_data = credit_data;
-      entry_kind = KIND_CONTROL;
       entry_dest = {1'b0, credit_dest};
     end
   end
 
-  assign entry_valid = refine_valid || command_valid || credit_valid;
+  assign entry_valid = command_valid || credit_valid;
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -119,17 +124,21 @@ module xbar
   end
 
   relay_station #(
-    .WIDTH (74)
+    .WIDTH (72)
   ) u_spine_input (
     .clk       (clk),
     .reset_n   (reset_n),
     .in_valid  (entry_valid),
-    .in_data   ({entry_data, entry_kind, entry_target}),
+    .in_data   ({entry_data, entry_target}),
     .in_stop   (entry_stop),
     .out_valid (spine_head_valid),
-    .out_data  ({spine_head_data, spine_head_kind, spine_head_target}),
-    .out_stop  (!(|spine_grant))
+    .out_data  ({spine_head_data, spine_head_target}),
+    .out_stop  (refine_valid || !(|port_grant))
   );
+
+  assign port_target = refine_valid ? refine_target : (spine_head_target & {8{spine_head_valid}});
+  assign port_data = refine_valid ? refine_data : spine_head_data;
+  assign port_kind = refine_valid ? refine_kind : KIND_CONTROL;
 
   // Requests by output
   always_comb begin
@@ -151,10 +160,10 @@ module xbar
     ) u_output (
       .clk           (clk),
       .reset_n       (reset_n),
-      .spine_request (spine_head_valid && spine_head_target[bank]),
-      .spine_data    (spine_head_data),
-      .spine_kind    (spine_head_kind),
-      .spine_grant   (spine_grant[bank]),
+      .spine_request (port_target[bank]),
+      .spine_data    (port_data),
+      .spine_kind    (port_kind),
+      .spine_grant   (port_grant[bank]),
       .turn_request  (turn_request[bank]),
       .turn_data     (head_data),
       .turn_kind     (head_kind),
