@@ -8,432 +8,51 @@ module reciprocal_rom #(
   output logic signed [15:0] reciprocal_im
 );
 
+  // Real part in bits [31:16], addressed by offset
+  localparam logic [31:0] RECIPROCAL_8 [64] = '{
+    32'h40000000, 32'h3ff7fd40, 32'h3fddfa80, 32'h3fb2f7bf, 32'h3f75f4fd, 32'h3f27f23a, 32'h3ec7ef74, 32'h3e54ecad,
+    32'h3dd0e9e2, 32'h3d38e715, 32'h3c8ee444, 32'h3bcfe16f, 32'h3afdde95, 32'h3a16dbb7, 32'h3919d8d4, 32'h3806d5ea,
+    32'h36ddd2fa, 32'h359bd003, 32'h3441cd04, 32'h32ccc9fd, 32'h313cc6ec, 32'h2f90c3d2, 32'h2dc5c0ae, 32'h2bdabd7d,
+    32'h29ceba41, 32'h279eb6f7, 32'h2548b39e, 32'h22c9b035, 32'h201facbc, 32'h1d46a92f, 32'h1a3aa58e, 32'h16f9a1d8,
+    32'h137d9e08, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000
+  };
+  localparam logic [31:0] RECIPROCAL_32 [64] = '{
+    32'h40000000, 32'h3ff4fcf5, 32'h3fd0f9ea, 32'h3f94f6de, 32'h3f40f3d2, 32'h3ed4f0c6, 32'h3e4fedb9, 32'h3db1eaac,
+    32'h3cfae79d, 32'h3c2ae48e, 32'h3b3fe17e, 32'h3a3ade6c, 32'h391adb59, 32'h37ded845, 32'h3685d52f, 32'h350fd217,
+    32'h337bcefd, 32'h31c7cbe1, 32'h2ff2c8c3, 32'h2dfcc5a2, 32'h2be2c27f, 32'h29a4bf58, 32'h273fbc2f, 32'h24b2b902,
+    32'h21fab5d2, 32'h1f16b29d, 32'h1c02af65, 32'h18bcac27, 32'h1540a8e5, 32'h118ca59d, 32'h0d9ba250, 32'h09689efc,
+    32'h04ee9ba1, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000
+  };
+  localparam logic [31:0] RECIPROCAL_64 [64] = '{
+    32'h40000000, 32'h3ff3fce8, 32'h3fcef9d1, 32'h3f8ff6b9, 32'h3f37f3a1, 32'h3ec5f088, 32'h3e39ed70, 32'h3d94ea57,
+    32'h3cd4e73d, 32'h3bf9e424, 32'h3b04e109, 32'h39f2ddee, 32'h38c4dad3, 32'h3779d7b6, 32'h3610d499, 32'h3488d17a,
+    32'h32e1ce5b, 32'h3119cb3b, 32'h2f2fc819, 32'h2d22c4f7, 32'h2af1c1d2, 32'h2899bead, 32'h261abb85, 32'h2371b85c,
+    32'h209db532, 32'h1d9ab205, 32'h1a66aed6, 32'h16ffaba4, 32'h1361a870, 32'h0f89a539, 32'h0b73a200, 32'h07199ec3,
+    32'h02789b82, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000,
+    32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000
+  };
+
+  logic [31:0] entry;
+
   if (SIZE == 8) begin : g_size_8
-    always_comb begin
-      case (offset)
-        6'd0: begin
-          reciprocal_re = 16'sd16384;
-          reciprocal_im = 16'sd0;
-        end
-        6'd1: begin
-          reciprocal_re = 16'sd16375;
-          reciprocal_im = -16'sd704;
-        end
-        6'd2: begin
-          reciprocal_re = 16'sd16349;
-          reciprocal_im = -16'sd1408;
-        end
-        6'd3: begin
-          reciprocal_re = 16'sd16306;
-          reciprocal_im = -16'sd2113;
-        end
-        6'd4: begin
-          reciprocal_re = 16'sd16245;
-          reciprocal_im = -16'sd2819;
-        end
-        6'd5: begin
-          reciprocal_re = 16'sd16167;
-          reciprocal_im = -16'sd3526;
-        end
-        6'd6: begin
-          reciprocal_re = 16'sd16071;
-          reciprocal_im = -16'sd4236;
-        end
-        6'd7: begin
-          reciprocal_re = 16'sd15956;
-          reciprocal_im = -16'sd4947;
-        end
-        6'd8: begin
-          reciprocal_re = 16'sd15824;
-          reciprocal_im = -16'sd5662;
-        end
-        6'd9: begin
-          reciprocal_re = 16'sd15672;
-          reciprocal_im = -16'sd6379;
-        end
-        6'd10: begin
-          reciprocal_re = 16'sd15502;
-          reciprocal_im = -16'sd7100;
-        end
-        6'd11: begin
-          reciprocal_re = 16'sd15311;
-          reciprocal_im = -16'sd7825;
-        end
-        6'd12: begin
-          reciprocal_re = 16'sd15101;
-          reciprocal_im = -16'sd8555;
-        end
-        6'd13: begin
-          reciprocal_re = 16'sd14870;
-          reciprocal_im = -16'sd9289;
-        end
-        6'd14: begin
-          reciprocal_re = 16'sd14617;
-          reciprocal_im = -16'sd10028;
-        end
-        6'd15: begin
-          reciprocal_re = 16'sd14342;
-          reciprocal_im = -16'sd10774;
-        end
-        6'd16: begin
-          reciprocal_re = 16'sd14045;
-          reciprocal_im = -16'sd11526;
-        end
-        6'd17: begin
-          reciprocal_re = 16'sd13723;
-          reciprocal_im = -16'sd12285;
-        end
-        6'd18: begin
-          reciprocal_re = 16'sd13377;
-          reciprocal_im = -16'sd13052;
-        end
-        6'd19: begin
-          reciprocal_re = 16'sd13004;
-          reciprocal_im = -16'sd13827;
-        end
-        6'd20: begin
-          reciprocal_re = 16'sd12604;
-          reciprocal_im = -16'sd14612;
-        end
-        6'd21: begin
-          reciprocal_re = 16'sd12176;
-          reciprocal_im = -16'sd15406;
-        end
-        6'd22: begin
-          reciprocal_re = 16'sd11717;
-          reciprocal_im = -16'sd16210;
-        end
-        6'd23: begin
-          reciprocal_re = 16'sd11226;
-          reciprocal_im = -16'sd17027;
-        end
-        6'd24: begin
-          reciprocal_re = 16'sd10702;
-          reciprocal_im = -16'sd17855;
-        end
-        6'd25: begin
-          reciprocal_re = 16'sd10142;
-          reciprocal_im = -16'sd18697;
-        end
-        6'd26: begin
-          reciprocal_re = 16'sd9544;
-          reciprocal_im = -16'sd19554;
-        end
-        6'd27: begin
-          reciprocal_re = 16'sd8905;
-          reciprocal_im = -16'sd20427;
-        end
-        6'd28: begin
-          reciprocal_re = 16'sd8223;
-          reciprocal_im = -16'sd21316;
-        end
-        6'd29: begin
-          reciprocal_re = 16'sd7494;
-          reciprocal_im = -16'sd22225;
-        end
-        6'd30: begin
-          reciprocal_re = 16'sd6714;
-          reciprocal_im = -16'sd23154;
-        end
-        6'd31: begin
-          reciprocal_re = 16'sd5881;
-          reciprocal_im = -16'sd24104;
-        end
-        6'd32: begin
-          reciprocal_re = 16'sd4989;
-          reciprocal_im = -16'sd25080;
-        end
-        default: begin
-          reciprocal_re = 16'sd0;
-          reciprocal_im = 16'sd0;
-        end
-      endcase
-    end
+    assign entry = RECIPROCAL_8[offset];
   end else if (SIZE == 32) begin : g_size_32
-    always_comb begin
-      case (offset)
-        6'd0: begin
-          reciprocal_re = 16'sd16384;
-          reciprocal_im = 16'sd0;
-        end
-        6'd1: begin
-          reciprocal_re = 16'sd16372;
-          reciprocal_im = -16'sd779;
-        end
-        6'd2: begin
-          reciprocal_re = 16'sd16336;
-          reciprocal_im = -16'sd1558;
-        end
-        6'd3: begin
-          reciprocal_re = 16'sd16276;
-          reciprocal_im = -16'sd2338;
-        end
-        6'd4: begin
-          reciprocal_re = 16'sd16192;
-          reciprocal_im = -16'sd3118;
-        end
-        6'd5: begin
-          reciprocal_re = 16'sd16084;
-          reciprocal_im = -16'sd3898;
-        end
-        6'd6: begin
-          reciprocal_re = 16'sd15951;
-          reciprocal_im = -16'sd4679;
-        end
-        6'd7: begin
-          reciprocal_re = 16'sd15793;
-          reciprocal_im = -16'sd5460;
-        end
-        6'd8: begin
-          reciprocal_re = 16'sd15610;
-          reciprocal_im = -16'sd6243;
-        end
-        6'd9: begin
-          reciprocal_re = 16'sd15402;
-          reciprocal_im = -16'sd7026;
-        end
-        6'd10: begin
-          reciprocal_re = 16'sd15167;
-          reciprocal_im = -16'sd7810;
-        end
-        6'd11: begin
-          reciprocal_re = 16'sd14906;
-          reciprocal_im = -16'sd8596;
-        end
-        6'd12: begin
-          reciprocal_re = 16'sd14618;
-          reciprocal_im = -16'sd9383;
-        end
-        6'd13: begin
-          reciprocal_re = 16'sd14302;
-          reciprocal_im = -16'sd10171;
-        end
-        6'd14: begin
-          reciprocal_re = 16'sd13957;
-          reciprocal_im = -16'sd10961;
-        end
-        6'd15: begin
-          reciprocal_re = 16'sd13583;
-          reciprocal_im = -16'sd11753;
-        end
-        6'd16: begin
-          reciprocal_re = 16'sd13179;
-          reciprocal_im = -16'sd12547;
-        end
-        6'd17: begin
-          reciprocal_re = 16'sd12743;
-          reciprocal_im = -16'sd13343;
-        end
-        6'd18: begin
-          reciprocal_re = 16'sd12274;
-          reciprocal_im = -16'sd14141;
-        end
-        6'd19: begin
-          reciprocal_re = 16'sd11772;
-          reciprocal_im = -16'sd14942;
-        end
-        6'd20: begin
-          reciprocal_re = 16'sd11234;
-          reciprocal_im = -16'sd15745;
-        end
-        6'd21: begin
-          reciprocal_re = 16'sd10660;
-          reciprocal_im = -16'sd16552;
-        end
-        6'd22: begin
-          reciprocal_re = 16'sd10047;
-          reciprocal_im = -16'sd17361;
-        end
-        6'd23: begin
-          reciprocal_re = 16'sd9394;
-          reciprocal_im = -16'sd18174;
-        end
-        6'd24: begin
-          reciprocal_re = 16'sd8698;
-          reciprocal_im = -16'sd18990;
-        end
-        6'd25: begin
-          reciprocal_re = 16'sd7958;
-          reciprocal_im = -16'sd19811;
-        end
-        6'd26: begin
-          reciprocal_re = 16'sd7170;
-          reciprocal_im = -16'sd20635;
-        end
-        6'd27: begin
-          reciprocal_re = 16'sd6332;
-          reciprocal_im = -16'sd21465;
-        end
-        6'd28: begin
-          reciprocal_re = 16'sd5440;
-          reciprocal_im = -16'sd22299;
-        end
-        6'd29: begin
-          reciprocal_re = 16'sd4492;
-          reciprocal_im = -16'sd23139;
-        end
-        6'd30: begin
-          reciprocal_re = 16'sd3483;
-          reciprocal_im = -16'sd23984;
-        end
-        6'd31: begin
-          reciprocal_re = 16'sd2408;
-          reciprocal_im = -16'sd24836;
-        end
-        6'd32: begin
-          reciprocal_re = 16'sd1262;
-          reciprocal_im = -16'sd25695;
-        end
-        default: begin
-          reciprocal_re = 16'sd0;
-          reciprocal_im = 16'sd0;
-        end
-      endcase
-    end
+    assign entry = RECIPROCAL_32[offset];
   end else if (SIZE == 64) begin : g_size_64
-    always_comb begin
-      case (offset)
-        6'd0: begin
-          reciprocal_re = 16'sd16384;
-          reciprocal_im = 16'sd0;
-        end
-        6'd1: begin
-          reciprocal_re = 16'sd16371;
-          reciprocal_im = -16'sd792;
-        end
-        6'd2: begin
-          reciprocal_re = 16'sd16334;
-          reciprocal_im = -16'sd1583;
-        end
-        6'd3: begin
-          reciprocal_re = 16'sd16271;
-          reciprocal_im = -16'sd2375;
-        end
-        6'd4: begin
-          reciprocal_re = 16'sd16183;
-          reciprocal_im = -16'sd3167;
-        end
-        6'd5: begin
-          reciprocal_re = 16'sd16069;
-          reciprocal_im = -16'sd3960;
-        end
-        6'd6: begin
-          reciprocal_re = 16'sd15929;
-          reciprocal_im = -16'sd4752;
-        end
-        6'd7: begin
-          reciprocal_re = 16'sd15764;
-          reciprocal_im = -16'sd5545;
-        end
-        6'd8: begin
-          reciprocal_re = 16'sd15572;
-          reciprocal_im = -16'sd6339;
-        end
-        6'd9: begin
-          reciprocal_re = 16'sd15353;
-          reciprocal_im = -16'sd7132;
-        end
-        6'd10: begin
-          reciprocal_re = 16'sd15108;
-          reciprocal_im = -16'sd7927;
-        end
-        6'd11: begin
-          reciprocal_re = 16'sd14834;
-          reciprocal_im = -16'sd8722;
-        end
-        6'd12: begin
-          reciprocal_re = 16'sd14532;
-          reciprocal_im = -16'sd9517;
-        end
-        6'd13: begin
-          reciprocal_re = 16'sd14201;
-          reciprocal_im = -16'sd10314;
-        end
-        6'd14: begin
-          reciprocal_re = 16'sd13840;
-          reciprocal_im = -16'sd11111;
-        end
-        6'd15: begin
-          reciprocal_re = 16'sd13448;
-          reciprocal_im = -16'sd11910;
-        end
-        6'd16: begin
-          reciprocal_re = 16'sd13025;
-          reciprocal_im = -16'sd12709;
-        end
-        6'd17: begin
-          reciprocal_re = 16'sd12569;
-          reciprocal_im = -16'sd13509;
-        end
-        6'd18: begin
-          reciprocal_re = 16'sd12079;
-          reciprocal_im = -16'sd14311;
-        end
-        6'd19: begin
-          reciprocal_re = 16'sd11554;
-          reciprocal_im = -16'sd15113;
-        end
-        6'd20: begin
-          reciprocal_re = 16'sd10993;
-          reciprocal_im = -16'sd15918;
-        end
-        6'd21: begin
-          reciprocal_re = 16'sd10393;
-          reciprocal_im = -16'sd16723;
-        end
-        6'd22: begin
-          reciprocal_re = 16'sd9754;
-          reciprocal_im = -16'sd17531;
-        end
-        6'd23: begin
-          reciprocal_re = 16'sd9073;
-          reciprocal_im = -16'sd18340;
-        end
-        6'd24: begin
-          reciprocal_re = 16'sd8349;
-          reciprocal_im = -16'sd19150;
-        end
-        6'd25: begin
-          reciprocal_re = 16'sd7578;
-          reciprocal_im = -16'sd19963;
-        end
-        6'd26: begin
-          reciprocal_re = 16'sd6758;
-          reciprocal_im = -16'sd20778;
-        end
-        6'd27: begin
-          reciprocal_re = 16'sd5887;
-          reciprocal_im = -16'sd21596;
-        end
-        6'd28: begin
-          reciprocal_re = 16'sd4961;
-          reciprocal_im = -16'sd22416;
-        end
-        6'd29: begin
-          reciprocal_re = 16'sd3977;
-          reciprocal_im = -16'sd23239;
-        end
-        6'd30: begin
-          reciprocal_re = 16'sd2931;
-          reciprocal_im = -16'sd24064;
-        end
-        6'd31: begin
-          reciprocal_re = 16'sd1817;
-          reciprocal_im = -16'sd24893;
-        end
-        6'd32: begin
-          reciprocal_re = 16'sd632;
-          reciprocal_im = -16'sd25726;
-        end
-        default: begin
-          reciprocal_re = 16'sd0;
-          reciprocal_im = 16'sd0;
-        end
-      endcase
-    end
+    assign entry = RECIPROCAL_64[offset];
   end else begin : g_no_size
-    assign reciprocal_re = 16'sd0;
-    assign reciprocal_im = 16'sd0;
+    assign entry = 32'd0;
   end
+
+  assign reciprocal_re = entry[31:16];
+  assign reciprocal_im = entry[15:0];
 
 endmodule
