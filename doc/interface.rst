@@ -68,12 +68,12 @@ Ports
      - register port
    * - ``scan_en``, ``scan_in``
      - in
-     - 1, 40
+     - 1, 49
      - shift clocks
      - scan
    * - ``scan_out``
      - out
-     - 40
+     - 49
      - shift clocks
      - scan
 

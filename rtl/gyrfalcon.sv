@@ -27,8 +27,8 @@ module gyrfalcon
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   logic             core_reset_n;
@@ -221,8 +221,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[0]),
     .xbo_stop   (xbo_stop[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .scan_in    (scan_in[4:0]),
+    .scan_out   (scan_out[4:0])
   );
 
   bank u_bank1 (
@@ -245,8 +245,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[1]),
     .xbo_stop   (xbo_stop[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .scan_in    (scan_in[9:5]),
+    .scan_out   (scan_out[9:5])
   );
 
   bank u_bank2 (
@@ -269,8 +269,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[2]),
     .xbo_stop   (xbo_stop[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .scan_in    (scan_in[14:10]),
+    .scan_out   (scan_out[14:10])
   );
 
   bank u_bank3 (
@@ -293,8 +293,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[3]),
     .xbo_stop   (xbo_stop[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .scan_in    (scan_in[19:15]),
+    .scan_out   (scan_out[19:15])
   );
 
   bank u_bank4 (
@@ -317,8 +317,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[4]),
     .xbo_stop   (xbo_stop[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_in    (scan_in[24:20]),
+    .scan_out   (scan_out[24:20])
   );
 
   bank u_bank5 (
@@ -341,8 +341,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[5]),
     .xbo_stop   (xbo_stop[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_in    (scan_in[29:25]),
+    .scan_out   (scan_out[29:25])
   );
 
   bank u_bank6 (
@@ -365,8 +365,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[6]),
     .xbo_stop   (xbo_stop[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_in    (scan_in[34:30]),
+    .scan_out   (scan_out[34:30])
   );
 
   bank u_bank7 (
@@ -389,8 +389,8 @@ module gyrfalcon
     .xbo_kind   (xbo_kind[7]),
     .xbo_stop   (xbo_stop[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_in    (scan_in[39:35]),
+    .scan_out   (scan_out[39:35])
   );
 
   // Crossbar
@@ -565,6 +565,6 @@ module gyrfalcon
   );
 
   // The top's own chains are stitched after placement
-  assign scan_out[39:32] = '0;
+  assign scan_out[SCAN_CHAINS-1:BANKS*BANK_SCAN_CHAINS] = '0;
 
 endmodule

@@ -13,8 +13,8 @@ package gyrfalcon_pkg;
 
   // Partition sizing
   localparam int LANES = 2;
-  localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int BANK_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 9;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Crossbar ports: banks 0 to 7, spine endpoint 8

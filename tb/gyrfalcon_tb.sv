@@ -49,8 +49,8 @@ module gyrfalcon_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
   logic scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [48:0] scan_in = '0;
+  wire [48:0] scan_out;
 
   gyrfalcon dut (
     .clk(clk),
