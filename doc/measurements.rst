@@ -1,0 +1,202 @@
+Measurements
+============
+
+The sign-off command judges most of Gyrfalcon-CHP. Six short checks of our own cover what it leaves out: the
+bank read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the
+idle-power ratio and a scan shift through every chain. Each is a make target that prints one result line with its
+figure, the limit and PASS or FAIL. A target exits with an error on a miss, and also when it cannot run, for
+example on a missing file, a line it cannot read, a crash or a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measures
+     - Limit
+     - Inputs
+   * - ``measure-latency``
+     - cycles from the refine engine's request register to the returned word, per bank
+     - 9 cycles
+     - RTL, cases ``single`` and ``edges``
+   * - ``measure-xcheck``
+     - unknown control outputs once reset has acted
+     - none
+     - RTL
+   * - ``measure-vt``
+     - SLVT share of the standard cells of each level
+     - 28%
+     - final netlists
+   * - ``measure-flat``
+     - setup at SS and hold at FF across both levels, in every mode
+     - no negative slack
+     - final netlists, SPEF, top SDC
+   * - ``measure-idle``
+     - standard-cell power with the input stalled, as a share of full load, at TT
+     - 15%
+     - RTL activity, final netlists, SPEF
+   * - ``measure-scan``
+     - scan shift through every chain of the bank and of the top
+     - no mismatch
+     - final netlists
+
+The limits are the specification's. Every input is a make variable (``MEASURE_BANK_NETLIST``,
+``MEASURE_TOP_SPEF`` and so on, in ``scripts/measure/measure.mk``), and the logs and reports go to
+``build/measure``. The simulator and layout-tool command lines are in ``tools/measure.mk``.
+
+Bank read latency
+-----------------
+
+The testbench ``latency_tb.sv`` runs the top RTL in the two-state simulator on one grid and reaches inside it.
+For each refine read it notes the edge at which the refine engine's request register takes the read, and the
+edge at which port 8's capture register takes the response with the same bank, tag and bin. The difference is
+the read's latency, which is 8 for the register chain in :doc:`spec` when nothing else is in the way.
+
+Only reads without contention count. A read counts as contended if, between its request and its response, the
+request register was stopped, the bank's ``xbi`` or ``xbo`` link saw a stop or carried a word other than refine
+traffic and read responses, a sequencer command or egress credit entered port 8, or another bank's word reached
+the capture register. This rule errs toward excluding reads. A read that waits inside the bank, for example
+behind a lane job's SRAM access, is not seen and counts with its longer latency.
+
+The figure is the worst uncontended read over all banks. The farthest banks are those with wire stations (0, 3,
+4 and 7 in the crossbar's ``WIRE_STATIONS``), and their worst read is printed too. The case ``single`` reads
+only bank 3, one of the farthest, and ``edges`` reads all eight banks. A run fails if no read of a far bank was
+measured, if a response matches no read, or if the extraction does not end.
+
+Control outputs after reset
+---------------------------
+
+``xcheck_tb.sv`` runs the top RTL in the four-state simulator from unknown register contents. Both resets are
+asserted at time 0 and held for 24 core cycles. From the twelfth cycle of reset until 400 cycles after release,
+every falling edge of ``clk`` checks ``srs_ready``, ``pred_valid``, ``pred_last``, ``reg_ack`` and each bank's
+``xbi_stop`` and ``xbo_valid``, and any X or Z fails the run. One register read runs in the middle, so that
+``reg_ack`` moves. The target runs three seeds, which move the phase of ``reg_clk``. Data outputs and a reset of
+one domain alone are left to the testbench.
+
+Threshold-voltage mix
+---------------------
+
+``vt_mix.py`` counts the instances of kit cells by their suffix (``_L``, ``_R``, ``_SL``, ``_SRAM``) in a
+netlist, expanding any hierarchy, or in the COMPONENTS section of a DEF. Fill, tap and decap cells are left out,
+and SRAMs and banks are listed but not counted. Each level is judged alone, so the top's figure leaves the banks'
+cells out.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` runs in the layout tool. It reads the top's and the bank's final netlists, links the top, and
+reads the top's SPEF and, for each bank instance, the bank's SPEF with ``-path``. Each mode gets two scenes, one
+on the slow libraries for setup and one on the fast libraries for hold, and its own top SDC with propagated
+clocks. The SRAM gets a 10% derate on top of the SDC's 5%, as in the bank's own constraints, since it has a
+typical view only. The kit has one set of extraction rules, so each level's one SPEF serves both corners.
+
+The script prints the worst and total negative slack per mode and corner, the worst setup and hold paths into and
+out of the banks (through the bank instances' pins), and the number of hold buffers at the top (cells named
+``hold*``). Reports of the worst paths are written per mode. Crosstalk is not analysed. The SDC's port budgets
+count from the mean clock arrival of all registers, which here includes the banks' own.
+
+Idle power
+----------
+
+A gate-level simulation of both final netlists runs the 40,000-cycle workload in a few seconds, but while it
+records the activity of every net it slows to about 50 cycles a second, some 15 minutes a run. We therefore take
+the activity from an RTL simulation and map it onto the final netlists' registers.
+
+``power_tb.sv`` runs the case ``workload`` (three grids back to back) in the two-state simulator and then stalls
+the input stream. Full load is the window from the first grid's last beat to the last grid's last beat, while
+later grids fill and earlier ones are transformed, extracted and rebuilt. The idle window is 2,048 cycles long
+and starts 256 cycles after the last prediction beat, once the banks' clock gates have closed. The simulator
+writes its SAIF file from time 0 only, so four runs end at the windows' edges and ``activity_table.py`` takes the
+difference of each window's pair.
+
+``idle_power.tcl`` then loads the typical libraries, both netlists, the SPEF files and the functional SDC. It sets
+the activity of each register output from the RTL bit of the same name (synthesis keeps the RTL name and adds a
+suffix, and a ``QN`` output takes the inverted duty), of each clock gate's ``ENA`` and ``GCLK`` pins and of each
+SRAM output from the RTL pins of the same instance, and of the top's data inputs. The layout tool propagates the
+rest through the logic and the clock trees. A run fails unless 99% of the registers and every clock gate are
+named by the activity. Standard-cell power is the total less the macros, and the line gives it for the banks and
+the top apart.
+
+This leaves out glitches and the correlation between signals, since combinational activity is propagated from
+the register outputs rather than simulated. Combinational logic is most of the full-load power, so the ratio rests
+on that estimate. The SRAMs are left out as well, since they have no power model.
+
+Scan shift
+----------
+
+``scan_chains.py`` traces every chain of a stitched netlist from its ``scan_in`` port to its ``scan_out`` port,
+through scan flops (``SI`` to ``QN``), buffers, inverters and, at the top, into the bank instances. It writes the
+length and inversion of each chain, and fails on a chain that breaks, branches or holds no flop.
+``cell_models.tcl`` writes models of the kit's cells from the typical Liberty, with each clock gate as a latch.
+``scan_shift_tb.sv`` then holds ``scan_en`` at 1, runs both clocks at 5 ns from one source, and shifts a
+pseudo-random pattern through all chains at once. Each output must equal its input delayed by the traced length
+and inverted where the chain inverts. The bank has 4 chains and the top 40. The test leaves out capture and
+timing, which the sign-off command's timing checks cover in the ``shift`` mode.
+
+Failing inputs
+--------------
+
+Each check has been seen to fail on a bad input kept in ``tests/cases``, and a target shows it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``measure-latency-bad``
+     - ``latency_slow_station.sv``, a relay station that holds each word one cycle longer
+     - 15 and 16 cycles, FAIL
+   * - ``measure-xcheck-bad``
+     - ``xcheck_reset_release.sv``, a spine release delay without its reset
+     - 7,601 unknown samples, FAIL
+   * - ``measure-vt-bad``
+     - ``vt_mix_slvt.v``, 4 of 7 cells in SLVT
+     - 57.1%, FAIL
+   * - ``measure-flat-bad``
+     - ``flat_fast_clock.sdc``, the core clock at 300 ps
+     - setup WNS -421 ps, FAIL
+   * - ``measure-idle-bad``
+     - ``idle_gate_open.sv``, a bank root clock gate that never closes
+     - 23.7% of full load, FAIL
+   * - ``measure-scan-bad``
+     - ``scan_enable_tied.v``, a bank netlist with one scan enable tied low
+     - 68 mismatches on chain 2, FAIL
+
+The last two ran on the early layouts described below. Every check also fails when its input files are missing,
+which is how the layout checks end until both levels are routed.
+
+What has been run
+-----------------
+
+The RTL checks ran on the current RTL. The layout checks ran on an early routed bank and on the top after its
+clock tree, written out as a netlist, because the top did not route yet. The top had no parasitics, so the flat
+timing and idle power below are estimates that leave out the top's wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - On
+   * - bank read latency
+     - 8 cycles, farthest banks 3 and 7, PASS
+     - RTL, ``single`` and ``edges``
+   * - control outputs after reset
+     - 0 unknown, PASS
+     - RTL, seeds 1 to 3
+   * - Vt mix
+     - bank 16.9% and top 0.0% SLVT, PASS
+     - early layouts
+   * - scan shift
+     - bank 4 chains of up to 2,136 flops, top 40 chains of 88 to 2,136 flops, PASS
+     - early layouts
+   * - flat timing
+     - setup WNS -43.1 ps, hold WNS -20.5 ps, 7,518 hold buffers at the top, FAIL
+     - early layouts, no top parasitics
+   * - idle power
+     - 9.2% of full load (41.8 of 455.4 mW), PASS
+     - early layouts, no top parasitics
+
+Across the bank edge the flat run found setup slack of 210 ps into the banks and 153 ps out of them, and hold
+slack of 31 ps and 70 ps, so its misses lie inside the levels. While stalled, the eight banks drew 8.9 mW and the
+top's own cells 32.9 mW, since the top's registers are not behind clock gates.

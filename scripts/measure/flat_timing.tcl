@@ -1,0 +1,168 @@
+# Flat timing of the top with each bank's final netlist and parasitics: setup at SS and hold at FF in every mode
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set failed_result "flat timing: not measured (%s), limit 0 ps of negative slack: FAIL"
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc input_file {path} {
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    return $path
+}
+
+proc measure {} {
+    global root
+
+    set top_netlist [input_file [setting FLAT_TOP_NETLIST]]
+    set top_spef [input_file [setting FLAT_TOP_SPEF]]
+    set bank_netlist [input_file [setting FLAT_BANK_NETLIST]]
+    set bank_spef [input_file [setting FLAT_BANK_SPEF]]
+    set mode_files [setting FLAT_SDC]
+    set report_folder [setting FLAT_REPORTS]
+    set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}]
+    file mkdir $report_folder
+
+    # Libraries
+    # Slow and fast views of every flavor and the SRAM's one view are read side by side, and each scene takes
+    # its own.
+    source $root/flow/settings/common.tcl
+    set_thread_count $threads
+    set views {}
+    foreach corner {slow fast} {
+        set files {}
+        foreach flavor $flavors {
+            lappend files {*}$liberty($corner,$flavor)
+        }
+        lappend files $sram_liberty
+        dict set views $corner $files
+    }
+    foreach file [lsort -unique [concat {*}[dict values $views]]] {
+        read_liberty [input_file $file]
+    }
+
+    # Netlists
+    read_verilog $top_netlist
+    read_verilog $bank_netlist
+    link_design gyrfalcon
+    set banks [get_cells -filter "ref_name == bank" *]
+    if {[llength $banks] == 0} {
+        error "the top has no bank instance"
+    }
+
+    # Modes and scenes
+    foreach {mode file} $mode_files {
+        input_file $file
+        set_mode $mode
+    }
+    foreach {mode file} $mode_files {
+        define_scene ${mode}_slow -mode $mode -liberty [dict get $views slow]
+        define_scene ${mode}_fast -mode $mode -liberty [dict get $views fast]
+    }
+
+    # Parasitics
+    # The kit has one set of extraction rules, so each level's one SPEF serves both corners.
+    read_spef $top_spef
+    foreach bank $banks {
+        read_spef -path [get_full_name $bank] $bank_spef
+    }
+
+    # Constraints
+    # The SDC times ports against the mean arrival of the built tree. The SRAM has a typical view only, so it
+    # gets twice the cells' derate, as in the bank's own constraints.
+    set ::clock_tree_built 1
+    foreach {mode file} $mode_files {
+        set_mode $mode
+        read_sdc $file
+        set_propagated_clock [all_clocks]
+        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+    }
+
+    # Boundary pins of the banks
+    set bank_inputs {}
+    set bank_outputs {}
+    foreach bank $banks {
+        set name [get_full_name $bank]
+        foreach pin [get_pins $name/*] {
+            if {[get_property $pin direction] eq "input"} {
+                lappend bank_inputs $pin
+            } else {
+                lappend bank_outputs $pin
+            }
+        }
+    }
+
+    # Slack by scene
+    set summary [open $report_folder/summary.txt w]
+    set worst_setup 1e30
+    set worst_hold 1e30
+    set lines {}
+    foreach {mode file} $mode_files {
+        set slow ${mode}_slow
+        set fast ${mode}_fast
+        set setup [worst_slack -max -scene $slow]
+        set setup_total [total_negative_slack -max -scene $slow]
+        set hold [worst_slack -min -scene $fast]
+        set hold_total [total_negative_slack -min -scene $fast]
+
+        set boundary {}
+        foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
+            foreach {delay scene} [list max $slow min $fast] {
+                set ends [find_timing_paths -through $pins -path_delay $delay -scene $scene -group_path_count 1]
+                set slack none
+                if {[llength $ends]} {
+                    set slack [format %.1f [get_property [lindex $ends 0] slack]]
+                }
+                dict set boundary $direction $delay $slack
+            }
+        }
+
+        lappend lines [format "%-6s setup (SS) WNS %8.1f ps TNS %10.1f ps, hold (FF) WNS %8.1f ps TNS %10.1f ps" \
+            $mode $setup $setup_total $hold $hold_total]
+        lappend lines [format "%-6s across the bank edge: into the banks setup %s ps hold %s ps, out of the banks setup %s ps hold %s ps" \
+            $mode [dict get $boundary into max] [dict get $boundary into min] \
+            [dict get $boundary out_of max] [dict get $boundary out_of min]]
+        set worst_setup [expr {min($worst_setup, $setup)}]
+        set worst_hold [expr {min($worst_hold, $hold)}]
+
+        # Reports of the worst paths
+        set report $report_folder/${mode}.txt
+        report_checks -path_delay max -scene $slow -group_path_count $path_count -digits 1 > $report
+        report_checks -path_delay min -scene $fast -group_path_count $path_count -digits 1 >> $report
+        foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
+            report_checks -through $pins -path_delay max -scene $slow -group_path_count $path_count \
+                -digits 1 >> $report
+            report_checks -through $pins -path_delay min -scene $fast -group_path_count $path_count \
+                -digits 1 >> $report
+        }
+    }
+
+    # Hold buffers that the top's repair added
+    set hold_buffers [llength [get_cells -quiet hold*]]
+    lappend lines "top hold buffers $hold_buffers"
+
+    foreach line $lines {
+        puts $line
+        puts $summary $line
+    }
+    close $summary
+
+    set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
+    set result [format "flat timing: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF over %d banks, limit 0 ps: %s" \
+        $worst_setup $worst_hold [llength $banks] $verdict]
+    puts $result
+    return [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+if {[catch {measure} status]} {
+    puts [format $failed_result $status]
+    exit 2
+}
+exit $status

@@ -1,0 +1,217 @@
+# Standard-cell power at TT with the input stream stalled, against full load, from RTL activity on the netlists
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set limit_percent 15.0
+set failed_result "idle power: not measured (%s), limit ${limit_percent}%% of full load: FAIL"
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc input_file {path} {
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    return $path
+}
+
+# Watts by group from report_power
+proc power_groups {} {
+    with_output_to_variable text { report_power -digits 6 }
+    set groups {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} \
+                $line -> group internal switching leakage total]} {
+            dict set groups $group $total
+        }
+    }
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+        if {![dict exists $groups $group] || ![string is double -strict [dict get $groups $group]]} {
+            error "report_power gave no figure for $group"
+        }
+    }
+    return $groups
+}
+
+# Total watts of a list of cells
+proc cells_power {cells} {
+    with_output_to_variable text { report_power -instances $cells -digits 9 }
+    set sum 0.0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*[-+.0-9e]+\s+[-+.0-9e]+\s+[-+.0-9e]+\s+([-+.0-9e]+)\s+\S+$} $line -> total]} {
+            set sum [expr {$sum + $total}]
+        }
+    }
+    return $sum
+}
+
+# Activity table of one window: RTL bit, transitions per ps, share of time at 1
+proc read_activity {file} {
+    set table [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {[llength $line] != 3} {
+            close $channel
+            error "cannot read '$line' in $file"
+        }
+        dict set table [lindex $line 0] [lrange $line 1 2]
+    }
+    close $channel
+    if {[dict size $table] == 0} {
+        error "$file is empty"
+    }
+    return $table
+}
+
+# RTL name of a netlist instance: flattened module names keep the RTL's dots, and a register carries the
+# synthesis suffix after its bit.
+proc rtl_name {cell} {
+    set name [string map {\\ ""} [get_full_name $cell]]
+    set register [regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> name]
+    return [list [string map {. /} $name] $register]
+}
+
+# Activity of the registers, clock gates and SRAM outputs, from the RTL bits of the same names
+proc annotate {table} {
+    set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins 0]
+    foreach cell [get_cells -hierarchical *] {
+        set master [get_property $cell ref_name]
+        if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+            set kind registers
+        } elseif {[string match ICG* $master]} {
+            set kind gates
+        } elseif {[string match fakeram* $master]} {
+            set kind macro
+        } else {
+            continue
+        }
+        lassign [rtl_name $cell] name register
+        if {$kind ne "macro"} {
+            dict incr counts $kind
+        }
+        set named 0
+        foreach pin [get_pins -of_objects $cell] {
+            set port [get_property $pin name]
+            set direction [get_property $pin direction]
+            if {$register} {
+                if {$direction ne "output"} continue
+                set key $name
+            } elseif {$direction eq "output" || $port eq "ENA"} {
+                set key $name/$port
+            } else {
+                continue
+            }
+            if {![dict exists $table $key]} continue
+            lassign [dict get $table $key] density duty
+            if {$register && $port eq "QN"} {
+                set duty [expr {1.0 - $duty}]
+            }
+            set_power_activity -pins $pin -density $density -duty $duty
+            dict incr counts pins
+            set named 1
+        }
+        if {$named && $kind ne "macro"} {
+            dict incr counts ${kind}_named
+        }
+    }
+
+    # Data inputs of the top
+    foreach port [all_inputs -no_clocks] {
+        set key [string map {\\ ""} [get_full_name $port]]
+        if {[dict exists $table $key]} {
+            lassign [dict get $table $key] density duty
+            set_power_activity -input_ports $port -density $density -duty $duty
+        }
+    }
+    return $counts
+}
+
+proc measure {} {
+    global root limit_percent
+
+    set top_netlist [input_file [setting IDLE_TOP_NETLIST]]
+    set top_spef [input_file [setting IDLE_TOP_SPEF]]
+    set bank_netlist [input_file [setting IDLE_BANK_NETLIST]]
+    set bank_spef [input_file [setting IDLE_BANK_SPEF]]
+    set sdc [input_file [setting IDLE_SDC]]
+    set full_activity [input_file [setting IDLE_FULL_ACTIVITY]]
+    set idle_activity [input_file [setting IDLE_STALLED_ACTIVITY]]
+    set report_folder [setting IDLE_REPORTS]
+    file mkdir $report_folder
+
+    # Typical libraries
+    source $root/flow/settings/common.tcl
+    set_thread_count $threads
+    foreach flavor $flavors {
+        foreach file $liberty(typical,$flavor) {
+            read_liberty [input_file $file]
+        }
+    }
+    read_liberty [input_file $sram_liberty]
+
+    # Design, parasitics and clocks
+    read_verilog $top_netlist
+    read_verilog $bank_netlist
+    link_design gyrfalcon
+    set banks [get_cells -filter "ref_name == bank" *]
+    if {[llength $banks] == 0} {
+        error "the top has no bank instance"
+    }
+    read_spef $top_spef
+    foreach bank $banks {
+        read_spef -path [get_full_name $bank] $bank_spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    # Power of each window
+    set lines {}
+    foreach {window file} [list full $full_activity stalled $idle_activity] {
+        set counts [annotate [read_activity $file]]
+        set registers [dict get $counts registers]
+        set share [expr {100.0 * [dict get $counts registers_named] / max($registers, 1)}]
+        if {$registers == 0 || $share < 99.0} {
+            error [format "the %s activity names %.1f%% of %d registers" $window $share $registers]
+        }
+        if {[dict get $counts gates_named] != [dict get $counts gates]} {
+            error [format "the %s activity names %d of %d clock gates" $window [dict get $counts gates_named] \
+                [dict get $counts gates]]
+        }
+        set groups [power_groups]
+        set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
+        dict set power $window $cells
+        set bank_cells [get_cells -filter "ref_name !~ fakeram*" [lmap bank $banks { string cat [get_full_name $bank] /* }]]
+        set in_banks [cells_power $bank_cells]
+        report_power -digits 6 > $report_folder/$window.txt
+        report_power -highest_power_instances 100 -digits 6 >> $report_folder/$window.txt
+        lappend lines [format "%-7s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f; banks %.3f, top %.3f), SRAMs left out %.3f mW, %.1f%% of %d registers and %d clock gates annotated" \
+            $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Sequential]}] \
+            [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
+            [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] \
+            [expr {1e3 * [dict get $groups Macro]}] $share $registers [dict get $counts gates]]
+    }
+    foreach line $lines {
+        puts $line
+    }
+
+    set full [dict get $power full]
+    if {$full <= 0} {
+        error "full-load power is $full W"
+    }
+    set ratio [expr {100.0 * [dict get $power stalled] / $full}]
+    set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
+    puts [format "idle power: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $ratio \
+        [expr {1e3 * [dict get $power stalled]}] [expr {1e3 * $full}] $limit_percent $verdict]
+    return [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+if {[catch {measure} status]} {
+    puts [format $failed_result $status]
+    exit 2
+}
+exit $status

@@ -1,0 +1,156 @@
+# The project's own measurements. Needs tools/measure.mk, which holds the simulator and layout-tool commands.
+
+MEASURE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MEASURE_ROOT := $(abspath $(MEASURE_DIR)/../..)
+MEASURE_BUILD ?= $(MEASURE_ROOT)/build/measure
+MEASURE_LAYOUTS ?= $(or $(FLOW_BUILD),$(MEASURE_ROOT)/build)
+MEASURE_PYTHON ?= python3
+MEASURE_YOSYS ?= yosys
+MEASURE_CASES := $(MEASURE_ROOT)/tests/cases
+
+# Inputs
+MEASURE_BANK_NETLIST ?= $(MEASURE_LAYOUTS)/bank/finish/final.v
+MEASURE_BANK_SPEF ?= $(MEASURE_LAYOUTS)/bank/finish/final.spef
+MEASURE_TOP_NETLIST ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.v
+MEASURE_TOP_SPEF ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.spef
+MEASURE_VT_INPUTS ?= $(MEASURE_BANK_NETLIST) $(MEASURE_TOP_NETLIST)
+MEASURE_FLAT_SDC ?= func $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc shift $(MEASURE_ROOT)/constraints/gyrfalcon_shift.sdc
+MEASURE_POWER_SDC ?= $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc
+MEASURE_LATENCY_CASES ?= single edges
+MEASURE_POWER_CASE ?= workload
+MEASURE_XCHECK_SEEDS ?= 1 2 3
+
+# Result lines of logs $(1); passes only where every log holds a PASS line and status $(2) is 0
+measure_verdict = for log in $(1); do grep -hE ': (PASS|FAIL)$$' $$log || echo "$$log: no result line: FAIL"; done; \
+	test $(2) -eq 0 && for log in $(1); do grep -qE ': PASS$$' $$log || exit 1; done
+
+# File list of the top RTL with bench $(1) and files $(2) ahead of the library folders, into $(3)
+measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyrfalcon_pkg.sv $(2) \
+	'-y $(MEASURE_ROOT)/rtl' '-y $(MEASURE_ROOT)/tb' '+libext+.sv' $(1) > $(3)
+
+.PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
+	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
+	measure-idle-bad measure-scan-bad
+
+measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan
+
+# Bank read latency
+# $(1) name, $(2) files ahead of the RTL folders
+define measure_latency
+	$(call measure_rtl_list,$(MEASURE_DIR)/latency_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
+	$(call measure_build,latency_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log) \
+		|| { echo "bank read latency: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
+	cd $(MEASURE_ROOT) && status=0; for name in $(MEASURE_LATENCY_CASES); do \
+		$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,latency_tb,+case_dir=$(MEASURE_CASES) +case=$$name,$(MEASURE_BUILD)/$(1)/$$name.log) || status=1; \
+		grep -B12 -E '^bank read latency' $(MEASURE_BUILD)/$(1)/$$name.log | grep -vE '^(bank read latency|\[)'; \
+	done; $(call measure_verdict,$(foreach name,$(MEASURE_LATENCY_CASES),$(MEASURE_BUILD)/$(1)/$(name).log),$$status)
+endef
+
+measure-latency:
+	$(call measure_latency,latency,)
+
+measure-latency-bad:
+	$(call measure_latency,latency_bad,$(MEASURE_CASES)/latency_slow_station.sv)
+
+# Control outputs after reset, four-state
+# $(1) name, $(2) files ahead of the RTL folders
+define measure_xcheck
+	$(call measure_rtl_list,$(MEASURE_DIR)/xcheck_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
+	cd $(MEASURE_ROOT) && status=0; for seed in $(MEASURE_XCHECK_SEEDS); do \
+		$(call measure_four_state,xcheck_tb,$(MEASURE_BUILD)/$(1)/files.f,$$seed,$(MEASURE_BUILD)/$(1)/seed$$seed.log) \
+		|| status=1; done; \
+	$(call measure_verdict,$(foreach seed,$(MEASURE_XCHECK_SEEDS),$(MEASURE_BUILD)/$(1)/seed$(seed).log),$$status)
+endef
+
+measure-xcheck:
+	$(call measure_xcheck,xcheck,)
+
+measure-xcheck-bad:
+	$(call measure_xcheck,xcheck_bad,$(MEASURE_CASES)/xcheck_reset_release.sv)
+
+# Threshold-voltage mix
+measure-vt:
+	$(MEASURE_PYTHON) $(MEASURE_DIR)/vt_mix.py $(MEASURE_VT_INPUTS)
+
+measure-vt-bad:
+	$(MEASURE_PYTHON) $(MEASURE_DIR)/vt_mix.py $(MEASURE_CASES)/vt_mix_slvt.v
+
+# Flat timing across both levels
+# $(1) name, $(2) modes and their SDC files
+define measure_flat
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(call measure_timer,$(MEASURE_DIR)/flat_timing.tcl,$(MEASURE_BUILD)/$(1)/flat.log,FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+		FLAT_TOP_SPEF=$(MEASURE_TOP_SPEF) FLAT_BANK_NETLIST=$(MEASURE_BANK_NETLIST) FLAT_BANK_SPEF=$(MEASURE_BANK_SPEF) \
+		FLAT_SDC="$(2)" FLAT_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^(func|shift|top) ' $(MEASURE_BUILD)/$(1)/flat.log; \
+	$(call measure_verdict,$(MEASURE_BUILD)/$(1)/flat.log,$$status)
+endef
+
+measure-flat:
+	$(call measure_flat,flat,$(MEASURE_FLAT_SDC))
+
+measure-flat-bad:
+	$(call measure_flat,flat_bad,func $(MEASURE_CASES)/flat_fast_clock.sdc)
+
+# Idle power against full load
+# RTL activity of four runs that end at the windows' edges, mapped onto the final netlists' registers.
+# $(1) name, $(2) files ahead of the RTL folders
+define measure_idle
+	$(call measure_rtl_list,$(MEASURE_DIR)/power_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
+	$(call measure_build,power_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,--trace-saif --trace-max-array 128 --trace-max-width 4096) \
+		|| { echo "idle power: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
+	cd $(MEASURE_ROOT) && for edge in full_start full_end idle_start idle_end; do \
+		$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,power_tb,+case_dir=$(MEASURE_CASES) +case=$(MEASURE_POWER_CASE) +stop=$$edge \
+			+activity=$(MEASURE_BUILD)/$(1)/$$edge.saif,$(MEASURE_BUILD)/$(1)/$$edge.log) \
+		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/$$edge.log || echo "idle power: run to $$edge failed: FAIL"; exit 1; }; \
+	done
+	for window in full idle; do \
+		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope power_tb/dut $(MEASURE_BUILD)/$(1)/$${window}_start.saif \
+			$(MEASURE_BUILD)/$(1)/$${window}_end.saif $(MEASURE_BUILD)/$(1)/$$window.activity \
+		|| { echo "idle power: no $$window activity: FAIL"; exit 1; }; \
+	done
+	$(call measure_timer,$(MEASURE_DIR)/idle_power.tcl,$(MEASURE_BUILD)/$(1)/power.log,IDLE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+		IDLE_TOP_SPEF=$(MEASURE_TOP_SPEF) IDLE_BANK_NETLIST=$(MEASURE_BANK_NETLIST) IDLE_BANK_SPEF=$(MEASURE_BANK_SPEF) \
+		IDLE_SDC=$(MEASURE_POWER_SDC) IDLE_FULL_ACTIVITY=$(MEASURE_BUILD)/$(1)/full.activity \
+		IDLE_STALLED_ACTIVITY=$(MEASURE_BUILD)/$(1)/idle.activity IDLE_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^(full|stalled) ' $(MEASURE_BUILD)/$(1)/power.log; \
+	$(call measure_verdict,$(MEASURE_BUILD)/$(1)/power.log,$$status)
+endef
+
+measure-idle:
+	$(call measure_idle,idle,)
+
+measure-idle-bad:
+	$(call measure_idle,idle_bad,$(MEASURE_CASES)/idle_gate_open.sv)
+
+# Scan shift through every chain of a stitched netlist
+MEASURE_CELLS := $(MEASURE_BUILD)/cells/cells.v
+$(MEASURE_CELLS): $(MEASURE_DIR)/cell_models.tcl
+	mkdir -p $(@D)
+	CELL_MODELS=$@ $(MEASURE_YOSYS) -q -c $< > $(@D)/cells.log 2>&1
+
+# $(1) name, $(2) top module, $(3) netlists, top first, $(4) bench options
+define measure_scan
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(MEASURE_PYTHON) $(MEASURE_DIR)/scan_chains.py --top $(2) --output $(MEASURE_BUILD)/$(1)/chains.txt $(3) \
+		|| { echo "scan shift: chains of $(2) not traced: FAIL"; exit 1; }
+	grep -ohE '^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+' $(3) | sort -u \
+		| awk '{ print "module " $$1 " ();\nendmodule" }' > $(MEASURE_BUILD)/$(1)/physical.v
+	printf '%s\n' $(MEASURE_CELLS) $(MEASURE_BUILD)/$(1)/physical.v \
+		$(MEASURE_ROOT)/tb/fakeram_256x64.sv $(3) $(MEASURE_DIR)/scan_shift_tb.sv > $(MEASURE_BUILD)/$(1)/files.f
+	$(call measure_build,scan_shift_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,$(4)) \
+		|| { echo "scan shift: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
+	$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,scan_shift_tb,+chains=$(MEASURE_BUILD)/$(1)/chains.txt,$(MEASURE_BUILD)/$(1)/shift.log) \
+		; status=$$?; $(call measure_verdict,$(MEASURE_BUILD)/$(1)/shift.log,$$status)
+endef
+
+measure-scan: measure-scan-bank measure-scan-top
+
+measure-scan-bank: $(MEASURE_CELLS)
+	$(call measure_scan,scan_bank,bank,$(MEASURE_BANK_NETLIST),)
+
+measure-scan-top: $(MEASURE_CELLS)
+	$(call measure_scan,scan_top,gyrfalcon,$(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST),-DSCAN_TOP)
+
+measure-scan-bad: $(MEASURE_CELLS)
+	$(call measure_scan,scan_bad,bank,$(MEASURE_CASES)/scan_enable_tied.v,)
