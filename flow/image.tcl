@@ -1,0 +1,15 @@
+# Layout picture from a DEF, drawn by openroad with QT_QPA_PLATFORM=offscreen
+
+set flow [file normalize [file dirname [info script]]]
+set root [file dirname $flow]
+source $flow/settings/common.tcl
+read_lef $tech_lef
+foreach file [concat $cell_lefs $::env(IMAGE_LEFS)] {
+    read_lef $file
+}
+read_def $::env(IMAGE_DEF)
+
+# About a thousand pixels across the longer side
+set box [[ord::get_db_block] getBBox]
+set longer [expr {max([$box getDX], [$box getDY]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longer / 1000.0}] $::env(IMAGE_FILE)

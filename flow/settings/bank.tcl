@@ -1,0 +1,44 @@
+# Bank partition: floorplan and flow settings
+
+set top bank
+set sdc_func $root/constraints/bank_func.sdc
+
+# Core
+# Utilization counts standard cells against the core less the SRAM footprints and their halos.
+set utilization 0.63
+set aspect_limit 2.0
+set core_margin 1.08
+set south_strip 10.8
+
+# SRAM columns
+# Four SRAMs a column, flush with the west and east core edges, pins facing the logic between the columns.
+set sram_gap 1.08
+set sram_halo 1.08
+set sram_pin_halo 1.62
+set sram_hold_strip 4.32
+set sram_hold_density 50
+set sram_orient_west MY
+set sram_orient_east R0
+
+# Pins
+# Every port sits on the south edge, which faces the spine in the master.
+set pin_edge bottom
+set pin_layers {M5 M3}
+set clock_pin clk
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# Power
+set supply_pin_layer M6
+set rail_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# Placement and repair
+set place_density 0.70
+set setup_margin 10
+set hold_margin 10
+set routing_adjustment 0.25
