@@ -1,0 +1,54 @@
+# Gyrfalcon-CHP: RTL checks, both layout levels, hand-off views and sign-off
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/measure.mk
+include scripts/measure/measure.mk
+
+.PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
+
+help:
+	@echo "make test       what CI runs: model, bench and mutants, both levels to the finished layout, early"
+	@echo "                sign-off, floorplan and flow checks, equivalence"
+	@echo "make bank       the bank partition to GDS, with its views for the top"
+	@echo "make gyrfalcon  the top level to the assembled GDS"
+	@echo "make signoff    both levels from a clean build, the sign-off of each, and the project's own checks"
+	@echo "make measure    the project's own measurements on the finished layouts"
+
+# Reference model and the bench's case files
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+cases:
+	$(PYTHON) tests/cases/generate.py --check
+
+# Bench, coverage and mutants; each run of the sign-off command gets its own folder
+function:
+	signoff run signoff/bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bank.function
+	signoff run signoff/gyrfalcon.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/gyrfalcon.function
+
+# Constraints and taps on each placed level
+early-bank: bank-place
+	signoff run signoff/bank.toml --early $(BUILD)/bank/place/place.def --out $(BUILD)/signoff/bank.early
+
+early-gyrfalcon: gyrfalcon-place
+	signoff run signoff/gyrfalcon.toml --early $(BUILD)/gyrfalcon/place/place.def --out $(BUILD)/signoff/gyrfalcon.early
+
+# Whole sign-off, the bank first, then the top that takes its views
+signoff-bank: bank bank-views
+	signoff run signoff/bank.toml
+
+signoff-gyrfalcon: gyrfalcon
+	signoff run signoff/gyrfalcon.toml
+
+signoff:
+	rm -rf $(BUILD)/bank $(BUILD)/gyrfalcon
+	$(MAKE) signoff-bank
+	$(MAKE) signoff-gyrfalcon
+	$(MAKE) measure
