@@ -214,11 +214,12 @@ For LANES = 3, P4 holds v2 and the region holds 2p - {d1, g0, g1}.
 Peak search
 -----------
 
-A block is the 16 words with the same P9..P4 (64 blocks of 32 bins), which pass 7 writes in 16 consecutive cycles.
-The power I^2 + Q^2 of each written sample is compared within the block, with the key {power, inverted bin} so that
-a tie goes to the smaller bin. Each block's best enters a ring of 64 entries that rotates one place a block on its
-own clock gate, so no entry needs a load multiplexer or a read multiplexer. The bank maximum follows from the blocks
-as they enter. After the 64th block the bank sends ``STATUS_TRANSFORM_DONE`` and then the ``OP_PEAK`` word.
+A block is the 16 words with the same P9..P4 (64 blocks of 32 bins), which pass 7 writes in 16 consecutive cycles. The
+power I^2 + Q^2 of each written sample is compared within the block, with the key {power, inverted bin} so that a tie
+goes to the smaller bin, and a sample slot without a valid word loses every comparison. Each block's best enters a ring
+of 64 entries that rotates one place a block on its own clock gate, so no entry needs a load multiplexer or a read
+multiplexer. The bank maximum follows from the blocks as they enter. After the 64th block the bank sends
+``STATUS_TRANSFORM_DONE`` and then the ``OP_PEAK`` word.
 
 Each cancellation write marks its block. ``OP_REPORT`` walks the ring once. An unmarked block is passed on as it is,
 and a marked block is read again through all four SRAMs at once (eight samples a cycle, four cycles) and its new best
@@ -255,12 +256,44 @@ paths of the sample, saturated once, and two samples form a word. Words leave on
 Every pipeline register of the lanes and the rebuild advances on one enable, which stops when the output queue of
 four words could not take the words still to come, so back-pressure never loses a word.
 
+Job queue
+---------
+
+The bank runs one job and queues up to two more in ``bank_ctrl``. A job command that arrives while two jobs are
+queued waits at the head of the ``xbi`` station, and every word behind it waits as well. During a transform those
+include the other banks' turn words, so the turn pass cannot end and the transform never finishes. The sequencer
+must therefore keep at most three jobs open in a bank, counting each job from its command to its status word. The
+next queued job starts in the cycle after the status word leaves the bank, well before a command sent in answer to
+that status word can arrive. ``bank_ctrl`` raises an assertion error when a job command reaches the head of the
+station while the queue is full, so the testbench catches a sequencer that breaks this rule.
+
 Status words
 ------------
 
 ``STATUS_PASSES_DONE``, ``STATUS_TRANSFORM_DONE`` and ``STATUS_REBUILD_DONE`` carry in bits [31:0] the number of
 saturated components of that job, as the arithmetic counts them. A status word leaves after the job's last turn or
 rebuild word.
+
+Words that were not read
+------------------------
+
+An SRAM that is not enabled in a cycle gives an undefined word in the next one, and the macro's simulation model
+gives an unknown. No comparison, enable, counter or state machine of the bank may depend on such a word, nor on a
+pipeline slot that holds no valid word. The bank keeps this rule as follows.
+
+- The pass capture register loads only in the cycle after a pass read. In the slots after the last read of a pass,
+  and during a rebuild, the first lane sees the last word read again.
+- Lane results carry no valid bit. ``pass_control`` issues writes, turn words and the peak search's feed, and counts
+  saturations, only at stream positions 0 to 1,023 of the pass, and a lane result at such a position depends only
+  on words that the pass read.
+- The peak search's sample registers take the four SRAM outputs of the searched buffer in every cycle outside the
+  last pass, and samples 2 to 7 keep whatever they last took while the pass feeds samples 0 and 1. Every sample
+  carries a valid bit, and each comparison decides on the valid bits before it compares powers.
+- The access port forms a read response or a merge word only from the SRAM output in the cycle after its own read.
+  The response, output and job queues are read only while they hold a word.
+- A rebuild term whose path number is K or more takes the geometry of whatever entry it indexes, but its amplitude
+  is set to zero at the phase stage, so it adds exactly zero.
+- The data, destination and kind at ``xbo`` are undefined while ``xbo_valid`` is 0, and the spine must not use them.
 
 Clocking
 --------
@@ -323,3 +356,10 @@ fill and on a refine read after a long idle period. All its runs agree with the 
 on those runs, no bank held more than 4 words of credit or more than one queued job, path words arrived during
 transform jobs, and the farthest banks answered refine reads in 8 cycles without contention, closed gate
 included. Drift between banks was only as large as those runs made it.
+
+All eight runs also pass in the four-state simulator, in which an SRAM that is not enabled returns an unknown
+word. Before the rules in the section on words that were not read, every run failed there. The peak search compared
+whole keys, so the unknown power of an invalid sample slot made the block maxima and the peak report unknown, the
+refine engine then read unknown bins, and the bank's one-request check failed in every cycle. A probe on the eight
+runs now finds no unknown value in the banks' SRAM requests, pass, job and peak state, queue counts, credits and
+saturation counts, nor in any word at the banks' or the crossbar's ports in a cycle where its valid is set.

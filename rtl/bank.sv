@@ -304,7 +304,6 @@ module bank
   bank_memory u_memory (
     .clk              (bank_clk),
     .reset_n          (reset_n),
-    .advance          (advance),
     .fill_valid       (fill_write),
     .fill_buffer      (fill_buffer),
     .fill_pair        (fill_pair),

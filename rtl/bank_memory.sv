@@ -3,7 +3,6 @@
 module bank_memory (
   input  logic            clk,
   input  logic            reset_n,
-  input  logic            advance,
 
   // Fill beat: two words on the SRAM pair that its subband selects
   input  logic            fill_valid,
@@ -100,16 +99,19 @@ module bank_memory (
 
   // Read selects, one cycle behind their requests
   logic [2:0] pass_select;
+  logic       pass_read;
   logic [2:0] access_select;
 
   always_ff @(posedge clk) begin
     pass_select <= {job_buffer, read_location[1:0]};
+    pass_read <= read_issue;
     access_select <= {searched_buffer, access_location[1:0]};
   end
 
-  // Pass capture, the first register after the read multiplexer
+  // Pass capture, the first register after the read multiplexer. It loads only after a read, because an SRAM that
+  // was not enabled gives an undefined word.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (pass_read) begin
       pass_data <= sram_read_data[pass_select];
     end
   end

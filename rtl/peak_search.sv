@@ -48,8 +48,10 @@ module peak_search
     logic [10:0] bin_inverted;
   } key_t;
 
+  // The valid bit decides before the power is compared, because an invalid key carries whatever its sample
+  // register last took, such as the output of an SRAM that was not read
   function automatic key_t better(input key_t a, input key_t b);
-    return (a > b) ? a : b;
+    return (a.valid && (!b.valid || {a.power, a.bin_inverted} > {b.power, b.bin_inverted})) ? a : b;
   endfunction
 
   state_t      state;
