@@ -1,0 +1,26 @@
+include = "signoff/bank.limits.toml"
+design = "designs/bank.json"
+patience = 3
+
+[files]
+synth = "build/bank/synth/synth.v"
+def = "build/bank/finish/final.def"
+gds = "build/bank/finish/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
