@@ -10,6 +10,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/measure.mk
 include scripts/measure/measure.mk
+include tools/equiv.mk
+include scripts/check_flow.mk
 
 .PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
 

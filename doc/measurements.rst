@@ -49,7 +49,7 @@ Bank read latency
 The testbench ``latency_tb.sv`` runs the top RTL in the two-state simulator on one grid and reaches inside it.
 For each refine read it notes the edge at which the refine engine's request register takes the read, and the
 edge at which port 8's capture register takes the response with the same bank, tag and bin. The difference is
-the read's latency, which is 8 for the register chain in :doc:`spec` when nothing else is in the way.
+the read's latency, which is 7 for the register chain in :doc:`spec` when nothing else is in the way.
 
 Only reads without contention count. A read counts as contended if, between its request and its response, the
 request register was stopped, the bank's ``xbi`` or ``xbo`` link saw a stop or carried a word other than refine
@@ -57,10 +57,10 @@ traffic and read responses, a sequencer command or egress credit entered port 8,
 the capture register. This rule errs toward excluding reads. A read that waits inside the bank, for example
 behind a lane job's SRAM access, is not seen and counts with its longer latency.
 
-The figure is the worst uncontended read over all banks. The farthest banks are those with wire stations (0, 3,
-4 and 7 in the crossbar's ``WIRE_STATIONS``), and their worst read is printed too. The case ``single`` reads
-only bank 3, one of the farthest, and ``edges`` reads all eight banks. A run fails if no read of a far bank was
-measured, if a response matches no read, or if the extraction does not end.
+The figure is the worst uncontended read over all banks. The farthest banks are those of the outer columns (0, 3, 4
+and 7), and their worst read is printed too, as is each bank's setting of the crossbar's ``WIRE_STATIONS``. The case
+``single`` reads only bank 3, one of the farthest, and ``edges`` reads all eight banks. A run fails if no read of a
+far bank was measured, if a response matches no read, or if the extraction does not end.
 
 Control outputs after reset
 ---------------------------
@@ -179,7 +179,7 @@ timing and idle power below are estimates that leave out the top's wires.
      - Result
      - On
    * - bank read latency
-     - 8 cycles, farthest banks 3 and 7, PASS
+     - 7 cycles in every bank, farthest banks 3 and 7, PASS
      - RTL, ``single`` and ``edges``
    * - control outputs after reset
      - 0 unknown, PASS
@@ -200,3 +200,47 @@ timing and idle power below are estimates that leave out the top's wires.
 Across the bank edge the flat run found setup slack of 210 ps into the banks and 153 ps out of them, and hold
 slack of 31 ps and 70 ps, so its misses lie inside the levels. While stalled, the eight banks drew 8.9 mW and the
 top's own cells 32.9 mW, since the top's registers are not behind clock gates.
+
+Flow checks
+-----------
+
+``scripts/check_flow.py`` reads the reports and logs that the layout flow leaves in ``build/LEVEL`` and fails on
+the faults below. CI runs it on both levels after the flow, with ``make check-flow-bank`` and
+``make check-flow-gyrfalcon`` (``scripts/check_flow.mk``), through the finishing stage unless
+``CHECK_FLOW_STAGE`` names an earlier one. A missing log or report fails it, as does a line that it cannot
+read among those it looks for, an error of any step, or a header line of a stage report that it does not know.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails on
+     - Read from
+   * - ``macros``
+     - a macro outside the core, two macros that overlap, or placed macros whose area differs from the
+       placement report's block area
+     - floorplan log, placement report
+   * - ``placement``
+     - a failed ``check_placement`` in any stage
+     - stage logs
+   * - ``supply``
+     - a supply net (``VDD``, ``VSS``) without a passed ``check_power_grid``, or an unconnected instance
+     - log of the last stage
+   * - ``routing``
+     - a net of two or more pins without wire, or a line ``wiring faults N`` with N above 0 (or no such line)
+     - DEF and log of the last stage
+   * - ``drc``
+     - a router DRC violation
+     - ``finish/drc.rpt``, or the router's last count in the log of an earlier last stage
+   * - ``setup``, ``hold``
+     - negative worst slack at the slow or the fast corner
+     - report of the last stage
+
+Only ``drc``, ``setup`` and ``hold`` can be listed in ``signoff/pending`` instead of failing. Our own rows
+are keyed ``flow-LEVEL-ITEM`` without a colon, for example ``flow-bank-setup``, so the sign-off command takes
+them as the project's own. A slack row of the sign-off command covers the flow's figure too:
+``bank:slack:setup/func/slow`` for setup and ``bank:slack:hold/func/fast`` for hold, with ``*`` allowed as in
+its own keys. Listed items print as PENDING. A ``flow-LEVEL`` row under which nothing fails makes the check
+fail, so that it is removed. ``make check-flow-case`` runs the script on ``tests/cases/flow_faults``, a small
+bank with one fault of each kind and one such stale row, and passes only if the script fails and reports every
+line of its ``expected.txt``.

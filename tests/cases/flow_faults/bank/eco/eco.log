@@ -1,0 +1,1 @@
+[INFO DRT-0199]   Number of violations = 0.
