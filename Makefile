@@ -12,6 +12,7 @@ include tools/measure.mk
 include scripts/measure/measure.mk
 include tools/equiv.mk
 include scripts/check_flow.mk
+include murphi/model.mk
 
 .PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
 
