@@ -8,7 +8,8 @@ that with one read and one write a cycle on four SRAMs and no conflict between t
 LANES = 2, the value in the package. LANES = 3 works the same way, and its differences are listed where they arise.
 
 The ports are those of the specification's bank interface. Every input except ``xbo_stop`` goes to a register
-first, and every output leaves a register.
+first, and every output leaves a register. Inside, every SRAM input pin is driven straight from a register of its
+own.
 
 Units
 -----
@@ -28,7 +29,8 @@ Units
    * - ``lane``, ``commutator``, ``sine_rom``
      - butterfly with its delay commutator, complex multiplier and octant sine table
    * - ``bank_memory``
-     - the eight ``sram_sp_256x64``, their request multiplexers, the pass's read capture, the one-request check
+     - the eight ``sram_sp_256x64``, their input registers and request multiplexers, the pass's read capture, the
+       one-request check
    * - ``access_port``, ``bin_location``
      - refine reads and cancellation writes, bin to SRAM word
    * - ``peak_search``, ``word_bin``
@@ -135,31 +137,34 @@ before its pair leaves the commutator.
 SRAM conflicts
 --------------
 
-The write of stream position t happens L advancing cycles after its read, so in every cycle the pass reads position
-t and writes position t - L. Let the rule bit be the location bit whose content sits at stream bit N (N = LANES, the
-first free stream bit). That SRAM bit then equals bit N of the stream position. If L is 2^N modulo 2^(N+1),
-subtracting L always inverts bit N of the position, whatever borrow runs above it, so the read and the write
-always differ in that SRAM bit. For LANES = 2 that means L = 4 modulo 8, and the pipeline gives exactly 12:
+The write of stream position t is decided L advancing cycles after its read, so in every cycle the pass decides the
+read of position t and the write of position t - L. Both go through the SRAM input registers (next section), so the
+SRAMs see the same pattern one cycle later. Let the rule bit be the location bit whose content sits at stream bit N
+(N = LANES, the first free stream bit). That SRAM bit then equals bit N of the stream position. If L is 2^N modulo
+2^(N+1), subtracting L always inverts bit N of the position, whatever borrow runs above it, so the read and the
+write always differ in that SRAM bit. For LANES = 2 that means L = 4 modulo 8, and the pipeline gives exactly 12:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - SRAM read, capture register
-     - 2
+   * - SRAM input register, SRAM read, capture register
+     - 3
    * - lane 0: commutator, sum, two products, rounded sum
-     - 1 + 4
+     - 1 + 3
    * - lane 1: commutator, sum, two products, rounded sum
      - 2 + 3
-   * - total, write in the next cycle from lane 1's rounded sum through its saturation
+   * - total, write decided from lane 1's rounded sum through its saturation into the SRAM input register
      - 12
 
-For LANES = 3 the raw latency is 20 and the rule needs 8 modulo 16, so four pad registers make it 24.
+A lane's output is its rounded sum through the saturation, without a register, so the next lane's commutator
+takes it directly. That keeps the total at 12 with the SRAM input register in the loop. For LANES = 3 the raw
+latency is 19 and the rule needs 8 modulo 16, so five pad registers make it 24.
 
 The content of the rule bit must not be a stage bit of the pass. In phase A, P0 holds a1, which no phase A stage
 touches. P1 starts with o1, which the turn pass replaces with Doppler bit v0, and no phase B stage touches that.
-Pass 1 as an example, with SRAM = {P1, P0} = {t3, t2}:
+Pass 1 as an example, with SRAM = {P1, P0} = {t3, t2}, in the cycles in which the requests are decided:
 
 ===== ========== ========== ============= ===========
 cycle read pos.  read SRAM  write pos.    write SRAM
@@ -175,8 +180,42 @@ cycle read pos.  read SRAM  write pos.    write SRAM
 ===== ========== ========== ============= ===========
 
 A fill beat writes the other buffer, and refine accesses and the rescan use the searched buffer, which is never the
-one being transformed. ``bank_memory`` counts the requests of every SRAM each cycle and raises an assertion error
-when one gets two.
+one being transformed. ``bank_memory`` counts the requests that enter each SRAM's input register every cycle and
+raises an assertion error when one gets two.
+
+SRAM input registers
+--------------------
+
+Each SRAM has its own enable, write, address and write data registers, and the layout places them beside the SRAM.
+The request multiplexers feed these registers, so every request reaches its SRAM one cycle after it is decided, and
+a read's word is on the SRAM output in the second cycle after its request. Reads and writes of every source are
+delayed alike, so the pattern of the previous section holds at the SRAM pins. The address and write data registers
+load every cycle. The turn receive and the pass read are decided last in the cycle, so the address multiplexer takes
+the pass read's address when no other request is made and selects the received word's address last. The write data
+multiplexer uses neither decision. During the turn pass, a write on the job's buffer that is not a pass write is a
+received word, and any other write that is neither a fill nor a pass write is a cancellation write.
+
+Each read source picks up its data two cycles after its request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Data taken by
+   * - pass read
+     - the capture register, directly from the read multiplexer or from a hold register
+   * - refine read
+     - the response, in the ``xbo`` station or the response queue
+   * - cancellation write, read of its word
+     - the merge register
+   * - rescan
+     - the peak search's sample registers
+
+The capture register advances with the lanes, and it takes each word at its first advancing edge after the SRAM
+has read it. Without a stall that is the edge at which the word is on the SRAM output. After a stall the word
+waits in the hold register, which loads in the one cycle that the word is on the output. The capture register
+thus holds each word one advancing cycle later than it did when the requests went to the SRAM directly, and lane
+0 gives that cycle back with its unregistered output, so L stays 12.
 
 Corner turn
 -----------
@@ -223,7 +262,7 @@ multiplexer. The bank maximum follows from the blocks as they enter. After the 6
 
 Each cancellation write marks its block. ``OP_REPORT`` walks the ring once. An unmarked block is passed on as it is,
 and a marked block is read again through all four SRAMs at once (eight samples a cycle, four cycles) and its new best
-replaces the old. The walk takes 64 cycles plus about 10 for each marked block. A refine access takes its SRAM
+replaces the old. The walk takes 64 cycles plus about 11 for each marked block. A refine access takes its SRAM
 ahead of the rescan.
 
 Refine accesses
@@ -232,18 +271,19 @@ Refine accesses
 ============ ==================================================================
 cycle        bank
 ============ ==================================================================
-3            request in the ``xbi`` station, bin mapped to its SRAM and address
+2            request in the ``xbi`` station, bin mapped to its SRAM and address
+3            request in the SRAM input register
 4            SRAM takes the address, data through the read multiplexer
 5            response in the ``xbo`` station
 ============ ==================================================================
 
 If the ``xbo`` station is full, the response waits in a queue of ``READ_CREDITS`` entries and leaves ahead of every
 other word, so a read is always taken in the cycle it arrives. A cancellation write reads its word when the address
-word arrives and writes the merged word when the data word is at the head of the station, at least two cycles
+word arrives and writes the merged word when the data word is at the head of the station, at least three cycles
 later. The root gate's enable register takes the arriving ``xbi`` word as the station does, so a closed gate is
 open in the cycle that the request sits in the station, and the first request after an idle period waits no
-extra cycle. The cancellation write costs the refine engine 20 to 25 cycles of stop for the 56 words of a path,
-because each data word waits at the head of the station while its merge word is loaded.
+extra cycle. The cancellation write costs the refine engine about 48 cycles of stop for the 56 words of a path,
+because each data word waits two cycles at the head of the station while its merge word is read and loaded.
 
 Rebuild
 -------
@@ -281,15 +321,16 @@ An SRAM that is not enabled in a cycle gives an undefined word in the next one, 
 gives an unknown. No comparison, enable, counter or state machine of the bank may depend on such a word, nor on a
 pipeline slot that holds no valid word. The bank keeps this rule as follows.
 
-- The pass capture register loads only in the cycle after a pass read. In the slots after the last read of a pass,
-  and during a rebuild, the first lane sees the last word read again.
+- The pass hold register loads only in the cycle in which a pass read's word is on the SRAM output, and the capture
+  register takes either that word or the hold register. In the slots after the last read of a pass, and during a
+  rebuild, the first lane sees the last word read again.
 - Lane results carry no valid bit. ``pass_control`` issues writes, turn words and the peak search's feed, and counts
   saturations, only at stream positions 0 to 1,023 of the pass, and a lane result at such a position depends only
   on words that the pass read.
 - The peak search's sample registers take the four SRAM outputs of the searched buffer in every cycle outside the
   last pass, and samples 2 to 7 keep whatever they last took while the pass feeds samples 0 and 1. Every sample
   carries a valid bit, and each comparison decides on the valid bits before it compares powers.
-- The access port forms a read response or a merge word only from the SRAM output in the cycle after its own read.
+- The access port forms a read response or a merge word only from the SRAM output two cycles after its own request.
   The response, output and job queues are read only while they hold a word.
 - A rebuild term whose path number is K or more takes the geometry of whatever entry it indexes, but its amplitude
   is set to zero at the phase stage, so it adds exactly zero.
@@ -298,20 +339,26 @@ pipeline slot that holds no valid word. The bank keeps this rule as follows.
 Clocking
 --------
 
-``bank_clock_control`` drives the root gate, with ``scan_en`` as its test enable. Ahead of it, on the ungated
-clock, sit the reset register, the bank number register, the fill station, both link stations and the gate's enable
+``bank_clock_control`` drives the root gate, with ``scan_en`` as its test enable. Ahead of it, on the ungated clock,
+sit the reset register, the bank number register, the fill station, both link stations and the gate's enable
 register. The enable register is set while ``rst_n`` or the reset register is low, when a fill beat for this bank or
-an ``xbi`` word arrives, while either station holds a word, and while the bank is busy (a job running or queued, a
-status or report to send, a rescan, a response or an open cancellation write, a word in a queue). Everything else
-runs on the gated tree. Below it, each lane, the peak ring and each path entry field have unit gates, and the fill
-station's data registers load through a gate of their own.
+an ``xbi`` word arrives, while either link station holds a word, and while the bank is busy (a job running or
+queued, a status or report to send, a rescan, a response on its way or an open cancellation write, a word in a
+queue). Everything else runs on the gated tree. Below it, each lane, the peak ring and each path entry field have
+unit gates, and the fill station's data registers load through a gate of their own.
+
+The SRAMs and their input registers are on the gated tree too. A request that meets a closed gate therefore waits
+in its input register and is carried out at the next edge, ahead of any later request, and a read's word waits on
+the SRAM output in the same way. Only a fill beat can wait like this, since every other source keeps the bank busy
+until its data are taken, so no refine read loses a cycle to the gate.
 
 Results
 -------
 
 A scratch bench of eight banks on a simple crossbar fills buffer A with random grids, runs both transform jobs,
 reads all 16,384 bins back through the access path, cancels one peak and asks for a report, and rebuilds with the
-path page. The expected data come from the reference model.
+path page. The expected data come from the reference model. The figures below are those of the design with the
+SRAM input registers, which gave the same cycle counts as the design without them.
 
 .. list-table::
    :header-rows: 1
@@ -342,24 +389,33 @@ Trial synthesis of the bank alone (SS, LVT, no layout) gave the following. LANES
      - Registers
      - Estimated slack
    * - 2
-     - 41,564
-     - 8,336
-     - -9 ps (output budget of ``xbo_data``)
+     - 42,413
+     - 9,177
+     - -21 ps (output budget of ``xbo_valid``)
    * - 3
-     - 50,419
-     - 9,669
-     - -45 ps (power of the rescan samples)
+     - 52,190
+     - 10,521
+     - -26 ps (output budget of ``xbo_valid``)
+
+At LANES = 2 the SRAM input registers take 592 bits, and with the hold register and the longer read pipelines, less
+the output register that lane 0 no longer has, the bank gained 633 registers. Before them it had 41,527 cells and
+8,544 registers in the same synthesis, with an estimated slack of -24 ps on the same output. The estimate has no
+wires to the SRAMs, so it cannot show what the registers gain in the layout. Without wires, the paths into the SRAM
+input registers have at least 122 ps of slack at SS (the address, from the turn receive's decision), and the SRAM
+pins 502 ps.
 
 The top-level testbench then ran all eight banks on the crossbar, with grids in both buffers back to back, refine
 accesses during the turn pass (486 of them in its workload run), resets in mid-job and the gate opening on a
 fill and on a refine read after a long idle period. All its runs agree with the reference model. With a probe
 on those runs, no bank held more than 4 words of credit or more than one queued job, path words arrived during
-transform jobs, and the farthest banks answered refine reads in 8 cycles without contention, closed gate
-included. Drift between banks was only as large as those runs made it.
+transform jobs, and every bank answered refine reads in 7 cycles without contention, closed gate included. Drift
+between banks was only as large as those runs made it.
 
 All eight runs also pass in the four-state simulator, in which an SRAM that is not enabled returns an unknown
 word. Before the rules in the section on words that were not read, every run failed there. The peak search compared
 whole keys, so the unknown power of an invalid sample slot made the block maxima and the peak report unknown, the
-refine engine then read unknown bins, and the bank's one-request check failed in every cycle. A probe on the eight
-runs now finds no unknown value in the banks' SRAM requests, pass, job and peak state, queue counts, credits and
-saturation counts, nor in any word at the banks' or the crossbar's ports in a cycle where its valid is set.
+refine engine then read unknown bins, and the bank's one-request check failed in every cycle. With those rules, a
+probe on the eight runs found no unknown value in the banks' SRAM requests, pass, job and peak state, queue counts,
+credits and saturation counts, nor in any word at the banks' or the crossbar's ports in a cycle where its valid is
+set. After the SRAM input registers were added, all eight runs pass again, and a probe finds no unknown enable, no
+unknown write or address of an SRAM that is enabled, and no unknown write data of one that writes.

@@ -206,6 +206,11 @@ starts when all eight banks have reported. When the extraction ends, the sequenc
 paths and ``OP_REBUILD`` to every bank. ``transform_cycles`` is the number of cycles from ``OP_TRANSFORM`` to
 the last ``STATUS_TRANSFORM_DONE`` of a grid.
 
+The sequencer never sends a bank a job command (``OP_TRANSFORM``, ``OP_LAST_PASS``, ``OP_REBUILD``) while that
+bank has three jobs open, counting each job from its command to its status word. A bank queues two jobs behind
+the one it runs, and a further job command would wait at the head of the ``xbi`` station and hold the turn words
+of a running transform behind it.
+
 Bank read latency
 -----------------
 
@@ -219,22 +224,22 @@ Bank read latency
    * - 1
      - crossbar output station for bank p
    * - 2
-     - wire station, outer banks only
-   * - 3
      - bank ``xbi`` station
+   * - 3
+     - SRAM input register
    * - 4
      - SRAM takes the address
    * - 5
      - bank ``xbo`` register, SRAM data through the read mux
    * - 6
-     - wire station, outer banks only
-   * - 7
      - crossbar input station for bank p
-   * - 8
+   * - 7
      - refine capture register (port 8 output station)
 
-Eight cycles are planned against the limit of nine. Nothing else may be added inside the peak, refine and
-cancel loop.
+The chain is seven cycles for every bank, against the limit of nine. Cycle 3 is the bank's SRAM input
+register, since every SRAM input is driven straight from a register beside its SRAM. The wires from the spine
+centre to the outer banks (0, 3, 4 and 7) fit the bank port budgets, so the crossbar has no wire stations.
+Nothing else may be added inside the peak, refine and cancel loop.
 
 Clocks and resets
 -----------------

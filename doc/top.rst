@@ -68,12 +68,14 @@ With ``enable`` cleared, the stream stalls at the next grid boundary. Beats are 
 Crossbar
 --------
 
-Every bank port has an input station and an output station at the switch. Banks 0, 3, 4 and 7 have a wire
-station each way in addition (parameter ``WIRE_STATIONS``, on by default), which the bank read latency table
-of the specification counts. The input station holds the destination decoded to one request bit for each
-output, so the switch compares no port numbers. Port 8's input station for refine traffic is the refine
-engine's own request register, which drives the switch directly, and its capture station is the refine capture
-register. These are cycles 0 and 8 of the latency table.
+Every bank port has an input station and an output station at the switch, and nothing else between the switch
+and the bank. The parameter ``WIRE_STATIONS`` can add a wire station each way to any bank, but it is off for
+all of them. The routed wires from the spine centre to the outer banks (0, 3, 4 and 7), about 180 um, fit the
+bank port budgets of 300 ps outside the bank each way, and each wire station would add two cycles to the bank
+read latency. The input station holds the destination decoded to one request bit for each output, so the switch
+compares no port numbers. Port 8's input station for refine traffic is the refine engine's own request
+register, which drives the switch directly, and its capture station is the refine capture register. These are
+cycles 0 and 7 of the latency table.
 
 The switch is the logic between the input stations and the output stations, and takes one cycle. Each input
 head goes to the one output it names, and an output grants at most one head a cycle.
@@ -137,9 +139,8 @@ includes a pending command, so each keeps its word until it is taken. Words of o
 order, which is all that the banks rely on.
 
 The refine words must not pass through the command station, since a register between the request register
-and the output station would make the farthest bank's read latency 9 cycles. A probe on the top-level
-testbench measures 8 cycles for banks 0, 3, 4 and 7 and 6 for the inner banks without contention, also for the
-first read after a bank's root gate has closed.
+and the output station would add a cycle to every bank read. The bank read latency measurement gives 7 cycles
+for every bank without contention, also for the first read after a bank's root gate has closed.
 
 The capture station hands each word to one unit by its kind, and every unit takes it in the same cycle.
 

@@ -1,6 +1,7 @@
-// Refine reads and cancellation writes on the searched buffer. A read goes to its SRAM in the cycle the xbi
-// station holds it, and its response is formed from the SRAM output in the next cycle. A cancellation write first
-// reads its word, then merges the new sample into the half it replaces when the data word arrives.
+// Refine reads and cancellation writes on the searched buffer. A read goes to the SRAM input register in the cycle
+// the xbi station holds it, the SRAM takes it in the next cycle, and the response is formed from the SRAM output in
+// the cycle after. A cancellation write first reads its word, then merges the new sample into the half it replaces
+// when the data word arrives.
 module access_port
   import gyrfalcon_pkg::*;
 (
@@ -40,12 +41,17 @@ module access_port
   logic [5:0]  bin_block;
   logic        bin_half;
 
+  logic        read_sent;
+  logic        read_half;
+  logic [13:0] read_bin;
+  logic [3:0]  read_tag;
   logic        pending_response;
   logic        response_half;
   logic [13:0] response_bin;
   logic [3:0]  response_tag;
 
   logic        write_open;
+  logic        merge_sent;
   logic        merge_loading;
   logic        merge_ready;
   logic [63:0] merge_word;
@@ -76,17 +82,24 @@ module access_port
   // Read response
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      read_sent <= 1'b0;
       pending_response <= 1'b0;
     end else begin
-      pending_response <= head_read && enable;
+      read_sent <= head_read && enable;
+      pending_response <= read_sent;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_read) begin
-      response_half <= bin_half;
-      response_bin <= head_data[13:0];
-      response_tag <= head_data[19:16];
+      read_half <= bin_half;
+      read_bin <= head_data[13:0];
+      read_tag <= head_data[19:16];
+    end
+    if (read_sent) begin
+      response_half <= read_half;
+      response_bin <= read_bin;
+      response_tag <= read_tag;
     end
   end
 
@@ -97,10 +110,12 @@ module access_port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_open <= 1'b0;
+      merge_sent <= 1'b0;
       merge_loading <= 1'b0;
       merge_ready <= 1'b0;
     end else begin
-      merge_loading <= head_address && enable;
+      merge_sent <= head_address && enable;
+      merge_loading <= merge_sent;
       if (head_address && enable) begin
         write_open <= 1'b1;
       end else if (head_sample && enable) begin
@@ -127,6 +142,6 @@ module access_port
 
   assign written = head_sample && enable;
   assign written_block = write_block;
-  assign busy = pending_response || write_open;
+  assign busy = read_sent || pending_response || write_open;
 
 endmodule

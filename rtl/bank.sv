@@ -212,6 +212,7 @@ module bank
   logic                   write_issue;
   logic [9:0]             write_location;
   logic [9:0]             write_word;
+  logic                   receiving;
   logic                   receive_issue;
   logic [9:0]             receive_location;
   logic [LANES-1:0]       lane_swap;
@@ -219,8 +220,6 @@ module bank
   logic [LANES-1:0]       lane_bypass;
   logic [LANES-1:0][3:0]  lane_saturated;
   logic [LANES-1:0][63:0] lane_word;
-  logic [LANES-1:0][63:0] lane_early_word;
-  logic [LANES-1:0][3:0]  lane_early_saturated;
   logic [LANES-1:0][19:0] lane_term_i;
   logic [LANES-1:0][19:0] lane_term_q;
   logic                   turn_head_valid;
@@ -246,14 +245,14 @@ module bank
     .write_location   (write_location),
     .write_word       (write_word),
     .write_data       (write_data),
+    .receiving        (receiving),
     .receive_issue    (receive_issue),
     .receive_location (receive_location),
     .lane_swap        (lane_swap),
     .lane_twiddle     (lane_twiddle),
     .lane_bypass      (lane_bypass),
     .lane_saturated   (lane_saturated),
-    .final_word       (lane_early_word[LANES-1]),
-    .final_saturated  (lane_early_saturated[LANES-1]),
+    .final_word       (lane_word[LANES-1]),
     .saturations      (pass_saturations),
     .turn_head_valid  (turn_head_valid),
     .turn_head_source (head_source[2:0]),
@@ -310,11 +309,13 @@ module bank
     .fill_address     (fill_address),
     .fill_data        (fill_word),
     .job_buffer       (job_buffer),
+    .advance          (advance),
     .read_issue       (read_issue),
     .read_location    (read_location),
     .write_issue      (write_issue),
     .write_location   (write_location),
     .write_data       (write_data),
+    .receiving        (receiving),
     .receive_issue    (receive_issue),
     .receive_location (receive_location),
     .receive_data     (head_data),
@@ -429,8 +430,6 @@ module bank
       .alpha_q         (alpha_q),
       .out_word        (lane_word[j]),
       .out_saturated   (lane_saturated[j]),
-      .early_word      (lane_early_word[j]),
-      .early_saturated (lane_early_saturated[j]),
       .term_i          (lane_term_i[j]),
       .term_q          (lane_term_q[j])
     );

@@ -1,7 +1,8 @@
 // Radix-2 butterfly lane with twiddle rotation. A delay commutator pairs the samples of the lane's stage into one
 // word, then the butterfly adds and subtracts, rotates the difference by the twiddle and rounds and saturates both
 // outputs. In the rebuild the same multiplier forms one path term, alpha times the sine table entry of its phase.
-// The whole lane advances on one enable, which gates its clock.
+// The whole lane advances on one enable, which gates its clock. The output word leaves the rounded sums through the
+// saturation without a register, and the next lane's commutator or the SRAM request multiplexers take it directly.
 module lane #(
   parameter int DELAY = 1
 ) (
@@ -17,8 +18,6 @@ module lane #(
   input  logic signed [17:0] alpha_q,
   output logic [63:0]        out_word,
   output logic [3:0]         out_saturated,
-  output logic [63:0]        early_word,
-  output logic [3:0]         early_saturated,
   output logic signed [19:0] term_i,
   output logic signed [19:0] term_q
 );
@@ -213,12 +212,10 @@ module lane #(
 
   assign bottom_i = saturate(real_sum >>> 15);
   assign bottom_q = saturate(imag_sum >>> 15);
-  assign early_word = {bottom_q[15:0], bottom_i[15:0], top_q_sum[15:0], top_i_sum[15:0]};
-  assign early_saturated = {bottom_q[16], bottom_i[16], top_q_sum[16], top_i_sum[16]};
+  assign out_word = {bottom_q[15:0], bottom_i[15:0], top_q_sum[15:0], top_i_sum[15:0]};
+  assign out_saturated = {bottom_q[16], bottom_i[16], top_q_sum[16], top_i_sum[16]};
 
   always_ff @(posedge lane_clk) begin
-    out_word <= early_word;
-    out_saturated <= early_saturated;
     term_i <= 20'(real_sum >>> 14);
     term_q <= 20'(imag_sum >>> 14);
   end

@@ -25,6 +25,7 @@ module pass_control
   output logic [9:0]            write_location,
   output logic [9:0]            write_word,
   output logic [63:0]           write_data,
+  output logic                  receiving,
   output logic                  receive_issue,
   output logic [9:0]            receive_location,
 
@@ -34,7 +35,6 @@ module pass_control
   output logic [LANES-1:0]      lane_bypass,
   input  logic [LANES-1:0][3:0] lane_saturated,
   input  logic [63:0]           final_word,
-  input  logic [3:0]            final_saturated,
   output logic [5:0]            saturations,
 
   // Turn words
@@ -46,10 +46,10 @@ module pass_control
 
   localparam int PASSES = (LANES == 2) ? 7 : 5;
   localparam int TURN_PASS = (LANES == 2) ? 3 : 2;
-  localparam int RAW_LATENCY = (1 << LANES) + 4 * LANES;
+  localparam int RAW_LATENCY = (1 << LANES) + 3 * LANES + 2;
   localparam int RULE_PERIOD = 1 << (LANES + 1);
   localparam int PAD = ((1 << LANES) - RAW_LATENCY % RULE_PERIOD + RULE_PERIOD) % RULE_PERIOD;
-  localparam int WRITE_OFFSET = RAW_LATENCY + PAD - 2;
+  localparam int WRITE_OFFSET = RAW_LATENCY + PAD - 3;
   localparam logic signed [11:0] BEFORE_FIRST = -12'sd1;
 
   // Advance-cycle offsets of each lane's stages behind the capture register
@@ -57,7 +57,7 @@ module pass_control
     int offset;
     offset = 0;
     for (int j = 0; j < lane; j++) begin
-      offset = offset + (1 << j) + 4;
+      offset = offset + (1 << j) + 3;
     end
     return offset;
   endfunction
@@ -76,6 +76,7 @@ module pass_control
   logic              last_job;
   logic [10:0]       read_position;
   logic signed [11:0] sram_position;
+  logic signed [11:0] data_position;
   logic signed [11:0] capture_position;
   logic [9:0]        received;
   logic              pass_end;
@@ -85,12 +86,14 @@ module pass_control
   assign running = state == RUN;
   assign last_pass = pass_index == 3'(PASSES - 1);
 
-  // Positions of the read, the SRAM output and the capture register. Both start one before the first word, so
-  // that lane 0's twiddle for position 0, which it takes a cycle before the capture, is formed in any case.
+  // Positions of the read, the SRAM input register, the SRAM output and the capture register. All but the first
+  // start one before the first word, so that lane 0's twiddle for position 0, which it takes a cycle before the
+  // capture, is formed in any case.
   always_ff @(posedge clk) begin
     if (!reset_n || start_transform || start_last || pass_end) begin
       read_position <= '0;
       sram_position <= BEFORE_FIRST;
+      data_position <= BEFORE_FIRST;
       capture_position <= BEFORE_FIRST;
     end else begin
       if (advance_next) begin
@@ -98,7 +101,8 @@ module pass_control
         sram_position <= signed'({1'b0, read_position});
       end
       if (advance) begin
-        capture_position <= sram_position;
+        data_position <= sram_position;
+        capture_position <= data_position;
       end
     end
   end
@@ -178,28 +182,18 @@ module pass_control
       .index      (lane_twiddle[j])
     );
 
-    // The last lane's outputs are counted at its early, unregistered port
-    if (j == LANES - 1) begin : g_final
-      assign result_position = capture_position - 12'(output_offset(j) + 3);
-    end else begin : g_inner
-      assign result_position = capture_position - 12'(output_offset(j) + 4);
-    end
-
+    assign result_position = capture_position - 12'(output_offset(j) + 3);
     assign result_valid[j] = running && advance && result_position >= 0 && result_position < 12'sd1024;
     assign lane_bypass[j] = LANES == 3 && j == 2 && pass_index == 3'(TURN_PASS);
   end
 
   always_comb begin
     saturation_sum = '0;
-    for (int j = 0; j < LANES - 1; j++) begin
+    for (int j = 0; j < LANES; j++) begin
       if (result_valid[j]) begin
         saturation_sum = saturation_sum + 6'(lane_saturated[j][0]) + 6'(lane_saturated[j][1])
                          + 6'(lane_saturated[j][2]) + 6'(lane_saturated[j][3]);
       end
-    end
-    if (result_valid[LANES-1]) begin
-      saturation_sum = saturation_sum + 6'(final_saturated[0]) + 6'(final_saturated[1])
-                       + 6'(final_saturated[2]) + 6'(final_saturated[3]);
     end
   end
 
@@ -213,8 +207,8 @@ module pass_control
 
   assign receive_slot = bank_id - turn_head_source;
   assign receive_position = {receive_slot, received[6:0]};
-  assign receive_read = turn_pass && (state == RUN || state == TURN_WAIT)
-                        && {1'b0, receive_position} < read_position;
+  assign receiving = turn_pass && (state == RUN || state == TURN_WAIT);
+  assign receive_read = receiving && {1'b0, receive_position} < read_position;
   // A received word takes its SRAM ahead of the read, which then waits a cycle. The wait shifts this bank's reads
   // against the arriving words until their SRAMs differ, where the link would otherwise stall the partner too.
   assign receive_busy = write_issue && write_location[1:0] == receive_location[1:0];

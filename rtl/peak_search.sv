@@ -57,6 +57,8 @@ module peak_search
   state_t      state;
   logic [5:0]  block_index;
   logic [1:0]  rescan_cycle;
+  logic        rescan_sent;
+  logic [1:0]  rescan_sent_cycle;
   logic        rescan_loading;
   logic [1:0]  rescan_loading_cycle;
   logic [63:0] dirty;
@@ -215,11 +217,14 @@ module peak_search
       state <= IDLE;
       block_index <= '0;
       rescan_cycle <= '0;
+      rescan_sent <= 1'b0;
       rescan_loading <= 1'b0;
       request_pending <= 1'b0;
     end else begin
-      rescan_loading <= rescan_issue;
-      rescan_loading_cycle <= rescan_cycle;
+      rescan_sent <= rescan_issue;
+      rescan_sent_cycle <= rescan_cycle;
+      rescan_loading <= rescan_sent;
+      rescan_loading_cycle <= rescan_sent_cycle;
       if (report_request) begin
         request_pending <= 1'b1;
       end

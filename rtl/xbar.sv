@@ -1,11 +1,13 @@
 // Nine-port crossbar: banks 0 to 7 and port 8, the spine endpoint. Every bank port has an input and an output
-// station at the switch, and the outer banks a wire station each way. At port 8 the refine engine's request
-// register feeds the switch directly, ahead of a station shared by sequencer commands and egress credits, and
-// the capture station hands every word on.
+// station at the switch. At port 8 the refine engine's request register feeds the switch directly, ahead of a
+// station shared by sequencer commands and egress credits, and the capture station hands every word on.
 module xbar
   import gyrfalcon_pkg::*;
 #(
-  parameter logic [7:0] WIRE_STATIONS = 8'b1001_1001
+  // A set bit adds a wire station each way to that bank. None is needed, because the routed wires from the spine
+  // centre to the outer banks (0, 3, 4 and 7) fit the bank port budgets, and each would add two cycles to the bank
+  // read latency.
+  parameter logic [7:0] WIRE_STATIONS = 8'b0000_0000
 ) (
   input  logic             clk,
   input  logic             reset_n,

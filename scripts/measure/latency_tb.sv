@@ -5,6 +5,8 @@ module latency_tb;
   import gyrfalcon_pkg::*;
 
   localparam int LIMIT_CYCLES = 9;
+  // Banks in the outer columns, the farthest from the crossbar
+  localparam logic [7:0] FARTHEST_BANKS = 8'b1001_1001;
   localparam int GRID_BEATS_MAX = 16384;
   localparam int HISTORY = 1024;
   localparam int DRAIN_CYCLES = 64;
@@ -286,7 +288,7 @@ module latency_tb;
         worst_figure = worst[p];
         worst_bank = p;
       end
-      if (clean[p] > 0 && dut.u_xbar.WIRE_STATIONS[p] && worst[p] >= farthest_figure) begin
+      if (clean[p] > 0 && FARTHEST_BANKS[p] && worst[p] >= farthest_figure) begin
         farthest_figure = worst[p];
         farthest_bank = p;
       end
@@ -294,7 +296,7 @@ module latency_tb;
     if (total_clean == 0)
       stop_unmeasured("no read without contention");
     if (farthest_bank < 0)
-      stop_unmeasured("no read of a bank with wire stations");
+      stop_unmeasured("no read of an outer bank");
 
     pass = worst_figure <= LIMIT_CYCLES;
     $display("bank read latency: worst %0d cycles (bank %0d), farthest bank %0d %0d cycles, limit %0d cycles: %s",
