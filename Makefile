@@ -14,6 +14,11 @@ include tools/equiv.mk
 include scripts/check_flow.mk
 include murphi/model.mk
 
+# Steps of CI, in order; every step runs, and the summary line counts them
+TEST_STEPS := model-test function measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
+	early-bank early-gyrfalcon bank-check gyrfalcon-check check-floorplan-case check-flow-bank check-flow-gyrfalcon \
+	check-flow-case equiv-bank equiv-gyrfalcon equiv-case
+
 .PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
 
 help:
@@ -23,6 +28,15 @@ help:
 	@echo "make gyrfalcon  the top level to the assembled GDS"
 	@echo "make signoff    both levels from a clean build, the sign-off of each, and the project's own checks"
 	@echo "make measure    the project's own measurements on the finished layouts"
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
+		else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Reference model and the bench's case files
 model-test:
