@@ -302,10 +302,11 @@ Job queue
 The bank runs one job and queues up to two more in ``bank_ctrl``. A job command that arrives while two jobs are
 queued waits at the head of the ``xbi`` station, and every word behind it waits as well. During a transform those
 include the other banks' turn words, so the turn pass cannot end and the transform never finishes. The sequencer
-must therefore keep at most three jobs open in a bank, counting each job from its command to its status word. The
-next queued job starts in the cycle after the status word leaves the bank, well before a command sent in answer to
-that status word can arrive. ``bank_ctrl`` raises an assertion error when a job command reaches the head of the
-station while the queue is full, so the testbench catches a sequencer that breaks this rule.
+must therefore keep at most three jobs open in a bank, counting each job from its command to its status word. It
+keeps one, since it waits for every bank's status word before the next job command (:doc:`spec`, section
+"Scheduling"). The next queued job starts in the cycle after the status word leaves the bank, well before a command
+sent in answer to that status word can arrive. ``bank_ctrl`` raises an assertion error when a job command reaches
+the head of the station while the queue is full, so the testbench catches a sequencer that breaks this rule.
 
 Status words
 ------------
@@ -379,6 +380,10 @@ SRAM input registers, which gave the same cycle counts as the design without the
      - 1,217
      - 1,161
 
+The scratch bench's crossbar is simpler than the top's. In the top-level workload run, measured with a probe, the
+turn pass of LANES = 2 took 1,071 to 1,078 cycles without refine traffic and up to 1,444 with it (:doc:`spec`,
+section "Cycle budget").
+
 Trial synthesis of the bank alone (SS, LVT, no layout) gave the following. LANES = 2 is kept.
 
 .. list-table::
@@ -403,6 +408,14 @@ the output register that lane 0 no longer has, the bank gained 633 registers. Be
 wires to the SRAMs, so it cannot show what the registers gain in the layout. Without wires, the paths into the SRAM
 input registers have at least 122 ps of slack at SS (the address, from the turn receive's decision), and the SRAM
 pins 502 ps.
+
+The miss on ``xbo_valid`` is not a long path. The port comes straight from the ``xbo`` station's main register,
+which also feeds the station's own advance logic and the root gate's enable, and the netlist adds only the
+inverter that a flop with a QN output needs, 98 ps in all. The estimate takes the depth of the clock tree and its
+margins off a path that ends at a port and needs the word 77 ps after the registers' clock edge, so every
+``xbo_data`` bit misses by 19 ps as well. The layout's budget counts from the mean clock arrival at the registers
+instead. A routed bank with the same link port met ``xbo_valid`` with 100 ps of slack at SS and every other
+``xbo`` output with at least 44 ps, through the inverter and a port buffer.
 
 The top-level testbench then ran all eight banks on the crossbar, with grids in both buffers back to back, refine
 accesses during the turn pass (486 of them in its workload run), resets in mid-job and the gate opening on a

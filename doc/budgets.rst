@@ -44,30 +44,72 @@ Derivation
 ----------
 
 The period is 678.168 ps, less 20 ps of setup uncertainty, which leaves 658 ps for a register-to-register path
-across the pin. At SS with the 5% derate, the top's side of an input takes about:
+across the pin. The crossbar's input and output stations sit at its switch in the spine centre, about 50 um
+from the pins of the inner banks (1, 2, 5 and 6) and about 180 um from those of the outer banks (0, 3, 4 and 7).
+At SS with the 5% derate, the top's side of a bank input takes about:
 
-- 60 ps from the station's clock to its output (DFFHQNx2, LVT),
-- 40 ps of wire and one buffer from the station to the bank pin, the station being within 50 um of it,
-- 30 ps of skew between the station and the bank's port registers after balancing.
+.. list-table::
+   :header-rows: 1
 
-That is 130 ps. The bank's side takes the port buffer, up to four hold buffers for the 0 ps minimum delay
-(about 40 ps at FF, so some 90 ps at SS), the wire to the port register along the south edge and its setup, about
-170 ps in all. Together they take 300 ps of the 658, and we give each side half of the rest: 300 ps outside and
-358 ps inside. Outputs are the mirror image, with the bank's clock-to-output and the top's setup.
+   * - Part
+     - Inner banks
+     - Outer banks
+   * - station clock to output (DFFHQNx2, LVT)
+     - 60 ps
+     - 60 ps
+   * - wire and one buffer from the station to the bank pin
+     - 40 ps
+     - 100 ps
+   * - skew between the station and the bank's port registers after balancing
+     - 30 ps
+     - 30 ps
+   * - top's side
+     - 130 ps
+     - 190 ps
+
+The outer banks' wire is an estimate from the platform's figures for M4, 20.3 ohm and 0.189 fF per um, which
+make 180 um 3.7 kOhm and 34 fF. The wire alone adds about 0.38 RC, 47 ps, at its far end. A BUFx12f beside the
+station drives it in about 35 ps at SS and adds some 15 ps to the station's own delay, so the wire and its buffer
+take about 97 ps, which we count as 100.
+
+The bank's side takes the port buffer, up to four hold buffers for the 0 ps minimum delay (about 40 ps at FF, so
+some 90 ps at SS), the wire to the port register along the south edge and its setup, about 170 ps in all. An
+outer bank's input thus needs 190 + 170 = 360 ps of the 658. We give the top a round 300 ps, 110 ps more than
+the outer banks need, and the bank the other 358 ps, 188 ps more than it needs. Outputs are the mirror image,
+with the bank's clock-to-output and the top's setup.
 
 The minimum delays are 0 ps on both sides. A bank input must therefore hold against data that changes right at
 the mean clock arrival, which covers the station's shortest clock-to-output at FF (about 20 ps) with room for the
 skew. A bank output meets the top's hold with the bank's own clock-to-output.
 
-The outer banks (0, 3, 4 and 7) are the farthest from the crossbar. Their stations still sit beside their pins,
-so the long wire lies between two top registers, not across the bank pin. If it misses, the wire station that
-the specification allows goes onto that wire, and the bank budgets stay as they are.
+If a routed top misses on an outer bank's long wire, the crossbar's parameter ``WIRE_STATIONS`` adds a wire
+station each way to that bank, beside its pins. The long wire then lies between two top registers, the bank
+budgets stay as they are, and that bank's read latency rises by two cycles to nine, the specification's limit.
 
 Clock
 -----
 
-The bank's ``clk`` pin reaches its port registers through the ungated branch and the root gate. This insertion
-delay is part of the bank's timing model at each corner, as the model's clock tree path. The top's tree builder
-reads it from there and lands the clock on each bank pin early by that much, which puts the bank's port
-registers level with the top's stations. The flat timing run reads the same figure from the bank's own
-parasitics.
+The bank's ``clk`` pin reaches its port registers through the ungated branch, and its other registers through
+the root gate, all on one balanced tree. The insertion delay is part of the bank's timing model at each corner,
+as the model's clock tree path. The top's tree builder reads it from there and lands the clock on each bank pin
+early by that much, which puts the bank's port registers level with the top's registers. The bank's views also
+give the mean latency of its port registers at each corner, and the top's clock stage prints how far its own
+registers lie behind that. The flat timing run reads the same figure from the bank's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - bank port registers behind the bank's ``clk`` pin
+     - 250 ps
+     - 155 ps
+   * - top registers behind the banks' port registers
+     - 15 ps
+     - 1 ps
+
+Every top register is on that one tree, not only those at the bank pins. Lining up only the stations and
+leaving the rest of the top about 250 ps earlier fails on the paths from the stations into port 8's capture
+station and the refine engine, which have 35 to 65 ps of slack with ideal clocks. The run records of the top's
+clock structure give the trials.

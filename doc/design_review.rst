@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below comes with the case that fails, the fix that went into the
 plan or the specification, and the test or run that covers it. Findings R1 to R9 come from the first review.
-C1 to C4 come from a second reading of the plan against the requirements.
+C1 to C4 come from a second reading of the plan against the requirements. C5 to C15 come from a review of the
+design as changed since, and C16 records the change that put a register at every SRAM input.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,88 @@ C1 to C4 come from a second reading of the plan against the requirements.
      - A core-reset flag crosses to the register port, which completes the open access with data 0 and holds
        new accesses until the core is out of reset.
      - bench run ``reset_core``
+   * - C5
+     - If the sequencer sent ``OP_REBUILD`` when an extraction ends and the bank ran jobs oldest first, the
+       rebuild would sit between passes 6 and 7 and ``TRANSFORM_CYCLES`` would reach 9,390 in steady state, and
+       a stalled rebuild could take the next grid's paths.
+     - high
+     - The specification takes the sequencer's rules: one job at a time, a transform is one job, path words only
+       while no rebuild runs, ``OP_LAST_PASS`` ahead of ``OP_REBUILD``. The bank's three open jobs are a bound
+       never reached.
+     - bench runs ``workload`` and ``stalls``, the bank's job-queue assertion
+   * - C6
+     - The grid interval was not derived, and the extraction time E only in the refine engine's note.
+     - medium
+     - The cycle budget derives the transform, E (5,540 to 7,270 cycles at K = 16) with its margins, and the
+       interval (about 9,470 to 10,160 cycles at K = 16). It finds one case open: a transform that starts
+       together with the previous extraction, with no rebuild between them, waits for it, and with every path in
+       one bank ``TRANSFORM_CYCLES`` reaches 8,334.
+     - bench run ``workload`` (``transform_cycles``, ``grid_interval_cycles``, ``extraction_cycles``). The open
+       case was seen in a probe run with every path in one bank, not yet in a bench run.
+   * - C7
+     - The corner turn's 30 cycles for the last words were not derived, the bank's bench measured a turn pass
+       of 1,217 cycles, and refine traffic during the turn was not budgeted.
+     - medium
+     - Budget rows for the last words (35 to 42 cycles over a plain pass on the top level) and for refine
+       traffic (300 to 400 estimated, 366 measured). The transform measured 7,343 to 7,703 cycles.
+     - bench run ``workload`` (``transform_cycles``), probe of the turn pass
+   * - C8
+     - The interface gave ``srs_ready`` as 1 while a buffer is free or filling, but it is 0 until
+       ``CONTROL.enable`` is set and for three cycles after ``srs_last``.
+     - medium
+     - The interface states the ingest's rule.
+     - bench runs ``framing`` and ``reset_core``
+   * - C9
+     - A core reset changed ``reg_rdata`` asynchronously while ``reg_ack`` was high, through a synchronizer of
+       ``rst_n`` that gated it, so the host could take a mix of two words.
+     - medium
+     - ``reg_rdata`` comes straight from its register, cleared at a ``reg_clk`` edge once the core-reset flag is
+       seen. The interface gives the value or 0, whole, up to the fourth edge after the fall and 0 after it.
+     - bench run ``reset_core``, once its check allows the value up to the fourth edge, ``measure-xcheck``
+   * - C10
+     - Synthesis estimated ``xbo_valid`` 21 ps over its 358 ps output budget.
+     - medium
+     - None. Nothing sits between the ``xbo`` station's register and the port except the inverter after a
+       QN-only flop. The estimate charges the bank's clock tree to the port, which also puts every ``xbo_data``
+       bit 19 ps over. A routed bank with the same link port met ``xbo_valid`` with 100 ps to spare.
+     - bank layout runs (port slack at SS)
+   * - C11
+     - The scan map in the design notes still had four chains a bank and 40 ports, although a bank has over
+       8,300 flops.
+     - medium
+     - The interface holds the map: five chains a bank on bits 5p to 5p + 4, the top's ``clk`` chains on 40 to 47
+       and its ``reg_clk`` chain on 48, 49 ports. LANES = 3 would need six chains a bank.
+     - ``measure-scan``, the flow's chain check
+   * - C12
+     - The bank port budgets did not derive the outer banks' 180 um wire from the spine centre, and their split
+       of the 658 ps did not add up.
+     - low
+     - The budget derives the wire (about 100 ps, 190 of the 300 ps outside) and the split. A wire station stays
+       available through ``WIRE_STATIONS``, at nine cycles of read latency.
+     - flat timing across both levels, top layout runs
+   * - C13
+     - The specification had the first word after a closed bank gate wait a cycle, and the refine note's loop
+       table still used eight cycles of read latency.
+     - low
+     - The gate opens in the cycle in which the word sits in its boundary register. Both documents give seven
+       cycles, and the loop table was measured again.
+     - ``measure-latency``, bench run ``idle``
+   * - C14
+     - Read literally, the slot rule held slot 1 until slot 0's words had passed the crossbar, which they never do.
+     - low
+     - The count starts at slot 1 and wraps after slot 7.
+     - crossbar unit bench (``make test-xbar``), protocol model of the messages
+   * - C15
+     - The interface left open a framing error in the cycle of a write that clears it, a ``SATURATIONS`` clear in
+       the cycle of an increment, whether ``GRIDS`` counts a discarded grid, and a write open at ``reg_rst_n``.
+     - low
+     - The interface gives the RTL's outcome for each.
+     - bench runs ``framing`` (``GRIDS``) and ``reset_reg`` (open write). The bench does not reach the two
+       same-cycle cases.
+   * - C16
+     - The first routed bank missed setup by 163 ps, because the hold buffers for the SRAM's 50 ps hold landed on
+       long request-multiplexer paths.
+     - high
+     - A register beside each SRAM drives every SRAM input, the lane output register goes so that a pass still
+       writes 12 cycles after its read, and the wire stations go. The bank read latency is seven cycles.
+     - ``measure-latency``, bank layout runs

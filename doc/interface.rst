@@ -85,7 +85,20 @@ samples. Sample i (0 to 3) is in bits [32i+31:32i], with I in the low 16 bits an
 signed.
 
 An SRS grid is 4,096 beats. Beat b carries occasion b div 512, subband (b div 16) mod 32 and antennas 4 (b mod
-16) to 4 (b mod 16) + 3. ``srs_last`` marks beat 4,095. ``srs_ready`` is 1 while a buffer is free or filling.
+16) to 4 (b mod 16) + 3. ``srs_last`` marks beat 4,095.
+
+``srs_ready`` follows these rules:
+
+- It is 0 from the moment ``rst_n`` falls, and after a core reset it stays 0 until ``CONTROL.enable`` has been
+  set.
+- Once the first beat of a grid has been taken, it is 1 up to and including the next beat with ``srs_last``,
+  whatever ``CONTROL.enable`` does, also while the beats of a misplaced grid are dropped.
+- It is 0 in the three cycles after a beat with ``srs_last`` has been taken.
+- Between grids it is 1 in a cycle if, in the cycle before, ``CONTROL.enable`` was 1 and a buffer was free. A
+  buffer is free once the extraction of the grid it held has ended.
+
+A grid therefore takes at least 4,099 cycles at the input. Clearing ``CONTROL.enable`` stops the stream at the
+next grid boundary.
 
 A prediction is 512 beats in the same order over antennas and subbands, for the target slot. ``pred_last``
 marks beat 511. Predictions leave in the order in which their grids arrived. ``pred_valid`` may drop between
@@ -100,9 +113,10 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable. The device raises ``reg_ack`` with ``reg_rdata`` valid (for a read) once the access has been
-carried out in the core. The host then lowers ``reg_req``, and the device lowers ``reg_ack``. Addresses are byte
-addresses of 32-bit registers. A read of an address that is not in the map returns 0 and a write there has no
-effect.
+carried out in the core. The host then lowers ``reg_req``, and the device lowers ``reg_ack``. For a write,
+``reg_rdata`` is 0. ``reg_ack`` and ``reg_rdata`` change only after rising edges of ``reg_clk``, except that
+``reg_ack`` falls at once with ``reg_rst_n``. Addresses are byte addresses of 32-bit registers. A read of an
+address that is not in the map returns 0 and a write there has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -186,14 +200,67 @@ effect.
 ``PATHS`` and ``TARGET_SLOT`` are sampled when an extraction starts, and frozen with its page when it ends. A
 write while the design is busy therefore applies from the next extraction on.
 
+A write to ``SATURATIONS`` sets the count to the saturations that arrive in the cycle in which the write is
+carried out, so a saturation in that cycle is counted once and none is lost. A framing error in the cycle of a
+write that clears ``ERROR.framing`` leaves the bit set. ``GRIDS`` counts the grids that end on their beat 4,095
+with ``srs_last``, so a discarded grid is not counted. ``PREDICTIONS`` counts the predictions whose last beat has
+been taken on ``pred_``.
+
 Resets
 ------
 
 A core reset (``rst_n``) alone returns every core unit to idle. Grids in flight and their predictions are lost,
 a partly sent prediction is cut without ``pred_last``, and the registers return to their reset values.
 ``srs_ready`` drops as soon as ``rst_n`` falls, and neither stream moves a beat until the reset has been
-released and the design is idle. An open register access completes with ``reg_ack`` and ``reg_rdata`` of 0, a
-completed access is never repeated, and new accesses wait until the core is out of reset.
+released and the design is idle.
 
-A register port reset (``reg_rst_n``) alone lowers ``reg_ack`` and ends any open access. A write that the core
-has already carried out stays, and none is repeated. The core keeps running.
+The core reset reaches the register port through a synchronizer in the ``reg_clk`` domain, three or four rising
+edges of ``reg_clk`` after ``rst_n`` falls (with the specification's clocks). Since ``reg_rdata`` changes only
+after a rising edge, the host always takes a whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access at a core reset
+     - Outcome
+   * - acknowledged before ``rst_n`` fell, or with ``reg_ack`` rising after one of the first three rising edges
+       of ``reg_clk`` that follow the fall
+     - ``reg_rdata`` is the access's value or 0. If ``reg_ack`` is still high after the third or fourth of those
+       edges, ``reg_rdata`` changes from the value to 0 there and stays 0 until the access ends.
+   * - still open at the fourth rising edge after the fall
+     - completes with ``reg_ack`` and ``reg_rdata`` 0
+   * - made while the core is in reset
+     - waits, and is carried out once the core has left reset
+
+A write that was open when ``rst_n`` fell may or may not have been carried out before the reset, and the reset
+returns every register to its reset value in either case. A completed access is never repeated.
+
+A register port reset (``reg_rst_n``) alone lowers ``reg_ack`` and ends any open access. The core keeps running.
+A write that was open when ``reg_rst_n`` fell is carried out once or dropped, and it is never acknowledged. It is
+carried out if the port had passed it to the core, which the port does at the second rising edge of ``reg_clk``
+with ``reg_req`` high once the previous access has closed. A write that the core has carried out stays, and none
+is repeated. After the reset the port takes a new access only once it has seen ``reg_req`` low, so a host that
+keeps ``reg_req`` high through the reset must lower it first.
+
+Scan
+----
+
+In the ``shift`` mode ``scan_en`` is 1, and every chain shifts one bit at each rising edge of its clock. A chain
+holds at most 2,000 flops and never mixes clock domains. The chains are stitched after placement, so in the RTL
+every ``scan_out`` bit is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+   * - 5p to 5p + 4, for p = 0 to 7
+     - the five chains of bank p
+   * - 40 to 47
+     - the top's ``clk`` chains
+   * - 48
+     - the top's ``reg_clk`` chain
+
+The count rests on LANES = 2, at which the bank synthesizes to 9,177 flops and needs five chains of at most
+2,000. LANES = 3 gives 10,521 flops and would need six chains a bank, 57 ports in all. The top's 13,005 flops,
+nearly all on ``clk``, need seven ``clk`` chains, and the eighth leaves room.

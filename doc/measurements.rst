@@ -129,8 +129,9 @@ length and inversion of each chain, and fails on a chain that breaks, branches o
 ``cell_models.tcl`` writes models of the kit's cells from the typical Liberty, with each clock gate as a latch.
 ``scan_shift_tb.sv`` then holds ``scan_en`` at 1, runs both clocks at 5 ns from one source, and shifts a
 pseudo-random pattern through all chains at once. Each output must equal its input delayed by the traced length
-and inverted where the chain inverts. The bank has 4 chains and the top 40. The test leaves out capture and
-timing, which the sign-off command's timing checks cover in the ``shift`` mode.
+and inverted where the chain inverts. The bank has 5 chains and the top 49, 40 of them through the banks
+(:doc:`interface`, section "Scan"). The test leaves out capture and timing, which the sign-off command's timing
+checks cover in the ``shift`` mode.
 
 Failing inputs
 --------------
@@ -189,13 +190,16 @@ timing and idle power below are estimates that leave out the top's wires.
      - early layouts
    * - scan shift
      - bank 4 chains of up to 2,136 flops, top 40 chains of 88 to 2,136 flops, PASS
-     - early layouts
+     - early layouts, four chains a bank
    * - flat timing
      - setup WNS -43.1 ps, hold WNS -20.5 ps, 7,518 hold buffers at the top, FAIL
      - early layouts, no top parasitics
    * - idle power
      - 9.2% of full load (41.8 of 455.4 mW), PASS
      - early layouts, no top parasitics
+
+The scan shift ran on layouts with four chains a bank, whose longest held 2,136 flops, over the limit of 2,000.
+The bank now has five chains, and the scan shift has not been run on that map yet.
 
 Across the bank edge the flat run found setup slack of 210 ps into the banks and 153 ps out of them, and hold
 slack of 31 ps and 70 ps, so its misses lie inside the levels. While stalled, the eight banks drew 8.9 mW and the

@@ -48,15 +48,19 @@ antennas. Pass 4 also carries the corner turn, in which bank p sends delays 4q t
 crossbar. Passes 5 to 7 (phase B) take the DFT over all 64 antennas for the bank's four delays. Pass 7 also
 feeds the peak search, which keeps the largest ``|x|^2`` of each block of 32 bins.
 
-The refine engine then extracts K paths one at a time. It picks the global peak from the eight banks'
-reports, reads its 3 x 3 x 3 neighbourhood, estimates the off-grid offset and the amplitude, subtracts the
-path's kernel from the 27 bins, and waits for new reports from the banks it wrote. Each path goes into the
-path table. When the extraction ends, its page is frozen and the lanes of every bank rebuild their 256
-samples of the predicted channel. The egress gathers them in output order and sends them on the ``pred_``
-stream.
+The refine engine then extracts K paths one at a time. It picks the global peak from the eight banks' reports,
+reads its 3 x 3 x 3 neighbourhood, estimates the off-grid offset and the amplitude, subtracts the path's kernel
+from the 27 bins, and waits for new reports from the banks it wrote. Each path goes into the path table. When the
+extraction ends, its page is frozen, and once the lanes are free, in steady state after the next grid's transform,
+the lanes of every bank rebuild their 256 samples of the predicted channel. The egress gathers them in output order
+and sends them on the ``pred_`` stream.
 
 Cycle budget
 ------------
+
+The limit of 8,192 cycles applies to the transform of one grid. The table gives its parts for LANES = 2. The
+figures were measured with a probe on the testbench's workload run, on its first grid, which meets no refine
+traffic.
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +69,107 @@ Cycle budget
      - Cycles (LANES = 2)
    * - Passes 1 to 7, 1,024 words each
      - 7,168
-   * - Pipeline fill at six pass boundaries, at most 24 each
-     - 144
+   * - Lane pipeline after the last read of each pass, 12 cycles a pass
+     - 84
    * - Last words of the corner turn
-     - about 30
-   * - Transform, total
-     - about 7,350, limit 8,192
-   * - Rebuild, larger of 256 K / LANES and 1,024
-     - 2,048 at K = 16
+     - 42
+   * - Commands and status words between the sequencer and the banks
+     - 49
+   * - Transform without refine traffic
+     - 7,343
+   * - Refine traffic during the corner turn
+     - up to about 400
+   * - Wait for the previous grid's extraction before the last pass
+     - none in steady state
+   * - Transform, measured in the workload run
+     - 7,343 to 7,703, limit 8,192
 
-The fill of a grid takes 4,096 cycles at one beat a cycle, so the transform sets the grid interval.
+A pass ends when the lanes have written back its last word, 12 cycles after its last read (:doc:`bank`, SRAM
+conflicts). The turn pass ends only when the bank has also written the 896 words it receives. The banks take
+every command one cycle apart, from bank 0 to bank 7, so bank 0 waits seven cycles for its last partner, and a
+received word passes the sender's output queue and ``xbo`` register, two crossbar stations and the ``xbi``
+register before it is written. The turn pass therefore took 35 cycles (bank 7) to 42 cycles (bank 0) longer
+than a plain pass of 1,036. The commands and status words are ``OP_TRANSFORM`` on its way to bank 0 (6 cycles),
+the last ``STATUS_PASSES_DONE`` on its way to the sequencer and ``OP_LAST_PASS`` back to bank 0 (19), and the last
+pass's final block, status word and peak report (24).
+
+Refine words go into a bank ahead of turn words, and each cancellation write holds the bank's ``xbi`` station
+for two more cycles while its word is read and merged. A path whose traffic lands in a bank during its turn pass
+thus holds back the words that the bank receives by about 140 cycles (27 reads, 55 or 56 write-back words and
+two cycles for each of 27 writes), and through the slot rule it holds back the other banks too. A turn pass of
+1,100 to 1,450 cycles meets three or four paths, and we estimate 300 to 400 cycles for them. In the workload run,
+one path's traffic in each of banks 0, 1 and 7 made the turn pass 1,444 cycles long instead of 1,078, and the
+transform 7,703 cycles.
+
+Extraction
+~~~~~~~~~~
+
+An extraction of K paths takes E = K x P plus a few cycles, where P is the time from one pick to the next. P is
+about 161 cycles plus the bank's report time R (:doc:`refine`, section "Loop latency"), 346 to 454 cycles in the
+workload run. It is 454 when all 27 bins of the path lie in one bank. At K = 16, E lies between 5,540 and 7,270
+cycles. The workload run measured 6,614, and a probe run on a grid of sixteen paths, each in one bank, gave
+7,263.
+
+An extraction starts once its grid's last pass has ended and the previous grid's ``OP_REBUILD`` has gone out, and
+it must end before the next grid's last pass can start. In steady state it runs beside the previous grid's
+rebuild and passes 1 to 6 of the next grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Time for the extraction (cycles)
+     - Longest extraction at K = 16 (cycles)
+     - Margin (cycles)
+   * - previous rebuild at K = 16
+     - 2,450 + 6,276 = 8,726
+     - 7,270
+     - 1,456
+   * - previous rebuild at K of 8 or less
+     - 1,058 + 6,276 = 7,334
+     - 7,270
+     - 64
+   * - no rebuild in between
+     - 6,276
+     - 7,270
+     - -994
+
+The last case arises after the lanes have run out of work, for the first grid after a reset or after a gap in
+the input. If the next grid is full when that grid's last pass ends, its transform starts together with the
+extraction, with no rebuild in between, and its last pass waits for the extraction. ``TRANSFORM_CYCLES`` counts
+the wait. With K = 16 and every path in one bank the last pass waited 670 cycles, and the transform took 8,334
+cycles, over the limit. This case is open (:doc:`design_review`, C6).
+
+Grid interval
+~~~~~~~~~~~~~
+
+For each grid the lanes run a transform and the rebuild of the grid before, so in steady state these two jobs
+set the grid interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles (LANES = 2)
+   * - Transform
+     - 7,343 to 7,703
+   * - Rebuild, the larger of 256 K / LANES and 1,024, plus its start and last row
+     - 1,058 at K = 1, 2,125 at K = 16
+   * - Refine traffic at port 8 during the rebuild
+     - up to about 330
+   * - Grid interval at K = 16
+     - about 9,470 to 10,160, 9,588 measured
+   * - Grid interval at K of 8 or less
+     - about 8,400 to 9,090
+
+In steady state the next grid's extraction runs beside the rebuild, and its words take port 8 ahead of the
+rebuild words and the egress's credits. At K = 16 that made the rebuild 2,445 to 2,456 cycles long instead of
+2,125. The fill of a grid takes at least 4,099 cycles at one beat a cycle (:doc:`interface`) and starts when an
+extraction frees its buffer. After that extraction ends, the lanes still run the next last pass (1,066 cycles)
+and a rebuild, so the fill ends first when the extraction's margin in the table above is at least 4,100 cycles
+less the last pass and the rebuild, about 590 cycles at K = 16. At a constant K the margins are larger (1,456
+cycles at K = 16 and about 3,700 at K = 8), so the lanes set the interval. After K rises from 8 or less to 16,
+the lanes can wait up to about 850 cycles for a fill.
 
 Internal links
 --------------
@@ -155,9 +250,9 @@ Commands
      - none
      - Scans the blocks written since the last report again and sends a new peak report
 
-The bank runs whole jobs, oldest first, and a job stalls only on back-pressure. A transform and a rebuild are
-lane jobs. Refine reads and cancellation writes are served between SRAM accesses of a job at any time, since
-they go to the other buffer.
+The bank runs its jobs in the order of their commands, each to its end, and a job stalls only on back-pressure.
+A transform and a rebuild are lane jobs. Refine reads and cancellation writes are served between SRAM accesses of
+a job at any time, since they go to the other buffer.
 
 Refine traffic
 ~~~~~~~~~~~~~~
@@ -169,20 +264,26 @@ let refine reads and the corner turn block each other. At the bank's ``xbo`` reg
 then reports and status, then turn and rebuild words. At the crossbar, words from port 8 go first into a bank,
 and refine responses and reports go first into port 8.
 
-A cancellation write is an access word with bit 63 set followed by a data word with the new sample. After
-its last write to a bank, the refine engine sends that bank ``OP_REPORT``.
+A cancellation write is an access word with bit 63 set followed by a data word with the new sample. Port 8
+sends nothing else to the bank in between, but turn words from other banks may arrive between the two, so the
+bank holds the address until the data word comes. After its last write to a bank, and after that write's data
+word, the refine engine sends that bank ``OP_REPORT``.
 
 Corner turn
 ~~~~~~~~~~~
 
 Pass 4 runs in slots. In slot s (0 to 7), bank p reads the 128 words bound for bank p+s (mod 8) and sends them,
-and receives 128 words from bank p-s (mod 8). Slot 0 is the bank's own block and stays local. A received word
-is written into a word that the same slot has already read. It waits in the bank's ``xbi`` station while that
-word is still unread or its SRAM is busy in that cycle.
+and receives 128 words from bank p-s (mod 8). Slot 0 is the bank's own block and stays local. Link words carry
+no index, so the bank counts the words it receives in each slot, taking the slot from the source (bank number
+minus source, mod 8). The k-th word received in slot s is written into the k-th word that the bank read in
+slot s. A received word waits at the head of the ``xbi`` station while that word is still unread, or while the
+pass's write-back uses its SRAM in that cycle. Otherwise it takes its SRAM ahead of the pass's read, which then
+waits a cycle together with the lanes.
 
 Each crossbar output into a bank admits turn words of slot s+1 only after all 128 words of slot s have passed
-it. It knows a word's slot from its source (slot = destination - source, mod 8). Without this rule, banks that
-drift apart under refine traffic can deadlock: two banks still exchanging slot 4 while their partners have
+it. It knows a word's slot from its source. Its count starts at slot 1, since slot 0 never crosses the crossbar,
+and after the 128th word of slot 7 it starts again at slot 1 for the next grid's turn. Without this rule, banks
+that drift apart under refine traffic can deadlock. Two banks still exchanging slot 4 while their partners have
 entered slot 5 each hold a slot-5 word in ``xbi`` whose target is unread, and neither can send its slot-4
 words. Refine traffic is exempt from the rule.
 
@@ -190,26 +291,44 @@ Rebuild and egress
 ~~~~~~~~~~~~~~~~~~
 
 Bank p sends its rebuild samples in output order (subband, then antennas 8p to 8p+7), two to a word, only
-while it holds credits. The egress keeps a reorder buffer of one subband row (64 samples, 32 words), gives
-each bank a credit of four words for its share of the row, and returns credits as the row's beats leave on
-``pred_``. A rebuild word therefore never waits in port 8's capture register, and a stalled ``pred_`` output
-never holds refine traffic.
+while it holds credits. The egress keeps a reorder buffer of one subband row (64 samples, 32 words). After a
+core reset it gives each bank a credit of four words, its share of one row, and it gives bank p four more each
+time bank p's share of a row has left the buffer on ``pred_``. It does so for the last row of a rebuild as
+well, and the bank keeps that credit for the next rebuild, so a bank never holds more than its share of one
+row. A rebuild word therefore never waits in port 8's capture register, and a stalled ``pred_`` output never
+holds refine traffic.
 
 Scheduling
 ~~~~~~~~~~
 
-The sequencer tracks the two buffers (free, filling, full, transforming, searched) and the jobs. A buffer is
-free once its grid's extraction has ended, and only a free buffer is filled. It sends ``OP_TRANSFORM`` when a
-buffer is full and the lanes are idle, and ``OP_LAST_PASS`` once every bank has sent ``STATUS_PASSES_DONE``
-and the previous grid's extraction has ended, because there is one set of block maxima. The refine engine
-starts when all eight banks have reported. When the extraction ends, the sequencer sends the frozen page's
-paths and ``OP_REBUILD`` to every bank. ``transform_cycles`` is the number of cycles from ``OP_TRANSFORM`` to
-the last ``STATUS_TRANSFORM_DONE`` of a grid.
+The sequencer tracks the two buffers (free, filling, full, transforming, searched) and the lane jobs. A buffer
+is free once its grid's extraction has ended, and only a free buffer is filled. The lanes of all banks run one
+job at a time, and the sequencer sends the next job command only when all eight banks have sent the status word
+of the last one. A transform is one job, ``OP_TRANSFORM`` (passes 1 to 6) and then ``OP_LAST_PASS``, so a rebuild
+that becomes due in between waits for its end. The sequencer checks these rules in this order, one decision a
+cycle:
 
-The sequencer never sends a bank a job command (``OP_TRANSFORM``, ``OP_LAST_PASS``, ``OP_REBUILD``) while that
-bank has three jobs open, counting each job from its command to its status word. A bank queues two jobs behind
-the one it runs, and a further job command would wait at the head of the ``xbi`` station and hold the turn words
-of a running transform behind it.
+#. ``OP_LAST_PASS``, once every bank has sent ``STATUS_PASSES_DONE`` and the previous grid's extraction has
+   ended, because there is one set of block maxima.
+#. The frozen page's paths (``OP_PATH_GEOMETRY`` and ``OP_PATH_AMPLITUDE`` for each path, to every bank), once
+   an extraction has ended and no rebuild is running, since a bank keeps one set of paths. They may go while a
+   transform runs.
+#. ``OP_REBUILD`` with the frozen K and target slot, once the paths have been sent and the lanes are idle.
+#. ``OP_TRANSFORM`` for a full buffer, once the lanes are idle and no rebuild is pending, because a pending
+   rebuild belongs to the older grid. With both buffers full, the one filled first goes first.
+
+When grid N+1 is already being transformed as grid N's extraction ends, as it is in steady state, the rebuild of
+grid N runs after that transform, not inside it, and ``TRANSFORM_CYCLES`` never includes a rebuild. The refine
+engine starts on a searched buffer once the previous grid's ``OP_REBUILD`` has gone out, because the end of the new
+extraction freezes the other page. ``TRANSFORM_CYCLES`` counts from the cycle in which ``OP_TRANSFORM`` is issued
+to the cycle of the last ``STATUS_TRANSFORM_DONE``. It includes the wait for the previous grid's extraction before
+``OP_LAST_PASS`` (section "Cycle budget").
+
+Since the sequencer waits for every bank's status word, a bank never has more than one job open, counting each
+job from its command to its status word. The bank's limit of three open jobs, the running one and two in its
+queue, is therefore a bound that is never reached. A job command that found the queue full would wait at the
+head of the ``xbi`` station and hold the turn words of a running transform behind it, so the bank raises an
+assertion error if one does (:doc:`bank`, section "Job queue").
 
 Bank read latency
 -----------------
@@ -236,10 +355,12 @@ Bank read latency
    * - 7
      - refine capture register (port 8 output station)
 
-The chain is seven cycles for every bank, against the limit of nine. Cycle 3 is the bank's SRAM input
-register, since every SRAM input is driven straight from a register beside its SRAM. The wires from the spine
-centre to the outer banks (0, 3, 4 and 7) fit the bank port budgets, so the crossbar has no wire stations.
-Nothing else may be added inside the peak, refine and cancel loop.
+The chain is seven cycles for every bank, against the limit of nine, also for the first read after the bank's
+root clock gate has closed. Cycle 3 is the bank's SRAM input register, since every SRAM input is driven straight
+from a register beside its SRAM. The wires from the spine centre to the outer banks (0, 3, 4 and 7) fit the bank
+port budgets (:doc:`budgets`), so the crossbar has no wire stations. Its parameter ``WIRE_STATIONS`` can still
+add one each way to a bank, at two cycles of latency, which would make that bank's chain nine cycles. Nothing
+else may be added inside the peak, refine and cancel loop.
 
 Clocks and resets
 -----------------
@@ -258,5 +379,6 @@ deepest bank reset stage.
 In each bank, a root clock gate stops the bank's tree when the bank has no work, with unit gates below it.
 The boundary stations (fill, ``xbi``, the ``xbo`` stop register), the reset pipeline register and the gate's
 enable sit on a short ungated branch ahead of it. The gate opens while reset is asserted or any boundary
-register holds a valid word, so the first word waits one cycle in its boundary register. It closes only with
-no job, empty stations and no pending report.
+register holds a valid word. The gate's enable register loads from the boundary inputs at the same edge as the
+boundary registers, so the gate is open in the cycle in which the first word sits in its boundary register, and
+that word waits no extra cycle. The gate closes only with no job, empty stations and no pending report.

@@ -40,7 +40,7 @@ Spine units
      - ``reg_port``
      - The ``reg_clk`` side of the register port and the crossing into ``clk``
    * - ``u_core_reset_sync``, ``u_srs_reset_sync``, ``u_pred_reset_sync``, ``u_reg_reset_sync``,
-       ``u_reg_core_reset_sync``, ``u_reset_release``
+       ``u_reset_release``
      - ``reset_sync``, ``reset_release``
      - Reset synchronizers and the release order
 
@@ -61,21 +61,22 @@ stays high while a grid is open on the input side, that is from its first beat u
 also while the beats of a misplaced grid are dropped. At a grid boundary it rises only when ``CONTROL.enable``
 is set and a buffer is free. After a beat with ``srs_last`` it stays low for three cycles, so that the count
 and the sequencer's buffer states have taken the grid in before the next grid's first beat is taken. A grid
-therefore costs at least 4,099 cycles at the input, well under the transform's interval.
+therefore costs at least 4,099 cycles at the input, well under the grid interval that the lanes set (:doc:`spec`,
+section "Cycle budget").
 
 With ``enable`` cleared, the stream stalls at the next grid boundary. Beats are not taken and dropped there.
 
 Crossbar
 --------
 
-Every bank port has an input station and an output station at the switch, and nothing else between the switch
-and the bank. The parameter ``WIRE_STATIONS`` can add a wire station each way to any bank, but it is off for
-all of them. The routed wires from the spine centre to the outer banks (0, 3, 4 and 7), about 180 um, fit the
-bank port budgets of 300 ps outside the bank each way, and each wire station would add two cycles to the bank
-read latency. The input station holds the destination decoded to one request bit for each output, so the switch
-compares no port numbers. Port 8's input station for refine traffic is the refine engine's own request
-register, which drives the switch directly, and its capture station is the refine capture register. These are
-cycles 0 and 7 of the latency table.
+Every bank port has an input station and an output station at the switch, and nothing else between the switch and
+the bank. The parameter ``WIRE_STATIONS`` can add a wire station each way to any bank, but it is off for all of
+them. The wires from the spine centre to the outer banks (0, 3, 4 and 7), about 180 um, take about 190 ps of the
+300 ps that the bank port budgets leave outside the bank (:doc:`budgets`), and a wire station each way would add
+two cycles to the bank read latency. The input station holds the destination decoded to one request bit for each
+output, so the switch compares no port numbers. Port 8's input station for refine traffic is the refine engine's
+own request register, which drives the switch directly, and its capture station is the refine capture register.
+These are cycles 0 and 7 of the latency table.
 
 The switch is the logic between the input stations and the output stations, and takes one cycle. Each input
 head goes to the one output it names, and an output grants at most one head a cycle.
@@ -202,10 +203,10 @@ between waits for it. The rules, in the order the sequencer checks them:
 #. ``OP_TRANSFORM`` for a full buffer, once the lanes are idle and no rebuild is pending, because a pending
    rebuild always belongs to the older grid. With both buffers full, the one completed first goes first.
 
-Every command goes to banks 0 to 7 in turn. The refine engine starts on a searched buffer once the previous
-page's paths have been sent, because the end of the new extraction freezes the other page. ``TRANSFORM_CYCLES``
-counts from the cycle in which ``OP_TRANSFORM`` is issued to the cycle of the last ``STATUS_TRANSFORM_DONE``,
-the wait for the previous extraction included.
+Every command goes to banks 0 to 7 in turn. The refine engine starts on a searched buffer once the previous grid's
+``OP_REBUILD`` has gone out, because the end of the new extraction freezes the other page. ``TRANSFORM_CYCLES``
+counts from the cycle in which ``OP_TRANSFORM`` is issued to the cycle of the last ``STATUS_TRANSFORM_DONE``, the
+wait for the previous extraction included.
 
 Resets
 ------
@@ -249,53 +250,36 @@ new access starts only after the acknowledge has been seen low. The read data st
 from the end of the access to the next one, so the ``reg_clk`` side never samples them while they change.
 
 A core reset sets a flag on the ``clk`` side that holds until the ``clk`` side sees the request low. While the
-``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0 and starts no new one.
-The ``clk`` side carries out no request while the flag stands, so a request left from before the reset is
-never carried out a second time.
+``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read data of
+an access that is already acknowledged, and starts no new one. The ``clk`` side carries out no request while the
+flag stands, so a request left from before the reset is never carried out a second time.
 
-The flag reaches the ``reg_clk`` side only two ``reg_clk`` edges after the ``clk`` side has entered reset, and an
-access that the host sees acknowledged after ``rst_n`` has fallen is still open by the interface's rule. So
-``reg_rdata`` is also gated by ``u_reg_core_reset_sync``, a synchronizer of ``rst_n`` in the ``reg_clk`` domain
-whose output falls asynchronously with ``rst_n``. ``reg_rdata`` reads 0 from the moment ``rst_n`` falls until two
-``reg_clk`` edges after it rises.
+The flag is set at the second ``clk`` edge after ``rst_n`` falls and reaches the ``reg_clk`` side through a
+two-stage synchronizer, so that side acts at the third or fourth rising edge of ``reg_clk`` after the fall. Until
+then an access that the ``clk`` side finished before its reset can still be acknowledged with its value. The read
+data come straight from their register, which changes only at a ``reg_clk`` edge, so the host never takes a mix
+of the value and 0.
 
 After a ``reg_rst_n`` reset the ``reg_clk`` side waits until it has seen ``reg_req`` low, sampled from the
 first reset edge on, and the acknowledge low. A host that keeps ``reg_req`` high through the reset must
 therefore lower it before its next access. The ``clk`` side finishes an access whose request was withdrawn
-while it ran without raising the acknowledge.
+while it ran without raising the acknowledge, so a write that had reached it is carried out once.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Outcome
-   * - Core reset, access open
-     - ``reg_ack`` with ``reg_rdata`` 0. A write may or may not have been carried out before the reset, and the
-       reset returns every register to its reset value in either case.
-   * - Core reset, access completed but not yet acknowledged on ``reg_clk``
-     - ``reg_ack`` with ``reg_rdata`` 0, and the access is not repeated
-   * - Core reset, access raised during it
-     - waits, and is carried out once the core has left reset
-   * - ``reg_rst_n`` reset, access open
-     - ``reg_ack`` falls at once. A write already carried out stays, none is repeated.
-   * - ``reg_rst_n`` reset, ``reg_req`` raised during it after being low
-     - carried out after the reset
-
-Two ``reg_rst_n`` pulses that leave the port no ``reg_clk`` edge out of reset in between count as one reset.
-The crossing assumes that ``clk`` is faster than ``reg_clk``, as the specification's clocks are, so the ``clk``
-side sees every level of the request that lasts a ``reg_clk`` cycle.
+The outcomes at the port are those of :doc:`interface`, section "Resets". Two ``reg_rst_n`` pulses that leave the
+port no ``reg_clk`` edge out of reset in between count as one reset. The crossing assumes that ``clk`` is faster
+than ``reg_clk``, as the specification's clocks are, so the ``clk`` side sees every level of the request that
+lasts a ``reg_clk`` cycle.
 
 Registers
 ~~~~~~~~~
 
-A write of ``PATHS`` above 16 stores 16. A write to ``SATURATIONS`` clears the count up to its cycle and keeps
-the saturations of that cycle. A framing error in the cycle of a write that clears ``ERROR.framing`` leaves
-the bit set. Reads of the path table borrow the refine engine's index port in the cycles in which the
-sequencer is not loading a path, so such a read can take a cycle longer. ``SATURATIONS`` counts the refine
-engine's saturations, which arrive registered one cycle late.
+The register rules are in :doc:`interface`. ``SATURATIONS`` adds the refine engine's count and each bank's job
+count from its status word, both registered for a cycle first, so a clearing write loads the saturations that
+arrive in its cycle. Reads of the path table borrow the refine engine's index port in the cycles in which the
+sequencer is not loading a path, so such a read can take a cycle longer.
 
 Scan
 ----
 
-Bank p takes ``scan_in[4p+3:4p]`` and drives ``scan_out[4p+3:4p]``. Bits 32 to 39 are the top's own chains,
-stitched after placement, so the RTL ties their outputs low. Bit 39 is the ``reg_clk`` chain.
+The scan map is in :doc:`interface`, section "Scan". The top's own nine chains are stitched after placement, so
+the RTL ties their outputs low.

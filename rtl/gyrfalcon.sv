@@ -35,7 +35,6 @@ module gyrfalcon
   logic             srs_port_enable;
   logic             pred_port_enable;
   logic             register_reset_n;
-  logic             register_read_enable;
   logic [7:0]       bank_reset_n;
   logic             spine_reset_n;
 
@@ -145,13 +144,6 @@ module gyrfalcon
     .clk         (reg_clk),
     .reset_in_n  (reg_rst_n),
     .reset_out_n (register_reset_n)
-  );
-
-  // The core reset in the reg_clk domain clears the read data at the register port as soon as rst_n falls
-  reset_sync u_reg_core_reset_sync (
-    .clk         (reg_clk),
-    .reset_in_n  (rst_n),
-    .reset_out_n (register_read_enable)
   );
 
   reset_release u_reset_release (
@@ -547,7 +539,6 @@ module gyrfalcon
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
     .reg_reset_n       (register_reset_n),
-    .read_data_enable  (register_read_enable),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

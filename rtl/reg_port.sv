@@ -1,11 +1,11 @@
 // Register port. The reg_clk side takes an access from the host and hands it to the clk side with a four-phase
 // request and acknowledge through synchronizers, while the address, data and read data wait in registers that
 // only change between accesses. A core reset raises a flag that the clk side holds until it sees the request
-// low, so the reg_clk side ends an open access with read data 0 and starts none while the flag stands.
+// low, so the reg_clk side ends an open access with read data 0, clears the read data of an acknowledged one and
+// starts none while the flag stands.
 module reg_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
-  input  logic        read_data_enable,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -84,19 +84,22 @@ module reg_port (
           end
         end
         HOST_BUSY: begin
-          if (acknowledge_seen) begin
-            host_state <= HOST_DONE;
-            request <= 1'b0;
-            ack <= 1'b1;
-            read_data <= access_read_data;
-          end else if (core_reset_seen) begin
+          if (core_reset_seen) begin
             host_state <= HOST_DONE;
             request <= 1'b0;
             ack <= 1'b1;
             read_data <= '0;
+          end else if (acknowledge_seen) begin
+            host_state <= HOST_DONE;
+            request <= 1'b0;
+            ack <= 1'b1;
+            read_data <= access_read_data;
           end
         end
         HOST_DONE: begin
+          if (core_reset_seen) begin
+            read_data <= '0;
+          end
           if (!request_in) begin
             host_state <= HOST_CLOSING;
             ack <= 1'b0;
@@ -123,11 +126,10 @@ module reg_port (
     end
   end
 
-  // reg_ack falls with the asynchronously asserted reset synchronizer. The read data read 0 from the moment a
-  // core reset starts, through a synchronizer of the core reset in this domain, because the flag below reaches
-  // this side only a few reg_clk cycles later and an access acknowledged in between counts as open.
+  // reg_ack falls with the asynchronously asserted reset synchronizer. reg_rdata comes straight from its register,
+  // so that a core reset can change it only at a reg_clk edge and the host never takes a mix of two words.
   assign reg_ack = ack && reg_reset_n;
-  assign reg_rdata = read_data & {32{read_data_enable}};
+  assign reg_rdata = read_data;
 
   sync_bit u_acknowledge_sync (
     .clk      (reg_clk),
