@@ -2,10 +2,14 @@ include = "signoff/bank.limits.toml"
 design = "designs/bank.json"
 patience = 3
 
+# Layout results; -D build=FOLDER judges a copy of them
+[vars]
+build = "build"
+
 [files]
-synth = "build/bank/synth/synth.v"
-def = "build/bank/finish/final.def"
-gds = "build/bank/finish/final.gds"
+synth = "$build/bank/synth/synth.v"
+def = "$build/bank/finish/final.def"
+gds = "$build/bank/finish/final.gds"
 
 [[mode]]
 name = "func"

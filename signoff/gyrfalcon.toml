@@ -2,10 +2,14 @@ include = "signoff/gyrfalcon.limits.toml"
 design = "designs/gyrfalcon.json"
 patience = 4
 
+# Layout results; -D build=FOLDER judges a copy of them
+[vars]
+build = "build"
+
 [files]
-synth = "build/gyrfalcon/synth/synth.v"
-def = "build/gyrfalcon/finish/final.def"
-gds = "build/gyrfalcon/finish/final.gds"
+synth = "$build/gyrfalcon/synth/synth.v"
+def = "$build/gyrfalcon/finish/final.def"
+gds = "$build/gyrfalcon/finish/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "bank"
-lef = "build/bank/views/bank.lef"
-gds = "build/bank/finish/final.gds"
-lib = { slow = "build/bank/views/bank_SS.lib", typical = "build/bank/views/bank_TT.lib", fast = "build/bank/views/bank_FF.lib" }
+lef = "$build/bank/views/bank.lef"
+gds = "$build/bank/finish/final.gds"
+lib = { slow = "$build/bank/views/bank_SS.lib", typical = "$build/bank/views/bank_TT.lib", fast = "$build/bank/views/bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
