@@ -13,9 +13,11 @@ include scripts/measure/measure.mk
 include tools/equiv.mk
 include scripts/check_flow.mk
 include murphi/model.mk
+include tools/tests.mk
+include tests/tests.mk
 
 # Steps of CI, in order; every step runs, and the summary line counts them
-TEST_STEPS := model-test function measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
+TEST_STEPS := model-test cases function test-xbar measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
 	early-bank early-gyrfalcon bank-check gyrfalcon-check check-floorplan-case check-flow-bank check-flow-gyrfalcon \
 	check-flow-case equiv-bank equiv-gyrfalcon equiv-case
 
@@ -44,6 +46,7 @@ model-test:
 
 cases:
 	$(PYTHON) tests/cases/generate.py --check
+	$(PYTHON) tests/cases/generate_protocol.py --check
 
 # Bench, coverage and mutants; each run of the sign-off command gets its own folder
 function:

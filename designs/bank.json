@@ -82,7 +82,8 @@
       "+test=framing +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_reg +seed=7",
-      "+test=idle +seed=8"
+      "+test=idle +seed=8",
+      "+test=turn +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,14 +35,16 @@ design as changed since, and C16 records the change that put a register at every
      - high
      - The rebuild stalls on back-pressure. The egress has a one-row reorder buffer and grants credits. Refine
        traffic has priority at port 8.
-     - bench runs ``k`` and ``stalls``, protocol model of the messages
+     - bench run ``stalls`` (a K = 1 rebuild beside the next extraction with ``pred_ready`` low), protocol model
+       of the messages
    * - R4
      - During a turn, refine reads reach a bank whose ``xbo`` holds a turn word for a trailing partner. If the
        bank stops ``xbi`` until ``xbo`` frees, both banks and then the crossbar stop for good.
      - high
      - Refine reads are answered from a response queue as deep as the read credits, and ``xbi_stop`` never
        follows ``xbo``.
-     - protocol model of the messages, bench run ``workload``
+     - protocol model of the messages, bench run ``turn``, crossbar unit bench (response queue with ``xbo``
+       held)
    * - R5
      - A scaled butterfly of 32,767 and -32,768 gives 32,768, and opposite full-scale corners give a Q of
        46,340 after the twiddle. Both wrap to the opposite sign.
@@ -86,7 +88,8 @@ design as changed since, and C16 records the change that put a register at every
        word in ``xbi`` whose target is unread, and neither can send its slot-4 words.
      - high
      - A crossbar output into a bank admits turn words of slot s+1 only after all words of slot s have passed.
-     - protocol model of the messages (deadlock found without the rule, none with it)
+     - protocol model of the messages (deadlock found without the rule, none with it), bench run ``turn``,
+       crossbar unit bench
    * - C3
      - After a core reset in mid-grid the estimator sends the rest of the old grid, and an ingest that only
        counts beats stays misaligned for good.

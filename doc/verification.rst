@@ -4,7 +4,9 @@ Verification
 The top-level testbench ``gyrfalcon_tb`` (tb/gyrfalcon_tb.sv) drives ``gyrfalcon`` through its ports only and
 checks every output against the reference model's cases in tests/cases/. It was written from the specification
 and the model, not from the RTL. The SRAM macro and the clock-gate cell run as the behavioural models
-tb/fakeram_256x64.sv and tb/ICGx2_ASAP7_75t_L.sv. tests/bench.f lists the sources for a local build.
+tb/fakeram_256x64.sv and tb/ICGx2_ASAP7_75t_L.sv. tests/bench.f lists the sources for a local build. A unit
+bench of the crossbar and one bank, tests/xbar_tb.sv, covers the link rules that the ports of the top cannot
+pin down (see the section on the unit bench below).
 
 Structure
 ---------
@@ -22,7 +24,8 @@ depends on ``+seed`` so that the two clocks drift against each other. Four proce
      - ``clk``
      - Sends stream segments of the cases, with idle cycles between beats where a run asks for them, and holds
        each beat until ``srs_ready`` takes it. A segment that ends on ``srs_last`` after exactly 4,096 beats is
-       an accepted grid and queues its expected prediction.
+       an accepted grid and queues its expected prediction. In the ``turn`` run a grid holds back its last beat
+       until the observer has seen the previous grid's extraction start.
    * - Prediction sink
      - ``clk``
      - Drives ``pred_ready`` (always, at random, or low for long stretches) and compares every beat with the
@@ -30,12 +33,15 @@ depends on ``+seed`` so that the two clocks drift against each other. Four proce
    * - Register host
      - ``reg_clk``
      - Carries out four-phase accesses from a queue and records the data, the times of request and
-       acknowledge, and whether a reset cut the access.
+       acknowledge, and whether a reset cut the access. While ``reg_req`` is low it drives changing values on
+       ``reg_we``, ``reg_addr`` and ``reg_wdata``, which the interface leaves free then.
    * - Observer
      - register port
      - Polls ``STATUS``. Each change of ``STATUS.page`` marks the end of an extraction. The observer then writes
        ``PATHS`` and ``TARGET_SLOT`` for the next grid, while the current page is being rebuilt, and reads the
-       frozen page (``PATH_COUNT`` and path entries) to compare it with the model.
+       frozen page (``PATH_COUNT`` and path entries) to compare it with the model. It keeps the first cycle of
+       the poll before each start and end of an extraction and the last cycle of the poll that saw it, which
+       bound the event from both sides.
 
 The next extraction cannot end less than one last pass (1,024 cycles) after the previous one, so the settings
 always land before the next grid's extraction starts, and a page read of up to 13 accesses finishes while the
@@ -53,7 +59,10 @@ Checks in every run
   is taken then. No prediction beat moves while ``rst_n`` is low.
 - ``reg_ack`` is 0 one picosecond after ``reg_rst_n`` falls and at every ``reg_clk`` edge while it is low.
 - Every register access is acknowledged within 400 ``reg_clk`` cycles, and ``reg_ack`` falls within 400 cycles
-  of ``reg_req``. Read data is never unknown.
+  of ``reg_req``. Read data is never unknown, and a write is acknowledged with ``reg_rdata`` 0.
+- ``reg_ack`` and ``reg_rdata`` change only at rising edges of ``reg_clk``, except that ``reg_ack`` falls with
+  ``reg_rst_n``. While ``reg_ack`` stays high past the fourth rising edge of ``reg_clk`` after ``rst_n`` fell,
+  for an access made before the fall, ``reg_rdata`` is 0.
 - Every register holds its reset value after the first reset (``CONTROL`` 0, ``PATHS`` 16, ``TARGET_SLOT``
   0x0800, ``ID``, and 0 elsewhere, the path table included).
 - ``GRIDS`` and ``PREDICTIONS`` equal the bench's own counts at the end of a run, and 200 cycles after the last
@@ -73,7 +82,8 @@ the cases are read from tests/cases/. A local build and run look like this::
   verilator --binary --timing -Wno-fatal -j 4 --top-module gyrfalcon_tb -f tests/bench.f --Mdir build/bench/rtl
   build/bench/rtl/Vgyrfalcon_tb +test=workload +seed=1 +period_ns=0.678168
 
-The eight runs below take 29,000 to 81,000 cycles each and about 20 seconds together on the RTL in Verilator.
+The nine runs below take 30,000 to 82,000 cycles each and about 30 seconds together on the RTL in a local
+Verilator build with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +101,26 @@ The eight runs below take 29,000 to 81,000 cycles each and about 20 seconds toge
      - R2, R4, R8, throughput
      - workload, single
    * - ``stalls``
-     - Four grids at K = 16, 1, 16 and 1, with a quarter of the SRS cycles idle and one gap of 700 cycles per
+     - Four grids at K = 1, 16, 16 and 1, with a quarter of the SRS cycles idle and one gap of 700 cycles per
        grid, ``pred_ready`` high 70% of the cycles and low for 800 to 3,000 cycles from each extraction start,
-       so that a K = 16 rebuild is held while the next extraction runs.
-     - R3, ``pred_ready`` low for any time without loss
+       so that a K = 16 rebuild is held while the next extraction runs. The K = 1 grid comes first, so its
+       rebuild waits for the second grid's transform and then runs at full rate beside the second extraction.
+       ``pred_ready`` is held low from that extraction's start until it has ended. The run fails unless that
+       extraction started before the K = 1 prediction was complete, a ``STATUS`` poll showed it beside a
+       rebuild, and it ended within 12,000 cycles with ``pred_ready`` still low.
+     - R3 and its counterexample, ``pred_ready`` low for any time without loss
      - workload, single, quarter
+   * - ``turn``
+     - Two episodes from idle, each two grids at K = 16 whose paths lie in the delays of banks p and p + 4
+       alone: banks 2 and 6 followed by banks 1 and 5, then bank 6 alone followed by banks 2 and 6. Every refine read and cancellation of the first grid lands on the two slot-4 partners while the
+       second grid's turn pass runs, which is the slot rule's counterexample. The second grid holds its last
+       beat until the first extraction has started, so its turn pass cannot start before 3,072 cycles (passes
+       1 to 3) after that beat. Its turn pass also ends at least 3,072 cycles (passes 5 to 7) before its own
+       extraction starts, which comes after the first extraction has ended. The run checks from the
+       ``STATUS`` polls that this window lies inside the first extraction, and prints it. Predictions, pages
+       and ``SATURATIONS`` (rail values in bank 5's antennas) against the model.
+     - Slot rule, R4, rescan of written blocks
+     - pairs
    * - ``k``
      - ``PATHS`` written with 17 and 31 reads back 16, reset values, unmapped addresses read 0 and ignore
        writes. Then K = 1, K = 16 and K = 0 back to back (K = 0 gives 512 beats of zeros and
@@ -119,7 +144,8 @@ The eight runs below take 29,000 to 81,000 cycles each and about 20 seconds toge
      - misplaced, single, quarter
    * - ``reset_core``
      - ``rst_n`` alone at eight points of a register access (1 to 25 ns after ``reg_req``): the open access is
-       acknowledged with data 0, an access made during the reset is acknowledged only after it, an access in
+       acknowledged, with its value or 0 if ``reg_ack`` is seen by the fourth rising edge of ``reg_clk`` after
+       the fall and with 0 after it, an access made during the reset is acknowledged only after it, an access in
        the first ``reg_clk`` cycle after it reads the reset value, and a write cut by the reset is not
        repeated. Then ``rst_n`` in mid-fill (the estimator goes on with the rest of the grid, which must be
        discarded with ``ERROR.framing``), in the turn pass, in mid-extraction and in mid-gather. After each, the
@@ -128,10 +154,12 @@ The eight runs below take 29,000 to 81,000 cycles each and about 20 seconds toge
      - R7, C3, C4
      - workload
    * - ``reset_reg``
-     - ``reg_rst_n`` alone at eight points of a ``PATHS`` write: the first access after the reset, in its first
-       ``reg_clk`` cycle, reads the old or the new value (the new one if the write completed), and a later
-       write is not overwritten by a repeat. Then four register port resets while two grids run, with the
-       observer repeating its cut accesses; the core's results are unaffected.
+     - ``reg_rst_n`` alone at 16 points of a ``PATHS`` write (0.7 to 24 ns after ``reg_req``): ``PATHS`` then
+       holds the old or the new value (the new one if the write completed). The first access after the reset,
+       in its first ``reg_clk`` cycle, is a read of ``PATHS`` or, every other time, a write of ``TARGET_SLOT``,
+       which must take effect without changing ``PATHS``. A later write is not overwritten by a repeat. Then four
+       register port resets while two grids run, with the observer repeating its cut accesses; the core's
+       results are unaffected.
      - R7
      - workload
    * - ``idle``
@@ -167,14 +195,94 @@ The ``workload`` run prints these lines.
 
 Every run also prints ``cycles``, its length.
 
+Protocol counterexamples
+------------------------
+
+Each counterexample of the protocol models has a test. At the top level the bench sees the links only through
+the ports and the ``STATUS`` polls, so the unit bench takes the cases that need a link held at a chosen state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Counterexample
+     - Test
+     - Evidence that the case was reached
+   * - Corner turn without the slot rule
+     - ``turn``: the first grid's refine reads and cancellations go to banks 2 and 6 alone during the second
+       grid's turn pass. ``xbar_tb``: 127 slot-1 words reach bank 0, four slot-2 words from bank 6 are
+       offered, and they must wait while port 8's words to bank 0 and bank 0's slot-1 words to bank 1 pass.
+     - ``turn`` prints the window of the turn pass and checks it against the extraction. ``xbar_tb`` checks
+       that bank 6's input station stops.
+   * - Bank that holds a read while ``xbo`` is full (R4)
+     - ``turn``: a whole extraction of 16 paths, 27 reads and 27 writes each, in bank 6 alone or in banks 2 and
+       6 by turns, spans the second grid's turn pass, so the slot-4 partners take reads while the other
+       trails. ``xbar_tb``: eight reads reach a bank whose ``xbo_stop`` is held.
+     - as above, and ``xbi_stop`` never rises in ``xbar_tb``
+   * - Response queue shorter than the credits
+     - ``xbar_tb``: ``READ_CREDITS`` reads with ``xbo_stop`` held for 60 cycles, then all eight responses in
+       tag order with their bins and the written samples, and three more rounds with ``xbo_stop`` random
+     - no response leaves while ``xbo_stop`` is held, and one waits at ``xbo``
+   * - Egress without credits (R3)
+     - ``stalls``: the K = 1 rebuild at full rate beside the next extraction, with ``pred_ready`` low throughout
+     - a ``STATUS`` poll with extracting and rebuilding set before the K = 1 prediction is complete
+   * - Received word that ignores the write-back's SRAM, and read and write-back on one SRAM
+     - the bank's own assertion of one request per SRAM and cycle, which fails any run of either bench
+     - every run with a turn pass, ``turn`` with banks that drift apart
+   * - Station stop taken from the present fill
+     - ``xbar_tb``: every output that sees stop must keep its word, and no word may be lost or repeated under
+       random stops
+     - stops of 10% to 66% at the eight outputs
+
+The top level cannot show which slot a given burst of reads meets. The ``turn`` run shows that the second
+grid's whole turn pass lies inside the first extraction, during which the refine engine reads and writes the
+two banks in bursts of 27 words about every 400 cycles.
+
+Unit bench
+----------
+
+``xbar_tb`` (tests/xbar_tb.sv, sources in tests/xbar.f) holds the crossbar and, beside it, one bank (bank 5)
+with the SRAM and clock-gate models. It drives both at their ports only, from the link rules of the
+specification. ``make test-xbar`` runs it in the four-state simulator with seeds 1, 2 and 3, and fails unless
+each log ends with ``BENCH PASS``. It is not part of the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - What it does and checks
+   * - slot order
+     - The case of the table above, then the 128th slot-1 word, after which the four slot-2 words follow.
+   * - two turns
+     - Every bank sends its 7 x 128 turn words twice, in slot order, with 20% idle cycles, 4% words to port 8
+       among them and 300 words from the refine engine, the sequencer and the egress to random banks. Each
+       output must take all 128 words of slot s before any of slot s + 1, in order and from the right source,
+       and start again at slot 1 after slot 7. Every port 8 word arrives once and in order per unit and bank.
+   * - priorities
+     - With bank 3's output stopped and full, a turn word, a command and a refine word wait for it. The refine
+       word goes first, then the command, then the turn word. Four words offered to port 8 in one cycle put the
+       response and the report ahead of the rebuild word and the status word.
+   * - response queue
+     - Eight cancellation writes to bank 5 (two of the bins share an SRAM word), then four rounds of eight reads
+       as in the table above.
+
+Each check was seen to fail on a bad input: senders that ignore stop lose words and break the order, a
+receiver model that ends a slot after 127 words fails the slot-order check, and a ninth read beyond the credits
+gives nine responses. At the top level, the ``turn`` check failed when a third grid was chained (that grid
+could fill only after the first extraction had ended, so its turn pass could outlast the second extraction),
+and the ``stalls`` checks fail when the K = 1 grid comes second. The check that ``reg_ack`` and ``reg_rdata``
+change only at ``reg_clk`` edges fails on the earlier register port, which cleared its read data with the
+asynchronously asserted core reset.
+
 Not checked
 -----------
 
 - Scan. ``scan_en`` is held at 0 and ``scan_out`` is not compared, since its value depends on the stitching.
-- The internal links, stations and the bank command set, except through their effect at the ports. The link
-  protocol and the corner turn are model-checked separately.
-- ``STATUS`` bits other than ``extracting`` and ``page``, except at the end of a run and during a fill gap.
+- The internal links, stations and the bank command set, except through their effect at the ports and in the
+  unit bench. The link protocol and the corner turn are model-checked separately.
+- ``STATUS`` bits other than ``extracting``, ``rebuilding`` and ``page``, except at the end of a run and during
+  a fill gap.
 - Path table entries above K, whose value the interface leaves open.
-- A rebuild at K below 8 that overlaps an extraction. The rebuild of a grid occupies the lanes, and the next
-  grid's buffer cannot be filled and transformed before the short extraction of a K = 1 grid ends, so the
-  bench has not found a way to reach this case at the ports.
+- The bank's job queue beyond one job, which the sequencer never fills at the top level, and the unit bench
+  sends the bank no job.

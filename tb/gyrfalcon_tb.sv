@@ -27,6 +27,7 @@ module gyrfalcon_tb;
   localparam logic [31:0] TARGET_SLOT_RESET = 32'h0000_0800;
 
   localparam int STATUS_EXTRACTING = 2;
+  localparam int STATUS_REBUILDING = 3;
   localparam int STATUS_PAGE = 4;
 
   // Design under test
@@ -173,8 +174,14 @@ module gyrfalcon_tb;
   real core_reset_fall_ns = 0.0;
   real core_reset_rise_ns = 0.0;
 
+  // Rising edges of reg_clk since rst_n last fell, counted by the register host
+  int reg_edges_after_fall = 0;
+  real fourth_edge_ns = 0.0;
+  real reg_edge_ns = 0.0;
+
   always @(negedge rst_n) begin
     core_reset_fall_ns = $realtime;
+    reg_edges_after_fall = 0;
     if (core_armed) begin
       #0.001;
       check(srs_ready === 1'b0, $sformatf("srs_ready is %b 1 ps after rst_n fell, expected 0", srs_ready));
@@ -226,6 +233,7 @@ module gyrfalcon_tb;
     int gap_percent;
     int long_gap_at;
     int long_gap;
+    int last_beat_after;
   } srs_job_t;
 
   srs_job_t srs_jobs[$];
@@ -244,6 +252,15 @@ module gyrfalcon_tb;
   int pending_predictions[$];
   longint unsigned grid_last_cycle[$];
   longint unsigned first_beat_cycle = 0;
+
+  // A job may hold its last beat until the observer has seen a number of extraction starts, so that the
+  // grid's transform starts at a known point of the previous grid's extraction
+  int extraction_starts = 0;
+
+  function automatic bit last_beat_held();
+    return source_job.last_beat_after > 0 && source_index == source_job.count - 1
+           && extraction_starts < source_job.last_beat_after;
+  endfunction
 
   function automatic int source_gap_before(input int index);
     if (index == source_job.long_gap_at)
@@ -292,7 +309,7 @@ module gyrfalcon_tb;
         source_index = 0;
         source_gap = source_gap_before(0);
       end
-      if (source_active && source_gap == 0) begin
+      if (source_active && source_gap == 0 && !last_beat_held()) begin
         source_valid = 1'b1;
         source_data = stream_word[source_job.first + source_index][127:0];
         source_last = stream_word[source_job.first + source_index][128];
@@ -415,6 +432,11 @@ module gyrfalcon_tb;
   int host_timeout = 400;
 
   always @(posedge reg_clk) begin : host
+    reg_edge_ns = $realtime;
+    if (reg_edges_after_fall < 1000)
+      reg_edges_after_fall++;
+    if (reg_edges_after_fall == 4)
+      fourth_edge_ns = $realtime;
     if (reg_armed && $isunknown(reg_ack))
       fail("reg_ack is unknown");
     if (!reg_rst_n) begin
@@ -452,16 +474,22 @@ module gyrfalcon_tb;
           if (reg_ack === 1'b1) begin
             host_result.rdata = reg_rdata;
             host_result.ack_ns = $realtime;
+            if (host_we && reg_rdata !== 32'h0)
+              fail($sformatf("write to 0x%03h acknowledged with reg_rdata 0x%08h, expected 0", host_addr, reg_rdata));
             host_req = 1'b0;
             host_wait = 0;
             host_state = HOST_WAIT_RELEASE;
           end else if (++host_wait == host_timeout) begin
-            fail($sformatf("register access to 0x%03h had no reg_ack after %0d reg_clk cycles", reg_addr,
+            fail($sformatf("register access to 0x%03h had no reg_ack after %0d reg_clk cycles", host_addr,
                            host_timeout));
             finish_run();
           end
         end
         HOST_WAIT_RELEASE: begin
+          if (reg_ack === 1'b1 && host_result.request_ns < core_reset_fall_ns && reg_edges_after_fall > 4
+              && reg_rdata !== 32'h0)
+            fail($sformatf("reg_rdata is 0x%08h with reg_ack high %0d reg_clk edges after rst_n fell, expected 0",
+                           reg_rdata, reg_edges_after_fall));
           if (reg_ack === 1'b0) begin
             reg_results.push_back(host_result);
             reg_completed++;
@@ -476,21 +504,52 @@ module gyrfalcon_tb;
     end
   end
 
+  // With reg_req low the other inputs carry changing values, which the device must ignore
+  int unsigned idle_random = 5;
+
   always @(negedge reg_clk) begin
+    idle_random = next_random(idle_random);
     reg_req <= host_req;
-    reg_we <= host_we;
-    reg_addr <= host_addr;
-    reg_wdata <= host_wdata;
+    if (host_req) begin
+      reg_we <= host_we;
+      reg_addr <= host_addr;
+      reg_wdata <= host_wdata;
+    end else begin
+      reg_we <= idle_random[0];
+      reg_addr <= idle_random[13:2];
+      reg_wdata <= idle_random ^ 32'h5A5A_C3C3;
+    end
+  end
+
+  // reg_ack and reg_rdata change only at rising edges of reg_clk, except that reg_ack falls with reg_rst_n
+  always @(reg_ack or reg_rdata) begin
+    if (reg_armed && $realtime != reg_edge_ns && !(reg_rst_n === 1'b0 && reg_ack === 1'b0))
+      fail($sformatf("reg_ack or reg_rdata changed %0.3f ns after a reg_clk edge (reg_ack %b, reg_rdata 0x%08h)",
+                     $realtime - reg_edge_ns, reg_ack, reg_rdata));
   end
 
   // Observer state, used by the page checks and the plans
   bit observer_abort = 1'b0;
   bit observer_running = 1'b0;
   bit stall_on_extraction = 1'b0;
-  int extraction_starts = 0;
   int extraction_ends = 0;
   longint unsigned extraction_start_cycle[$];
   longint unsigned extraction_end_cycle[$];
+
+  // Bounds of each extraction's start and end in the current plan, from the STATUS polls around them: the
+  // first cycle of the previous poll and the last cycle of the poll that saw the change
+  longint unsigned start_earliest[$];
+  longint unsigned start_latest[$];
+  longint unsigned end_earliest[$];
+  longint unsigned end_latest[$];
+
+  // A K = 1 rebuild held by pred_ready while the next extraction runs
+  bit hold_after_single = 1'b0;
+  int held_extraction = -1;
+  bit held_rebuild_seen = 1'b0;
+  bit held_extraction_ended = 1'b0;
+  longint unsigned held_from = 0;
+  longint unsigned held_until = 0;
 
   // Register accesses from the test
   bit retry_aborted = 1'b0;
@@ -662,6 +721,8 @@ module gyrfalcon_tb;
   int plan[$];
   int plan_gap_percent = 0;
   int plan_long_gap = 0;
+  bit plan_hold_last = 1'b0;
+  int plan_grid_base = 0;
   bit full_page_reads = 1'b0;
 
   function automatic srs_job_t segment_job(input int segment);
@@ -672,6 +733,7 @@ module gyrfalcon_tb;
     job.gap_percent = plan_gap_percent;
     job.long_gap_at = (plan_long_gap > 0) ? test_range(1, segment_count[segment] - 1) : -1;
     job.long_gap = plan_long_gap;
+    job.last_beat_after = 0;
     return job;
   endfunction
 
@@ -732,35 +794,59 @@ module gyrfalcon_tb;
   // settings once an extraction has ended, and checks each frozen page.  The next extraction cannot end
   // sooner than a last pass (1,024 cycles) later, which bounds the read-out below.
 
-  task automatic observe(input int grids);
+  task automatic observe(input int grids, input int first_prediction);
     logic [31:0] status;
     logic [31:0] after;
     bit page;
     bit extracting;
     longint unsigned deadline;
+    longint unsigned poll_begin;
+    longint unsigned previous_begin;
     observer_running = 1'b1;
     reg_read(REG_STATUS, status);
     page = status[STATUS_PAGE];
     extracting = status[STATUS_EXTRACTING];
     deadline = cycle + 40000;
+    previous_begin = cycle;
     while (extraction_ends < grids && !observer_abort) begin
+      poll_begin = cycle;
       reg_read(REG_STATUS, status);
       if (observer_abort)
         break;
       if (status[STATUS_EXTRACTING] && !extracting) begin
         extraction_starts++;
         extraction_start_cycle.push_back(cycle);
+        start_earliest.push_back(previous_begin);
+        start_latest.push_back(cycle);
         if (stall_on_extraction)
           ready_low_until = cycle + longint'(test_range(800, 3000));
+        if (hold_after_single && held_extraction < 0 && extraction_starts >= 2
+            && expect_paths[plan[extraction_starts - 2]] == 1
+            && predictions_done == first_prediction + extraction_starts - 2) begin
+          held_extraction = extraction_starts - 1;
+          held_from = cycle;
+          ready_low_until = '1;
+        end
       end
       extracting = status[STATUS_EXTRACTING];
+      if (held_extraction >= 0 && !held_extraction_ended && extraction_ends == held_extraction
+          && status[STATUS_EXTRACTING] && status[STATUS_REBUILDING])
+        held_rebuild_seen = 1'b1;
       if (status[STATUS_PAGE] != page) begin
         int ended;
         ended = extraction_ends;
         extraction_ends++;
         extraction_end_cycle.push_back(cycle);
+        end_earliest.push_back(previous_begin);
+        end_latest.push_back(cycle);
         page = status[STATUS_PAGE];
         deadline = cycle + 40000;
+        if (ended == held_extraction) begin
+          held_extraction_ended = 1'b1;
+          held_until = cycle;
+          check(pred_ready === 1'b0, "pred_ready rose before the held extraction ended");
+          ready_low_until = cycle + longint'(test_range(100, 400));
+        end
         if (ended + 1 < plan.size() && !observer_abort)
           apply_settings(plan[ended + 1]);
         check_page(plan[ended], full_page_reads || ended + 1 == grids, $sformatf("grid %0d", ended));
@@ -768,6 +854,7 @@ module gyrfalcon_tb;
         if (!observer_abort)
           check(after[STATUS_PAGE] == page, $sformatf("grid %0d: the frozen page changed while it was read", ended));
       end
+      previous_begin = poll_begin;
       if (cycle > deadline) begin
         fail($sformatf("no extraction ended within 40000 cycles (%0d of %0d seen)", extraction_ends, grids));
         break;
@@ -796,7 +883,12 @@ module gyrfalcon_tb;
     observer_abort = 1'b0;
     extraction_starts = 0;
     extraction_ends = 0;
+    start_earliest.delete();
+    start_latest.delete();
+    end_earliest.delete();
+    end_latest.delete();
     plan_beats_base = beats_taken;
+    plan_grid_base = grid_last_cycle.size();
     first_prediction = predictions_done;
     deadline = cycle + longint'(timeout_cycles);
     plan.delete();
@@ -808,7 +900,7 @@ module gyrfalcon_tb;
       apply_settings(plan[0]);
     fork
       if (grids > 0)
-        observe(grids);
+        observe(grids, first_prediction);
       begin
         if (!plan_jobs_pushed) begin
           int queued;
@@ -817,8 +909,13 @@ module gyrfalcon_tb;
             if (!back_to_back && segment_grid[plan_segments[i]] >= 0)
               while (extraction_ends < queued && cycle < deadline && !plan_abort)
                 @(posedge clk);
-            if (!plan_abort)
-              srs_jobs.push_back(segment_job(plan_segments[i]));
+            if (!plan_abort) begin
+              srs_job_t job;
+              job = segment_job(plan_segments[i]);
+              if (plan_hold_last && job.expectation >= 0)
+                job.last_beat_after = queued;
+              srs_jobs.push_back(job);
+            end
             if (segment_grid[plan_segments[i]] >= 0)
               queued++;
           end
@@ -967,7 +1064,8 @@ module gyrfalcon_tb;
   endtask
 
   // Stalls: gaps on srs_valid, pred_ready at 70%, and pred_ready low for long stretches from each
-  // extraction start, at K = 16 and K = 1
+  // extraction start.  The first grid has K = 1, so its rebuild waits for the second grid's transform and
+  // runs at full rate beside the second extraction, through which pred_ready is held low.
   task automatic run_stalls();
     int workload;
     int single;
@@ -981,10 +1079,66 @@ module gyrfalcon_tb;
     plan_long_gap = 700;
     ready_percent = 70;
     stall_on_extraction = 1'b1;
-    plan_segments = {grid_segment(workload, 0), grid_segment(single, 0), grid_segment(workload, 1),
+    hold_after_single = 1'b1;
+    plan_segments = {grid_segment(single, 0), grid_segment(workload, 0), grid_segment(workload, 1),
                      grid_segment(quarter, 0)};
     run_plan(1'b1, 85000);
     check_counters(4, 4, "stalls");
+    check(held_extraction == 1,
+          "the second extraction started after the K = 1 grid's prediction, so the stall was not reached");
+    check(held_rebuild_seen, "STATUS never showed the K = 1 rebuild beside the next extraction");
+    check(held_extraction_ended && held_until - held_from < 12000,
+          $sformatf("the extraction beside the held K = 1 rebuild took %0d cycles with pred_ready low",
+                    held_until - held_from));
+    $display("stall with pred_ready low: extraction %0d ran from cycle %0d to %0d beside the K = 1 rebuild",
+             held_extraction, held_from, held_until);
+  endtask
+
+  // Turn: grids whose paths lie in banks p and p + 4 alone, each extraction overlapping the next grid's
+  // turn pass.  Each grid after the first holds its last beat until the previous extraction has started.
+  // The next grid's turn pass then starts at least 3,072 cycles (passes 1 to 3) after that beat.  It also
+  // ends at least 3,072 cycles (passes 5 to 7) before that grid's own extraction starts, which in turn
+  // starts after the previous extraction has ended.  Both bounds are taken from the STATUS polls.
+  task automatic check_turn_overlap(input int grid);
+    longint unsigned last_beat;
+    longint signed earliest_turn;
+    longint signed latest_turn_end;
+    last_beat = grid_last_cycle[plan_grid_base + grid + 1];
+    earliest_turn = longint'(last_beat) + 3072;
+    latest_turn_end = longint'(start_latest[grid + 1]) - 3072;
+    $display("turn overlap: extraction %0d from cycle %0d..%0d to %0d..%0d, grid %0d last beat %0d, %s %0d to %0d",
+             grid, start_earliest[grid], start_latest[grid], end_earliest[grid], end_latest[grid], grid + 1,
+             last_beat, "its turn pass within", earliest_turn, latest_turn_end);
+    check(longint'(start_latest[grid]) <= earliest_turn,
+          $sformatf("extraction %0d may have started after grid %0d's turn pass began", grid, grid + 1));
+    check(latest_turn_end <= longint'(end_earliest[grid]),
+          $sformatf("grid %0d's turn pass may have ended after extraction %0d", grid + 1, grid));
+  endtask
+
+  task automatic run_turn();
+    int pairs;
+    longint total;
+    watchdog_cycles = 95000;
+    load_case("pairs", pairs);
+    configure();
+    total = 0;
+    plan_hold_last = 1'b1;
+    for (int episode = 0; episode < 2; episode++) begin
+      if (episode == 0)
+        plan_segments = {grid_segment(pairs, 0), grid_segment(pairs, 1)};
+      else
+        plan_segments = {grid_segment(pairs, 2), grid_segment(pairs, 0)};
+      run_plan(1'b1, 45000);
+      if (start_latest.size() == 2 && end_earliest.size() == 2 && grid_last_cycle.size() == plan_grid_base + 2)
+        check_turn_overlap(0);
+      else
+        fail($sformatf("turn episode %0d did not see two extractions and two grids", episode));
+      foreach (plan[i])
+        total += expect_saturations[plan[i]];
+    end
+    plan_hold_last = 1'b0;
+    reg_expect(REG_SATURATIONS, total[31:0], "SATURATIONS after the four grids");
+    check_counters(4, 4, "turn");
   endtask
 
   // K: writes above 16 and unmapped addresses, then K = 1, 16 and 0 back to back
@@ -1138,12 +1292,23 @@ module gyrfalcon_tb;
         end
       join
       check(!open_result.aborted, "an access open at a core reset was cut");
-      if (open_result.ack_ns > core_reset_fall_ns)
-        check(open_result.rdata === 32'h0,
-              {$sformatf("%s open when rst_n fell %0.1f ns after reg_req (reg_ack seen %0.1f ns after the fall): ",
-                         access_kind, core_reset_fall_ns - open_result.request_ns,
-                         open_result.ack_ns - core_reset_fall_ns),
-               $sformatf("reg_rdata 0x%08h, expected 0", open_result.rdata)});
+
+      // Acknowledged by the fourth reg_clk edge after the fall: the value or 0, later: 0
+      if (open_result.ack_ns > core_reset_fall_ns) begin
+        logic [31:0] value;
+        value = write ? 32'h0 : TARGET_SLOT_RESET;
+        if (open_result.ack_ns <= fourth_edge_ns + 0.001)
+          check(open_result.rdata === 32'h0 || open_result.rdata === value,
+                {$sformatf("%s open when rst_n fell %0.1f ns after reg_req, acknowledged by the fourth reg_clk edge: ",
+                           access_kind, core_reset_fall_ns - open_result.request_ns),
+                 $sformatf("reg_rdata 0x%08h, expected 0x%08h or 0", open_result.rdata, value)});
+        else
+          check(open_result.rdata === 32'h0,
+                {$sformatf("%s open when rst_n fell %0.1f ns after reg_req (reg_ack seen %0.1f ns after the fall): ",
+                           access_kind, core_reset_fall_ns - open_result.request_ns,
+                           open_result.ack_ns - core_reset_fall_ns),
+                 $sformatf("reg_rdata 0x%08h, expected 0", open_result.rdata)});
+      end
       if (held) begin
         check(held_result.ack_ns > core_reset_rise_ns,
               $sformatf("an access made in core reset was acknowledged %0.1f ns before rst_n rose",
@@ -1260,36 +1425,56 @@ module gyrfalcon_tb;
     watchdog_cycles = 45000;
     load_case("workload", workload);
     configure();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       logic [31:0] attempt;
       logic [31:0] next;
+      logic [31:0] slot_value;
+      logic [31:0] paths_seen;
+      bit other_address;
       previous_paths = written_paths;
-      attempt = 1 + i;
-      next = 9 + i;
+      attempt = 1 + i % 8;
+      next = 9 + i % 8;
+      slot_value = 32'h0300 + i;
+      other_address = (i % 2) == 1;
       fork
         reg_access(1'b1, REG_PATHS, attempt, open_result);
         begin
           wait (reg_req === 1'b1);
-          #(0.7 + 3.1 * i);
+          #(0.7 + 1.55 * i);
           reg_rst_n = 1'b0;
           wait_reg_cycles(3 + i % 3);
           #(1.3);
           reg_rst_n = 1'b1;
-          reg_access(1'b0, REG_PATHS, '0, first_result);
+          if (other_address)
+            reg_access(1'b1, REG_TARGET_SLOT, slot_value, first_result);
+          else
+            reg_access(1'b0, REG_PATHS, '0, first_result);
         end
       join
       check(!first_result.aborted, "the first access after a register port reset was cut");
+
+      // The first access after the reset goes to another address every other time, so that a cut write
+      // carried out late, or at the new access's address, shows in either register
+      if (other_address) begin
+        written_target_slot = slot_value;
+        reg_read(REG_PATHS, paths_seen);
+        reg_expect(REG_TARGET_SLOT, slot_value,
+                   "TARGET_SLOT written in the first reg_clk cycle after a register port reset");
+      end else begin
+        paths_seen = first_result.rdata;
+      end
       if (open_result.aborted)
-        check(first_result.rdata === previous_paths || first_result.rdata === attempt,
-              $sformatf("PATHS after a write cut by reg_rst_n: 0x%08h, expected %0d or %0d", first_result.rdata,
+        check(paths_seen === previous_paths || paths_seen === attempt,
+              $sformatf("PATHS after a write cut by reg_rst_n: 0x%08h, expected %0d or %0d", paths_seen,
                         previous_paths, attempt));
       else
-        check(first_result.rdata === attempt,
-              $sformatf("PATHS after a completed write: 0x%08h, expected %0d", first_result.rdata, attempt));
+        check(paths_seen === attempt,
+              $sformatf("PATHS after a completed write: 0x%08h, expected %0d", paths_seen, attempt));
       reg_write(REG_PATHS, next);
       reg_expect(REG_PATHS, next, "PATHS written after a register port reset");
       wait_cycles(60);
       reg_expect(REG_PATHS, next, "PATHS 60 cycles later (a cut write must not be repeated)");
+      reg_expect(REG_TARGET_SLOT, written_target_slot, "TARGET_SLOT 60 cycles after a register port reset");
     end
 
     // Resets of the register port while grids run; the observer repeats its cut accesses
@@ -1351,6 +1536,7 @@ module gyrfalcon_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
+      "turn": run_turn();
       "k": run_k();
       "edges": run_edges();
       "framing": run_framing();
