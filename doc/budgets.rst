@@ -91,10 +91,10 @@ Clock
 
 The bank's ``clk`` pin reaches its port registers through the ungated branch, and its other registers through
 the root gate, all on one balanced tree. The insertion delay is part of the bank's timing model at each corner,
-as the model's clock tree path. The top's tree builder reads it from there and lands the clock on each bank pin
-early by that much, which puts the bank's port registers level with the top's registers. The bank's views also
-give the mean latency of its port registers at each corner, and the top's clock stage prints how far its own
-registers lie behind that. The flat timing run reads the same figure from the bank's own parasitics.
+as the model's clock tree path, and the bank's views also give the mean latency of its port registers at each
+corner. The top's clock stage drives the bank pins on an H along the spine and puts a delay ahead of the tree
+of its own registers, so that these lie level with the bank's port registers, and it prints how far they lie
+behind them. The flat timing run reads the same figures from the bank's own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +103,15 @@ registers lie behind that. The flat timing run reads the same figure from the ba
      - SS
      - FF
    * - bank port registers behind the bank's ``clk`` pin
-     - 250 ps
-     - 155 ps
+     - 245 ps
+     - 148 ps
    * - top registers behind the banks' port registers
-     - 15 ps
-     - 1 ps
+     - 16 ps
+     - -8 ps
 
-Every top register is on that one tree, not only those at the bank pins. Lining up only the stations and
-leaving the rest of the top about 250 ps earlier fails on the paths from the stations into port 8's capture
-station and the refine engine, which have 35 to 65 ps of slack with ideal clocks. The run records of the top's
-clock structure give the trials.
+The figures are those of the layout run M7. The top's tree sets its registers 15 ps behind the banks' port
+registers at SS. They come out 8 ps ahead at FF, because the top's delay buffers slow down more from FF to SS
+than the bank's tree, which holds gates and longer wires. Every top register is on that one tree, not only those
+at the bank pins. Lining up only the stations and leaving the rest of the top about 250 ps earlier fails on the
+paths from the stations into port 8's capture station and the refine engine, which have 35 to 65 ps of slack
+with ideal clocks. The run records of the top's clock structure give the trials.

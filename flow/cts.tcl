@@ -18,10 +18,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The tree's wires are priced as M5, the layer that carries its trunks, instead of the platform's average.
+# The tree's wires are priced as M5, the layer that carries its trunks, instead of the platform's average. A level
+# with a clock structure of its own builds it in its clock script.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -max_skew $clock_max_skew
+if {[file exists $flow/$level/clock.tcl]} {
+    source $flow/$level/clock.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+        -max_skew $clock_max_skew
+}
 
 # Each SRAM gets a buffer of its own beside the driver of the nearest register leaf, fed from the same net, so that
 # its clock passes the same cells as that register's at every corner. Only nets that the SRAM's own clock net

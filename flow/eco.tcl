@@ -7,22 +7,36 @@ file mkdir $build/eco
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 # Edits
-global_route -start_incremental
-foreach script [lsort [glob -nocomplain $root/eco/$level/*.tcl]] {
-    puts "eco: $script"
-    source $script
+# Each script in eco/LEVEL edits the routed database, and what changed is routed again.
+set top_routing [lindex [split $signal_layers -] 1]
+set edits [lsort [glob -nocomplain $root/eco/$level/*.tcl]]
+if {[llength $edits]} {
+    global_route -start_incremental
+    foreach script $edits {
+        puts "eco: $script"
+        source $script
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
 }
 
-# Repair
-repair_design
-repair_paths $setup_margin narrow
-detailed_placement
-check_placement
-global_route -end_incremental
-
-# Routing of what changed
-set top_routing [lindex [split $signal_layers -] 1]
-detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing
+# Repair on extracted wires
+# Rounds of repair, routing and extraction, each taken back if it ends worse, where the router offers that;
+# else one round of repair and incremental routing.
+if {[info commands ::hook_routed_repair] ne ""} {
+    hook_routed_repair $hold_margin $extraction_rules \
+        [list -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing]
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_paths $setup_margin narrow
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing
+}
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 stage_report eco

@@ -8,6 +8,8 @@ FLOW_BUILD ?= $(abspath $(or $(BUILD),$(FLOW_ROOT)/build))
 KIT := /opt/orfs/flow/platforms/asap7
 
 LEVELS := bank gyrfalcon
+RTL_DIR ?= $(FLOW_ROOT)/rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 LAYOUT_STAGES := place cts route eco finish
 BANK_VIEWS_DIR := $(FLOW_BUILD)/bank/views
 
@@ -23,15 +25,16 @@ result_finish = $(FLOW_BUILD)/$(1)/finish/final.odb
 # Inputs of each stage
 flow_settings = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/common.tcl $(FLOW_DIR)/settings/$(1).tcl \
 	$(FLOW_ROOT)/constraints/$(1)_func.sdc $(PNR_HOOKS) $(TOOLS_DIR)/tools.mk
-block_views = $(if $(filter gyrfalcon,$(1)),$(BANK_VIEWS_DIR)/bank.lef $(BANK_VIEWS_DIR)/bank_slow.lib \
-	$(BANK_VIEWS_DIR)/bank_fast.lib)
-inputs_synth = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(FLOW_ROOT)/constraints/$(1)_func.sdc \
+block_views = $(if $(filter gyrfalcon,$(1)),$(BANK_VIEWS_DIR)/bank.lef $(BANK_VIEWS_DIR)/bank_SS.lib \
+	$(BANK_VIEWS_DIR)/bank_FF.lib $(BANK_VIEWS_DIR)/bank_SS_port_latency.txt $(BANK_VIEWS_DIR)/bank_FF_port_latency.txt)
+inputs_synth = $(RTL_FILES) $(FLOW_ROOT)/constraints/$(1)_func.sdc \
 	$(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/settings/common.tcl $(TOOLS_DIR)/tools.mk \
-	$(if $(filter gyrfalcon,$(1)),$(BANK_VIEWS_DIR)/bank_slow.lib)
+	$(if $(filter gyrfalcon,$(1)),$(BANK_VIEWS_DIR)/bank_SS.lib)
 inputs_floorplan = $(call result_synth,$(1)) $(call flow_settings,$(1)) $(call block_views,$(1)) \
 	$(FLOW_DIR)/scan.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl
-inputs_place = $(call result_floorplan,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl
-inputs_cts = $(call result_place,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/cts.tcl
+inputs_place = $(call result_floorplan,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl \
+	$(wildcard $(FLOW_DIR)/$(1)/regions.tcl)
+inputs_cts = $(call result_place,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl)
 inputs_route = $(call result_cts,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/route.tcl
 inputs_eco = $(call result_route,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/eco.tcl \
 	$(sort $(wildcard $(FLOW_ROOT)/eco/$(1)/*.tcl))
@@ -48,7 +51,7 @@ define level_rules
 $(FLOW_BUILD)/$(1)/synth/synth.key: $(call inputs_synth,$(1)) FORCE
 	$$(call flow_key,$(call inputs_synth,$(1)))
 $(call result_synth,$(1)): $(FLOW_BUILD)/$(1)/synth/synth.key
-	$$(call run_synth,$(1),$(FLOW_BUILD)/$(1)/synth,BANK_LIBERTY=$(BANK_VIEWS_DIR)/bank_slow.lib)
+	$$(call run_synth,$(1),$(FLOW_BUILD)/$(1)/synth,BANK_LIBERTY=$(BANK_VIEWS_DIR)/bank_SS.lib RTL_FILES="$(RTL_FILES)")
 	@grep -E '^(cells|registers|area) ' $(FLOW_BUILD)/$(1)/synth/synth_results.txt
 
 $(FLOW_BUILD)/$(1)/floorplan/floorplan.key: $(call inputs_floorplan,$(1)) FORCE
@@ -82,7 +85,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # Bank views for the top, one corner a session
-BANK_VIEWS := $(BANK_VIEWS_DIR)/bank.lef $(foreach corner,slow fast typical,$(BANK_VIEWS_DIR)/bank_$(corner).lib)
+BANK_VIEWS := $(BANK_VIEWS_DIR)/bank.lef $(foreach tag,SS FF TT,$(BANK_VIEWS_DIR)/bank_$(tag).lib \
+	$(BANK_VIEWS_DIR)/bank_$(tag)_port_latency.txt)
 inputs_views = $(call result_finish,bank) $(call flow_settings,bank) $(FLOW_DIR)/views.tcl
 $(BANK_VIEWS_DIR)/views.key: $(inputs_views) FORCE
 	$(call flow_key,$(inputs_views))

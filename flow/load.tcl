@@ -28,7 +28,7 @@ foreach corner $corners {
     if {$level eq "bank"} {
         read_liberty -corner $corner $sram_liberty
     } else {
-        read_liberty -corner $corner $build/../bank/views/bank_$corner.lib
+        read_liberty -corner $corner $build/../bank/views/bank_[dict get $corner_tags $corner].lib
     }
 }
 read_lef $tech_lef
@@ -58,13 +58,16 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 source $wire_values
 set_dont_use $dont_use
 set_opt_config -keep_sizing_vt 1
+if {[info exists area_per_period]} {
+    set_opt_config -area_per_period $area_per_period
+}
 run_hook session
 
 # Timing repair
-# Sizing keeps every cell LVT. Only if ends still miss does a threshold swap follow: over the late paths after
-# placement, and later on the cells of failing paths alone (a hook where the router offers that), so that SLVT
-# stays under its share. Behind the clock tree, setup and hold are repaired in one call, so that hold buffers
-# do not land on late paths unseen.
+# Sizing keeps every cell LVT. Only if ends still miss the margin does a threshold swap follow: over the late
+# paths after placement, and later on the cells of failing paths alone (a hook where the router offers that), so
+# that SLVT stays under its share. Behind the clock tree, setup and hold are repaired in one call, so that hold
+# buffers do not land on late paths unseen.
 proc repair_paths {margin {swap broad}} {
     global hold_margin
     if {$swap eq "broad"} {
@@ -72,7 +75,7 @@ proc repair_paths {margin {swap broad}} {
     } else {
         repair_timing -setup_margin $margin -hold_margin $hold_margin
     }
-    if {[worst_slack -max] < 0} {
+    if {[worst_slack -max] < $margin} {
         set_opt_config -keep_sizing_vt 0
         if {$swap ne "broad" && [info commands ::hook_narrow_swap] ne ""} {
             hook_narrow_swap $margin

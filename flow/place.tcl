@@ -8,12 +8,54 @@ source $flow/scan.tcl
 # Port buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Regions of a level that has them
+if {[file exists $flow/$level/regions.tcl]} {
+    source $flow/$level/regions.tcl
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 scan_stitch
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Port buffers
+# Each port buffer moves to the nearest row straight in from its port. At the top, only the centre channel has
+# rows near the north edge, and the placer crowds the buffers of ports above the banks into it, whose wires then
+# run along the edge where there is no room. Straight in, their wires drop on M7 across the north banks. The
+# port's own net is kept as it is, since repair would put its new buffers back at the nearest rows.
+set block [ord::get_db_block]
+set rows [lmap row [$block getRows] { $row getBBox }]
+set die [$block getDieArea]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row $rows {
+        if {[$box yMax] == [$die yMax] || [$box yMin] == [$die yMin]} {
+            if {$x < [$row xMin] || $x > [$row xMax]} continue
+            set distance [expr {abs([$row yMin] - $y)}]
+            set place [list $x [$row yMin]]
+        } else {
+            if {$y < [$row yMin] || $y > [$row yMax]} continue
+            set edge [expr {abs([$row xMin] - $x) < abs([$row xMax] - $x) ? [$row xMin] : [$row xMax]}]
+            set distance [expr {abs($edge - $x)}]
+            set place [list $edge [$row yMin]]
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$place] }
+    }
+    if {$best ne ""} {
+        $buffer setLocation [lindex $best 1] [lindex $best 2]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [sta::db_to_sta_net $net]
+    }
+}
 
 # Electrical repair and legalization
 estimate_parasitics -placement

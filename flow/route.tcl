@@ -13,7 +13,7 @@ global_route -congestion_report_file $build/route/congestion.rpt
 # Repair on global routes
 estimate_parasitics -global_routing
 repair_design
-repair_paths $setup_margin narrow
+repair_paths $route_setup_margin narrow
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/route/congestion.rpt

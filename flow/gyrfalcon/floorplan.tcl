@@ -91,18 +91,63 @@ source $flow/gyrfalcon/pdn.tcl
 
 # Pins
 # The SRS stream enters on the west edge and the prediction stream leaves on the east edge, both level with the
-# spine. Clocks, resets and the register port come in at the north edge above the centre channel, and the scan
-# ports along the rest of the north edge.
+# spine. Clocks, resets and the register port come in at the north edge above the centre channel.
 proc port_names {patterns} { lmap port [get_ports $patterns] { get_full_name $port } }
 set centre_x [expr {([lindex $channels $centre 0] + [lindex $channels $centre 1]) / 2}]
-set spine_span [format "%.2f-%.2f" [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]]
 set register_left [expr {$centre_x - $register_span / 2}]
 set register_right [expr {$centre_x + $register_span / 2}]
-set_io_pin_constraint -pin_names [port_names srs_*] -region left:$spine_span
-set_io_pin_constraint -pin_names [port_names pred_*] -region right:$spine_span
-set_io_pin_constraint -pin_names [port_names {rst_n reg_*}] -region [format "top:%.2f-%.2f" $register_left $register_right]
-set_io_pin_constraint -pin_names [port_names {scan_en scan_in*}] -region [format "top:%.2f-%.2f" 2 [expr {$register_left - 2}]]
-set_io_pin_constraint -pin_names [port_names scan_out*] -region [format "top:%.2f-%.2f" [expr {$register_right + 2}] [expr {$die_width - 2}]]
+
+# Stream pin order
+# Both streams run from the south end of the spine to the north: data bit 0 first and bit 127 last, then valid,
+# last and ready. The precoder across the die thus sees the same order as the estimator.
+proc stream_order {prefix} {
+    set names {}
+    for {set bit 0} {$bit < 128} {incr bit} {
+        lappend names "${prefix}_data\[$bit\]"
+    }
+    concat $names [list ${prefix}_valid ${prefix}_last ${prefix}_ready]
+}
+set stream_pitch [expr {($spine_height - 2 * $stream_inset) / 130.0}]
+foreach {prefix x} [list srs 0 pred $die_width] {
+    set y [expr {$spine_bottom + $stream_inset}]
+    foreach name [stream_order $prefix] {
+        place_pin -pin_name $name -layer $stream_pin_layer -location [list $x $y] -force_to_die_boundary
+        set y [expr {$y + $stream_pitch}]
+    }
+}
+set_io_pin_constraint -pin_names [port_names {rst_n reg_* scan_en}] \
+    -region [format "top:%.2f-%.2f" $register_left $register_right]
+
+# Scan ports
+# The north edge has no room for wires along it, since the banks reach up to the core edge. Each bank's chain
+# ports therefore sit straight above its column, so that their wires drop on M7 across the north bank to the
+# bank's pins at the spine. The top's own clk chains are cut into slices by x, one a chain, and each takes its
+# ports above its slice. The last chain holds the reg_clk registers of the register port.
+set bank_terms [lmap term [[[lindex $banks 0] getMaster] getMTerms] { $term getName }]
+set bank_scan_chains [llength [lsearch -all $bank_terms scan_in*]]
+set chain_index {}
+foreach port [get_ports scan_in*] {
+    regexp {\[(\d+)\]} [get_full_name $port] -> index
+    lappend chain_index $index
+}
+set bank_chains [expr {[llength $banks] * $bank_scan_chains}]
+set top_clk_chains [expr {[llength $chain_index] - $bank_chains - 1}]
+set top_chain_width [expr {($die_width - 4) / $top_clk_chains}]
+foreach index $chain_index {
+    if {$index < $bank_chains} {
+        set column [expr {($index / $bank_scan_chains) % $per_row}]
+        set left [expr {$first_bank + $column * $bank_pitch + $scan_pin_span_left * $bank_width}]
+        set right [expr {$first_bank + $column * $bank_pitch + $scan_pin_span_right * $bank_width}]
+    } elseif {$index < $bank_chains + $top_clk_chains} {
+        set left [expr {2 + ($index - $bank_chains) * $top_chain_width}]
+        set right [expr {$left + $top_chain_width}]
+    } else {
+        set left $register_left
+        set right $register_right
+    }
+    set_io_pin_constraint -pin_names [list "scan_in\[$index\]" "scan_out\[$index\]"] \
+        -region [format "top:%.2f-%.2f" $left $right]
+}
 place_pin -pin_name clk -layer [lindex $pin_ver_layers 0] -location [list $centre_x $die_height] -force_to_die_boundary
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
 

@@ -11,12 +11,14 @@ set core_margin 1.08
 set south_strip 10.8
 
 # SRAM columns
-# Four SRAMs a column, flush with the west and east core edges, pins facing the logic between the columns.
+# Four SRAMs a column, flush with the west and east core edges, pins facing the logic between the columns. Each
+# SRAM's input registers stay within sram_register_strip of its pin halo.
 set sram_gap 1.08
 set sram_halo 1.08
 set sram_pin_halo 1.62
 set sram_hold_strip 4.32
 set sram_hold_density 50
+set sram_register_strip 8.64
 set sram_orient_west MY
 set sram_orient_east R0
 
@@ -38,7 +40,10 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # Placement and repair
+# Hold keeps 5 ps in hand for the flat timing of both levels, which reads hold inside a bank a few ps worse
+# than the bank's own run.
 set place_density 0.70
 set setup_margin 10
-set hold_margin 10
+set route_setup_margin 10
+set hold_margin 5
 set routing_adjustment 0.25

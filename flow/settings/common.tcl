@@ -10,7 +10,8 @@ set flavor_names {L LVT SL SLVT}
 set slvt_cells *_ASAP7_75t_SL
 
 # Liberty by corner
-foreach {corner tag} {slow SS fast FF typical TT} {
+set corner_tags {slow SS fast FF typical TT}
+foreach {corner tag} $corner_tags {
     foreach flavor $flavors {
         set vt [dict get $flavor_names $flavor]
         set files {}

@@ -26,13 +26,30 @@ set bank_halo 0.54
 # Pins
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M7}
-set register_span 80
+set register_span 40
+set scan_pin_span_left 0.3
+set scan_pin_span_right 0.7
+set stream_pin_layer M4
+set stream_inset 1.0
 
 # Routing
+# At the stock reduction of 0.25, a few hundred edges near the crossbar read as over capacity while every one
+# of them still has free tracks, and the detailed router finishes them clean at 0.15.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
-set routing_adjustment 0.25
+set routing_adjustment 0.15
+
+# Clock
+# Trunk buffers stand trunk_step apart in the centre channel. The top's registers are lined up clock_alignment
+# behind the banks' port registers at SS. At FF they then lie about 10 ps ahead, because the delay buffers slow
+# down more from FF to SS than the bank's tree with its gates and longer wires.
+set trunk_step 45.0
+set trunk_pin_gap 3.0
+set clock_tap_offset 4.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_alignment 15.0
+set clock_sample_step 10
 
 # Power
 # M7 straps reach the banks' M6 supply pins. M8 and M9 carry each rail on a 50 um grid.
@@ -43,6 +60,12 @@ set m8_strap {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
 set m9_strap {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
 
 # Placement and repair
+# Placement times the clock as ideal and misses the skew and derates of the built tree, whose latency is about
+# 550 ps at SS. Its repair therefore aims 30 ps past the period, and pays area for speed, of which the spine has
+# plenty. On global routes the repair aims at the period alone, so that hold buffers may take setup slack that
+# the margin would keep. Hold needs no margin of its own.
 set place_density 0.70
-set setup_margin 10
-set hold_margin 10
+set setup_margin 30
+set route_setup_margin 0
+set hold_margin 0
+set area_per_period 10

@@ -1,0 +1,137 @@
+# Top clock: a trunk down the centre channel, an H along the spine to the bank pins, and the top's registers on a
+# tree of their own behind a delay that lines them up with the banks' port registers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc term_xy {term} {
+    lassign [$term getAvgXY] found x y
+    list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]
+}
+proc sta_pins {terms} { lmap term $terms { sta::db_to_sta_pin $term } }
+proc input_pin {inst} { sta::db_to_sta_pin [[sta::sta_to_db_inst $inst] findITerm A] }
+proc output_net {inst} { [[sta::sta_to_db_inst $inst] findITerm Y] getNet }
+
+# Sinks by query
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set bank_pins {}
+set register_pins {}
+foreach term [$clock_net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[[[$term getInst] getMaster] isBlock]} {
+        lappend bank_pins $term
+    } else {
+        lappend register_pins $term
+    }
+}
+set port_box [$clock_port getBBox]
+set centre_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set die_top [expr {[$port_box yMax] / double($dbu)}]
+set pin_ys [lsort -real [lmap term $bank_pins { lindex [term_xy $term] 1 }]]
+set spine_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys end]) / 2}]
+
+# Root and trunk
+# The root sits where the centre channel meets the spine. The trunk buffers stand evenly in the channel above it,
+# the top one just below the pin, as the port's own driver is small.
+set clock_cells {}
+set root [insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$clock_net getName]] \
+    -location [list $centre_x $spine_y] -buffer_name clock_root -net_name clock_spine]
+lappend clock_cells $root
+set next [input_pin $root]
+set trunk_top [expr {$die_top - $trunk_pin_gap}]
+set trunk_count [expr {int(ceil(($trunk_top - $spine_y) / $trunk_step))}]
+for {set index 1} {$index <= $trunk_count} {incr index} {
+    set y [expr {$spine_y + ($trunk_top - $spine_y) * $index / $trunk_count}]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $next -location [list $centre_x $y] \
+        -buffer_name clock_trunk -net_name clock_trunk]
+    lappend clock_cells $buffer
+    set next [input_pin $buffer]
+}
+
+# Bank pins
+# Each column's buffer drives the bank pins above and below it, and each half of the spine has a buffer midway
+# between its columns, so that every pin sees the same wire and cells.
+set columns {}
+foreach term $bank_pins {
+    dict lappend columns [format %.3f [lindex [term_xy $term] 0]] $term
+}
+set halves {}
+foreach x [lsort -real [dict keys $columns]] {
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins [dict get $columns $x]] \
+        -location [list $x $spine_y] -buffer_name clock_column -net_name clock_column]
+    lappend clock_cells $buffer
+    dict lappend halves [expr {$x < $centre_x ? "west" : "east"}] [list $x [input_pin $buffer]]
+}
+dict for {half entries} $halves {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap entry $entries { lindex $entry 1 }] \
+        -location [list $x $spine_y] -buffer_name clock_half -net_name clock_half]
+    lappend clock_cells $buffer
+}
+
+# Top registers
+# Every top register hangs on one tap beside the root, with a short tree of its own below it. Lining up only the
+# registers at the bank pins and leaving the rest early fails on the paths from the crossbar stations into port
+# 8, which have far less slack than the bank's insertion delay. The delay that lines them up with the banks
+# therefore goes between root and tap, where every path between two top registers shares it.
+set tap_x [expr {$centre_x + $clock_tap_offset}]
+set tap [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $register_pins] \
+    -location [list $tap_x $spine_y] -buffer_name clock_top -net_name clock_top]
+lappend clock_cells $tap
+set register_clock_net [[$block findBTerm reg_clk] getNet]
+clock_tree_synthesis -clk_nets [list [[output_net $tap] getName] [$register_clock_net getName]] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay to the tap
+# The bank's run gives the mean clock latency of its port registers at each corner. Delay buffers go between root
+# and tap until the top's registers lie clock_alignment behind those at SS, measured on every
+# clock_sample_step-th register.
+set port_latency {}
+foreach {corner tag} {slow SS fast FF} {
+    dict set port_latency $corner [string trim [read [open $build/../bank/views/bank_${tag}_port_latency.txt]]]
+}
+proc mean_arrival {pins corner} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    expr {$total / max($count, 1)}
+}
+set sample {}
+for {set index 0} {$index < [llength $register_pins]} {incr index $clock_sample_step} {
+    lappend sample [sta::db_to_sta_pin [lindex $register_pins $index]]
+}
+set bank_clock_pins [sta_pins $bank_pins]
+proc alignment {corner} {
+    global sample bank_clock_pins port_latency
+    set ports [expr {[mean_arrival $bank_clock_pins $corner] + [dict get $port_latency $corner]}]
+    expr {[mean_arrival $sample $corner] - $ports}
+}
+
+set chain_head [input_pin $tap]
+set step 0.0
+set gap [expr {$clock_alignment - [alignment slow]}]
+while {$gap > $step / 2} {
+    set before [alignment slow]
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $chain_head \
+        -location [list $tap_x $spine_y] -buffer_name clock_delay -net_name clock_delay]
+    lappend clock_cells $buffer
+    set chain_head [input_pin $buffer]
+    estimate_parasitics -placement
+    set after [alignment slow]
+    set step [expr {$after - $before}]
+    set gap [expr {$clock_alignment - $after}]
+}
+set_dont_touch $clock_cells
+puts [format "clock: %d cells on the trunk, the H and the delay" [llength $clock_cells]]
+foreach corner {slow fast} {
+    puts [format "clock: at %s the top's registers lie %.1f ps behind the banks' port registers" \
+        $corner [alignment $corner]]
+}

@@ -1,0 +1,284 @@
+Layout runs
+===========
+
+P1 is the first pass, whose stages were run by hand. M runs went through make from a clean level folder, M1 to
+M4 on the RTL before the SRAM input registers and M6 on the RTL with them. T runs are trials in a scratch folder
+that start from a stage of an M run and change one thing. Slack is the stage report's: setup at SS, hold at FF,
+with the sign-off's derates. Up to M4 and in the T runs, the reports also counted coupling between switching
+wires, which the sign-off does not, and read about 100 ps worse than it (see the record of flow timing against
+the sign-off). Overflow counts global-route edges over the reduced capacity, none of which lacked free tracks
+unless the entry says that routing stopped. Utilization is standard-cell area over the core less its SRAMs or
+banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - P1
+     - bank
+     - placed
+     - -1.0 ps
+     - 0.0 ns
+     - -35 ps (no tree)
+     -
+     -
+     - 46,949
+     - 58.4%
+   * - P1
+     - bank
+     - tree
+     - -42.7 ps
+     - -10.2 ns
+     - -50.7 ps
+     -
+     -
+     - 57,375
+     - 66.5%
+   * - P1
+     - bank
+     - finished
+     - -163.1 ps
+     - -126.0 ns
+     - -37.0 ps
+     - 154
+     - 2
+     - 61,559
+     - 69.4%
+   * - P1
+     - top
+     - placed
+     - +16.3 ps
+     - 0.0 ns
+     - -0.8 ps
+     -
+     -
+     - 60,760
+     - 25.8%
+   * - P1
+     - top
+     - finished
+     - -143.3 ps
+     - -184.1 ns
+     - +0.5 ps
+     - 1,081
+     - 0
+     - 90,124
+     - 33.9%
+   * - M1
+     - bank
+     - finished
+     - -54.8 ps
+     - -12.1 ns
+     - -36.7 ps
+     - 69
+     - 0
+     - 59,247
+     - 67.4%
+   * - M1
+     - top
+     - tree, global route stopped
+     - -90.1 ps
+     - -52.3 ns
+     - +3.5 ps
+     - 48 wires on 34 tracks at the north edge
+     -
+     - 71,234
+     - 29.0%
+   * - M2
+     - top
+     - placed
+     - +23.3 ps
+     - 0.0 ns
+     - -1.0 ps
+     -
+     -
+     - 59,636
+     - 25.5%
+   * - T1 to T6
+     - top
+     - tree, on M2's placement
+     - -252.5 to -113.3 ps
+     - -887.8 to -78.7 ns
+     - -0.4 to +1.0 ps
+     -
+     -
+     -
+     -
+   * - T7
+     - top
+     - tree
+     - -67.4 ps
+     - -29.8 ns
+     - -10.3 ps
+     -
+     -
+     - 72,385
+     - 29.4%
+   * - T9
+     - top
+     - ECO round
+     - +2.5 ps
+     - 0.0 ns
+     - -22.4 ps
+     - 144
+     - 0
+     - 80,545
+     - 32.1%
+   * - T10
+     - top
+     - tree, global route stopped
+     - -129.0 ps
+     - -113.4 ns
+     - -0.6 ps
+     - 644 nets on 618 tracks
+     -
+     -
+     -
+   * - M3
+     - bank
+     - finished
+     - -63.4 ps
+     - -17.0 ns
+     - -4.6 ps
+     - 69
+     - 0
+     - 55,435
+     - 64.9%
+   * - M3
+     - top
+     - finished
+     - -114.5 ps
+     - -13.1 ns
+     - 0.0 ps
+     - 354
+     - 0
+     - 75,578
+     - 30.8%
+   * - T11
+     - top
+     - ECO rounds on M3's routed top
+     - -51.6 ps
+     - -12.5 ns
+     - -0.3 ps
+     -
+     - 0
+     - 74,584
+     -
+   * - M4
+     - bank
+     - finished
+     - -48.9 ps
+     - -16.8 ns
+     - -2.0 ps
+     - 61
+     - 0
+     - 54,547
+     - 64.3%
+   * - M4
+     - top
+     - finished
+     - -49.7 ps
+     - -2.5 ns
+     - -24.1 ps
+     - 197
+     - 0
+     - 78,198
+     - 31.1%
+   * - T12
+     - top
+     - ECO rounds, on M4's tree, route repair at zero margin
+     - -37.2 ps
+     - -8.1 ns
+     - +0.1 ps
+     - 476
+     - 0
+     - 75,501
+     - 29.9%
+   * - T13
+     - top
+     - ECO rounds, own H and delay, on M4's placement
+     - -21.3 ps
+     - -2.5 ns
+     - +0.4 ps
+     - 359
+     - 0
+     - 79,353
+     - 31.0%
+   * - M6
+     - bank
+     - finished
+     - +13.5 ps
+     - 0.0 ns
+     - +6.5 ps
+     - 13
+     - 0
+     - 48,757
+     - 61.8%
+   * - M6
+     - top
+     - finished
+     - +12.0 ps
+     - 0.0 ns
+     - +8.9 ps
+     - 145
+     - 0
+     - 57,295
+     - 24.0%
+   * - T14
+     - bank
+     - ECO rounds, SRAM registers beside their SRAMs
+     - +20.2 ps
+     - 0.0 ns
+     - +5.2 ps
+     - 26
+     - 0
+     - 49,541
+     - 62.3%
+   * - M7
+     - bank
+     - finished
+     - +20.1 ps
+     - 0.0 ns
+     - +5.2 ps
+     - 26
+     - 0
+     - 49,541
+     - 62.3%
+   * - M7
+     - top
+     - finished
+     - +19.0 ps
+     - 0.0 ns
+     - +6.7 ps
+     - 182
+     - 0
+     - 56,945
+     - 24.0%
+
+M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
+its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps.
+
+Records of the runs that decided something:
+
+- :doc:`top_north_edge` (M1, M2, T9): scan ports above their columns, port buffers straight in.
+- :doc:`top_clock` (T1 to T6, T12, T13): the top's registers behind a shared delay on a tree of their own.
+- :doc:`top_repair` (T6, T7, T9, T12): placement margin, threshold swaps, hold margin and the route stage's aim.
+- :doc:`top_regions` (M3, T10): station regions tried and dropped.
+- :doc:`eco_rounds` (M3, T11, M4): repair rounds on extracted wires in the ECO stage.
+- :doc:`timing_aim` (M4, M6): the flow's timing read as the sign-off reads it.
+- :doc:`bank` (P1, M1, M3, M4, M6, M7): the bank's runs and its SRAM input registers.
+
+M7's pictures are ``build/bank/finish/final.png`` and ``build/gyrfalcon/finish/final.png``, and the top's pin
+order is in ``build/gyrfalcon/finish/pin_order.txt``. The sign-off command has judged a copy of M4's bank only
+(see the record of flow timing against the sign-off), and neither M7 level yet. Both M7 levels pass the
+floorplan and scan check (``make bank-check gyrfalcon-check``) and the flow check (``make check-flow-bank
+check-flow-gyrfalcon``).
