@@ -1,12 +1,25 @@
 # laypnr hooks, sourced by every layout stage
 
-# Steps and reports aim at the sign-off's timing, which reads wires and coupling more strictly than plain
-# estimates.
+# Steps and reports aim at the sign-off's timing, which reads the tables on extracted wires and counts no
+# coupling between switching wires. On the bank of run M4 the sign-off read +51.7 ps of setup and +9.9 ps of hold.
+# This aim read +45.0 and +9.9 ps there, and the tool's default aim, which counts coupling, -48.9 and -2.0 ps.
 proc hook_session {} {
-    set_signoff_aim
+    set_signoff_aim -plain
 }
 
 # Threshold swaps on the cells of failing paths alone
 proc hook_narrow_swap {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
+}
+
+# Repair rounds on extracted wires, each routed and extracted again and undone if it ends worse. They aim at
+# zero setup slack and take any gain, since a margin on routed wires is out of reach and stops the rounds early.
+proc hook_routed_repair {hold_margin rules route_args} {
+    repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -all_gains -rounds 6 \
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
+
+# Opens, dead ends and loops in the finished wiring
+proc hook_finished {} {
+    puts "wiring faults [check_wiring]"
 }
