@@ -72,3 +72,20 @@ signoff:
 	$(MAKE) signoff-bank
 	$(MAKE) signoff-gyrfalcon
 	$(MAKE) measure
+
+# Hand-off views of both levels, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: bank bank-views gyrfalcon
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/bank/views/bank.lef $(BUILD)/bank/views/bank_SS.lib $(BUILD)/bank/views/bank_TT.lib \
+		$(BUILD)/bank/views/bank_FF.lib $(HANDOFF)/
+	for corner in SS TT FF; do cp $(BUILD)/bank/views/bank_$${corner}_port_latency.txt $(HANDOFF)/; done
+	for level in bank gyrfalcon; do \
+		cp $(BUILD)/$$level/finish/final.gds $(HANDOFF)/$$level.gds && \
+		cp $(BUILD)/$$level/finish/final.v $(HANDOFF)/$$level.v && \
+		cp $(BUILD)/$$level/finish/final.spef $(HANDOFF)/$$level.spef && \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	cp $(BUILD)/gyrfalcon/finish/pin_order.txt $(HANDOFF)/gyrfalcon_pin_order.txt
+	@ls $(HANDOFF)
