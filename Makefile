@@ -89,3 +89,10 @@ handoff: bank bank-views gyrfalcon
 	done
 	cp $(BUILD)/gyrfalcon/finish/pin_order.txt $(HANDOFF)/gyrfalcon_pin_order.txt
 	@ls $(HANDOFF)
+
+# The README's picture of the top, drawn small from the finished layout
+.PHONY: picture
+picture: gyrfalcon-finish
+	mkdir -p doc/images
+	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/gyrfalcon/finish/final.def,$(BUILD)/gyrfalcon/finish/readme.png,$(BUILD)/bank/views/bank.lef)
+	cp $(BUILD)/gyrfalcon/finish/readme.png doc/images/gyrfalcon.png

@@ -9,7 +9,8 @@ foreach file [concat $cell_lefs $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# About a thousand pixels across the longer side
+# About a thousand pixels across the longer side, unless IMAGE_PIXELS asks for another size
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1000}]
 set box [[ord::get_db_block] getBBox]
 set longer [expr {max([$box getDX], [$box getDY]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / 1000.0}] $::env(IMAGE_FILE)
+save_image -resolution [expr {$longer / double($pixels)}] $::env(IMAGE_FILE)

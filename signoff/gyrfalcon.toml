@@ -40,3 +40,28 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through a synchronizer in their own domain"
+
+# Register port crossing (doc/top.rst): four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_reset_flag"]
+reason = "request, acknowledge and the core-reset flag of the four-phase handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_address", "u_reg_port.held_write", "u_reg_port.held_write_data"]
+to = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
+reason = "held in reg_clk registers from before the request rises until after the acknowledge falls; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data"]
+to = ["u_reg_port.read_data"]
+reason = "held in the core until the request falls; the register port takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan data passes into the banks' chains, whose flops select it only while scan_en is 1, and the functional mode holds scan_en at 0"
