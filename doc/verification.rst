@@ -124,16 +124,20 @@ Verilator build with four threads.
    * - ``k``
      - ``PATHS`` written with 17 and 31 reads back 16, reset values, unmapped addresses read 0 and ignore
        writes. Then K = 1, K = 16 and K = 0 back to back (K = 0 gives 512 beats of zeros and
-       ``PATH_COUNT`` 0).
+       ``PATH_COUNT`` 0). A rebuild of K = 0 takes one cycle a sample like K = 1, so port 8 paces it at 1,024
+       cycles plus its start and last row, and nothing else uses port 8 after the last grid. Its prediction
+       must take at most 1,200 cycles from the first to the last beat (1,025 measured).
      - R3, K limits of the interface
      - single, workload, misplaced
    * - ``edges``
      - Paths that wrap on every axis, at delays 3/4 and 27/28 (bank boundaries), in neighbouring bins and at
-       Doppler bin 4 (K written as 20); both saturation rails; a path at -1 Doppler bin at target slot 8.4; a
-       quarter-bin path. Each grid is sent once the previous extraction has ended, every page is read in full,
-       and ``SATURATIONS`` equals the model's total, then reads 0 after a write.
+       Doppler bin 4 (K written as 20); both saturation rails of the first butterfly stage; a path at -1
+       Doppler bin at target slot 8.4; a quarter-bin path; both rails of I and Q at the second stage's rotated
+       output in bank 0, where lane 1 runs that stage. Each grid is sent once the previous extraction has
+       ended, every page is read in full, and ``SATURATIONS`` equals the model's total, then reads 0 after a
+       write.
      - R5, R6, C1
-     - edges, rails, negative_doppler, quarter
+     - edges, rails, negative_doppler, quarter, second_stage
    * - ``framing``
      - A grid with an early ``srs_last`` (64 beats), a good grid with K written as 31, a grid whose ``srs_last``
        comes 16 beats late, and a good grid with K = 0. ``ERROR.framing`` is 1 after each misplaced
@@ -271,9 +275,37 @@ Each check was seen to fail on a bad input: senders that ignore stop lose words 
 receiver model that ends a slot after 127 words fails the slot-order check, and a ninth read beyond the credits
 gives nine responses. At the top level, the ``turn`` check failed when a third grid was chained (that grid
 could fill only after the first extraction had ended, so its turn pass could outlast the second extraction),
-and the ``stalls`` checks fail when the K = 1 grid comes second. The check that ``reg_ack`` and ``reg_rdata``
+and the ``stalls`` checks fail when the K = 1 grid comes second. The ``k`` run fails on a bank that spends 16
+cycles on each sample of a K = 0 rebuild (4,047 cycles for the prediction), and the ``edges`` run fails on a
+lane 1 in bank 0 whose positive Q rail gives 0xFFFF, through both the prediction and the path table. The check that ``reg_ack`` and ``reg_rdata``
 change only at ``reg_clk`` edges fails on the earlier register port, which cleared its read data with the
 asynchronously asserted core reset.
+
+Mutants out of reach
+--------------------
+
+Some mutants of the bank change nothing at the ports, or only in a state that the top never reaches. The
+sign-off's proof does not always settle them on a design of this size, so they are listed here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - A lane's top output flags saturation (bit 16 of ``top_i_sum`` or ``top_q_sum``) stuck at 0
+     - The top output is (a + b + 1) / 2 of two 16-bit samples, rounded down, which always lies in range, and
+       the rebuild sets the sum to 0. The flag is always 0.
+   * - Bits 0 to 6 of a rebuild phase inverted
+     - The table index is bits 17 to 8 of the phase plus 128, and a carry into bit 8 depends on bit 7 alone.
+   * - Entry 15 of the path store also written by a write of entry 11
+     - The sequencer sends a page's entries from 0 to K - 1 in order, and a term of path K or above has zero
+       amplitude. Entry 15 is used only at K = 16, when it is written after entry 11.
+   * - A job command accepted while the bank's job queue is full
+     - The sequencer keeps at most one job open in a bank, so the queue is never full when a command arrives.
+   * - An SRAM enabled in every cycle, or the bank's root clock gate held open
+     - The extra reads are taken by no pass, response, merge or peak search slot, and the gate's only effect
+       is power. The idle-power measurement sees the open gate.
 
 Not checked
 -----------

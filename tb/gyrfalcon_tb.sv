@@ -10,6 +10,9 @@ module gyrfalcon_tb;
   localparam int EXPECTATIONS = 12;
   localparam int ERROR_LIMIT = 20;
 
+  // A rebuild of K = 0 or 1 is paced by port 8 at two samples a cycle: 1,024 cycles plus its start and last row
+  localparam longint unsigned ZERO_PATH_STREAM_CYCLES = 1200;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -1146,6 +1149,8 @@ module gyrfalcon_tb;
     int workload;
     int single;
     int misplaced;
+    int first_prediction;
+    longint unsigned stream_cycles;
     watchdog_cycles = 60000;
     load_case("single", single);
     load_case("workload", workload);
@@ -1162,36 +1167,52 @@ module gyrfalcon_tb;
     reg_write(12'hFFC, 32'hFFFF_FFFF);
     reg_expect(12'hFFC, 32'h0, "unmapped address 0xFFC");
     reg_expect(12'h028, 32'h0, "unmapped address 0x028");
+    first_prediction = predictions_done;
     plan_segments = {grid_segment(single, 0), grid_segment(workload, 2), grid_segment(misplaced, 1)};
     run_plan(1'b1, 55000);
     check_counters(3, 3, "k");
+
+    // K = 0 rebuild at the rate of port 8, with no refine traffic beside it
+    if (prediction_last_cycle.size() == first_prediction + 3) begin
+      stream_cycles = prediction_last_cycle[first_prediction + 2] - prediction_first_cycle[first_prediction + 2]
+                      + 1;
+      $display("K = 0 prediction: %0d cycles from the first to the last beat", stream_cycles);
+      check(stream_cycles <= ZERO_PATH_STREAM_CYCLES,
+            $sformatf("the K = 0 prediction took %0d cycles from the first to the last beat, expected at most %0d",
+                      stream_cycles, ZERO_PATH_STREAM_CYCLES));
+    end else begin
+      fail("the K = 0 prediction was not seen");
+    end
   endtask
 
-  // Edges: wrap on every axis and bank boundaries, neighbouring paths, both saturation rails, negative
-  // Doppler at a fractional target slot; full path tables and the saturation count
+  // Edges: wrap on every axis and bank boundaries, neighbouring paths, both saturation rails of the first and
+  // the second butterfly stage, negative Doppler at a fractional target slot; full path tables and the
+  // saturation count
   task automatic run_edges();
     int edges;
     int rails;
     int negative_doppler;
     int quarter;
+    int second_stage;
     longint total;
-    watchdog_cycles = 75000;
+    watchdog_cycles = 95000;
     load_case("edges", edges);
     load_case("rails", rails);
     load_case("negative_doppler", negative_doppler);
     load_case("quarter", quarter);
+    load_case("second_stage", second_stage);
     configure();
     full_page_reads = 1'b1;
     plan_segments = {grid_segment(edges, 0), grid_segment(rails, 0), grid_segment(negative_doppler, 0),
-                     grid_segment(quarter, 0)};
-    run_plan(1'b0, 70000);
+                     grid_segment(quarter, 0), grid_segment(second_stage, 0)};
+    run_plan(1'b0, 90000);
     total = 0;
     foreach (plan[i])
       total += expect_saturations[plan[i]];
-    reg_expect(REG_SATURATIONS, total[31:0], "SATURATIONS after the four grids");
+    reg_expect(REG_SATURATIONS, total[31:0], "SATURATIONS after the five grids");
     reg_write(REG_SATURATIONS, 32'h0);
     reg_expect(REG_SATURATIONS, 32'h0, "SATURATIONS after a write");
-    check_counters(4, 4, "edges");
+    check_counters(5, 5, "edges");
   endtask
 
   // Framing: srs_last early and late around good grids, ERROR.framing, then CONTROL.enable cleared in
