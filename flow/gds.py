@@ -42,6 +42,9 @@ def main():
         with open(path) as lef:
             macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
+    # A cell without a layout stays empty, a black box. The DEF reader fills it with its LEF abstract, and the
+    # SRAM's abstract ends its M4 supply rails 24 nm short of the signal pins on the same rows, which the deck
+    # would then judge as drawn metal (M4.S.2, 40 nm end to end).
     missing = []
     for cell in list(layout.each_cell()):
         if cell.cell_index() == top.cell_index() or cell.name not in macros:
@@ -49,6 +52,7 @@ def main():
         source = sources.get(cell.name)
         if source is None:
             missing.append(cell.name)
+            cell.clear()
             continue
         cell.clear()
         cell.copy_tree(source)

@@ -263,9 +263,59 @@ banks.
      - 0
      - 56,945
      - 24.0%
+   * - M8
+     - bank
+     - finished, M7's layout with a new GDS
+     - +20.1 ps
+     - 0.0 ns
+     - +5.2 ps
+     - 26
+     - 0
+     - 49,541
+     - 62.3%
+   * - M8
+     - top
+     - finished
+     - +11.0 ps
+     - 0.0 ns
+     - +8.8 ps
+     - 200
+     - 0
+     - 56,767
+     - 24.0%
+   * - M9
+     - top
+     - finished
+     - +4.3 ps
+     - 0.0 ns
+     - +0.4 ps (with the margin)
+     - 141
+     - 0
+     - 57,707
+     - 24.3%
+   * - M10
+     - top
+     - finished
+     - +5.4 ps
+     - 0.0 ns
+     - +9.2 ps
+     - 164
+     - 0
+     - 57,714
+     - 24.3%
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
-its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps.
+its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
+the GDS step, which left the bank's layout as it was, and gave the top's hold repair a margin on its stream
+inputs. M9 and M10 rebuilt the top alone on M8's bank, with the new power grid (M7 straps lined up with the
+banks, a dense M8 mesh and M9 straps in groups under the bumps) and a wider cut pitch in the via stacks from the
+M2 rails to M7. M10 extends the hold margin to every input on clk. The tops placed at +52.8, +61.5 and +61.5 ps,
+and their hold is read without the margin where the table gives a figure alone.
+
+A drc run of M8's top was stopped after 74 of its 362 windows, which held about 22,000 markers of rule
+V6.S.1-2-3 (45 nm between V6 cuts). Each via stack from an M2 rail to an M7 strap had eight V6 cuts 34 nm
+apart. With a cut pitch of 0.078 um on that connection every V6 array of M9 and M10 has its cuts 46 nm apart,
+as the DEF's via definitions show. No drc run has judged M10's top.
 
 Records of the runs that decided something:
 
@@ -276,9 +326,13 @@ Records of the runs that decided something:
 - :doc:`eco_rounds` (M3, T11, M4): repair rounds on extracted wires in the ECO stage.
 - :doc:`timing_aim` (M4, M6): the flow's timing read as the sign-off reads it.
 - :doc:`bank` (P1, M1, M3, M4, M6, M7): the bank's runs and its SRAM input registers.
+- :doc:`sram_pin_drc` (M7, M8): the SRAM's abstract in the GDS and rule M4.S.2 at its pin edge.
+- :doc:`input_hold` (M7 to M10): hold margin on the top's inputs for flat timing.
 
-M7's pictures are ``build/bank/finish/final.png`` and ``build/gyrfalcon/finish/final.png``, and the top's pin
-order is in ``build/gyrfalcon/finish/pin_order.txt``. The sign-off command has judged a copy of M4's bank only
-(see the record of flow timing against the sign-off), and neither M7 level yet. Both M7 levels pass the
-floorplan and scan check (``make bank-check gyrfalcon-check``) and the flow check (``make check-flow-bank
-check-flow-gyrfalcon``).
+The pictures of M8's bank and M10's top are ``build/bank/finish/final.png`` and
+``build/gyrfalcon/finish/final.png``, and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``.
+The sign-off command has judged copies of M4's and M7's banks in whole (see the record of flow timing against
+the sign-off and the record of the SRAM pin edge), and M8's bank in drc alone. Neither top has had a whole run.
+M8's bank and M10's top pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check
+(``make check-flow-bank check-flow-gyrfalcon``), the Vt mix and flat timing (``make measure-vt
+measure-flat``).
