@@ -51,12 +51,16 @@ set_load 5 [all_outputs]
 
 # Port budgets
 set core_outside [at_mean_arrival clk]
+# The layout flow sets input_hold_margin. Flat timing across both levels counts input delays from the mean clock
+# arrival over the banks' registers as well, which lies about 10 ps ahead of the top's own at FF, so the flow's
+# hold repair takes every input on clk that much earlier and a few ps more. Without the flow it is 0.
+set core_input_min [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
 set register_outside [at_mean_arrival reg_clk]
 
 # SRS input stream
 set srs_inputs [get_ports srs_* -filter "direction == input"]
 set_input_delay {*}$core_outside -max 270 $srs_inputs
-set_input_delay {*}$core_outside -min 0 $srs_inputs
+set_input_delay {*}$core_outside -min $core_input_min $srs_inputs
 set_output_delay {*}$core_outside -max 270 [get_ports srs_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports srs_ready]
 
@@ -65,7 +69,7 @@ set pred_outputs [get_ports pred_* -filter "direction == output"]
 set_output_delay {*}$core_outside -max 340 $pred_outputs
 set_output_delay {*}$core_outside -min 0 $pred_outputs
 set_input_delay {*}$core_outside -max 340 [get_ports pred_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports pred_ready]
+set_input_delay {*}$core_outside -min $core_input_min [get_ports pred_ready]
 
 # Register port
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
@@ -82,16 +86,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$chain == $chains - 1} {
         set outside $register_outside
         set budget 1800
+        set input_min 0
     } else {
         set outside $core_outside
         set budget [expr {0.3 * $period}]
+        set input_min $core_input_min
     }
     set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min $input_min [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
-# scan_en holds every chain still in this mode, so no shift data is captured. The shift mode times the setup of
-# these ports' paths, from the north edge across the banks, and their hold checks stay here.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]

@@ -1,4 +1,4 @@
-include = "signoff/gyrfalcon.limits.toml"
+include = ["signoff/gyrfalcon.limits.toml", "signoff/gyrfalcon_bumps.toml"]
 design = "designs/gyrfalcon.json"
 patience = 4
 

@@ -52,20 +52,27 @@ set clock_alignment 15.0
 set clock_sample_step 10
 
 # Power
-# M7 straps reach the banks' M6 supply pins. M8 and M9 carry each rail on a 50 um grid.
+# M7 straps reach the banks' M6 supply pins, m7_per_bank pairs to a bank pitch. M8 is a dense mesh of 2 um
+# straps, the kit's widest. M9 carries each rail on a 50 um grid, as m9_fingers straps of 2 um side by side under
+# one 16 um bump.
 set supply_pin_layer M9
 set rail_pitch 0.54
-set m7_strap {-width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.7}
-set m8_strap {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
-set m9_strap {-width 1.6 -spacing 23.4 -pitch 50 -offset 12.5}
+set m7_strap {-width 0.544 -spacing 0.4}
+set m7_per_bank 9
+set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0}
+set m9_strap {-width 2.0 -spacing 1.5 -pitch 50}
+set m9_offset 10.16
+set m9_fingers 5
 
 # Placement and repair
 # Placement times the clock as ideal and misses the skew and derates of the built tree, whose latency is about
 # 550 ps at SS. Its repair therefore aims 30 ps past the period, and pays area for speed, of which the spine has
 # plenty. On global routes the repair aims at the period alone, so that hold buffers may take setup slack that
-# the margin would keep. Hold needs no margin of its own.
+# the margin would keep. Hold needs no margin of its own, but the inputs on clk take one, because flat timing
+# reads their hold about 10 ps lower than the top's constraints do.
 set place_density 0.70
 set setup_margin 30
 set route_setup_margin 0
 set hold_margin 0
+set input_hold_margin 15
 set area_per_period 10
