@@ -65,3 +65,17 @@ from = ["scan_in"]
 to = ["u_bank*.scan_in"]
 modes = ["func"]
 reason = "scan data passes into the banks' chains, whose flops select it only while scan_en is 1, and the functional mode holds scan_en at 0"
+
+# Scan ports in the functional mode (doc/budgets.rst): held still by scan_en = 0, but timed like the other
+# ports on their clocks, at 30% of the core period, and the reg_clk chain at the register port's budget
+[[timing.port]]
+name = "scan_*[48]"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2034]
+output_ns = [0.0, 0.2034]
