@@ -50,8 +50,8 @@ cases:
 
 # Bench, coverage and mutants; each run of the sign-off command gets its own folder
 function:
-	signoff run signoff/bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bank.function
-	signoff run signoff/gyrfalcon.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/gyrfalcon.function
+	signoff run signoff/bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bank.function
+	signoff run signoff/gyrfalcon.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/gyrfalcon.function
 
 # Constraints and taps on each placed level
 early-bank: bank-place
