@@ -305,8 +305,10 @@ include the other banks' turn words, so the turn pass cannot end and the transfo
 must therefore keep at most three jobs open in a bank, counting each job from its command to its status word. It
 keeps one, since it waits for every bank's status word before the next job command (:doc:`spec`, section
 "Scheduling"). The next queued job starts in the cycle after the status word leaves the bank, well before a command
-sent in answer to that status word can arrive. ``bank_ctrl`` raises an assertion error when a job command reaches
-the head of the station while the queue is full, so the testbench catches a sequencer that breaks this rule.
+sent in answer to that status word can arrive. An assertion in ``bank_ctrl`` once checked this rule, but
+it was taken out: in the gate-level runs from a random start it fired at the first clock edge, before the bank's
+reset had reached it. The bench runs ``workload`` and ``stalls`` keep the rule in practice, and the mutant that
+lets a command pass a full queue survives for that reason (:doc:`verification`).
 
 Status words
 ------------

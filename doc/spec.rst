@@ -327,8 +327,8 @@ to the cycle of the last ``STATUS_TRANSFORM_DONE``. It includes the wait for the
 Since the sequencer waits for every bank's status word, a bank never has more than one job open, counting each
 job from its command to its status word. The bank's limit of three open jobs, the running one and two in its
 queue, is therefore a bound that is never reached. A job command that found the queue full would wait at the
-head of the ``xbi`` station and hold the turn words of a running transform behind it, so the bank raises an
-assertion error if one does (:doc:`bank`, section "Job queue").
+head of the ``xbi`` station and hold the turn words of a running transform behind it (:doc:`bank`, section
+"Job queue").
 
 Bank read latency
 -----------------

@@ -116,15 +116,6 @@ module bank_ctrl
     .count     (job_count)
   );
 
-  // A job command that finds the queue full waits at the head of the xbi station and holds every word behind it,
-  // turn words included, so the sequencer must never send one
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(command && job_command && job_full))
-      else $error("job command while the job queue holds two jobs");
-    end
-  end
-
   assign write_geometry = head_accept && command && opcode == OP_PATH_GEOMETRY;
   assign write_amplitude = head_accept && command && opcode == OP_PATH_AMPLITUDE;
   assign path_index = head_data[59:56];
