@@ -303,6 +303,32 @@ banks.
      - 0
      - 57,714
      - 24.3%
+   * - M11
+     - top
+     - finished
+     - +13.8 ps
+     - 0.0 ns
+     - +7.2 ps
+     - 
+     - 0
+     - 57,256
+     - 24.4%
+   * - M12
+     - top
+     - finished, M11 with the ECO buffer on ``pred_ready``
+     - -0.2 ps
+     - -0.2 ps
+     - +8.6 ps
+     - 
+     - 0
+     - 57,255
+     - 24.4%
+
+M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
+inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
+1.35%, and found ``pred_ready`` meeting logic with no port buffer. M12 is M11 with the ECO stage's new edit
+(``eco/gyrfalcon/pred_ready_buffer.tcl``). Its stage report reads -0.2 ps, and the sign-off's slack, electrical
+and routing checks on a copy of it pass with setup +12.9 ps and hold +8.2 ps. M12 has had no whole sign-off.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only

@@ -1,0 +1,107 @@
+# Gyrfalcon-CHP
+
+Gyrfalcon-CHP is the angle-delay-Doppler channel predictor of a 64-antenna massive-MIMO baseband. It takes one
+user's SRS channel estimates (64 antennas, 32 subbands, 8 occasions) on a 128-bit stream, transforms them into
+the angle-delay-Doppler domain, extracts up to 16 paths with off-grid refinement, and rebuilds the 64 x 32
+channel at a target slot for the precoder. It runs on ASAP7 at 1,474.56 MHz (678.168 ps) in eight hardened bank
+partitions with 64 SRAMs around a central crossbar, about 385,000 synthesized and 453,000 placed cells in all (fill, taps and decap aside).
+
+![Top level layout: eight banks in two rows around the spine](doc/images/gyrfalcon.png)
+
+The picture is drawn by `make picture` from the finished top layout.
+
+## Targets and results
+
+Figures come from the whole sign-off of each level (bank: run M8, RTL and scripts of commit 0fd0f67; top: run
+M11, commit 5ab2258), from the bench's workload run, and from the project's own measurements on those layouts
+(`make measure`). Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
+
+| Target | Limit | Bank | Top | Source |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +23.8 ps (estimate) | +27.0 ps (estimate) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +4.5 ps | +8.2 ps | sign-off `slack` |
+| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +5.2 ps, hold +0.7 ps | `make measure-flat` |
+| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.43% | 1.35% (VSS), 1.29% (VDD) | sign-off `ir` |
+| Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 | bench `workload` |
+| Bank read latency, farthest bank, no contention | 9 cycles | | 7 | `make measure-latency` |
+| Idle power, standard cells, input stalled, TT (estimate) | 15% of full load | | 9.6% (39.1 of 408.1 mW) | `make measure-idle` |
+| SLVT share of cells | 28% | 0.3% | 1.6% | `make measure-vt` |
+| Cells (specification's planned size 70,000 a level) | 105,000 synthesized | 42,405 | 48,775 | sign-off `size` |
+| Scan chains | 2,000 flops a chain | 5, up to 1,836 | 9, up to 1,471 | `make measure-scan` |
+| Power at full load, TT | | 73.3 mW | 620 mW | sign-off `power` |
+| Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, see below | sign-off |
+| Mutants caught (all, control) | 85%, 70% | 90%, 85% | 93%, 95% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 98.4% | sign-off `coverage` |
+
+Other measured figures: grid interval 9,588 cycles at K = 16 (the lanes run the transform, the path words and
+the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency 17,514 cycles from the first
+SRS beat of a grid.
+
+## What is closed and what is open
+
+The bank is signed off: its whole sign-off run on layout M8 ended in SIGNOFF PASS (all 27 checks that apply,
+`build/signoff/bank`, figures in `runs/signoff.csv`). The top is not signed off. Its whole run on layout M11
+passed 26 checks, DRC, LVS, IR, timing in both modes at both corners, crossings, mutants and coverage among
+them, and failed three, each listed in `signoff/pending` with its figure:
+
+- `gatesim`: from a random start, a simulation-only assertion in the bank (`bank_ctrl`, job queue) fired at the
+  first clock edge, before the bank's reset reached it. The assertion is taken out (commit b3331e2). The bench
+  passes all nine runs after the change, but the gate-level runs have not been repeated.
+- `electrical`: `pred_ready` met logic with no port buffer, because the stream inputs' hold repair had taken it
+  out. The ECO stage now adds one (`eco/gyrfalcon/pred_ready_buffer.tcl`). On the resulting layout M12 the
+  sign-off's slack, electrical and routing checks pass (setup +12.9 ps, hold +8.2 ps); M12 has had no whole run.
+- `levels`: the bank's passing run predates the removal of that assertion from the bank RTL, so the top's run
+  did not accept it. The bank's netlist does not depend on the assertion.
+
+All of the project's own measurements pass on the M8 bank and the M11 top. The next work is one `make signoff`
+from a clean build, which rebuilds both levels with the ECO stage and judges them whole.
+
+Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
+
+- A transform that starts beside an extraction with no rebuild between them (the first grid after the lanes ran
+  dry) waits for that extraction before its last pass. With 16 paths all in one bank, a probe run counted 8,334
+  cycles against the limit of 8,192 (review C6). The workload's grids, back to back, stay at 7,468.
+- The three-point offset estimator replaces the plan's Newton step, which found 0.02 of a quarter-bin offset
+  (review C1). A single path is now recovered within 1/64 bin, but cancelling only the 3 x 3 x 3 neighbourhood
+  leaves the kernel's side lobes, and dense grids with K = 16 predict at only -9 to -13 dB against the true
+  channel in the model.
+- Three of the top level's drawn mutants and three of the bank's survive; each is either unreachable from the
+  ports or changes power alone, as doc/verification.rst explains.
+- The bank is 42,405 cells against the plan's 35,000, and the whole chip about 385,000 against 315,000. LANES = 3
+  has not been run since the SRAM input registers went in.
+
+The RTL is frozen at commit b3331e2: from there on an RTL change needs a reason from a report, a review or a
+failing test.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file (`gyrfalcon`, `bank` and their units) |
+| `tb/`, `tests/` | self-checking testbench, crossbar unit bench, reference model tests, case files and their generators |
+| `model/` | bit-exact reference model in Python |
+| `murphi/` | protocol models of the links, port 8 and the corner turn (`make model`, outside CI) |
+| `constraints/` | SDC of each level in the functional and shift modes |
+| `flow/` | our own layout stages from floorplan to GDS, with settings by stage and level |
+| `tools/` | everything that names the tools: synthesis script, make includes, hooks, versions |
+| `scripts/` | floorplan and flow checks, own measurements, table generators |
+| `signoff/` | sign-off configurations, the specification's limits and the list of open items |
+| `doc/` | specification, interface, arithmetic, design notes, review table, budgets, integration notes |
+| `runs/` | table of layout runs and records of the runs that decided something |
+
+## Building and testing
+
+The project needs the ASAP7 kit and OpenROAD flow scripts where this machine keeps them, the tools named in
+[tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which judges every level. Nothing else
+is fetched: `.ci/run` installs the few Debian and Python packages it uses.
+
+| Command | What it does |
+|---|---|
+| `make test` | what CI runs: model tests, bench and mutants at both levels, the crossbar unit bench, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
+| `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table in `build/handoff/` |
+| `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure` |
+| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power |
+| `make model` | the protocol models, about 11 minutes |
+
+Stages rerun only when the hash of their inputs changes. `build/` may be a link to a folder elsewhere.
