@@ -82,8 +82,8 @@ the cases are read from tests/cases/. A local build and run look like this::
   verilator --binary --timing -Wno-fatal -j 4 --top-module gyrfalcon_tb -f tests/bench.f --Mdir build/bench/rtl
   build/bench/rtl/Vgyrfalcon_tb +test=workload +seed=1 +period_ns=0.678168
 
-The nine runs below take 30,000 to 82,000 cycles each and about 30 seconds together on the RTL in a local
-Verilator build with four threads.
+The nine runs below take 30,000 to 82,000 cycles each and about 20 seconds of CPU together on the RTL in the
+sign-off's Verilator build.
 
 .. list-table::
    :header-rows: 1

@@ -569,7 +569,12 @@ module gyrfalcon_tb;
     ticket = reg_issued;
     reg_issued++;
     reg_commands.push_back(command);
-    wait (reg_completed > ticket);
+
+    // Wait on reg_completed itself, not on its comparison with the local ticket.  The simulator inlines
+    // every call of this task, so a comparison gives each call its own trigger, and the several hundred
+    // of them are evaluated at every time step.
+    while (reg_completed <= ticket)
+      @(reg_completed);
     result = reg_results[ticket];
   endtask
 
