@@ -83,7 +83,8 @@
       "+test=reset_core +seed=6",
       "+test=reset_reg +seed=7",
       "+test=idle +seed=8",
-      "+test=turn +seed=9"
+      "+test=turn +seed=9",
+      "+test=one_bank +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

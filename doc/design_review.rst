@@ -117,11 +117,12 @@ design as changed since, and C16 records the change that put a register at every
      - The grid interval was not derived, and the extraction time E only in the refine engine's note.
      - medium
      - The cycle budget derives the transform, E (5,540 to 7,270 cycles at K = 16) with its margins, and the
-       interval (about 9,470 to 10,160 cycles at K = 16). It finds one case open: a transform that starts
-       together with the previous extraction, with no rebuild between them, waits for it, and with every path in
-       one bank ``TRANSFORM_CYCLES`` reaches 8,334.
-     - bench run ``workload`` (``transform_cycles``, ``grid_interval_cycles``, ``extraction_cycles``). The open
-       case was seen in a probe run with every path in one bank, not yet in a bench run.
+       interval (about 9,470 to 10,160 cycles at K = 16). It found one more case: a transform that started
+       together with the previous extraction, with no rebuild between them, waited for it before its last pass,
+       and with every path in one bank ``TRANSFORM_CYCLES`` reached 8,332. The sequencer now holds such a
+       transform until at most 13 paths are to go, and the same case takes 7,700.
+     - bench runs ``workload`` (``transform_cycles``, ``grid_interval_cycles``, ``extraction_cycles``) and
+       ``one_bank`` (fails at 8,332 without the hold)
    * - C7
      - The corner turn's 30 cycles for the last words were not derived, the bank's bench measured a turn pass
        of 1,217 cycles, and refine traffic during the turn was not budgeted.

@@ -135,10 +135,37 @@ rebuild and passes 1 to 6 of the next grid.
      - -994
 
 The last case arises after the lanes have run out of work, for the first grid after a reset or after a gap in
-the input. If the next grid is full when that grid's last pass ends, its transform starts together with the
-extraction, with no rebuild in between, and its last pass waits for the extraction. ``TRANSFORM_CYCLES`` counts
-the wait. With K = 16 and every path in one bank the last pass waited 670 cycles, and the transform took 8,334
-cycles, over the limit. This case is open (:doc:`design_review`, C6).
+the input. If the next grid is full when that grid's last pass ends, its transform could start together with
+the extraction, with no rebuild in between, and its last pass would wait for the extraction inside
+``TRANSFORM_CYCLES``. With K = 16 and every path in one bank the last pass waited 576 cycles, and the transform
+took 8,332 cycles, over the limit.
+
+The sequencer therefore holds a transform back while a buffer is searched and its extraction has not yet
+started or still has more than ``TRANSFORM_HOLD_PATHS`` (13) paths to go. Once three of sixteen paths are done,
+the rest take at most 13 x 454 = 5,902 cycles, which passes 1 to 6 cover, so the last pass does not wait. The
+grid waits in its buffer instead, as it does behind a rebuild. Its prediction comes no later than without the
+hold when the extraction is long, and up to three paths' time (about 1,400 cycles) later when it is short. The
+hold keeps the transform within the limit for P up to about 545 cycles, 20% above the longest P measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run ``one_bank`` (K = 16, every path in one bank)
+     - ``TRANSFORM_CYCLES`` of the second grid
+     - Extraction beside it
+   * - without the hold
+     - 8,332
+     - 7,256
+   * - hold at 14 paths to go
+     - 7,988
+     - 7,256
+   * - hold at 13 paths to go (the design)
+     - 7,700
+     - 7,256
+
+In the workload run the hold delays the second grid's transform, the first one after a reset, by about 950
+cycles, so the first prediction comes 18,462 cycles after the first beat instead of 17,514. The steady-state
+interval stays at 9,588 cycles, because there the previous rebuild has already let three paths finish.
 
 Grid interval
 ~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ the cases are read from tests/cases/. A local build and run look like this::
   verilator --binary --timing -Wno-fatal -j 4 --top-module gyrfalcon_tb -f tests/bench.f --Mdir build/bench/rtl
   build/bench/rtl/Vgyrfalcon_tb +test=workload +seed=1 +period_ns=0.678168
 
-The nine runs below take 30,000 to 82,000 cycles each and about 20 seconds of CPU together on the RTL in the
+The ten runs below take 30,000 to 82,000 cycles each and about 22 seconds of CPU together on the RTL in the
 sign-off's Verilator build.
 
 .. list-table::
@@ -121,6 +121,14 @@ sign-off's Verilator build.
        and ``SATURATIONS`` (rail values in bank 5's antennas) against the model.
      - Slot rule, R4, rescan of written blocks
      - pairs
+   * - ``one_bank``
+     - Two grids back to back at K = 16 from idle. Each of the first grid's sixteen paths has its 3 x 3 x 3
+       neighbourhood in one bank, so every path takes the longest report time and the extraction about 7,260
+       cycles. The second grid's transform becomes due as that extraction starts, with no rebuild between
+       them. The run checks that ``TRANSFORM_CYCLES`` of the second grid is at most 8,192 (7,700 on the RTL, 8,332
+       without the sequencer's hold), and predictions and pages against the model.
+     - C6, longest extraction beside a transform
+     - one_bank
    * - ``k``
      - ``PATHS`` written with 17 and 31 reads back 16, reset values, unmapped addresses read 0 and ignore
        writes. Then K = 1, K = 16 and K = 0 back to back (K = 0 gives 512 beats of zeros and

@@ -100,6 +100,7 @@ module gyrfalcon
   logic             frozen_page;
   logic [1:0]       saturations;
   logic             refine_busy;
+  logic             long_extraction;
   logic             sequencer_path_active;
   logic [3:0]       sequencer_path_index;
 
@@ -448,7 +449,8 @@ module gyrfalcon
     .frozen_target_slot (frozen_target_slot),
     .frozen_page        (frozen_page),
     .saturations        (saturations),
-    .busy               (refine_busy)
+    .busy               (refine_busy),
+    .long_extraction    (long_extraction)
   );
 
   // Sequencer
@@ -470,6 +472,7 @@ module gyrfalcon
     .refine_start       (refine_start),
     .refine_done        (refine_done),
     .refine_busy        (refine_busy),
+    .long_extraction    (long_extraction),
     .frozen_paths       (frozen_paths),
     .frozen_target_slot (frozen_target_slot),
     .frozen_page        (frozen_page),

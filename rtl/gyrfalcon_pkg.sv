@@ -11,6 +11,10 @@ package gyrfalcon_pkg;
   localparam int BANK_FILL_BEATS = 512;
   localparam int MAX_PATHS = 16;
 
+  // A transform that would start beside an extraction waits until at most this many of its paths are to go,
+  // so that its last pass does not wait for the extraction's end
+  localparam int TRANSFORM_HOLD_PATHS = 13;
+
   // Partition sizing
   localparam int LANES = 2;
   localparam int BANK_SCAN_CHAINS = 5;

@@ -33,7 +33,8 @@ module refine
   output logic        frozen_page,
 
   output logic [1:0]  saturations,
-  output logic        busy
+  output logic        busy,
+  output logic        long_extraction
 );
 
   localparam int NEIGHBOURS = 27;
@@ -217,6 +218,8 @@ module refine
   end
 
   assign busy = state != STATE_IDLE;
+  assign long_extraction = (state != STATE_IDLE)
+                        && ({1'b0, path_count} + 6'(TRANSFORM_HOLD_PATHS) < {1'b0, path_limit});
 
   // Peak reports
   assign report_valid = response_valid && response_kind == KIND_CONTROL && response_data[63:60] == OP_PEAK;

@@ -26,6 +26,7 @@ module sequencer
   output logic        refine_start,
   input  logic        refine_done,
   input  logic        refine_busy,
+  input  logic        long_extraction,
   input  logic [4:0]  frozen_paths,
   input  logic [15:0] frozen_target_slot,
   input  logic        frozen_page,
@@ -101,6 +102,8 @@ module sequencer
   logic           start_paths;
   logic           start_rebuild;
   logic           start_transform;
+  logic           searched_any;
+  logic           transform_hold;
   logic           transform_buffer;
   logic           newest_full;
   logic           both_full;
@@ -145,7 +148,13 @@ module sequencer
                     && (lane_job != LANES_REBUILD);
   assign start_rebuild = (send_state == SEND_IDLE) && (lane_job == LANES_IDLE) && (rebuild_state == REBUILD_READY);
   assign start_transform = (send_state == SEND_IDLE) && (lane_job == LANES_IDLE) && (rebuild_state == REBUILD_NONE)
-                        && (buffer_state[transform_buffer] == BUFFER_FULL);
+                        && (buffer_state[transform_buffer] == BUFFER_FULL) && !transform_hold;
+
+  // A transform beside a long extraction would wait for it before its last pass, inside TRANSFORM_CYCLES. It
+  // starts instead once the extraction has at most TRANSFORM_HOLD_PATHS paths to go, and the hold also covers
+  // the cycles from the last pass's end until the refine engine has taken its limit.
+  assign searched_any = (buffer_state[0] == BUFFER_SEARCHED) || (buffer_state[1] == BUFFER_SEARCHED);
+  assign transform_hold = searched_any && (!refine_active || refine_start || long_extraction);
 
   // Lane jobs
   always_ff @(posedge clk) begin

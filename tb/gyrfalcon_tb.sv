@@ -1190,6 +1190,23 @@ module gyrfalcon_tb;
     end
   endtask
 
+  // One bank: sixteen paths whose neighbourhoods each lie in one bank, so that the extraction is as long as it
+  // gets, and a second grid whose transform starts beside that extraction
+  task automatic run_one_bank();
+    logic [31:0] transform_cycles;
+    int one_bank;
+    watchdog_cycles = 60000;
+    load_case("one_bank", one_bank);
+    configure();
+    plan_segments = {grid_segment(one_bank, 0), grid_segment(one_bank, 1)};
+    run_plan(1'b1, 55000);
+    reg_read(REG_TRANSFORM_CYCLES, transform_cycles);
+    $display("one bank: TRANSFORM_CYCLES %0d, extraction %0d cycles", transform_cycles,
+             extraction_end_cycle[0] - extraction_start_cycle[0]);
+    check(transform_cycles <= 8192, $sformatf("the second grid's transform took %0d cycles", transform_cycles));
+    check_counters(2, 2, "one_bank");
+  endtask
+
   // Edges: wrap on every axis and bank boundaries, neighbouring paths, both saturation rails of the first and
   // the second butterfly stage, negative Doppler at a fractional target slot; full path tables and the
   // saturation count
@@ -1569,6 +1586,7 @@ module gyrfalcon_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "idle": run_idle();
+      "one_bank": run_one_bank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_idle_status("at the end");

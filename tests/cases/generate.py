@@ -113,6 +113,13 @@ MISPLACED = [Grid([path(4.25, 18.5, -1.5, 9000, 200),
              Grid([path(8.0, 8.0, 1.0, 12000, 0)]),
              Grid([path(30.0, 60.0, -2.0, 8000, 90)])]
 
+# Sixteen paths whose 3 x 3 x 3 neighbourhoods each lie in one bank (delay 4p + 1 or 4p + 2), so that every path
+# takes the longest report time, and a second grid right behind the first
+ONE_BANK = [Grid([path(4 * (n // 2) + 1 + n % 2, 4.0 * n + 2.0, (n % 7) - 3.0, 12000 - 600 * n, 23 * n)
+                  for n in range(16)]),
+            Grid([path(13.0, 21.0, 1.0, 9000, 100),
+                  path(26.5, 47.25, -2.0, 5000, 200)])]
+
 CASES = {
     "workload": Case([("grid", grid) for grid in WORKLOAD],
                      [(16, slot(8.4)), (16, slot(9.5)), (16, slot(8.25))],
@@ -133,6 +140,9 @@ CASES = {
                        ("grid", MISPLACED[2])],
                       [(31, slot(8.4)), (0, slot(8.0))],
                       "srs_last early and late around two good grids, K written as 31 and 0"),
+    "one_bank": Case([("grid", grid) for grid in ONE_BANK],
+                     [(16, slot(8.4)), (16, slot(8.0))],
+                     "sixteen paths each in one bank, then a grid whose transform starts beside that extraction"),
 }
 
 
