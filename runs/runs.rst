@@ -323,12 +323,38 @@ banks.
      - 0
      - 57,255
      - 24.4%
+   * - M13
+     - both
+     - finished, from a clean build of commit 463a0b6
+     - bank +20.1 ps, top -0.2 ps
+     - 0.0 ns, -0.2 ps
+     - bank +5.2 ps, top +8.6 ps
+     - 
+     - 0
+     - 49,541 and 57,255
+     - 62.3% and 24.4%
+   * - M14
+     - top
+     - finished, M13's bank, the sequencer's transform hold
+     - +1.2 ps
+     - 0.0 ns
+     - +3.5 ps
+     - 
+     - 0
+     - 57,098
+     - 24.4%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
 1.35%, and found ``pred_ready`` meeting logic with no port buffer. M12 is M11 with the ECO stage's new edit
 (``eco/gyrfalcon/pred_ready_buffer.tcl``). Its stage report reads -0.2 ps, and the sign-off's slack, electrical
 and routing checks on a copy of it pass with setup +12.9 ps and hold +8.2 ps. M12 has had no whole sign-off.
+
+M13 rebuilt both levels from an empty build folder on commit 463a0b6, and each stage came out as in M8 and M12.
+The bank's whole sign-off passed (setup +23.8 ps, hold +4.5 ps). The top's whole run (``signoff run
+signoff/gyrfalcon.toml``, 80 minutes beside other jobs) read setup +12.9 ps, hold +8.2 ps, IR and DRC as M11,
+and failed only on the three rows of signoff/pending, under which nothing failed any more, and on the record of
+M11's setup slack. The rows were removed. M14 rebuilt the top with the sequencer's transform hold (review C6).
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only

@@ -1,13 +1,13 @@
 name,figure,value
-bank,bench_cycles,43780
+bank,bench_cycles,44559
 bank,bench_extraction_cycles,6614
 bank,bench_grid_interval_cycles,9588
 bank,bench_idle_end_ns,11014
 bank,bench_idle_start_ns,10471
-bank,bench_prediction_latency_cycles,17514
+bank,bench_prediction_latency_cycles,18462
 bank,bench_prediction_stream_cycles,2408
 bank,bench_transform_cycles,7468
-bank,bench_workload_end_ns,29400
+bank,bench_workload_end_ns,29929
 bank,bench_workload_start_ns,576
 bank,cell_area_um2,6998.2
 bank,core_area_um2,16854.5
@@ -16,7 +16,7 @@ bank,excepted_endpoints,0
 bank,exceptions,2
 bank,hold_slack_ns,0.004503
 bank,period_ns,0.678168
-bank,power_mw,73.275
+bank,power_mw,72.5372
 bank,setup_slack_ns,0.023757
 bank,synth_cells,42405
 bank,timed_endpoints,38080

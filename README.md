@@ -39,39 +39,32 @@ SRS beat of a grid.
 
 ## What is closed and what is open
 
-The bank is signed off: its whole sign-off run on layout M8 ended in SIGNOFF PASS (all 27 checks that apply,
-`build/signoff/bank`, figures in `runs/signoff.csv`). The top is not signed off. Its whole run on layout M11
-passed 26 checks, DRC, LVS, IR, timing in both modes at both corners, crossings, mutants and coverage among
-them, and failed three, each listed in `signoff/pending` with its figure:
+The bank is signed off: its whole sign-off run on commit 98ea73e (layout M13, the same as M8) ended in SIGNOFF
+PASS (27 checks, setup +23.8 ps, hold +4.5 ps, figures in `runs/signoff.csv`). The top is not signed off yet.
+Its whole run on M13 (commit 463a0b6, a clean rebuild with the ECO buffer on `pred_ready`) passed every check
+of the design, DRC, LVS, IR, timing (setup +12.9 ps, hold +8.2 ps), gatesim, electrical, crossings, mutants and
+coverage among them, and failed only on stale rows of `signoff/pending` and on the record of the earlier run's
+setup slack. The top was then rebuilt as M14 with the sequencer's transform hold (review C6, stage report
+setup +1.2 ps, hold +3.5 ps), which has had no whole run. That is the next work, listed in `signoff/pending`.
 
-- `gatesim`: from a random start, a simulation-only assertion in the bank (`bank_ctrl`, job queue) fired at the
-  first clock edge, before the bank's reset reached it. The assertion is taken out (commit b3331e2). The bench
-  passes all nine runs after the change, but the gate-level runs have not been repeated.
-- `electrical`: `pred_ready` met logic with no port buffer, because the stream inputs' hold repair had taken it
-  out. The ECO stage now adds one (`eco/gyrfalcon/pred_ready_buffer.tcl`). On the resulting layout M12 the
-  sign-off's slack, electrical and routing checks pass (setup +12.9 ps, hold +8.2 ps); M12 has had no whole run.
-- `levels`: the bank's passing run predates the removal of that assertion from the bank RTL, so the top's run
-  did not accept it. The bank's netlist does not depend on the assertion.
-
-All of the project's own measurements pass on the M8 bank and the M11 top. The next work is one `make signoff`
-from a clean build, which rebuilds both levels with the ECO stage and judges them whole.
+The project's own measurements pass on the M13 bank and the M14 top: bank read latency 7 cycles, no unknown
+control output after reset, SLVT 0.3% and 1.5%, flat timing setup +16.4 ps and hold +3.9 ps, idle power 10.0%
+of full load (an estimate), and every scan chain shifts without a mismatch.
 
 Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
 
-- A transform that starts beside an extraction with no rebuild between them (the first grid after the lanes ran
-  dry) waits for that extraction before its last pass. With 16 paths all in one bank, a probe run counted 8,334
-  cycles against the limit of 8,192 (review C6). The workload's grids, back to back, stay at 7,468.
+- The transform of a grid that becomes due beside a long extraction is now held until at most 13 paths are to
+  go (review C6). The bench run `one_bank` reads 7,700 cycles, 8,332 without the hold. The first prediction
+  after a reset comes about 950 cycles later in the workload run.
 - The three-point offset estimator replaces the plan's Newton step, which found 0.02 of a quarter-bin offset
   (review C1). A single path is now recovered within 1/64 bin, but cancelling only the 3 x 3 x 3 neighbourhood
   leaves the kernel's side lobes, and dense grids with K = 16 predict at only -9 to -13 dB against the true
   channel in the model.
-- Three of the top level's drawn mutants and three of the bank's survive; each is either unreachable from the
-  ports or changes power alone, as doc/verification.rst explains.
-- The bank is 42,405 cells against the plan's 35,000, and the whole chip about 385,000 against 315,000. LANES = 3
-  has not been run since the SRAM input registers went in.
+- Three of the top level's drawn mutants and six of the bank's survive; doc/verification.rst explains each.
+- The bank is 42,405 cells against the plan's 35,000, and the whole chip about 385,000 against 315,000.
 
-The RTL is frozen at commit b3331e2: from there on an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit b3331e2. Since then one change has gone in, the sequencer's transform hold of
+commit 98ea73e, for review C6 and the failing bench run `one_bank`.
 
 ## Layout of the repository
 
