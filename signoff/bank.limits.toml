@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze, a ceiling: the partition's rectangle, aspect at most 2:1, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17460

@@ -60,3 +60,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_transform_cycles"
 max = 8192
+
+# Outline at RTL freeze, a ceiling: two rows of four partitions, channels at most 12 um, the spine between them
+[[goal]]
+figure = "die_area_um2"
+max = 175900
