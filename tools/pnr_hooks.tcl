@@ -12,10 +12,10 @@ proc hook_narrow_swap {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
 
-# Repair rounds on extracted wires, each routed and extracted again and undone if it ends worse. They aim at
-# zero setup slack and take any gain, since a margin on routed wires is out of reach and stops the rounds early.
-proc hook_routed_repair {hold_margin rules route_args} {
-    repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -all_gains -rounds 6 \
+# Repair rounds on extracted wires, each routed and extracted again and undone if it ends worse. They take any
+# gain, so a margin that is out of reach does not stop the rounds early.
+proc hook_routed_repair {setup_margin hold_margin rules route_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -rounds 6 \
         -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
