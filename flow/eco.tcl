@@ -26,12 +26,12 @@ if {[llength $edits]} {
 # Rounds of repair, routing and extraction, each taken back if it ends worse, where the router offers that;
 # else one round of repair and incremental routing.
 if {[info commands ::hook_routed_repair] ne ""} {
-    hook_routed_repair $hold_margin $extraction_rules \
+    hook_routed_repair $route_setup_margin $hold_margin $extraction_rules \
         [list -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing]
 } else {
     global_route -start_incremental
     repair_design
-    repair_paths $setup_margin narrow
+    repair_paths $route_setup_margin narrow
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -119,15 +119,23 @@ $(FLOW_BUILD)/gyrfalcon/finish/final.png: $(call result_finish,gyrfalcon) $(FLOW
 # Floorplan and scan check of a placed level; it fails the build on any miss
 $(FLOW_BUILD)/%/place/check_floorplan.log: $(FLOW_BUILD)/%/place/place.odb $(FLOW_ROOT)/scripts/check_floorplan.tcl FORCE
 	$(call run_openroad,$(FLOW_ROOT)/scripts/check_floorplan.tcl,$@.new,\
-		CHECK_LEVEL=$* CHECK_DEF=$(FLOW_BUILD)/$*/place/place.def CHECK_BUILD=$(FLOW_BUILD)/$*) \
+		CHECK_LEVEL=$* CHECK_FLOORPLAN_DEF=$(FLOW_BUILD)/$*/floorplan/floorplan.def CHECK_DEF=$(FLOW_BUILD)/$*/place/place.def \
+		CHECK_BUILD=$(FLOW_BUILD)/$*) \
 		&& mv $@.new $@ || { grep -E '^(PASS|FAIL)' $@.new; exit 1; }
-	@grep -E '^(PASS|FAIL)' $@
+	@grep -E '^(PASS|FAIL|NOTE)' $@
 
 # A bad floorplan that the check must refuse
 check-floorplan-case:
 	! $(call run_openroad,$(FLOW_ROOT)/scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_case.log,\
-		CHECK_LEVEL=bank CHECK_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_bank.def CHECK_BUILD=$(FLOW_BUILD)/bank)
+		CHECK_LEVEL=bank CHECK_FLOORPLAN_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_bank.def \
+		CHECK_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_bank.def CHECK_BUILD=$(FLOW_BUILD)/bank)
 	@grep -E '^FAIL' $(FLOW_BUILD)/check_floorplan_case.log
+	@grep -qE '^FAIL start_utilization' $(FLOW_BUILD)/check_floorplan_case.log
+	! $(call run_openroad,$(FLOW_ROOT)/scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_case_top.log,\
+		CHECK_LEVEL=gyrfalcon CHECK_FLOORPLAN_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_top.def \
+		CHECK_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_top.def CHECK_BUILD=$(FLOW_BUILD)/gyrfalcon)
+	@grep -E '^FAIL' $(FLOW_BUILD)/check_floorplan_case_top.log
+	@grep -qE '^FAIL block_pin_tracks' $(FLOW_BUILD)/check_floorplan_case_top.log
 .PHONY: check-floorplan-case
 
 FORCE:

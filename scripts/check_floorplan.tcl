@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed level (openroad -exit): CHECK_LEVEL, CHECK_DEF, CHECK_BUILD
+# Floorplan and scan check of a placed level (openroad -exit): CHECK_LEVEL, CHECK_FLOORPLAN_DEF, CHECK_DEF, CHECK_BUILD
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(CHECK_LEVEL)
@@ -28,6 +28,77 @@ if {[catch {
     } else {
         read_lef $::env(CHECK_BUILD)/../bank/views/bank.lef
     }
+} message]} {
+    verdict 0 design "cannot read the libraries: $message"
+    puts "floorplan check: 1 failed"
+    exit 1
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+
+# Starting utilization
+# The netlist as it enters the floorplan, scan flops in, against the core less every block and its halo. Halos
+# are the SRAM pin halo across and the SRAM halo along a bank's columns, and the bank halo at the top.
+proc union_area {boxes} {
+    set edges {}
+    foreach box $boxes { lappend edges [lindex $box 0] [lindex $box 2] }
+    set edges [lsort -real -unique $edges]
+    set area 0.0
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+        set left [lindex $edges $index]
+        set right [lindex $edges [expr {$index + 1}]]
+        set spans [lsort -real -index 0 [lmap box $boxes {
+            if {[lindex $box 0] > $left + 1e-6 || [lindex $box 2] < $right - 1e-6} continue
+            list [lindex $box 1] [lindex $box 3]
+        }]]
+        set covered 0.0
+        set reach -1e9
+        foreach span $spans {
+            lassign $span bottom top
+            if {$top <= $reach} continue
+            set covered [expr {$covered + $top - max($bottom, $reach)}]
+            set reach $top
+        }
+        set area [expr {$area + ($right - $left) * $covered}]
+    }
+    return $area
+}
+if {[catch { read_def $::env(CHECK_FLOORPLAN_DEF) } message]} {
+    verdict 0 start_utilization "cannot read the floorplan: $message"
+} else {
+    set start_block [ord::get_db_block]
+    set start_core [$start_block getCoreArea]
+    set core_box [list [um [$start_core xMin]] [um [$start_core yMin]] [um [$start_core xMax]] [um [$start_core yMax]]]
+    lassign [expr {$level eq "bank" ? [list $sram_pin_halo $sram_halo] : [list $bank_halo $bank_halo]}] halo_x halo_y
+    set start_cells 0.0
+    set kept {}
+    foreach inst [$start_block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            lappend kept [list [expr {max([um [$box xMin]] - $halo_x, [lindex $core_box 0])}] \
+                [expr {max([um [$box yMin]] - $halo_y, [lindex $core_box 1])}] \
+                [expr {min([um [$box xMax]] + $halo_x, [lindex $core_box 2])}] \
+                [expr {min([um [$box yMax]] + $halo_y, [lindex $core_box 3])}]]
+            continue
+        }
+        if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        set start_cells [expr {$start_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set start_free [expr {([lindex $core_box 2] - [lindex $core_box 0]) * ([lindex $core_box 3] - [lindex $core_box 1]) - [union_area $kept]}]
+    set start [expr {$start_cells / $start_free}]
+    set start_text "[format %.1f $start_cells] um2 of cells on [format %.1f $start_free] um2, [format %.2f [expr {100 * $start}]]%"
+    if {$level eq "bank"} {
+        verdict [expr {$start >= [dict get $limit utilization] - 1e-9}] start_utilization \
+            "$start_text, at least [format %.0f [expr {100 * [dict get $limit utilization]}]]%"
+    } else {
+        puts [format "%-4s %-22s %s" NOTE start_utilization "$start_text, not judged: the spine's height is set by the wires across it"]
+    }
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
+
+# Placed level
+if {[catch {
     read_def $::env(CHECK_DEF)
 } message]} {
     verdict 0 design "cannot read the layout: $message"
@@ -36,7 +107,6 @@ if {[catch {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { expr {$value / double($::dbu)} }
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
@@ -97,8 +167,6 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $block_area}]
 set placed_utilization [expr {$cell_area / $free_area}]
-verdict [expr {abs($utilization - [dict get $limit utilization]) < 1e-6}] utilization_target \
-    "floorplan sized at [format %.0f [expr {100 * $utilization}]]% of the free core"
 verdict [expr {$placed_utilization <= [dict get $limit placed_utilization]}] utilization \
     "placed [format %.1f [expr {100 * $placed_utilization}]]% of the core less blocks, limit [format %.0f [expr {100 * [dict get $limit placed_utilization]}]]%"
 if {$level eq "bank"} {
@@ -155,7 +223,7 @@ if {$level eq "bank"} {
 set die_left [um [$die xMin]]; set die_right [um [$die xMax]]; set die_bottom [um [$die yMin]]; set die_top [um [$die yMax]]
 set core_left [um [$core xMin]]; set core_right [um [$core xMax]]
 set sorted [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $blocks]
-set half [expr {[llength $sorted] / 2}]
+set half [expr {max(1, [llength $sorted] / 2)}]
 set placement_ok [expr {[llength $sorted] == 8}]
 set notes "[llength $sorted] blocks"
 for {set index 0} {$index < [llength $sorted]} {incr index} {
@@ -170,10 +238,11 @@ for {set index 0} {$index < [llength $sorted]} {incr index} {
         }
     } else {
         set spine_middle [expr {($die_bottom + $die_top) / 2}]
+        set east [expr {$index % $half >= $half / 2 ? "_east" : ""}]
         if {$index < $half} {
-            set ok [expr {$orient eq $bank_orient_north && [um [$box yMin]] > $spine_middle}]
+            set ok [expr {$orient eq [set bank_orient_north$east] && [um [$box yMin]] > $spine_middle}]
         } else {
-            set ok [expr {$orient eq $bank_orient_south && [um [$box yMax]] < $spine_middle}]
+            set ok [expr {$orient eq [set bank_orient_south$east] && [um [$box yMax]] < $spine_middle}]
         }
         if {$index % $half > 0} {
             set ok [expr {$ok && [um [$box xMin]] > [um [[[lindex $sorted [expr {$index - 1}]] getBBox] xMax]]}]
@@ -185,6 +254,37 @@ for {set index 0} {$index < [llength $sorted]} {incr index} {
     }
 }
 verdict $placement_ok macros $notes
+
+# Block pins on the level's tracks
+# A mirrored block keeps its pins on track only where its width suits the pitch, so each pin's centre is looked
+# up in the track grid of its layer, across the layer's direction.
+set track_sets {}
+set off_track {}
+set block_pins 0
+foreach inst $blocks {
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set name [$layer getName]
+        if {![dict exists $track_sets $name]} {
+            set grid [$block findTrackGrid $layer]
+            set lines {}
+            if {$grid ne "NULL"} {
+                foreach line [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}] {
+                    dict set lines $line 1
+                }
+            }
+            dict set track_sets $name $lines
+        }
+        set box [$term getBBox]
+        set centre [expr {[$layer getDirection] eq "VERTICAL" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        incr block_pins
+        if {![dict exists [dict get $track_sets $name] $centre]} { lappend off_track "[$inst getName]/[$mterm getName] ($name)" }
+    }
+}
+verdict [expr {$block_pins > 0 && [llength $off_track] == 0}] block_pin_tracks \
+    "[llength $off_track] of $block_pins block pins off their layer's tracks [lrange $off_track 0 3]"
 
 # Pin sides
 proc pin_edge {term} {

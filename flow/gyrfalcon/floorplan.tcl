@@ -47,10 +47,13 @@ for {set index 0} {$index < [llength $banks]} {incr index} {
     set inst [lindex $banks $index]
     set column [expr {$index % $per_row}]
     set x [expr {$first_bank + $column * $bank_pitch}]
+    set east [expr {$column >= $per_row / 2 ? "_east" : ""}]
     if {$index < $per_row} {
-        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation $bank_orient_north -exact
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] \
+            -orientation [set bank_orient_north$east] -exact
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation $bank_orient_south -exact
+        place_macro -macro_name [$inst getName] -location [list $x $core_margin] \
+            -orientation [set bank_orient_south$east] -exact
     }
     $inst setPlacementStatus FIRM
 }

@@ -4,11 +4,12 @@ set top bank
 set sdc_func $root/constraints/bank_func.sdc
 
 # Core
-# Utilization counts standard cells against the core less the SRAM footprints and their halos.
+# Utilization counts the scan netlist's standard cells against the core less the SRAM columns and their halos.
+# The south strip holds the port registers under the SRAM columns, 24 rows.
 set utilization 0.63
 set aspect_limit 2.0
 set core_margin 1.08
-set south_strip 10.8
+set south_strip 6.48
 
 # SRAM columns
 # Four SRAMs a column, flush with the west and east core edges, pins facing the logic between the columns. Each
@@ -23,9 +24,11 @@ set sram_orient_west MY
 set sram_orient_east R0
 
 # Pins
-# Every port sits on the south edge, which faces the spine in the master.
+# Every port sits on the south edge, which faces the spine in the master. All are on M5, and the die is an odd
+# number of half M5 pitches wide, so that the mirrored copies at the top keep every pin on an M5 track.
 set pin_edge bottom
-set pin_layers {M5 M3}
+set pin_layers {M5}
+set pin_pitch 0.048
 set clock_pin clk
 
 # Routing

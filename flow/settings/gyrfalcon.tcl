@@ -15,10 +15,13 @@ set spine_least 54.0
 
 # Banks
 # Banks 0 to 3 form the north row, west to east, pin edge south; banks 4 to 7 the south row, mirrored so that
-# their pin edge faces north. Block origins sit on a 0.432 um grid in x and 4.32 um in y, where sites, rows and
-# the tracks of their pins meet.
+# their pin edge faces north. The east half of each row is also mirrored in x, so that every bank's crossbar pins,
+# on the east part of its edge in the master, face the spine centre. Block origins sit on a 0.432 um grid in x
+# and 4.32 um in y, where sites, rows and the tracks of their pins meet.
 set bank_orient_north R0
 set bank_orient_south MX
+set bank_orient_north_east MY
+set bank_orient_south_east R180
 set block_grid_x 0.432
 set block_grid_y 4.32
 set bank_halo 0.54
@@ -67,12 +70,11 @@ set m9_fingers 5
 # Placement and repair
 # Placement times the clock as ideal and misses the skew and derates of the built tree, whose latency is about
 # 550 ps at SS. Its repair therefore aims 30 ps past the period, and pays area for speed, of which the spine has
-# plenty. On global routes the repair aims at the period alone, so that hold buffers may take setup slack that
-# the margin would keep. Hold needs no margin of its own, but the inputs on clk take one, because flat timing
-# reads their hold about 10 ps lower than the top's constraints do.
+# plenty. Routed repair keeps 10 ps of setup and 3 ps of hold in hand, as the bank does. The inputs on clk take
+# more hold, because flat timing reads their hold about 10 ps lower than the top's constraints do.
 set place_density 0.70
 set setup_margin 30
-set route_setup_margin 0
-set hold_margin 0
+set route_setup_margin 10
+set hold_margin 3
 set input_hold_margin 15
 set area_per_period 10

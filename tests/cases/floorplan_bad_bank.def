@@ -1,5 +1,6 @@
 # Bank layout with floorplan faults: a west SRAM unmirrored, an east SRAM off the core edge, a cell in an SRAM halo,
-# an output on the north edge, VDD on M5 and a scan chain that never reaches its output
+# an output on the north edge, VDD on M5, a scan chain that never reaches its output, and a core that the few cells
+# fill far below the starting utilization
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
