@@ -301,14 +301,18 @@ Job queue
 
 The bank runs one job and queues up to two more in ``bank_ctrl``. A job command that arrives while two jobs are
 queued waits at the head of the ``xbi`` station, and every word behind it waits as well. During a transform those
-include the other banks' turn words, so the turn pass cannot end and the transform never finishes. The sequencer
+include the other banks' turn words, so the turn pass cannot end and the transform never finishes. A rebuild that
+still needs credits stalls in the same way, because ``OP_CREDIT`` comes through the same station. The sequencer
 must therefore keep at most three jobs open in a bank, counting each job from its command to its status word. It
 keeps one, since it waits for every bank's status word before the next job command (:doc:`spec`, section
 "Scheduling"). The next queued job starts in the cycle after the status word leaves the bank, well before a command
-sent in answer to that status word can arrive. An assertion in ``bank_ctrl`` once checked this rule, but
-it was taken out: in the gate-level runs from a random start it fired at the first clock edge, before the bank's
-reset had reached it. The bench runs ``workload`` and ``stalls`` keep the rule in practice, and the mutant that
-lets a command pass a full queue survives for that reason (:doc:`verification`).
+sent in answer to that status word can arrive.
+
+An assertion in ``bank_ctrl`` raises an error if a job command is ever taken into a full queue. It checks the
+bank, not the sequencer, since a command that waits at a full queue is legal at the bank's port. It is armed by
+the first cycle in which the bank's reset register is low, so a run from a random start cannot trip it before the
+pipelined reset has arrived. The unit bench ``bank_jobs_tb`` fills the queue on purpose and checks that the fourth
+command waits at the link (:doc:`verification`, section "Unit benches").
 
 Status words
 ------------

@@ -112,7 +112,7 @@ design as changed since, and C16 records the change that put a register at every
      - The specification takes the sequencer's rules: one job at a time, a transform is one job, path words only
        while no rebuild runs, ``OP_LAST_PASS`` ahead of ``OP_REBUILD``. The bank's three open jobs are a bound
        never reached.
-     - bench runs ``workload`` and ``stalls``
+     - bench runs ``workload`` and ``stalls``, unit bench ``bank_jobs_tb``
    * - C6
      - The grid interval was not derived, and the extraction time E only in the refine engine's note.
      - medium

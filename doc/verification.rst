@@ -4,9 +4,9 @@ Verification
 The top-level testbench ``gyrfalcon_tb`` (tb/gyrfalcon_tb.sv) drives ``gyrfalcon`` through its ports only and
 checks every output against the reference model's cases in tests/cases/. It was written from the specification
 and the model, not from the RTL. The SRAM macro and the clock-gate cell run as the behavioural models
-tb/fakeram_256x64.sv and tb/ICGx2_ASAP7_75t_L.sv. tests/bench.f lists the sources for a local build. A unit
-bench of the crossbar and one bank, tests/xbar_tb.sv, covers the link rules that the ports of the top cannot
-pin down (see the section on the unit bench below).
+tb/fakeram_256x64.sv and tb/ICGx2_ASAP7_75t_L.sv. tests/bench.f lists the sources for a local build. Two unit
+benches cover what the ports of the top cannot pin down: tests/xbar_tb.sv the link rules of the crossbar and one
+bank, and tests/bank_jobs_tb.sv a bank whose job queue is full (see the section on the unit benches below).
 
 Structure
 ---------
@@ -83,7 +83,8 @@ the cases are read from tests/cases/. A local build and run look like this::
   build/bench/rtl/Vgyrfalcon_tb +test=workload +seed=1 +period_ns=0.678168
 
 The ten runs below take 30,000 to 82,000 cycles each and about 22 seconds of CPU together on the RTL in the
-sign-off's Verilator build.
+sign-off's Verilator build. The bank's sign-off also runs the two seeds of ``bank_jobs_tb`` (section
+"Unit benches"), about 4,900 cycles each, which count only for its coverage and mutants.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,8 @@ Protocol counterexamples
 ------------------------
 
 Each counterexample of the protocol models has a test. At the top level the bench sees the links only through
-the ports and the ``STATUS`` polls, so the unit bench takes the cases that need a link held at a chosen state.
+the ports and the ``STATUS`` polls, so the crossbar unit bench takes the cases that need a link held at a chosen
+state.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +252,11 @@ The top level cannot show which slot a given burst of reads meets. The ``turn`` 
 grid's whole turn pass lies inside the first extraction, during which the refine engine reads and writes the
 two banks in bursts of 27 words about every 400 cycles.
 
-Unit bench
-----------
+Unit benches
+------------
+
+Crossbar
+~~~~~~~~
 
 ``xbar_tb`` (tests/xbar_tb.sv, sources in tests/xbar.f) holds the crossbar and, beside it, one bank (bank 5)
 with the SRAM and clock-gate models. It drives both at their ports only, from the link rules of the
@@ -289,6 +294,49 @@ lane 1 in bank 0 whose positive Q rail gives 0xFFFF, through both the prediction
 change only at ``reg_clk`` edges fails on the earlier register port, which cleared its read data with the
 asynchronously asserted core reset.
 
+Job queue
+~~~~~~~~~
+
+``bank_jobs_tb`` (tests/bank_jobs_tb.sv, sources in tests/bank_jobs.f) drives one bank, instantiated as ``dut``,
+at its ports only. It fills through the fill port, sends words on ``xbi`` as port 8 does, and takes the words on
+``xbo`` with a receiver that returns four credits for every four rebuild words, as the egress does. The seed
+picks the bank number, K, the target slot, the grid and the path entries (bank 5 and K = 3 for seed 1, bank 0
+and K = 4 for seed 2). ``make test-bank-jobs`` runs seeds 1 and 2 in the four-state simulator, and the bank's
+sign-off runs the same two seeds as an extra bench, so that they count for its coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - What it does and checks
+   * - setup
+     - Both buffers get the same random grid through the fill port, and all 16 path entries a random position
+       and amplitude.
+   * - reference rebuild
+     - One ``OP_REBUILD`` with four credits to start and ``xbo_stop`` high in 30% (seed 1) or 40% (seed 2) of
+       the cycles. It must send 128 words and one ``STATUS_REBUILD_DONE``, which are kept as the reference.
+   * - full queue
+     - With the first job's 128 credits in hand, ``OP_REBUILD``, ``OP_LAST_PASS`` on buffer 0, ``OP_LAST_PASS``
+       on buffer 1, a second ``OP_REBUILD`` and two ``OP_CREDIT`` words go out back to back, and ``xbo`` never
+       stops. The fourth job command and the word behind it must enter the ``xbi`` station while the first job
+       runs. The next word must wait at the link until the first status word has left, and must enter within 8
+       cycles of it. The status words and reports must come in job order (rebuild, last pass and its report,
+       last pass and its report, rebuild). Both rebuilds must send the reference's 128 words and status word,
+       no word may leave during the last passes, and the two last passes must give equal status words and
+       reports.
+
+The first job holds all its credits beforehand, because the credits returned while it runs wait behind the
+fourth command (:doc:`bank`, section "Job queue"). Both seeds pass in the four-state simulator and in the
+sign-off's build. In both, the fourth command entered the station at cycle 1,657, the first status word arrived
+at cycle 2,185, and the station took the next word at cycle 2,187.
+
+``make test-bank-jobs-bad`` runs the bench on tests/cases/bank_jobs_overrun.sv, a ``bank_ctrl`` that takes a job
+command into a full queue, and must fail. It fails with seed 1: the fourth command overwrote the second job in
+the queue, so the bank ran three rebuilds (384 words, five status words and reports), and the station took the
+next word at cycle 1,659, before the first status word. The same fault in a copy of the RTL with its assertion
+raises the assertion's error at the fourth command in both simulators.
+
 Mutants out of reach
 --------------------
 
@@ -309,20 +357,44 @@ sign-off's proof does not always settle them on a design of this size, so they a
    * - Entry 15 of the path store also written by a write of entry 11
      - The sequencer sends a page's entries from 0 to K - 1 in order, and a term of path K or above has zero
        amplitude. Entry 15 is used only at K = 16, when it is written after entry 11.
-   * - A job command accepted while the bank's job queue is full
-     - The sequencer keeps at most one job open in a bank, so the queue is never full when a command arrives.
    * - An SRAM enabled in every cycle, or the bank's root clock gate held open
      - The extra reads are taken by no pass, response, merge or peak search slot, and the gate's only effect
        is power. The idle-power measurement sees the open gate.
+
+The bank's sign-off run of lock, design, bench, coverage and mutants with ``bank_jobs_tb`` as an extra bench
+gave the figures below. The control draw held the mutant that lets a job command pass a full queue
+(``job_command && job_full`` stuck at 0 in ``head_accept``), and ``bank_jobs_tb`` caught it with seed 1. The five
+survivors are those of the table (path store entry 15, rebuild phase bit 6, ``top_q_sum`` bit 16, an SRAM enable
+stuck at 1 and an ``xbi_valid`` that keeps the root gate awake).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With ``bank_jobs_tb``
+     - ``gyrfalcon_tb`` alone
+   * - mutants caught, all
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control
+     - 18 of 20
+     - 17 of 20
+   * - line coverage
+     - 99.9% (742 of 743)
+     - 99.9%
+   * - branch coverage
+     - 99.5% (407 of 409)
+     - 99.5%
 
 Not checked
 -----------
 
 - Scan. ``scan_en`` is held at 0 and ``scan_out`` is not compared, since its value depends on the stitching.
 - The internal links, stations and the bank command set, except through their effect at the ports and in the
-  unit bench. The link protocol and the corner turn are model-checked separately.
+  unit benches. The link protocol and the corner turn are model-checked separately.
 - ``STATUS`` bits other than ``extracting``, ``rebuilding`` and ``page``, except at the end of a run and during
   a fill gap.
 - Path table entries above K, whose value the interface leaves open.
-- The bank's job queue beyond one job, which the sequencer never fills at the top level, and the unit bench
-  sends the bank no job.
+- A full job queue at the top level, which the sequencer never fills, and a job command held at a full queue
+  during a transform or a rebuild that lacks credits. ``bank_jobs_tb`` holds one only behind a rebuild that
+  has all its credits.

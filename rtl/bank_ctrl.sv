@@ -116,6 +116,20 @@ module bank_ctrl
     .count     (job_count)
   );
 
+  // Job queue check
+  // The check starts at the first reset, since the bank's reset comes through a pipeline register and a run from a
+  // random start may open with any queue state. Synthesis drops the check and its flag.
+  always_ff @(posedge clk) begin : job_queue_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!(reset_seen && head_accept && command && job_command && job_count == 2'd2))
+      else $error("job command taken while the job queue holds two jobs");
+    end
+  end
+
   assign write_geometry = head_accept && command && opcode == OP_PATH_GEOMETRY;
   assign write_amplitude = head_accept && command && opcode == OP_PATH_AMPLITUDE;
   assign path_index = head_data[59:56];

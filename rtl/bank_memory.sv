@@ -180,10 +180,16 @@ module bank_memory (
   end
 
   // Each SRAM input register takes one request a cycle
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
+  // The check starts at the first reset, as the job queue check does, since a run from a random start may open
+  // with any request state.
+  always_ff @(posedge clk) begin : request_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
       for (int i = 0; i < 8; i++) begin
-        assert (request_count[i] <= 3'd1)
+        assert (!reset_seen || request_count[i] <= 3'd1)
         else $error("SRAM %0d has %0d requests in one cycle", i, request_count[i]);
       end
     end

@@ -46,3 +46,9 @@ output_ns = [0.0, 1.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Unit bench of the job queue: more job commands than the queue holds
+[[extra_bench]]
+top = "bank_jobs_tb"
+files = ["tests/bank_jobs_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -63,15 +63,16 @@ Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
 - Three of the top level's drawn mutants and six of the bank's survive; doc/verification.rst explains each.
 - The bank is 42,405 cells against the plan's 35,000, and the whole chip about 385,000 against 315,000.
 
-The RTL was frozen at commit b3331e2. Since then one change has gone in, the sequencer's transform hold of
-commit 98ea73e, for review C6 and the failing bench run `one_bank`.
+The RTL was frozen at commit b3331e2. Since then two changes have gone in: the sequencer's transform hold of
+commit 98ea73e, for review C6 and the failing bench run `one_bank`, and the bank's job-queue assertion, which
+synthesis drops.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file (`gyrfalcon`, `bank` and their units) |
-| `tb/`, `tests/` | self-checking testbench, crossbar unit bench, reference model tests, case files and their generators |
+| `tb/`, `tests/` | self-checking testbench, unit benches of the crossbar and of a bank's job queue, reference model tests, case files and their generators |
 | `model/` | bit-exact reference model in Python |
 | `murphi/` | protocol models of the links, port 8 and the corner turn (`make model`, outside CI) |
 | `constraints/` | SDC of each level in the functional and shift modes |
@@ -90,7 +91,7 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model tests, bench and mutants at both levels, the crossbar unit bench, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
+| `make test` | what CI runs: model tests, bench and mutants at both levels, the unit benches, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table in `build/handoff/` |
 | `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure` |
