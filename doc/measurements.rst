@@ -133,6 +133,18 @@ and inverted where the chain inverts. The bank has 5 chains and the top 49, 40 o
 (:doc:`interface`, section "Scan"). The test leaves out capture and timing, which the sign-off command's timing
 checks cover in the ``shift`` mode.
 
+Guard reports
+-------------
+
+Two more targets write guard reports without a limit. They fail only when they cannot run or a section is
+missing, and ``make measure`` leaves them out. ``make measure-coupling`` extracts the finished bank and top again
+with their coupling capacitance kept and times both in the functional mode at SS and FF, the top flat on the
+bank's netlist and parasitics. The timer has no crosstalk windows, so every coupling counts twice on late arrivals
+and not at all on early ones, which bounds neighbours that switch against a wire for setup or with it for hold.
+``make measure-sram`` gives the worst slack of the paths that the bank's SRAMs launch and capture, and the SRAM
+derate at which each reaches zero slack, an estimate on the SRAM's typical view. The reports are in
+``build/measure/coupling`` and ``build/measure/sram``.
+
 Failing inputs
 --------------
 
@@ -162,6 +174,12 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
    * - ``measure-scan-bad``
      - ``scan_enable_tied.v``, a bank netlist with one scan enable tied low
      - 68 mismatches on chain 2, FAIL
+   * - ``measure-coupling-bad``
+     - the flow's hand-off SPEF of the bank in place of the one with coupling
+     - no coupling capacitance, FAIL
+   * - ``measure-sram-bad``
+     - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
+     - no SRAM-captured path, FAIL
 
 The last two ran on the early layouts described below. Every check also fails when its input files are missing,
 which is how the layout checks end until both levels are routed.

@@ -380,6 +380,7 @@ Records of the runs that decided something:
 - :doc:`bank` (P1, M1, M3, M4, M6, M7): the bank's runs and its SRAM input registers.
 - :doc:`sram_pin_drc` (M7, M8): the SRAM's abstract in the GDS and rule M4.S.2 at its pin edge.
 - :doc:`input_hold` (M7 to M10): hold margin on the top's inputs for flat timing.
+- :doc:`timing_guards` (layouts of commit d028023): coupling-aware timing and the SRAM's paths.
 
 The pictures of M8's bank and M10's top are ``build/bank/finish/final.png`` and
 ``build/gyrfalcon/finish/final.png``, and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``.

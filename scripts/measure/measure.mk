@@ -13,6 +13,10 @@ MEASURE_BANK_NETLIST ?= $(MEASURE_LAYOUTS)/bank/finish/final.v
 MEASURE_BANK_SPEF ?= $(MEASURE_LAYOUTS)/bank/finish/final.spef
 MEASURE_TOP_NETLIST ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.v
 MEASURE_TOP_SPEF ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.spef
+MEASURE_BANK_DATABASE ?= $(MEASURE_LAYOUTS)/bank/finish/final.odb
+MEASURE_TOP_DATABASE ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.odb
+MEASURE_BANK_SDC ?= $(MEASURE_ROOT)/constraints/bank_func.sdc
+MEASURE_TOP_SDC ?= $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc
 MEASURE_VT_INPUTS ?= $(MEASURE_BANK_NETLIST) $(MEASURE_TOP_NETLIST)
 MEASURE_FLAT_SDC ?= func $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc shift $(MEASURE_ROOT)/constraints/gyrfalcon_shift.sdc
 MEASURE_POWER_SDC ?= $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc
@@ -24,13 +28,18 @@ MEASURE_XCHECK_SEEDS ?= 1 2 3
 measure_verdict = for log in $(1); do grep -hE ': (PASS|FAIL)$$' $$log || echo "$$log: no result line: FAIL"; done; \
 	test $(2) -eq 0 && for log in $(1); do grep -qE ': PASS$$' $$log || exit 1; done
 
+# Result lines of guard reports $(1), which have no limit. Passes only where every log holds a REPORTED line and
+# status $(2) is 0
+measure_report_verdict = for log in $(1); do grep -hE ': (REPORTED|FAIL)$$' $$log || echo "$$log: no result line: FAIL"; done; \
+	test $(2) -eq 0 && for log in $(1); do grep -qE ': REPORTED$$' $$log || exit 1; done
+
 # File list of the top RTL with bench $(1) and files $(2) ahead of the library folders, into $(3)
 measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyrfalcon_pkg.sv $(2) \
 	'-y $(MEASURE_ROOT)/rtl' '-y $(MEASURE_ROOT)/tb' '+libext+.sv' $(1) > $(3)
 
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
-	measure-idle-bad measure-scan-bad
+	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan
 
@@ -154,3 +163,50 @@ measure-scan-top: $(MEASURE_CELLS)
 
 measure-scan-bad: $(MEASURE_CELLS)
 	$(call measure_scan,scan_bad,bank,$(MEASURE_CASES)/scan_enable_tied.v,)
+
+# Coupling-aware timing of the bank and of the top with its banks, a guard report
+# $(1) name, $(2) levels, $(3) the bank's parasitics with coupling, $(4) the top's
+define measure_coupling
+	status=0; for level in $(2); do \
+		$(call measure_timer,$(MEASURE_DIR)/coupling_timing.tcl,$(MEASURE_BUILD)/$(1)/$$level.log,COUPLING_LEVEL=$$level \
+			COUPLING_BANK_NETLIST=$(MEASURE_BANK_NETLIST) COUPLING_BANK_SPEF=$(MEASURE_BANK_SPEF) COUPLING_BANK_COUPLED=$(3) \
+			COUPLING_TOP_NETLIST=$(MEASURE_TOP_NETLIST) COUPLING_TOP_SPEF=$(MEASURE_TOP_SPEF) COUPLING_TOP_COUPLED=$(4) \
+			COUPLING_BANK_SDC=$(MEASURE_BANK_SDC) COUPLING_TOP_SDC=$(MEASURE_TOP_SDC) \
+			COUPLING_REPORTS=$(MEASURE_BUILD)/$(1)/$$level) || status=1; \
+		grep -E '^(bank|top) (wire|setup|hold)' $(MEASURE_BUILD)/$(1)/$$level.log; \
+	done; $(call measure_report_verdict,$(foreach level,$(2),$(MEASURE_BUILD)/$(1)/$(level).log),$$status)
+endef
+
+# $(1) name, $(2) level, $(3) database
+define measure_coupling_extract
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(call measure_timer,$(MEASURE_DIR)/coupling_extract.tcl,$(MEASURE_BUILD)/$(1)/$(2)_extract.log,COUPLING_DATABASE=$(3) \
+		COUPLING_SPEF=$(MEASURE_BUILD)/$(1)/$(2)_coupled.spef) \
+		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/$(2)_extract.log || echo "coupling extraction of the $(2): FAIL"; exit 1; }
+endef
+
+measure-coupling:
+	$(call measure_coupling_extract,coupling,bank,$(MEASURE_BANK_DATABASE))
+	$(call measure_coupling_extract,coupling,top,$(MEASURE_TOP_DATABASE))
+	$(call measure_coupling,coupling,bank top,$(MEASURE_BUILD)/coupling/bank_coupled.spef,$(MEASURE_BUILD)/coupling/top_coupled.spef)
+
+# The flow's hand-off parasitics hold no couplings.
+measure-coupling-bad:
+	mkdir -p $(MEASURE_BUILD)/coupling_bad
+	$(call measure_coupling,coupling_bad,bank,$(MEASURE_BANK_SPEF),)
+
+# Paths that the bank's SRAMs launch and capture, a guard report
+# $(1) name, $(2) SDC
+define measure_sram
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(call measure_timer,$(MEASURE_DIR)/sram_paths.tcl,$(MEASURE_BUILD)/$(1)/sram.log,SRAM_NETLIST=$(MEASURE_BANK_NETLIST) \
+		SRAM_SPEF=$(MEASURE_BANK_SPEF) SRAM_SDC=$(2) SRAM_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^sram ' $(MEASURE_BUILD)/$(1)/sram.log; \
+	$(call measure_report_verdict,$(MEASURE_BUILD)/$(1)/sram.log,$$status)
+endef
+
+measure-sram:
+	$(call measure_sram,sram,$(MEASURE_BANK_SDC))
+
+measure-sram-bad:
+	$(call measure_sram,sram_bad,$(MEASURE_CASES)/sram_inputs_untimed.sdc)
