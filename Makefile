@@ -90,9 +90,11 @@ handoff: bank bank-views gyrfalcon
 	cp $(BUILD)/gyrfalcon/finish/pin_order.txt $(HANDOFF)/gyrfalcon_pin_order.txt
 	@ls $(HANDOFF)
 
-# The README's picture of the top, drawn small from the finished layout
+# The README's pictures of the top and the bank, drawn small from the finished layouts
 .PHONY: picture
 picture: gyrfalcon-finish
 	mkdir -p doc/images
 	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/gyrfalcon/finish/final.def,$(BUILD)/gyrfalcon/finish/readme.png,$(BUILD)/bank/views/bank.lef)
 	cp $(BUILD)/gyrfalcon/finish/readme.png doc/images/gyrfalcon.png
+	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/bank/finish/final.def,$(BUILD)/bank/finish/readme.png,$(KIT)/lef/fakeram_256x64.lef)
+	cp $(BUILD)/bank/finish/readme.png doc/images/bank.png

@@ -44,9 +44,12 @@ Derivation
 ----------
 
 The period is 678.168 ps, less 20 ps of setup uncertainty, which leaves 658 ps for a register-to-register path
-across the pin. The crossbar's input and output stations sit at its switch in the spine centre, about 50 um
-from the pins of the inner banks (1, 2, 5 and 6) and about 180 um from those of the outer banks (0, 3, 4 and 7).
-At SS with the 5% derate, the top's side of a bank input takes about:
+across the pin. The crossbar's input and output stations sit at its switch in the spine centre. Every bank
+faces its crossbar pins toward that centre (banks 2, 3, 6 and 7 are mirrored in x), and in the placed top of
+commit cdeefd5 these pins lie 30 to 46 um along the spine from the centre for the inner banks (1, 2, 5 and 6)
+and 133 to 150 um for the outer banks (0, 3, 4 and 7), with 27 um across the half spine to the bank edge. The
+wires are thus about 70 um and 180 um long. Before the mirroring, banks 3 and 7 reached about 200 um. At SS with
+the 5% derate, the top's side of a bank input takes about:
 
 .. list-table::
    :header-rows: 1

@@ -181,15 +181,16 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
      - no SRAM-captured path, FAIL
 
-The last two ran on the early layouts described below. Every check also fails when its input files are missing,
-which is how the layout checks end until both levels are routed.
+Every check also fails when its input files are missing.
 
 What has been run
 -----------------
 
-The RTL checks ran on the current RTL. The layout checks ran on an early routed bank and on the top after its
-clock tree, written out as a netlist, because the top did not route yet. The top had no parasitics, so the flat
-timing and idle power below are estimates that leave out the top's wires.
+The last run of ``make measure`` used the layouts of run M16 (commit cdeefd5, both levels built from an empty
+folder), and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose record is
+``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
+netlists carry them only through the sign-off command's equivalence check of each level, which settles most
+compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,27 +202,23 @@ timing and idle power below are estimates that leave out the top's wires.
      - 7 cycles in every bank, farthest banks 3 and 7, PASS
      - RTL, ``single`` and ``edges``
    * - control outputs after reset
-     - 0 unknown, PASS
+     - 0 unknown in about 8,300 samples a seed, PASS
      - RTL, seeds 1 to 3
    * - Vt mix
-     - bank 16.9% and top 0.0% SLVT, PASS
-     - early layouts
+     - bank 1.5% and top 1.4% SLVT, PASS
+     - M16
    * - scan shift
-     - bank 4 chains of up to 2,136 flops, top 40 chains of 88 to 2,136 flops, PASS
-     - early layouts, four chains a bank
+     - bank 5 chains of up to 1,836 flops, top 49 chains, 0 mismatches, PASS
+     - M16
    * - flat timing
-     - setup WNS -43.1 ps, hold WNS -20.5 ps, 7,518 hold buffers at the top, FAIL
-     - early layouts, no top parasitics
+     - setup WNS +18.9 ps at SS, hold WNS +5.2 ps at FF, 2,132 hold buffers at the top, PASS
+     - M16
    * - idle power
-     - 9.2% of full load (41.8 of 455.4 mW), PASS
-     - early layouts, no top parasitics
+     - 10.2% of full load (39.3 of 383.8 mW), PASS, an estimate
+     - M16
 
-The scan shift ran on layouts with four chains a bank, whose longest held 2,136 flops, over the limit of 2,000.
-The bank now has five chains, and the scan shift has not been run on that map yet.
-
-Across the bank edge the flat run found setup slack of 210 ps into the banks and 153 ps out of them, and hold
-slack of 31 ps and 70 ps, so its misses lie inside the levels. While stalled, the eight banks drew 8.9 mW and the
-top's own cells 32.9 mW, since the top's registers are not behind clock gates.
+Across the bank edge the flat run of M16 found setup slack of 71.9 ps into the banks and 47.6 ps out of them,
+and hold slack of 54.9 ps and 36.8 ps, so its worst paths lie inside the levels.
 
 Flow checks
 -----------

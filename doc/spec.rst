@@ -32,7 +32,23 @@ Levels and units
        ``fill_port``, ``link_port``, ``peak_search``, rebuild phase logic, clock gates
 
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
-allowed, and 2 gives the bank nearer 35,000 cells (see the synthesis record in runs/).
+allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
+a level. Synthesis of commit cdeefd5 gives the bank 42,405 cells with its scan flops and the top 48,472, so the
+chip holds 387,712 before layout. Buffers, the clock tree and repair bring the finished bank to 48,682 cells and
+the top to 57,677. Most of the difference lies in registers, which the table counts by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flip-flops by unit
+   * - bank (9,177)
+     - peak search 4,015 (the power keys of the running maxima), path store 1,120, ``bank_ctrl`` 813, SRAM
+       input and output registers 736, two lanes 1,194, rebuild phase 536, rebuild 180, link 286, fill port 140,
+       access port 125, pass control 63
+   * - top (11,859)
+     - refine 5,233, crossbar stations 2,808, egress 2,379, fill bus 568, sequencer 299, ingest 292, register
+       port and registers 264, reset logic 14, others 2
 
 Data flow
 ---------
@@ -388,6 +404,92 @@ from a register beside its SRAM. The wires from the spine centre to the outer ba
 port budgets (:doc:`budgets`), so the crossbar has no wire stations. Its parameter ``WIRE_STATIONS`` can still
 add one each way to a bank, at two cycles of latency, which would make that bank's chain nine cycles. Nothing
 else may be added inside the peak, refine and cancel loop.
+
+Floorplan
+---------
+
+The floorplan scripts derive both outlines from the netlist and a few settings, in the order below. The figures
+are those of the layouts built from commit cdeefd5.
+
+Bank
+~~~~
+
+The eight SRAMs (fakeram_256x64, 16.72 x 42.0 um) stand in two columns of four, flush with the west and east core
+edges, pins facing inward. Their origins sit on a 2.16 um grid, where the 0.27 um rows and the 0.048 um M4
+tracks of their pins meet, so the column pitch is 43.2 um and a column is 171.6 um tall. Below the columns a
+south strip of 24 rows (6.48 um) holds the port registers, whose pins run along the whole south edge, and a
+1.08 um SRAM halo separates it from the columns. The core height follows from these.
+
+The width follows from the cells. The synthesized netlist with its scan flops swapped in holds 42,405 cells of
+6,277.6 um2. The SRAM columns with their pin halo (1.62 um) and halo (1.08 um), clipped to the core, take
+6,338.3 um2. At 63% the core must be 16,302.7 um2, which is 90.93 um wide. The script rounds this down to a whole
+number of sites that also leaves the die an odd number of half M5 pitches wide (see the top below), which gives
+90.504 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core height: strip, halo, column, rounded up to a row
+     - 6.48 + 1.08 + 171.6 + 0.12 = 179.28 um
+   * - core width
+     - 90.504 um (1,676 sites)
+   * - starting utilization
+     - 6,277.6 / (90.504 x 179.28 - 6,338.3) = 63.5%
+   * - aspect
+     - 1.98, against 2:1
+   * - die, with a 1.08 um margin
+     - 92.664 x 181.44 um, 16,813 um2, against the specification's ceiling of 17,460 um2
+
+With the earlier 10.8 um strip the core was 183.6 um tall, the 2:1 limit then set the width to 91.8 um, and the
+start was 59.7%. The check of the placed level (``scripts/check_floorplan.tcl``) measures the start on the
+floorplan's netlist and fails below 63%.
+
+All 302 signal pins sit on M5 along the south edge. The fill inputs (142) may use 0.02 to 0.44 of the edge, the
+crossbar link (144) 0.56 to 0.98, and the clock, reset, bank number and scan pins (16) the part between them. Each
+span of 38.9 um holds 810 M5 tracks, room for 405 pins at the minimum distance of two tracks. The pin placer packs
+each group at that distance toward the middle of the edge, nearest the logic, so in the finished bank the fill
+pins take 27.2 to 40.8 um and the crossbar pins 51.9 to 68.3 um.
+
+Top
+~~~
+
+The banks form two rows of four around a spine. The north row has its pin edge to the south and the south row is
+mirrored in y, so every pin edge faces the spine. The east half of each row (banks 2, 3, 6 and 7) is also
+mirrored in x, so that every bank's crossbar pins lie on the side nearest the spine centre, where the crossbar's
+stations are. A pin at x in the master then lands at the block's origin plus 92.664 - x. Block origins sit on a
+0.432 um grid, a whole number of M5 pitches, and M5 tracks lie at 0.012 um plus a whole number of 0.048 um
+pitches. With the die 1,930.5 M5 pitches wide, a mirrored pin lands on a track exactly when the pin does in the
+master, so every pin of every copy is on a track. The floorplan check looks up each block pin in its layer's
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - bank pitch: bank width and a 10.8 um channel, rounded up to the 0.432 um grid
+     - 103.68 um, so the channels are 11.016 um, against the specification's 12 um
+   * - core width: four banks, three channels
+     - 403.92 um
+   * - spine height
+     - 54.0 um
+   * - core height: two bank rows and the spine
+     - 416.88 um
+   * - die, with a 1.08 um margin
+     - 406.08 x 419.04 um, 170,164 um2, against the specification's ceiling of 175,900 um2
+
+The spine is sized by its wires, not its cells. The top's 7,460 um2 of cells (scan flops in) would fill a spine
+of about 20 um at 63%. In the routed top, 1,304 signal nets cross the middle of the spine from west to east. The
+banks are open to the top on M7 alone, so these nets can use only the spine's own horizontal tracks, and M2
+carries the cells' pins and rails. In 54 um the spine holds 1,125 M4 and 843 M6 tracks, 1,968 in all, or 1,673
+at the router's 15% reduction. The crossing nets then take 78% of them, which leaves room for the detours around
+the crossbar. At 45 um the reduced tracks (1,394) would barely exceed the nets.
+
+The only cells outside the spine sit in the centre channel, which carries the clock trunk and the register port
+from the north edge. The other channels have no rows. The SRS stream enters on the west edge and the prediction
+leaves on the east edge, each 131 pins on M4 within the spine's height, about 0.40 um (eight tracks) apart.
 
 Clocks and resets
 -----------------

@@ -3,8 +3,9 @@ Coupling and SRAM paths on the finished layouts
 
 The flow and the sign-off time both levels on extracted wires with every coupling capacitance grounded, and the
 SRAM on a typical view with a 10% derate. Two guard reports now show how much either could move the result. We
-ran them on 2026-12-22 on the layouts of commit d028023 (``make measure-coupling measure-sram``). Neither has a
-limit, so the figures below decide nothing by themselves.
+ran them on 2026-12-22 (``make measure-coupling measure-sram``), first on the layouts of commit d028023 (run
+M15) and then on those of commit cdeefd5 (run M16), whose figures are given below. Neither has a limit, so the
+figures decide nothing by themselves.
 
 Coupling
 --------
@@ -18,38 +19,47 @@ hand-off SPEF and agree with flat timing (+16.4 ps setup at SS, +3.9 ps hold at 
 
 ::
 
-    bank setup (SS) WNS without coupling     20.6 ps, with    -31.6 ps, change    -52.2 ps
-    bank setup (FF) WNS without coupling    180.8 ps, with    140.5 ps, change    -40.3 ps
-    bank hold  (SS) WNS without coupling     10.5 ps, with    -21.5 ps, change    -32.0 ps
-    bank hold  (FF) WNS without coupling      5.3 ps, with    -14.9 ps, change    -20.3 ps
-    top setup (SS) WNS without coupling     16.4 ps, with   -101.0 ps, change   -117.4 ps
-    top setup (FF) WNS without coupling    153.0 ps, with    121.1 ps, change    -31.9 ps
-    top hold  (SS) WNS without coupling     -0.3 ps, with    -42.7 ps, change    -42.5 ps
-    top hold  (FF) WNS without coupling      3.9 ps, with    -18.5 ps, change    -22.4 ps
+    bank setup (SS) WNS without coupling     18.9 ps, with    -51.0 ps, change    -69.9 ps
+    bank setup (FF) WNS without coupling    177.4 ps, with    128.6 ps, change    -48.8 ps
+    bank hold  (SS) WNS without coupling     11.5 ps, with    -31.7 ps, change    -43.3 ps
+    bank hold  (FF) WNS without coupling      4.0 ps, with    -23.6 ps, change    -27.6 ps
+    top setup (SS) WNS without coupling     18.9 ps, with    -90.4 ps, change   -109.3 ps
+    top setup (FF) WNS without coupling    155.5 ps, with     98.5 ps, change    -56.9 ps
+    top hold  (SS) WNS without coupling     11.5 ps, with    -22.7 ps, change    -34.3 ps
+    top hold  (FF) WNS without coupling      5.2 ps, with    -10.5 ps, change    -15.8 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level and run
      - Coupling share of wire capacitance
      - Largest change, ten worst setup paths (SS)
      - Largest change, ten worst hold paths (FF)
-   * - bank
+   * - bank, M16
+     - 28.7%
+     - -128.4 ps
+     - -38.2 ps
+   * - top with its banks, M16
+     - 27.8%
+     - -169.5 ps
+     - -35.0 ps
+   * - bank, M15
      - 29.6%
      - -123.4 ps
      - -41.9 ps
-   * - top with its banks
+   * - top with its banks, M15
      - 28.5%
      - -185.5 ps
      - -58.1 ps
 
 The ten worst paths are those with coupling, each set against the worst path between the same two pins without
-it. In the bank the worst setup paths run from SRAM outputs to the ``xbo`` link registers, and the worst hold
-paths from the ``xbi_data`` and ``fill_addr`` inputs. All ten of the top's worst setup paths cross a bank edge,
-mostly from the fill bus into banks 2 and 6. Its worst hold paths start at ``pred_ready`` and ``scan_in[43]``.
-The bound falls on clock nets as well. On the bank's worst hold path, from ``xbi_data[27]``, 17.5 of the 32.3 ps
-lost are the gap between the capture clock and the port's reference clock, so the hold figures are the most
-pessimistic part of the report.
+it. In M16 the top's worst setup paths with coupling run from the crossbar's output stations to the ``xbi``
+registers of the outer banks 0 and 4, whose 64-bit buses run side by side for about 180 um, and its worst hold
+path ends at the register port's request synchronizer input. In M15 they ran mostly from the fill bus into
+banks 2 and 6, and the flat top missed hold at SS by 0.3 ps even without coupling, which M16 no longer does
+(+11.5 ps). The bound falls on clock nets as well. On the bank's worst hold path of M15, from ``xbi_data[27]``,
+17.5 of the 32.3 ps lost are the gap between the capture clock and the port's reference clock, so the hold
+figures are the most pessimistic part of the report.
 
 SRAM paths
 ----------
@@ -63,21 +73,20 @@ SRAM's typical-only view, which serves SS and FF alike, so these are estimates.
 ::
 
     class    check corner   SRAM arc  derate     slack   limit   at limit
-    launched setup SS       239.8 ps    1.10   49.2 ps    1.33     0.0 ps
-    launched setup FF       239.8 ps    1.10  192.8 ps    1.98     0.0 ps
-    launched hold  SS       196.2 ps    0.90  204.6 ps    0.00     8.4 ps
-    launched hold  FF       196.2 ps    0.90  195.8 ps    0.00     0.0 ps
-    captured setup SS        50.0 ps    1.00  329.9 ps    7.60     0.0 ps
-    captured setup FF        50.0 ps    1.00  470.1 ps   10.40     0.0 ps
-    captured hold  SS        50.0 ps    1.00   61.6 ps    2.23     0.0 ps
+    launched setup SS       239.8 ps    1.10   43.5 ps    1.30     0.0 ps
+    launched setup FF       239.8 ps    1.10  178.8 ps    1.92     0.0 ps
+    launched hold  SS       196.2 ps    0.90  199.0 ps    0.00     2.8 ps
+    launched hold  FF       196.2 ps    0.90  195.0 ps    0.01     0.0 ps
+    captured setup SS        50.0 ps    1.00  313.4 ps    7.27     0.0 ps
+    captured setup FF        50.0 ps    1.00  460.2 ps   10.20     0.0 ps
+    captured hold  SS        50.0 ps    1.00   59.0 ps    2.18     0.0 ps
     captured hold  FF        50.0 ps    1.00    5.6 ps    1.11     0.0 ps
 
-The launched paths take the 10% derate with room to spare. Setup at SS holds up to a factor of 1.33 on the
-218 ps clock-to-output arc, and hold fails only as that arc shrinks to almost nothing (at SS 8.4 ps remain at a
-factor of 0). The constraints
-derate the SRAM's cell delays only, so its 50 ps setup and hold times are timed as the view gives them. Captured
-hold at FF has 5.6 ps, which a factor of 1.11 on the hold time would use up, so a 10% derate there would leave
-0.6 ps.
+The launched paths take the 10% derate with room to spare. Setup at SS holds up to a factor of 1.30 on the
+clock-to-output arc, and hold fails only as that arc shrinks to almost nothing (at SS 2.8 ps remain at a factor
+of 0). The constraints derate the SRAM's cell delays only, so its 50 ps setup and hold times are timed as the
+view gives them. Captured hold at FF has 5.6 ps, which a factor of 1.11 on the hold time would use up, so a 10%
+derate there would leave 0.6 ps. M15 gave the same picture, with launched setup at +49.2 ps (factor 1.33).
 
 What was not checked
 --------------------
@@ -85,9 +94,9 @@ What was not checked
 Only the functional mode was timed, at SS and FF. The bound counts every kept coupling at its worst, with no
 timing windows and on clock nets too, so it overstates crosstalk. On the other hand the extraction's threshold
 grounds the smallest couplings. A bank extraction that kept all of them (52% of the wire capacitance against
-30%) gave -66.3 ps of setup at SS and -25.7 ps of hold at FF. A read of the bank's extraction with its couplings counted once gave the hand-off SPEF's
-slack to within 0.01 ps, which was not repeated at the top. Without coupling the flat top misses hold at SS by
-0.3 ps, which flat timing does not report because it takes hold at FF only.
+30%) gave -66.3 ps of setup at SS and -25.7 ps of hold at FF on M15. A read of M15's bank extraction with its
+couplings counted once gave the hand-off SPEF's slack to within 0.01 ps, which was not repeated at the top.
+Flat timing takes hold at FF only, so it did not report M15's hold miss at SS.
 
 ``make measure-coupling-bad`` gives the bank the flow's SPEF, which has no couplings, in place of the extraction
 with them, and fails with "the parasitics with coupling hold no coupling capacitance". ``make measure-sram-bad``
