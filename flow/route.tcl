@@ -5,6 +5,17 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 file mkdir $build/route
 
+# Spaced port wires
+# Port nets that run a long way side by side keep a free track between them. At the top, the scan ports on the
+# north edge drop across the north banks on M7 for 180 um or more, and two such wires on neighbouring tracks
+# load the port's driver past the slew limit.
+if {[info exists spaced_ports]} {
+    create_ndr -name port_spacing -spacing {M6:M7 *2}
+    foreach port [get_ports $spaced_ports] {
+        assign_ndr -ndr port_spacing -net [get_full_name [get_nets -of_objects $port]]
+    }
+}
+
 # Global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment

@@ -42,6 +42,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 set routing_adjustment 0.15
+set spaced_ports {scan_in* scan_out*}
 
 # Clock
 # Trunk buffers stand trunk_step apart in the centre channel. The top's registers are lined up clock_alignment
