@@ -186,7 +186,7 @@ Every check also fails when its input files are missing.
 What has been run
 -----------------
 
-The last run of ``make measure`` used the layouts of run M16 (commit cdeefd5, both levels built from an empty
+The last run of ``make measure`` used the layouts of run M17 (commit 3048eca, both levels built from an empty
 folder), and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose record is
 ``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
 netlists carry them only through the sign-off command's equivalence check of each level, which settles most
@@ -206,19 +206,19 @@ compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 rando
      - RTL, seeds 1 to 3
    * - Vt mix
      - bank 1.5% and top 1.4% SLVT, PASS
-     - M16
+     - M17
    * - scan shift
      - bank 5 chains of up to 1,836 flops, top 49 chains, 0 mismatches, PASS
-     - M16
+     - M17
    * - flat timing
-     - setup WNS +18.9 ps at SS, hold WNS +5.2 ps at FF, 2,132 hold buffers at the top, PASS
-     - M16
+     - setup WNS +18.9 ps at SS, hold WNS +5.2 ps at FF, 2,155 hold buffers at the top, PASS
+     - M17
    * - idle power
      - 10.2% of full load (39.3 of 383.8 mW), PASS, an estimate
-     - M16
+     - M17
 
-Across the bank edge the flat run of M16 found setup slack of 71.9 ps into the banks and 47.6 ps out of them,
-and hold slack of 54.9 ps and 36.8 ps, so its worst paths lie inside the levels.
+Across the bank edge the flat run of M17 found setup slack of 61.1 ps into the banks and 61.7 ps out of them,
+and hold slack of 53.7 ps and 36.5 ps, so its worst paths lie inside the levels.
 
 Flow checks
 -----------

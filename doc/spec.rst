@@ -33,9 +33,9 @@ Levels and units
 
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
-a level. Synthesis of commit cdeefd5 gives the bank 42,405 cells with its scan flops and the top 48,472, so the
-chip holds 387,712 before layout. Buffers, the clock tree and repair bring the finished bank to 48,682 cells and
-the top to 57,677. Most of the difference lies in registers, which the table counts by unit.
+a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops and the top 48,464, SRAMs and
+banks aside, so the chip holds 387,704 before layout. Buffers, the clock tree and repair bring the finished bank
+to 48,682 cells and the top to 57,511 (run M17). Most of the difference lies in registers, which the table counts by unit.
 
 .. list-table::
    :header-rows: 1

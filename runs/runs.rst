@@ -343,6 +343,36 @@ banks.
      - 0
      - 57,098
      - 24.4%
+   * - M15
+     - both
+     - finished, from a clean build of commit d028023, the same layouts as M13's bank and M14's top
+     - bank +20.1 ps, top +1.2 ps
+     - 0.0 ns
+     - bank +5.2 ps, top +3.5 ps
+     - 26 and 144 edges, all with free tracks
+     - 0
+     - 49,541 and 57,098
+     - 62.3% and 24.3%
+   * - M16
+     - both
+     - finished, commit cdeefd5: bank at 63% start, east banks mirrored, top routed margins
+     - bank +18.5 ps, top +11.6 ps
+     - 0.0 ns
+     - bank +5.0 ps, top +3.8 ps
+     - 11 and 159 edges, all with free tracks
+     - 0
+     - 48,682 and 57,677
+     - 64.4% and 24.5%
+   * - M17
+     - both
+     - finished, M16 with the scan port wires spaced, commit 3048eca
+     - bank +18.5 ps, top +15.4 ps
+     - 0.0 ns
+     - bank +5.0 ps, top +3.0 ps
+     - 11 and 122 edges, all with free tracks
+     - 0
+     - 48,682 and 57,511
+     - 64.4% and 24.4%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -355,6 +385,13 @@ The bank's whole sign-off passed (setup +23.8 ps, hold +4.5 ps). The top's whole
 signoff/gyrfalcon.toml``, 80 minutes beside other jobs) read setup +12.9 ps, hold +8.2 ps, IR and DRC as M11,
 and failed only on the three rows of signoff/pending, under which nothing failed any more, and on the record of
 M11's setup slack. The rows were removed. M14 rebuilt the top with the sequencer's transform hold (review C6).
+M15 rebuilt both levels on commit d028023 and gave the same layouts. Its whole sign-off passed at both levels
+(bank setup +23.8 ps and hold +4.5 ps, top +6.7 ps and +9.3 ps), see :doc:`signoff_m15`. M16 sized the bank
+for 63% at the start and mirrored the east banks (:doc:`outline`). Its bank passed the whole sign-off, and its
+top failed on electrical and ir, see :doc:`signoff_m17`. M17 rebuilt the top with spaced scan port wires and the
+new bump map, and the bank again from the same commit, which gave the same bank layout byte for byte. Built a
+second time from an empty folder, M17 gave the same stage reports, and its whole sign-off passed at both levels
+(bank setup +24.7 ps and hold +1.9 ps, top +21.5 ps and +8.3 ps), as did ``make measure``.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -380,12 +417,13 @@ Records of the runs that decided something:
 - :doc:`bank` (P1, M1, M3, M4, M6, M7): the bank's runs and its SRAM input registers.
 - :doc:`sram_pin_drc` (M7, M8): the SRAM's abstract in the GDS and rule M4.S.2 at its pin edge.
 - :doc:`input_hold` (M7 to M10): hold margin on the top's inputs for flat timing.
-- :doc:`timing_guards` (layouts of commit d028023): coupling-aware timing and the SRAM's paths.
+- :doc:`timing_guards` (M15, M16): coupling-aware timing and the SRAM's paths.
+- :doc:`outline` (M15, M16): the bank at 63% starting utilization and the mirrored east banks.
+- :doc:`signoff_m15` (M15): the whole sign-off of both levels on the earlier outline.
+- :doc:`signoff_m17` (M16, M17): the whole sign-off of both levels on the final outline.
 
-The pictures of M8's bank and M10's top are ``build/bank/finish/final.png`` and
-``build/gyrfalcon/finish/final.png``, and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``.
-The sign-off command has judged copies of M4's and M7's banks in whole (see the record of flow timing against
-the sign-off and the record of the SRAM pin edge), and M8's bank in drc alone. Neither top has had a whole run.
-M8's bank and M10's top pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check
-(``make check-flow-bank check-flow-gyrfalcon``), the Vt mix and flat timing (``make measure-vt
-measure-flat``).
+The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
+picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
+M13's top, both levels of M15 and of M17, and M16's bank, see :doc:`signoff_m15` and :doc:`signoff_m17`. The
+layouts of M17 pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check (``make
+check-flow-bank check-flow-gyrfalcon``) and ``make measure``.

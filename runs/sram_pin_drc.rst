@@ -56,7 +56,7 @@ Seed 1 drew a window on the east column's pin edge, where the same rails end at 
 end at 76.184 um. The deck marked seven of them there under M4.S.2, and the sign-off left them to the abstract.
 The default seed drew the same window as the failing runs, and the deck still gives the same M4.S.2 markers,
 which the sign-off now leaves to the abstract. The sign-off's lvs also passed on M8's bank, with the SRAM taken
-as its LEF pins (50 s). The top's GDS takes the bank's, so its SRAM cells are empty too, but no drc run has
-judged a whole top yet. The rules that stock blocks break too (M4.S.3 to M4.S.5 among them) are not judged
+as its LEF pins (50 s). The top's GDS takes the bank's, so its SRAM cells are empty too. The whole sign-off
+runs of the tops of M13 and M15 passed drc in the same way. The rules that stock blocks break too (M4.S.3 to M4.S.5 among them) are not judged
 and still mark the same places. The wires to the SRAM pins are checked by the router's own checker, which found
 none.

@@ -4,67 +4,78 @@ Gyrfalcon-CHP is the angle-delay-Doppler channel predictor of a 64-antenna massi
 user's SRS channel estimates (64 antennas, 32 subbands, 8 occasions) on a 128-bit stream, transforms them into
 the angle-delay-Doppler domain, extracts up to 16 paths with off-grid refinement, and rebuilds the 64 x 32
 channel at a target slot for the precoder. It runs on ASAP7 at 1,474.56 MHz (678.168 ps) in eight hardened bank
-partitions with 64 SRAMs around a central crossbar, about 385,000 synthesized and 453,000 placed cells in all (fill, taps and decap aside).
+partitions with 64 SRAMs around a central crossbar, 387,704 synthesized and 446,967 finished cells in all (fill,
+taps and decap aside).
 
 ![Top level layout: eight banks in two rows around the spine](doc/images/gyrfalcon.png)
+![Bank partition: two SRAM columns, lanes and control between them](doc/images/bank.png)
 
-The picture is drawn by `make picture` from the finished top layout.
+The pictures are drawn by `make picture` from the finished layouts of run M17.
 
 ## Targets and results
 
-Figures come from the whole sign-off of each level (bank: run M8, RTL and scripts of commit 0fd0f67; top: run
-M11, commit 5ab2258), from the bench's workload run, and from the project's own measurements on those layouts
-(`make measure`). Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
+Every figure comes from run M17, which built both levels from an empty folder on commit 3048eca (RTL of commit
+89696de, whose change synthesis drops): the whole sign-off of each level with `--record` on that commit
+(`runs/signoff_m17.rst`, `runs/signoff.csv`), the bench runs inside it, and `make measure` on the same layouts.
+Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +23.8 ps (estimate) | +27.0 ps (estimate) | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +4.5 ps | +8.2 ps | sign-off `slack` |
-| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +5.2 ps, hold +0.7 ps | `make measure-flat` |
-| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.43% | 1.35% (VSS), 1.29% (VDD) | sign-off `ir` |
-| Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 | bench `workload` |
-| Bank read latency, farthest bank, no contention | 9 cycles | | 7 | `make measure-latency` |
-| Idle power, standard cells, input stalled, TT (estimate) | 15% of full load | | 9.6% (39.1 of 408.1 mW) | `make measure-idle` |
-| SLVT share of cells | 28% | 0.3% | 1.6% | `make measure-vt` |
-| Cells (specification's planned size 70,000 a level) | 105,000 synthesized | 42,405 | 48,775 | sign-off `size` |
-| Scan chains | 2,000 flops a chain | 5, up to 1,836 | 9, up to 1,471 | `make measure-scan` |
-| Power at full load, TT | | 73.3 mW | 620 mW | sign-off `power` |
-| Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, see below | sign-off |
-| Mutants caught (all, control) | 85%, 70% | 90%, 85% | 93%, 95% | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 98.4% | sign-off `coverage` |
+| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +24.7 ps (estimate) | +21.5 ps (estimate) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +1.9 ps | +8.3 ps | sign-off `slack` |
+| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +18.9 ps, hold +5.2 ps | `make measure-flat` |
+| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.44% (VDD), 0.40% (VSS) | 1.22% (VDD), 1.37% (VSS) | sign-off `ir` |
+| Die area | bank 17,460 um2, top 175,900 um2 | 16,813 um2 | 170,164 um2 | sign-off `goals` |
+| Partition outline: starting utilization, aspect | 63%, 2:1 | 63.5%, 1.98 | | `make bank-check` |
+| Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 (workload), 7,700 (worst, `one_bank`) | bench |
+| Bank read latency, farthest bank, no contention | 9 cycles | | 7, on the RTL, carried to the netlists by equivalence | `make measure-latency` |
+| Idle power, standard cells, TT (estimate) | 15% of full load | | 10.2% with every grid drained (39.3 of 383.8 mW); the stalled fill is not measured yet | `make measure-idle` |
+| SLVT share of cells | 28% | 1.5% | 1.4% | `make measure-vt` |
+| Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 48,464 | synthesis, sign-off `size` |
+| Scan chains | 2,000 flops a chain | 5, up to 1,836 | 49 with the banks', 0 mismatches | `make measure-scan` |
+| Power at full load, TT | | 72.2 mW | 611.6 mW (each bank at its own run) | sign-off `power` |
+| Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, pass | sign-off |
+| Mutants caught (all, control) | 85%, 70% | 90%, 90% | 93%, 95% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 98.3% | sign-off `coverage` |
 
-Other measured figures: grid interval 9,588 cycles at K = 16 (the lanes run the transform, the path words and
-the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency 17,514 cycles from the first
-SRS beat of a grid.
+Other measured figures, from the bench's workload run: grid interval 9,588 cycles at K = 16 (the lanes run the
+transform, the path words and the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency
+18,462 cycles from the first SRS beat of a grid. A coupling-aware guard report, which counts every coupling
+capacitance twice for setup and not at all for hold, reads M16's top at -90.4 ps of setup and -10.5 ps of
+hold (`runs/timing_guards.rst`). It is a bound, not a target.
 
 ## What is closed and what is open
 
-The bank is signed off: its whole sign-off run on commit 98ea73e (layout M13, the same as M8) ended in SIGNOFF
-PASS (27 checks, setup +23.8 ps, hold +4.5 ps, figures in `runs/signoff.csv`). The top is not signed off yet.
-Its whole run on M13 (commit 463a0b6, a clean rebuild with the ECO buffer on `pred_ready`) passed every check
-of the design, DRC, LVS, IR, timing (setup +12.9 ps, hold +8.2 ps), gatesim, electrical, crossings, mutants and
-coverage among them, and failed only on stale rows of `signoff/pending` and on the record of the earlier run's
-setup slack. The top was then rebuilt as M14 with the sequencer's transform hold (review C6, stage report
-setup +1.2 ps, hold +3.5 ps), which has had no whole run. That is the next work, listed in `signoff/pending`.
+Both levels pass their whole sign-off on commit 3048eca (run M17, SIGNOFF PASS at each level), and `make
+measure` passes on the same layouts. `signoff/pending` is empty. The bank starts at 63.5% utilization within
+2:1, the east banks are mirrored so that every bank's crossbar pins face the spine centre, and both levels keep
+more than 10 ps of setup slack at SS. The guard reports of coupling-aware timing and of the SRAM's paths are in
+`runs/timing_guards.rst`.
 
-The project's own measurements pass on the M13 bank and the M14 top: bank read latency 7 cycles, no unknown
-control output after reset, SLVT 0.3% and 1.5%, flat timing setup +16.4 ps and hold +3.9 ps, idle power 10.0%
-of full load (an estimate), and every scan chain shifts without a mismatch.
+Still open: the idle-power ratio with the input stalled in the middle of a fill, and a confirmation of both
+idle windows with activity recorded from the final netlists. Only the drained window has been measured, with
+register activity from the RTL propagated through the netlists. No release has been made.
 
 Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
 
-- The transform of a grid that becomes due beside a long extraction is now held until at most 13 paths are to
-  go (review C6). The bench run `one_bank` reads 7,700 cycles, 8,332 without the hold. The first prediction
-  after a reset comes about 950 cycles later in the workload run.
+- The transform of a grid that becomes due beside a long extraction is held until at most 13 paths are to go
+  (review C6). The bench run `one_bank` reads 7,700 cycles, 8,332 without the hold. The first prediction after
+  a reset comes about 950 cycles later in the workload run.
 - The three-point offset estimator replaces the plan's Newton step, which found 0.02 of a quarter-bin offset
   (review C1). A single path is now recovered within 1/64 bin, but cancelling only the 3 x 3 x 3 neighbourhood
   leaves the kernel's side lobes, and dense grids with K = 16 predict at only -9 to -13 dB against the true
   channel in the model.
-- Three of the top level's drawn mutants and six of the bank's survive; doc/verification.rst explains each.
-- The bank is 42,405 cells against the plan's 35,000, and the whole chip about 385,000 against 315,000.
+- Mutants that survive the sign-off's draw: five in the bank, explained in doc/verification.rst as out of
+  reach at the ports, and three in the top, which have neither a test nor a written reason yet (the register
+  port's idle test at `reg_port.sv` line 212, the upper bound of a pass result's position in bank 5 at
+  `pass_control.sv` line 186, bank 1's `job_buffer` on a last job at `bank_ctrl.sv` line 164).
+- The bank is 42,405 cells against the plan's 35,000, and the chip 387,704 against 315,000. The specification
+  now gives the measured counts and where they go.
+- The bank's hold slack at FF is +1.9 ps, on the fill inputs, whose budget allows a minimum delay of 0.
+- The coupling-aware bound above is negative at both levels; no crosstalk analysis with timing windows was run.
 
 The RTL was frozen at commit b3331e2. Since then two changes have gone in: the sequencer's transform hold of
-commit 98ea73e, for review C6 and the failing bench run `one_bank`, and the bank's job-queue assertion, which
+commit 98ea73e, for review C6 and the failing bench run `one_bank`, and the checks of commit 89696de, which
 synthesis drops.
 
 ## Layout of the repository
