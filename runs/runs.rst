@@ -343,6 +343,16 @@ banks.
      - 0
      - 57,098
      - 24.4%
+   * - M15
+     - both
+     - finished, from a clean build of commit d028023, the same layouts as M13's bank and M14's top
+     - bank +20.1 ps, top +1.2 ps
+     - 0.0 ns
+     - bank +5.2 ps, top +3.5 ps
+     - 26 and 144 edges, all with free tracks
+     - 0
+     - 49,541 and 57,098
+     - 62.3% and 24.3%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -355,6 +365,8 @@ The bank's whole sign-off passed (setup +23.8 ps, hold +4.5 ps). The top's whole
 signoff/gyrfalcon.toml``, 80 minutes beside other jobs) read setup +12.9 ps, hold +8.2 ps, IR and DRC as M11,
 and failed only on the three rows of signoff/pending, under which nothing failed any more, and on the record of
 M11's setup slack. The rows were removed. M14 rebuilt the top with the sequencer's transform hold (review C6).
+M15 rebuilt both levels on commit d028023 and gave the same layouts. Its whole sign-off passed at both levels
+(bank setup +23.8 ps and hold +4.5 ps, top +6.7 ps and +9.3 ps), see :doc:`signoff_m15`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -380,6 +392,7 @@ Records of the runs that decided something:
 - :doc:`bank` (P1, M1, M3, M4, M6, M7): the bank's runs and its SRAM input registers.
 - :doc:`sram_pin_drc` (M7, M8): the SRAM's abstract in the GDS and rule M4.S.2 at its pin edge.
 - :doc:`input_hold` (M7 to M10): hold margin on the top's inputs for flat timing.
+- :doc:`signoff_m15` (M15): the whole sign-off of both levels.
 
 The pictures of M8's bank and M10's top are ``build/bank/finish/final.png`` and
 ``build/gyrfalcon/finish/final.png``, and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``.

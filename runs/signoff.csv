@@ -21,26 +21,26 @@ bank,setup_slack_ns,0.023757
 bank,synth_cells,42405
 bank,timed_endpoints,38080
 bank,wire_length_um,294465
-gyrfalcon,bench_cycles,43780
+gyrfalcon,bench_cycles,44559
 gyrfalcon,bench_extraction_cycles,6614
 gyrfalcon,bench_grid_interval_cycles,9588
 gyrfalcon,bench_idle_end_ns,11014
 gyrfalcon,bench_idle_start_ns,10471
-gyrfalcon,bench_prediction_latency_cycles,17514
+gyrfalcon,bench_prediction_latency_cycles,18462
 gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
-gyrfalcon,bench_workload_end_ns,29400
+gyrfalcon,bench_workload_end_ns,29929
 gyrfalcon,bench_workload_start_ns,576
-gyrfalcon,cell_area_um2,8394.1
+gyrfalcon,cell_area_um2,8388.31
 gyrfalcon,core_area_um2,174082
 gyrfalcon,die_area_um2,175889
 gyrfalcon,excepted_endpoints,336
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.008196
+gyrfalcon,hold_slack_ns,0.009341
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,620.006
-gyrfalcon,setup_slack_ns,0.027007
-gyrfalcon,synth_cells,48775
+gyrfalcon,power_mw,614.265
+gyrfalcon,setup_slack_ns,0.006741
+gyrfalcon,synth_cells,48479
 gyrfalcon,timed_endpoints,51336
-gyrfalcon,wire_length_um,565941
+gyrfalcon,wire_length_um,565443

@@ -39,13 +39,11 @@ SRS beat of a grid.
 
 ## What is closed and what is open
 
-The bank is signed off: its whole sign-off run on commit 98ea73e (layout M13, the same as M8) ended in SIGNOFF
-PASS (27 checks, setup +23.8 ps, hold +4.5 ps, figures in `runs/signoff.csv`). The top is not signed off yet.
-Its whole run on M13 (commit 463a0b6, a clean rebuild with the ECO buffer on `pred_ready`) passed every check
-of the design, DRC, LVS, IR, timing (setup +12.9 ps, hold +8.2 ps), gatesim, electrical, crossings, mutants and
-coverage among them, and failed only on stale rows of `signoff/pending` and on the record of the earlier run's
-setup slack. The top was then rebuilt as M14 with the sequencer's transform hold (review C6, stage report
-setup +1.2 ps, hold +3.5 ps), which has had no whole run. That is the next work, listed in `signoff/pending`.
+Both levels are signed off on commit d028023 (run M15, the layouts of M13's bank and M14's top): each whole
+sign-off run ended in SIGNOFF PASS, the bank with setup +23.8 ps and hold +4.5 ps, the top with setup +6.7 ps
+and hold +9.3 ps (`runs/signoff_m15.rst`, figures in `runs/signoff.csv`). The table above still quotes earlier
+runs. Open: the bank's outline starts at 59.7% utilization against the specification's 63%, the top's setup
+margin is below 10 ps, and the outer east banks' crossbar pins face away from the spine centre.
 
 The project's own measurements pass on the M13 bank and the M14 top: bank read latency 7 cycles, no unknown
 control output after reset, SLVT 0.3% and 1.5%, flat timing setup +16.4 ps and hold +3.9 ps, idle power 10.0%
