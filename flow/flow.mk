@@ -124,8 +124,8 @@ $(FLOW_BUILD)/%/place/check_floorplan.log: $(FLOW_BUILD)/%/place/place.odb $(FLO
 		&& mv $@.new $@ || { grep -E '^(PASS|FAIL)' $@.new; exit 1; }
 	@grep -E '^(PASS|FAIL|NOTE)' $@
 
-# A bad floorplan that the check must refuse
-check-floorplan-case:
+# A bad floorplan that the check must refuse; the top's case reads the bank's abstract
+check-floorplan-case: $(BANK_VIEWS_DIR)/bank.lef
 	! $(call run_openroad,$(FLOW_ROOT)/scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan_case.log,\
 		CHECK_LEVEL=bank CHECK_FLOORPLAN_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_bank.def \
 		CHECK_DEF=$(FLOW_ROOT)/tests/cases/floorplan_bad_bank.def CHECK_BUILD=$(FLOW_BUILD)/bank)
