@@ -61,11 +61,13 @@ early-gyrfalcon: gyrfalcon-place
 	signoff run signoff/gyrfalcon.toml --early $(BUILD)/gyrfalcon/place/place.def --out $(BUILD)/signoff/gyrfalcon.early
 
 # Whole sign-off, the bank first, then the top that takes its views
+# A release passes SIGNOFF_FLAGS="--release --record", which also writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-bank: bank bank-views
-	signoff run signoff/bank.toml
+	signoff run signoff/bank.toml $(SIGNOFF_FLAGS)
 
 signoff-gyrfalcon: gyrfalcon
-	signoff run signoff/gyrfalcon.toml
+	signoff run signoff/gyrfalcon.toml $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(BUILD)/bank $(BUILD)/gyrfalcon
