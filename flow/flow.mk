@@ -22,6 +22,9 @@ result_route = $(FLOW_BUILD)/$(1)/route/route.odb
 result_eco = $(FLOW_BUILD)/$(1)/eco/eco.odb
 result_finish = $(FLOW_BUILD)/$(1)/finish/final.odb
 
+# Files that a stage writes beside its database
+outputs_finish = $(addprefix $(FLOW_BUILD)/$(1)/finish/,final.v final.spef final.def pin_order.txt)
+
 # Inputs of each stage
 flow_settings = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings/common.tcl $(FLOW_DIR)/settings/$(1).tcl \
 	$(FLOW_ROOT)/constraints/$(1)_func.sdc $(PNR_HOOKS) $(TOOLS_DIR)/tools.mk
@@ -76,7 +79,7 @@ endef
 define stage_rules
 $(FLOW_BUILD)/$(1)/$(2)/$(2).key: $(call inputs_$(2),$(1)) FORCE
 	$$(call flow_key,$(call inputs_$(2),$(1)))
-$(call result_$(2),$(1)): $(FLOW_BUILD)/$(1)/$(2)/$(2).key
+$(call result_$(2),$(1)) $(call outputs_$(2),$(1)) &: $(FLOW_BUILD)/$(1)/$(2)/$(2).key
 	$$(call run_pnr,$(1),$(FLOW_BUILD)/$(1),$(FLOW_DIR)/$(2).tcl,$(FLOW_BUILD)/$(1)/$(2)/$(2).log)
 	@head -8 $(FLOW_BUILD)/$(1)/$(2)/report.txt
 endef
@@ -84,17 +87,29 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Bank views for the top, one corner a session
-BANK_VIEWS := $(BANK_VIEWS_DIR)/bank.lef $(foreach tag,SS FF TT,$(BANK_VIEWS_DIR)/bank_$(tag).lib \
-	$(BANK_VIEWS_DIR)/bank_$(tag)_port_latency.txt)
-inputs_views = $(call result_finish,bank) $(call flow_settings,bank) $(FLOW_DIR)/views.tcl
-$(BANK_VIEWS_DIR)/views.key: $(inputs_views) FORCE
-	$(call flow_key,$(inputs_views))
-$(BANK_VIEWS) &: $(BANK_VIEWS_DIR)/views.key
-	$(foreach corner,slow fast typical,$(call run_pnr,bank,$(FLOW_BUILD)/bank,$(FLOW_DIR)/views.tcl,\
-		$(BANK_VIEWS_DIR)/$(corner).log,FLOW_CORNER=$(corner)) &&) true
-bank-views: $(BANK_VIEWS)
-.PHONY: bank-views
+# Views of a level for the level above: one session a corner, then the port budgets of both modes. The top's
+# sessions read the bank's views, as every top stage does.
+views_dir = $(FLOW_BUILD)/$(1)/views
+views_files = $(call views_dir,$(1))/$(1).lef $(foreach tag,SS FF TT,$(call views_dir,$(1))/$(1)_$(tag).lib \
+	$(if $(filter bank,$(1)),$(call views_dir,$(1))/$(1)_$(tag)_port_latency.txt)) \
+	$(call views_dir,$(1))/$(1)_port_budgets.txt
+inputs_views = $(call result_finish,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/budgets.tcl \
+	$(FLOW_ROOT)/constraints/$(1)_shift.sdc \
+	$(if $(filter gyrfalcon,$(1)),$(BANK_VIEWS_DIR)/bank.lef $(foreach tag,SS FF TT,$(BANK_VIEWS_DIR)/bank_$(tag).lib))
+
+define views_rules
+$(call views_dir,$(1))/views.key: $(call inputs_views,$(1)) FORCE
+	$$(call flow_key,$(call inputs_views,$(1)))
+$(call views_files,$(1)) &: $(call views_dir,$(1))/views.key
+	$(foreach corner,slow fast typical,$$(call run_pnr,$(1),$(FLOW_BUILD)/$(1),$(FLOW_DIR)/views.tcl,\
+		$(call views_dir,$(1))/$(corner).log,FLOW_CORNER=$(corner)) &&) true
+	$$(call run_pnr,$(1),$(FLOW_BUILD)/$(1),$(FLOW_DIR)/budgets.tcl,$(call views_dir,$(1))/budgets.log)
+$(1)-views: $(call views_files,$(1))
+.PHONY: $(1)-views
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+BANK_VIEWS := $(call views_files,bank)
 
 # GDS: the kit's cells, and at the top the bank's own GDS
 gds_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -1,41 +1,61 @@
-# Bank views for the top: abstract LEF, a timing model and the port registers' clock latency, one corner a session
+# Views of a level for the level above: abstract LEF, a timing model and, for the bank, the port registers' clock
+# latency, one corner a session
 
 set input_db $::env(FLOW_BUILD)/finish/final.odb
 set clock_tree_built 1
 set views_corner $::env(FLOW_CORNER)
 set views_without_drivers 1
 source [file join [file dirname [info script]] load.tcl]
+file mkdir $build/views
+
+# Constraints without drivers
+# A driver on clk must stay out of the views, because OpenSTA's model counts its delay into every arc and the
+# latency report counts it too. The bank's constraints leave their drivers out in a views session, but the top's
+# drive every input in any session, so the top is timed on a copy without those lines. The copy is read as a new
+# mode, which takes the place of the flow's mode and its constraints.
+if {$level eq "gyrfalcon"} {
+    set source [open $sdc_func]
+    set lines [split [read $source] \n]
+    close $source
+    set views_sdc $build/views/${top}_views.sdc
+    set copy [open $views_sdc w]
+    puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+    close $copy
+    set_mode views
+    read_sdc $views_sdc
+    set_propagated_clock [all_clocks]
+}
 read_spef $build/finish/final.spef
 
-# The model carries no derate, because the top's constraints derate the block's arcs as their own cells.
+# The model carries no derate, because the level above derates the block's arcs as their own cells.
 unset_timing_derate
-file mkdir $build/views
 set tag [dict get $corner_tags $views_corner]
 write_timing_model -corner $views_corner -library_name ${top}_$tag -cell_name $top $build/views/${top}_$tag.lib
 if {$views_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
 }
 report_clock_latency > $build/views/${top}_${tag}_latency.txt
-
-# Port register latency
-# The top balances its own registers to the mean clock arrival at the registers behind the data ports, so that a
-# path across a bank pin sees no skew beyond that of the two trees.
-set data_inputs [get_ports -filter "direction == input" {fill_* xbi_* xbo_stop rst_n}]
-set data_outputs [get_ports -filter "direction == output" {xbi_stop xbo_*}]
-set port_registers [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
-    [get_fanin -to $data_outputs -startpoints_only -only_cells]]]
-set total 0.0
-set count 0
-foreach cell $port_registers {
-    set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$pin eq ""} continue
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        set total [expr {$total + ($early + $late) / 2}]
-        incr count
+if {$level eq "bank"} {
+    # Port register latency
+    # The top balances its own registers to the mean clock arrival at the registers behind the data ports, so that a
+    # path across a bank pin sees no skew beyond that of the two trees.
+    set data_inputs [get_ports -filter "direction == input" {fill_* xbi_* xbo_stop rst_n}]
+    set data_outputs [get_ports -filter "direction == output" {xbi_stop xbo_*}]
+    set port_registers [lsort -unique [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+        [get_fanin -to $data_outputs -startpoints_only -only_cells]]]
+    set total 0.0
+    set count 0
+    foreach cell $port_registers {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin eq ""} continue
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
     }
+    set latency [open $build/views/${top}_${tag}_port_latency.txt w]
+    puts $latency [format %.2f [expr {$total / $count}]]
+    close $latency
+    puts "port registers: $count, mean clock latency [format %.2f [expr {$total / $count}]] ps"
 }
-set latency [open $build/views/${top}_${tag}_port_latency.txt w]
-puts $latency [format %.2f [expr {$total / $count}]]
-close $latency
-puts "port registers: $count, mean clock latency [format %.2f [expr {$total / $count}]] ps"
