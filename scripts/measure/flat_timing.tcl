@@ -111,6 +111,8 @@ proc measure {} {
         set setup_total [total_negative_slack -max -scene $slow]
         set hold [worst_slack -min -scene $fast]
         set hold_total [total_negative_slack -min -scene $fast]
+        set slow_hold [worst_slack -min -scene $slow]
+        set slow_hold_total [total_negative_slack -min -scene $slow]
 
         set boundary {}
         foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
@@ -129,18 +131,21 @@ proc measure {} {
         lappend lines [format "%-6s across the bank edge: into the banks setup %s ps hold %s ps, out of the banks setup %s ps hold %s ps" \
             $mode [dict get $boundary into max] [dict get $boundary into min] \
             [dict get $boundary out_of max] [dict get $boundary out_of min]]
+        lappend lines [format "%-6s hold (SS) WNS %8.1f ps TNS %10.1f ps, for information" $mode $slow_hold $slow_hold_total]
         set worst_setup [expr {min($worst_setup, $setup)}]
         set worst_hold [expr {min($worst_hold, $hold)}]
 
-        # Reports of the worst paths
-        set report $report_folder/${mode}.txt
-        report_checks -path_delay max -scene $slow -group_path_count $path_count -digits 1 > $report
-        report_checks -path_delay min -scene $fast -group_path_count $path_count -digits 1 >> $report
-        foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
-            report_checks -through $pins -path_delay max -scene $slow -group_path_count $path_count \
-                -digits 1 >> $report
-            report_checks -through $pins -path_delay min -scene $fast -group_path_count $path_count \
-                -digits 1 >> $report
+        # Reports of the worst paths, one file a corner: the judged check first, then the other
+        foreach {scene tag checks} [list $slow SS {max min} $fast FF {min max}] {
+            set report $report_folder/${mode}_$tag.txt
+            close [open $report w]
+            foreach delay $checks {
+                report_checks -path_delay $delay -scene $scene -group_path_count $path_count -digits 1 >> $report
+                foreach pins [list $bank_inputs $bank_outputs] {
+                    report_checks -through $pins -path_delay $delay -scene $scene -group_path_count $path_count \
+                        -digits 1 >> $report
+                }
+            }
         }
     }
 
@@ -148,16 +153,14 @@ proc measure {} {
     set hold_buffers [llength [get_cells -quiet hold*]]
     lappend lines "top hold buffers $hold_buffers"
 
-    foreach line $lines {
+    set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
+    set result [format "flat timing: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF over %d banks, limit 0 ps: %s" \
+        $worst_setup $worst_hold [llength $banks] $verdict]
+    foreach line [concat $lines [list $result]] {
         puts $line
         puts $summary $line
     }
     close $summary
-
-    set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
-    set result [format "flat timing: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF over %d banks, limit 0 ps: %s" \
-        $worst_setup $worst_hold [llength $banks] $verdict]
-    puts $result
     return [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 

@@ -195,18 +195,20 @@ proc measure {} {
             [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] \
             [expr {1e3 * [dict get $groups Macro]}] $share $registers [dict get $counts gates]]
     }
-    foreach line $lines {
-        puts $line
-    }
-
     set full [dict get $power full]
     if {$full <= 0} {
         error "full-load power is $full W"
     }
     set ratio [expr {100.0 * [dict get $power stalled] / $full}]
     set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
-    puts [format "idle power: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $ratio \
+    lappend lines [format "idle power: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $ratio \
         [expr {1e3 * [dict get $power stalled]}] [expr {1e3 * $full}] $limit_percent $verdict]
+    set summary [open $report_folder/summary.txt w]
+    foreach line $lines {
+        puts $line
+        puts $summary $line
+    }
+    close $summary
     return [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 

@@ -23,6 +23,9 @@ MEASURE_POWER_SDC ?= $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc
 MEASURE_LATENCY_CASES ?= single edges
 MEASURE_POWER_CASE ?= workload
 MEASURE_XCHECK_SEEDS ?= 1 2 3
+MEASURE_TOP_MODELS ?= $(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_SS.lib $(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_FF.lib
+MEASURE_LIBERTY_PORTS ?= srs_valid srs_last srs_data[0] srs_data[127] srs_ready pred_ready pred_valid pred_last \
+	pred_data[0] pred_data[127]
 
 # Result lines of logs $(1); passes only where every log holds a PASS line and status $(2) is 0
 measure_verdict = for log in $(1); do grep -hE ': (PASS|FAIL)$$' $$log || echo "$$log: no result line: FAIL"; done; \
@@ -39,7 +42,8 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
-	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad
+	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
+	measure-liberty measure-liberty-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan
 
@@ -49,9 +53,11 @@ define measure_latency
 	$(call measure_rtl_list,$(MEASURE_DIR)/latency_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
 	$(call measure_build,latency_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log) \
 		|| { echo "bank read latency: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
-	cd $(MEASURE_ROOT) && status=0; for name in $(MEASURE_LATENCY_CASES); do \
+	cd $(MEASURE_ROOT) && status=0; rm -f $(MEASURE_BUILD)/$(1)/latency.txt; for name in $(MEASURE_LATENCY_CASES); do \
 		$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,latency_tb,+case_dir=$(MEASURE_CASES) +case=$$name,$(MEASURE_BUILD)/$(1)/$$name.log) || status=1; \
 		grep -B12 -E '^bank read latency' $(MEASURE_BUILD)/$(1)/$$name.log | grep -vE '^(bank read latency|\[)'; \
+		{ echo "case $$name"; grep -B12 -E '^bank read latency' $(MEASURE_BUILD)/$(1)/$$name.log | grep -vE '^\['; echo; } \
+			>> $(MEASURE_BUILD)/$(1)/latency.txt; \
 	done; $(call measure_verdict,$(foreach name,$(MEASURE_LATENCY_CASES),$(MEASURE_BUILD)/$(1)/$(name).log),$$status)
 endef
 
@@ -79,7 +85,9 @@ measure-xcheck-bad:
 
 # Threshold-voltage mix
 measure-vt:
-	$(MEASURE_PYTHON) $(MEASURE_DIR)/vt_mix.py $(MEASURE_VT_INPUTS)
+	mkdir -p $(MEASURE_BUILD)/vt
+	$(MEASURE_PYTHON) $(MEASURE_DIR)/vt_mix.py $(MEASURE_VT_INPUTS) > $(MEASURE_BUILD)/vt/vt_mix.txt; status=$$?; \
+	cat $(MEASURE_BUILD)/vt/vt_mix.txt; exit $$status
 
 measure-vt-bad:
 	$(MEASURE_PYTHON) $(MEASURE_DIR)/vt_mix.py $(MEASURE_CASES)/vt_mix_slvt.v
@@ -141,8 +149,8 @@ $(MEASURE_CELLS): $(MEASURE_DIR)/cell_models.tcl
 # $(1) name, $(2) top module, $(3) netlists, top first, $(4) bench options
 define measure_scan
 	mkdir -p $(MEASURE_BUILD)/$(1)
-	$(MEASURE_PYTHON) $(MEASURE_DIR)/scan_chains.py --top $(2) --output $(MEASURE_BUILD)/$(1)/chains.txt $(3) \
-		|| { echo "scan shift: chains of $(2) not traced: FAIL"; exit 1; }
+	$(MEASURE_PYTHON) $(MEASURE_DIR)/scan_chains.py --top $(2) --output $(MEASURE_BUILD)/$(1)/chains.txt \
+		--table $(MEASURE_BUILD)/$(1)/chain_table.txt $(3) || { echo "scan shift: chains of $(2) not traced: FAIL"; exit 1; }
 	grep -ohE '^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+' $(3) | sort -u \
 		| awk '{ print "module " $$1 " ();\nendmodule" }' > $(MEASURE_BUILD)/$(1)/physical.v
 	printf '%s\n' $(MEASURE_CELLS) $(MEASURE_BUILD)/$(1)/physical.v \
@@ -150,7 +158,8 @@ define measure_scan
 	$(call measure_build,scan_shift_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,$(4)) \
 		|| { echo "scan shift: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
 	$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,scan_shift_tb,+chains=$(MEASURE_BUILD)/$(1)/chains.txt,$(MEASURE_BUILD)/$(1)/shift.log) \
-		; status=$$?; $(call measure_verdict,$(MEASURE_BUILD)/$(1)/shift.log,$$status)
+		; status=$$?; grep -hE ': (PASS|FAIL)$$' $(MEASURE_BUILD)/$(1)/shift.log >> $(MEASURE_BUILD)/$(1)/chain_table.txt; \
+		$(call measure_verdict,$(MEASURE_BUILD)/$(1)/shift.log,$$status)
 endef
 
 measure-scan: measure-scan-bank measure-scan-top
@@ -210,3 +219,63 @@ measure-sram:
 
 measure-sram-bad:
 	$(call measure_sram,sram_bad,$(MEASURE_CASES)/sram_inputs_untimed.sdc)
+
+# The top's Liberty model against flat timing on a few port paths, a guard report
+# $(1) name, $(2) ports
+define measure_liberty
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(call measure_timer,$(MEASURE_DIR)/liberty_check.tcl,$(MEASURE_BUILD)/$(1)/model.log,LIBERTY_SIDE=model \
+		LIBERTY_PORTS="$(2)" LIBERTY_TOP_NETLIST=$(MEASURE_TOP_NETLIST) LIBERTY_MODEL_SS=$(word 1,$(MEASURE_TOP_MODELS)) \
+		LIBERTY_MODEL_FF=$(word 2,$(MEASURE_TOP_MODELS)) LIBERTY_REPORTS=$(MEASURE_BUILD)/$(1)) \
+		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/model.log || echo "liberty check: model side failed: FAIL"; exit 1; }
+	$(call measure_timer,$(MEASURE_DIR)/liberty_check.tcl,$(MEASURE_BUILD)/$(1)/flat.log,LIBERTY_SIDE=flat \
+		LIBERTY_PORTS="$(2)" LIBERTY_TOP_NETLIST=$(MEASURE_TOP_NETLIST) LIBERTY_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+		LIBERTY_BANK_NETLIST=$(MEASURE_BANK_NETLIST) LIBERTY_BANK_SPEF=$(MEASURE_BANK_SPEF) \
+		LIBERTY_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^largest' $(MEASURE_BUILD)/$(1)/flat.log; \
+	$(call measure_report_verdict,$(MEASURE_BUILD)/$(1)/flat.log,$$status)
+endef
+
+measure-liberty:
+	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS))
+
+# reg_clk is a clock pin, which no data path leaves.
+measure-liberty-bad:
+	$(call measure_liberty,liberty_bad,srs_valid reg_clk)
+
+# Report files that other rules take, each remade where it is missing or older than what it rests on. A
+# measurement that fails leaves its report out, so those rules stop there.
+MEASURE_LAYOUT_FILES := $(MEASURE_BANK_NETLIST) $(MEASURE_BANK_SPEF) $(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF)
+MEASURE_SOURCES := $(MEASURE_DIR)/measure.mk $(wildcard $(MEASURE_ROOT)/tools/measure.mk)
+MEASURE_RTL := $(wildcard $(MEASURE_ROOT)/rtl/*.sv $(MEASURE_ROOT)/tb/*.sv $(MEASURE_CASES)/*)
+
+MEASURE_FLAT_REPORTS := $(MEASURE_BUILD)/flat/summary.txt \
+	$(foreach mode,func shift,$(MEASURE_BUILD)/flat/$(mode)_SS.txt $(MEASURE_BUILD)/flat/$(mode)_FF.txt)
+$(MEASURE_FLAT_REPORTS) &: $(MEASURE_LAYOUT_FILES) $(filter %.sdc,$(MEASURE_FLAT_SDC)) $(MEASURE_DIR)/flat_timing.tcl \
+		$(MEASURE_SOURCES)
+	$(call measure_flat,flat,$(MEASURE_FLAT_SDC))
+
+MEASURE_LATENCY_REPORT := $(MEASURE_BUILD)/latency/latency.txt
+$(MEASURE_LATENCY_REPORT): $(MEASURE_RTL) $(MEASURE_DIR)/latency_tb.sv $(MEASURE_SOURCES)
+	$(call measure_latency,latency,)
+
+MEASURE_IDLE_REPORTS := $(MEASURE_BUILD)/idle/summary.txt $(MEASURE_BUILD)/idle/full.txt $(MEASURE_BUILD)/idle/stalled.txt
+$(MEASURE_IDLE_REPORTS) &: $(MEASURE_LAYOUT_FILES) $(MEASURE_RTL) $(MEASURE_POWER_SDC) $(MEASURE_DIR)/power_tb.sv \
+		$(MEASURE_DIR)/activity_table.py $(MEASURE_DIR)/idle_power.tcl $(MEASURE_SOURCES)
+	$(call measure_idle,idle,)
+
+MEASURE_VT_REPORT := $(MEASURE_BUILD)/vt/vt_mix.txt
+$(MEASURE_VT_REPORT): $(MEASURE_VT_INPUTS) $(MEASURE_DIR)/vt_mix.py $(MEASURE_SOURCES)
+	$(MAKE) --no-print-directory measure-vt
+
+MEASURE_SCAN_INPUTS := $(MEASURE_CELLS) $(MEASURE_ROOT)/tb/fakeram_256x64.sv $(MEASURE_DIR)/scan_chains.py \
+	$(MEASURE_DIR)/scan_shift_tb.sv $(MEASURE_SOURCES)
+$(MEASURE_BUILD)/scan_bank/chain_table.txt: $(MEASURE_BANK_NETLIST) $(MEASURE_SCAN_INPUTS)
+	$(call measure_scan,scan_bank,bank,$(MEASURE_BANK_NETLIST),)
+$(MEASURE_BUILD)/scan_top/chain_table.txt: $(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST) $(MEASURE_SCAN_INPUTS)
+	$(call measure_scan,scan_top,gyrfalcon,$(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST),-DSCAN_TOP)
+
+MEASURE_LIBERTY_REPORT := $(MEASURE_BUILD)/liberty/liberty_check.txt
+$(MEASURE_LIBERTY_REPORT): $(MEASURE_LAYOUT_FILES) $(MEASURE_TOP_MODELS) $(MEASURE_DIR)/liberty_check.tcl \
+		$(MEASURE_SOURCES)
+	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS))

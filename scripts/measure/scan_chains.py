@@ -198,6 +198,7 @@ def main():
     parser.add_argument("netlists", nargs="+", help="the level's netlist, then those of its blocks")
     parser.add_argument("--top", required=True, help="module whose chains are traced")
     parser.add_argument("--output", required=True, help="chain table for the scan bench")
+    parser.add_argument("--table", help="chain table to read, with each chain's ports")
     arguments = parser.parse_args()
     try:
         modules = read_netlists(arguments.netlists)
@@ -219,6 +220,13 @@ def main():
         output.write(f"{len(chains)}\n")
         for index, flops, inversion in chains:
             output.write(f"{index} {flops} {inversion}\n")
+    if arguments.table:
+        with open(arguments.table, "w") as table:
+            table.write(f"# Scan chains of {arguments.top}, traced through its netlist\n")
+            table.write(f"{'chain':>5}  {'scan_in':<13} {'scan_out':<13} {'flops':>6}  inverted\n")
+            for index, flops, inversion in chains:
+                table.write(f"{index:>5}  {bit_name('scan_in', index):<13} {bit_name('scan_out', index):<13} "
+                            f"{flops:>6}  {'yes' if inversion else 'no'}\n")
     lengths = [flops for _, flops, _ in chains]
     print(f"{arguments.top}: {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain")
     return 0
