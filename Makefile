@@ -30,6 +30,7 @@ help:
 	@echo "make gyrfalcon  the top level to the assembled GDS"
 	@echo "make signoff    both levels from a clean build, the sign-off of each, and the project's own checks"
 	@echo "make measure    the project's own measurements on the finished layouts"
+	@echo "make handoff    views of both levels, the measurements' reports, pin tables and a manifest in build/handoff"
 
 test:
 	@passed=0; failed=0; \
@@ -73,22 +74,85 @@ signoff:
 	$(MAKE) signoff-gyrfalcon
 	$(MAKE) measure
 
-# Hand-off views of both levels, gathered in one folder
-HANDOFF := $(BUILD)/handoff
+# Hand-off to chip integration
+# Each entry is DESTINATION=SOURCE. A file is copied from where the flow or a measurement wrote it, so make first
+# remakes a source that is missing or out of date, and stops where nothing can make it.
+HANDOFF := $(FLOW_BUILD)/handoff
+BANK_FINISH := $(FLOW_BUILD)/bank/finish
+TOP_FINISH := $(FLOW_BUILD)/gyrfalcon/finish
+TOP_VIEWS_DIR := $(FLOW_BUILD)/gyrfalcon/views
+CONSTRAINTS := $(FLOW_ROOT)/constraints
+
+handoff_bank := \
+	bank/bank.lef=$(BANK_VIEWS_DIR)/bank.lef \
+	bank/bank_SS.lib=$(BANK_VIEWS_DIR)/bank_SS.lib \
+	bank/bank_TT.lib=$(BANK_VIEWS_DIR)/bank_TT.lib \
+	bank/bank_FF.lib=$(BANK_VIEWS_DIR)/bank_FF.lib \
+	bank/bank.gds=$(BANK_FINISH)/final.gds \
+	bank/bank.v=$(BANK_FINISH)/final.v \
+	bank/bank.spef=$(BANK_FINISH)/final.spef \
+	bank/bank_func.sdc=$(CONSTRAINTS)/bank_func.sdc \
+	bank/bank_shift.sdc=$(CONSTRAINTS)/bank_shift.sdc \
+	bank/bank_SS_port_latency.txt=$(BANK_VIEWS_DIR)/bank_SS_port_latency.txt \
+	bank/bank_TT_port_latency.txt=$(BANK_VIEWS_DIR)/bank_TT_port_latency.txt \
+	bank/bank_FF_port_latency.txt=$(BANK_VIEWS_DIR)/bank_FF_port_latency.txt \
+	bank/bank_port_budgets.txt=$(BANK_VIEWS_DIR)/bank_port_budgets.txt
+
+handoff_top := \
+	gyrfalcon/gyrfalcon.gds=$(TOP_FINISH)/final.gds \
+	gyrfalcon/gyrfalcon.v=$(TOP_FINISH)/final.v \
+	gyrfalcon/gyrfalcon.spef=$(TOP_FINISH)/final.spef \
+	gyrfalcon/gyrfalcon_func.sdc=$(CONSTRAINTS)/gyrfalcon_func.sdc \
+	gyrfalcon/gyrfalcon_shift.sdc=$(CONSTRAINTS)/gyrfalcon_shift.sdc \
+	gyrfalcon/gyrfalcon.lef=$(TOP_VIEWS_DIR)/gyrfalcon.lef \
+	gyrfalcon/gyrfalcon_SS.lib=$(TOP_VIEWS_DIR)/gyrfalcon_SS.lib \
+	gyrfalcon/gyrfalcon_TT.lib=$(TOP_VIEWS_DIR)/gyrfalcon_TT.lib \
+	gyrfalcon/gyrfalcon_FF.lib=$(TOP_VIEWS_DIR)/gyrfalcon_FF.lib \
+	gyrfalcon/liberty_check.txt=$(MEASURE_LIBERTY_REPORT)
+
+handoff_reports := \
+	reports/flat_summary.txt=$(MEASURE_BUILD)/flat/summary.txt \
+	reports/flat_func_SS.txt=$(MEASURE_BUILD)/flat/func_SS.txt \
+	reports/flat_func_FF.txt=$(MEASURE_BUILD)/flat/func_FF.txt \
+	reports/flat_shift_SS.txt=$(MEASURE_BUILD)/flat/shift_SS.txt \
+	reports/flat_shift_FF.txt=$(MEASURE_BUILD)/flat/shift_FF.txt \
+	reports/bank_read_latency.txt=$(MEASURE_LATENCY_REPORT) \
+	reports/idle_power.txt=$(MEASURE_BUILD)/idle/summary.txt \
+	reports/idle_power_full.txt=$(MEASURE_BUILD)/idle/full.txt \
+	reports/idle_power_stalled.txt=$(MEASURE_BUILD)/idle/stalled.txt \
+	reports/vt_mix.txt=$(MEASURE_VT_REPORT) \
+	reports/scan_chains_bank.txt=$(MEASURE_BUILD)/scan_bank/chain_table.txt \
+	reports/scan_chains_gyrfalcon.txt=$(MEASURE_BUILD)/scan_top/chain_table.txt
+
+handoff_files := $(handoff_bank) $(handoff_top) $(handoff_reports) \
+	pins/gyrfalcon_pin_order.txt=$(TOP_FINISH)/pin_order.txt
+
+handoff_destination = $(HANDOFF)/$(firstword $(subst =, ,$(1)))
+handoff_source = $(lastword $(subst =, ,$(1)))
+
+define handoff_copy
+$(call handoff_destination,$(1)): $(call handoff_source,$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach file,$(handoff_files),$(eval $(call handoff_copy,$(file))))
+
+# Pin order of the estimator's and the precoder's streams
+handoff_pins := pins/srs_pin_order.txt=$(TOP_FINISH)/pin_order.txt pins/pred_pin_order.txt=$(TOP_FINISH)/pin_order.txt
+$(HANDOFF)/pins/srs_pin_order.txt $(HANDOFF)/pins/pred_pin_order.txt: $(HANDOFF)/pins/%_pin_order.txt: \
+		$(TOP_FINISH)/pin_order.txt scripts/handoff.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/handoff.py pins --prefix $*_ $< $@
+
+# The manifest names each file's origin and the commit and stage keys that made it, so it is written anew
+# every time.
+$(HANDOFF)/MANIFEST.rst: $(foreach file,$(handoff_files) $(handoff_pins),$(call handoff_destination,$(file))) \
+		scripts/handoff.py FORCE
+	$(PYTHON) scripts/handoff.py manifest --root $(FLOW_ROOT) --build $(FLOW_BUILD) --output $@ \
+		$(handoff_files) $(handoff_pins)
+
 .PHONY: handoff
-handoff: bank bank-views gyrfalcon
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/bank/views/bank.lef $(BUILD)/bank/views/bank_SS.lib $(BUILD)/bank/views/bank_TT.lib \
-		$(BUILD)/bank/views/bank_FF.lib $(HANDOFF)/
-	for corner in SS TT FF; do cp $(BUILD)/bank/views/bank_$${corner}_port_latency.txt $(HANDOFF)/; done
-	for level in bank gyrfalcon; do \
-		cp $(BUILD)/$$level/finish/final.gds $(HANDOFF)/$$level.gds && \
-		cp $(BUILD)/$$level/finish/final.v $(HANDOFF)/$$level.v && \
-		cp $(BUILD)/$$level/finish/final.spef $(HANDOFF)/$$level.spef && \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
-	done
-	cp $(BUILD)/gyrfalcon/finish/pin_order.txt $(HANDOFF)/gyrfalcon_pin_order.txt
-	@ls $(HANDOFF)
+handoff: $(HANDOFF)/MANIFEST.rst
 
 # The README's pictures of the top and the bank, drawn small from the finished layouts
 .PHONY: picture

@@ -72,7 +72,9 @@ track grid, so a straight bus joins either neighbour without a crossing.
      -
 
 The finish stage writes the full table of every pin, with its layer and coordinates, to
-``build/gyrfalcon/finish/pin_order.txt``, and ``make handoff`` copies it as ``gyrfalcon_pin_order.txt``.
+``build/gyrfalcon/finish/pin_order.txt``. ``make handoff`` copies it to ``pins/gyrfalcon_pin_order.txt`` and
+writes the ``srs_`` and ``pred_`` pins in order along their edges to ``pins/srs_pin_order.txt`` and
+``pins/pred_pin_order.txt``.
 
 Clock
 -----

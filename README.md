@@ -93,7 +93,7 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 |---|---|
 | `make test` | what CI runs: model tests, bench and mutants at both levels, the unit benches, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the pin table in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/` |
 | `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure` |
 | `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power |
 | `make model` | the protocol models, about 11 minutes |
