@@ -1,114 +1,434 @@
 Integration notes
 =================
 
-Gyrfalcon-CHP is delivered as one hard macro, ``gyrfalcon``, about 411 x 428 um, with eight copies of the
-hardened ``bank`` partition inside. The chip places three of them, one per sector. These notes give what chip
-integration needs beyond the ports and registers of :doc:`interface`.
+Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
+times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
+rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
+specified in :doc:`interface`. Every figure below comes from layout run M17 (commit 3048eca), whose sign-off
+passed at both levels, unless it names another source.
 
 Views
 -----
 
-``make handoff`` builds both levels from a clean checkout and gathers their views in ``build/handoff/``.
+``make handoff`` builds both levels and gathers their views in ``build/handoff/``. A manifest there names each
+file and the run that made it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``gyrfalcon``
-     - ``bank``
-   * - GDS
-     - ``gyrfalcon.gds``, the eight bank GDS merged in
-     - ``bank.gds``
-   * - abstract
-     - written by the place-and-route tool on request
+   * - Folder
+     - Files
+     - Contents
+   * - ``bank/``
      - ``bank.lef``
-   * - timing
-     - flat, from the netlists and SPEF of both levels
-     - ``bank_SS.lib``, ``bank_TT.lib``, ``bank_FF.lib``, each from a session with one corner
-   * - netlist
-     - ``gyrfalcon.v``
-     - ``bank.v``
-   * - parasitics
-     - ``gyrfalcon.spef``
-     - ``bank.spef``
-   * - constraints
-     - ``gyrfalcon_func.sdc``, ``gyrfalcon_shift.sdc``
+     - abstract, supply pins on M6, M1 to M6 obstructed so that the top crosses a bank on M7 alone
+   * - ``bank/``
+     - ``bank_SS.lib``, ``bank_TT.lib``, ``bank_FF.lib``
+     - timing model of one corner each
+   * - ``bank/``
+     - ``bank.gds``, ``bank.v``, ``bank.spef``
+     - layout, netlist and parasitics
+   * - ``bank/``
      - ``bank_func.sdc``, ``bank_shift.sdc``
-
-The SDC files are in ps and fF. The SRAM macro ``fakeram_256x64`` has a typical timing view only, so every
-figure that rests on it is an estimate, and the constraints derate it by 10% in place of the 5% of the cells.
-
-Pins
-----
-
-The SRS stream comes in on the west edge and the prediction leaves on the east edge, both level with the spine,
-on M4. The estimator sits beside the west edge, and the precoder across the die, so ``pred_`` gets the larger
-output budget (340 ps against 270 ps). Bit 0 is the lowest pin on each edge, and the bits rise northward on the
-track grid, so a straight bus joins either neighbour without a crossing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Edge
-     - y from the die's south edge (um)
-   * - ``srs_data[0]`` to ``srs_data[127]``
-     - west, x = 0.042
-     - 187.836 to 238.620, in order
-   * - ``srs_valid``, ``srs_last``, ``srs_ready``
-     - west
-     - 239.052, 239.436, 239.820
-   * - ``pred_data[0]`` to ``pred_data[127]``
-     - east, x = 411.222
-     - 187.836 to 238.620, in order
-   * - ``pred_valid``, ``pred_last``, ``pred_ready``
-     - east
-     - 239.052, 239.436, 239.820
-   * - ``clk``, ``rst_n``, ``reg_rst_n``, ``reg_`` port
-     - north, on M7, above the centre channel
-     - x = 185.8 to 205.7 for the clock and resets
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - north, each bank's chains above its own column
+     - constraints of the two modes
+   * - ``bank/``
+     - port budgets, ``bank_SS_port_latency.txt``, ``bank_TT_port_latency.txt``, ``bank_FF_port_latency.txt``
+     - budgets of the bank ports and the mean clock latency of the port registers at each corner
+   * - ``gyrfalcon/``
+     - ``gyrfalcon.gds``
+     - layout with the eight banks' GDS merged in
+   * - ``gyrfalcon/``
+     - ``gyrfalcon.lef``
+     - abstract, supply pins on M9
+   * - ``gyrfalcon/``
+     - ``gyrfalcon_SS.lib``, ``gyrfalcon_TT.lib``, ``gyrfalcon_FF.lib``
+     - timing model of one corner each
+   * - ``gyrfalcon/``
+     - ``liberty_check.txt``
+     - the model's port paths against flat timing of the same paths
+   * - ``gyrfalcon/``
+     - ``gyrfalcon.v``, ``gyrfalcon.spef``
+     - netlist and parasitics of the top alone
+   * - ``gyrfalcon/``
+     - ``gyrfalcon_func.sdc``, ``gyrfalcon_shift.sdc``
+     - constraints of the two modes
+   * - ``reports/``
      -
+     - flat timing of both levels at SS and FF in both modes, bank read latency, idle power, Vt mix, scan chains
+   * - ``pins/``
+     -
+     - ``srs_`` pin order on the west edge, ``pred_`` pin order on the east edge, every pin with its layer and
+       position
 
-The finish stage writes the full table of every pin, with its layer and coordinates, to
-``build/gyrfalcon/finish/pin_order.txt``, and ``make handoff`` copies it as ``gyrfalcon_pin_order.txt``.
+Each netlist is one gate-level module and includes the fill, decap and tap cells. ``gyrfalcon.v`` instantiates
+``bank`` eight times and takes that module from ``bank.v``. Each SPEF comes from a single extraction with the
+kit's rules, holds ground capacitance only, and serves every corner. Timing across both levels therefore reads
+both netlists and both SPEF files, the bank's once per instance, as the flat timing reports do.
 
-Clock
------
+A Liberty model is written in a session of its own for each corner. The session loads that corner's libraries,
+the finished database and its SPEF, propagates the clocks and reads the functional SDC without
+``set_driving_cell``, because a driver on ``clk`` would be counted into every arc. It also drops the derates, since
+the level above derates the model's arcs as it does its own cells. The model keeps the clock tree path, so each
+corner's insertion delay is part of it. The LEF abstract is written in the SS session.
 
-``clk`` enters at the north edge and runs down the centre channel to the spine centre on a trunk that the
-floorplan script places. From there an H reaches the clock pins of the eight banks, and a delay chain feeds one
-short tree for all of the top's registers. The chain lines the top's registers up with the banks' port registers,
-whose insertion delay behind the bank's clock pin is in the table (from the bank's own layout, one corner a
-session). The top's tree takes these figures, and so do the bank port budgets (:doc:`budgets`) and the flat
-timing script.
+The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
+counts a port budget from the mean clock arrival at the level's registers. A chip team that times without that
+command can replace each such delay with the same budget plus the level's mean clock arrival, which is given for
+the top under Clock.
+
+Corners
+-------
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Bank clock pin to port registers (ps)
-   * - SS, 0.63 V, 100 C
-     - 244.9
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup, in the layout and in sign-off
    * - TT
-     - 183.4
+     - 0.70 V
+     - 25 C
+     - power, idle power and static IR drop
    * - FF
-     - 148.1
+     - 0.77 V
+     - 0 C
+     - hold, in the layout and in sign-off
 
-``reg_clk`` is asynchronous to ``clk`` and needs no balance with it. In the ``shift`` mode both clocks run at 5 ns
-and ``scan_en`` is 1.
+These are the nominal conditions of the kit's libraries, and the bank's models repeat them in their headers.
+Sign-off checks setup and hold at all three corners. In the functional mode ``clk`` has a period of 678.168 ps
+and ``reg_clk`` 4 ns. In the shift mode both run at 5 ns. Both modes take 20 ps of setup uncertainty, 8 ps of
+hold uncertainty and 5% on-chip variation (derates of 0.95 and 1.05). The limits are in
+``signoff/bank.limits.toml`` and ``signoff/gyrfalcon.limits.toml``, the derates in ``constraints/``.
 
-Power
+Pins
+----
+
+The SRS stream enters on the west edge and the prediction leaves on the east edge, both on M4 and level with the
+spine. Each edge holds its 131 pins in bit order from the south, ``srs_data[0]`` (or ``pred_data[0]``) lowest,
+one pin every 0.384 or 0.432 um on the M4 tracks, followed by valid, last and ready. Both edges use the same
+heights, so each bus runs straight to its neighbour without a crossing. The clocks, resets, register port and
+scan pins are on M7 along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Position (um from the macro's lower left corner)
+   * - ``srs_data[0]`` to ``srs_data[127]``
+     - west, M4
+     - x = 0.042, y = 183.516 to 234.300
+   * - ``srs_valid``, ``srs_last``, ``srs_ready``
+     - west, M4
+     - x = 0.042, y = 234.732, 235.116, 235.500
+   * - ``pred_data[0]`` to ``pred_data[127]``
+     - east, M4
+     - x = 406.038, y = 183.516 to 234.300
+   * - ``pred_valid``, ``pred_last``, ``pred_ready``
+     - east, M4
+     - x = 406.038, y = 234.732, 235.116, 235.500
+   * - ``clk``, ``reg_clk``
+     - north, M7
+     - y = 419.005, x = 203.152 and 203.088
+   * - ``rst_n``, ``reg_rst_n``
+     - north, M7
+     - y = 419.005, x = 194.640 and 202.832
+   * - ``reg_`` port (79 pins) and ``scan_en``
+     - north, M7
+     - y = 419.005, x = 194.768 to 205.392
+   * - ``scan_in`` and ``scan_out`` of banks p and p + 4
+     - north, M7
+     - above the column of those two banks
+   * - ``scan_in`` and ``scan_out`` of the top's chains
+     - north, M7
+     - between and beside the bank columns
+
+``pins/`` in the hand-off holds the two stream orders and the table of all 444 signal pins, which the finish stage
+writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``).
+
+The constraints take every input as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with 5 fF. The
+budgets below are the share of a path that lies outside the macro, counted from the mean clock arrival at the
+top's registers. The functional mode's worst setup path at SS starts at ``pred_ready`` and has 21.5 ps of slack,
+so that budget has little room on the inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the macro, max and min (functional mode)
+   * - ``srs_valid``, ``srs_last``, ``srs_data``, ``srs_ready``
+     - ``clk``
+     - 270 ps, 0 ps
+   * - ``pred_valid``, ``pred_last``, ``pred_data``, ``pred_ready``
+     - ``clk``
+     - 340 ps, 0 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 1.8 ns, 0 ns
+   * - ``scan_in``, ``scan_out``, bits 0 to 47
+     - ``clk``
+     - 203 ps (0.3 of the period), 0 ps
+   * - ``scan_in``, ``scan_out``, bit 48
+     - ``reg_clk``
+     - 1.8 ns, 0 ns
+
+The assertion of ``rst_n`` is bounded at one ``clk`` period and that of ``reg_rst_n`` at one ``reg_clk`` period.
+
+Clock
 -----
 
-The top has an M8 and M9 mesh fed at bumps on M9, each rail on a 50 um grid, with M7 straps down to the banks' M6
-supply pins. The static IR limit of 3% is shared out as 1% in the bank and 2% at the top. The SRAMs have no power
-model, and the analysis counts 3 mW for each active SRAM, so the drop figures are estimates.
+``clk`` enters at the north edge above the centre channel, between bank columns 1 and 2. A trunk of buffers runs
+down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and a
+chain of delay buffers feeds one tree for all of the top's registers. The chain lines the top's registers up with
+the banks' port registers, and at M17's clock tree stage they lay 4.1 ps behind them at SS and 16.6 ps ahead at
+FF. ``reg_clk`` enters beside ``clk`` and has a small tree of its own. It is asynchronous to ``clk`` and needs no
+balance with it.
+
+The constraints define both clocks at their ports with no source latency, and the port budgets count from the
+mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the macro's
+pin earlier than to the registers of the estimator and the precoder by that arrival (512.0 ps at SS), which is to
+say it should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the
+register host. The top's Liberty models carry these delays in their clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival behind the pin
+     - SS
+     - TT
+     - FF
+   * - ``clk`` at the top's registers
+     - 512.0 ps
+     - 380.4 ps
+     - 305.0 ps
+   * - ``reg_clk`` at the register port
+     - 175.9 ps
+     - 133.4 ps
+     - 109.1 ps
+   * - ``clk`` at a bank's port registers, behind the bank's own pin
+     - 242.9 ps
+     - 183.2 ps
+     - 148.8 ps
+
+The top's figures are from its sign-off of M17. The bank's are the mean over its 428 port registers, written with
+its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads them to line its
+registers up. The whole bank tree spans 217.6 to 257.9 ps at SS, 166.9 to 196.4 ps at TT
+and 139.3 to 162.2 ps at FF on the rising edge (``bank_SS_latency.txt`` and the others).
+
+Every bank port is registered, and the top keeps a station register beside each bank pin. The bank's constraints
+give the outside of each path the budgets below, counted from the mean clock arrival at the bank's registers.
+:doc:`budgets` derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Direction
+     - Outside the bank, functional mode
+     - Outside the bank, shift mode
+   * - ``fill_*``, ``xbi_valid``, ``xbi_data``, ``xbi_src``, ``xbi_kind``, ``xbo_stop``, ``rst_n``, ``bank_id``
+     - in
+     - 300 ps, 0 ps
+     - 1,000 ps, 0 ps
+   * - ``xbo_valid``, ``xbo_data``, ``xbo_dest``, ``xbo_kind``, ``xbi_stop``
+     - out
+     - 300 ps, 0 ps
+     - 1,000 ps, 0 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 300 ps, 0 ps
+     - 1,000 ps, 0 ps
+
+``scan_en`` is held by case analysis in both modes and has no budget.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its
+own domain, so the chip can drive them from any source and release them at any time, in either order. Every flop
+behind the synchronizers has a synchronous reset or none, so the clocks must run while a reset is asserted.
+
+When ``rst_n`` falls, ``srs_ready`` and ``pred_valid`` drop at once through synchronizers of their own at the west
+and east ports. The core reset then fans out through registers on ``clk``, as :doc:`top` lists. The deepest flops,
+in banks 0, 3, 4 and 7, take the reset at the fourth rising edge of ``clk`` after the fall. When ``rst_n`` rises,
+the banks leave reset first, and the spine units run from the ninth rising edge on. ``srs_ready`` then stays 0 until
+``CONTROL.enable`` is written. A register access made during the core reset waits and is carried out afterwards.
+
+When ``reg_rst_n`` falls, ``reg_ack`` drops at once and the register port takes the reset at the next rising edge
+of ``reg_clk``. After the release it takes a new access only once it has seen ``reg_req`` low. :doc:`interface`
+gives the outcome of an access that meets either reset.
+
+At power-up, hold both resets low for at least 24 ``clk`` cycles (about four ``reg_clk`` cycles) with both clocks
+running. That is what the four-state check applies (``make measure-xcheck``), and no control output is then
+unknown. Then release the resets, set ``PATHS`` and ``TARGET_SLOT`` if their reset values do not suit, and set
+``CONTROL.enable``.
 
 Scan
 ----
 
-There are 49 chains: five in each bank, on ``scan_in[5p+4:5p]`` and ``scan_out[5p+4:5p]`` for bank p, the
-top's 11,763 ``clk`` registers on bits 40 to 47 (about 1,470 a chain), and its 88 ``reg_clk`` registers on bit 48.
-Every chain holds at most 2,000 flops and inverts where the scan flop's only output, QN, does. ``make measure-scan`` shifts a pattern through every chain and prints each chain's length and inversion.
+There are 49 chains, each on one clock, stitched by location after placement. Every scan flop is an SDFH, whose
+only output is QN, so a chain of odd length inverts. The table comes from tracing the M17 netlists with
+``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Flops a chain
+     - Inverts
+   * - 5p to 5p + 3, bank p (p = 0 to 7)
+     - ``clk``
+     - 1,836
+     - no
+   * - 5p + 4, bank p
+     - ``clk``
+     - 1,833
+     - yes
+   * - 40 to 46, top
+     - ``clk``
+     - 1,471
+     - yes
+   * - 47, top
+     - ``clk``
+     - 1,466
+     - no
+   * - 48, top
+     - ``reg_clk``
+     - 88
+     - no
+
+That makes 85,267 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Shift mode
+   * - ``clk``, ``reg_clk``
+     - 5 ns each, asynchronous to each other, paths between them bounded at one period
+   * - ``scan_en``
+     - 1
+   * - ``rst_n``, ``reg_rst_n``
+     - held at 1, because the reset synchronizers are on no chain
+   * - every data port, scan ports included
+     - 1,000 ps max and 0 ps min outside the macro, from the mean arrival of the port's clock (``reg_clk`` for bit
+       48 and the register port)
+   * - uncertainty and derates
+     - as in the functional mode
+
+The bank's shift mode is the same at 5 ns with 1,000 ps on every port. In the functional mode ``scan_en`` is held
+at 0. There is no separate capture mode, so capture at speed is timed only as the functional mode.
+
+Power
+-----
+
+The macro has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are its M9 straps, 40 a rail, 2 um wide
+and running the full height of the macro in groups of five on a 50 um pitch, with each VSS group 25 um west of a VDD
+group. Below them lie a dense M8 mesh of 2 um straps and M7 straps that drop onto the banks' M6 supply pins (34 a rail
+in each bank). Each bank has M1 and M2 rails, M5 and M6 straps, and M5 straps over its SRAMs that reach their M4
+rails. The macro routes signals up to M7 and keeps M8 and M9 for power, so it leaves no layer free for chip signals
+across it. The static drop limit of 3% is shared, 1% in each bank and 2% at the top, because their drops add.
+
+The drop analysis feeds each rail at 64 bumps on a 50 um grid, given by ``signoff/gyrfalcon_bumps.toml``. Each
+bump counts as 15 points, at its centre and 6 um either side on each of the five straps below it, so 960 points a
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+     - Bumps
+   * - VDD
+     - 43.24 + 50k, k = 0 to 7
+     - 25 + 50j, j = 0 to 7
+     - 64
+   * - VSS
+     - 18.24 + 50k, k = 0 to 7
+     - 50 + 50j, j = 0 to 7
+     - 64
+
+``scripts/bump_map.py`` writes the file from the M9 straps of the top's finished DEF, and run again on M17's DEF it
+gives the committed file unchanged. The grid is our assumption and not the chip's bump plan. Chip integration must
+confirm that its bumps land on these points in each of the three placements, or rerun the drop analysis with its
+own list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Power in the analysis (TT)
+   * - ``bank``
+     - 1%
+     - 0.435% (3.04 mV)
+     - 0.399% (2.80 mV)
+     - 72.2 mW
+   * - ``gyrfalcon``
+     - 2%
+     - 1.22% (8.56 mV)
+     - 1.37% (9.56 mV)
+     - 611.6 mW, each bank at 72.2 mW
+
+The figures are static drops from the sign-off of each level, with the power of the bench's workload run. The bank
+is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
+
+What the views leave out
+------------------------
+
+The SRAM macro ``fakeram_256x64`` has no layout. Its cells are empty in ``bank.gds`` and ``gyrfalcon.gds``, and
+sign-off takes it as a black box drawn as its LEF pins. The DRC and LVS figures therefore cover only what surrounds
+the SRAMs. The kit has no LVS deck either, so LVS traced the metal and vias to the cells' pins and extracted no
+device. The DRC deck ran on a sample of windows, 38 of 190 in the bank and 345 of 1,722 at the top.
+
+The SRAM's timing view is typical only (0.7 V, 25 C) and is used at every corner. The constraints derate its delays by
+10%, twice the cells' 5%, so every figure that rests on it is an estimate. That covers every path to or from an SRAM,
+in the banks' own sign-off and in the flat timing, but not the bank models' port arcs, since every bank port is
+registered.
+
+The SRAM has no power model apart from a clock pin energy in its timing view. The sign-off configuration sets
+3 mW for each active SRAM (``power.macro_mw`` in ``signoff/bank.limits.toml``), so the power and drop figures are
+estimates.
+
+The SPEF files hold no coupling capacitance. ``make measure-coupling`` reports timing with coupling as a guard,
+without a limit (:doc:`measurements`).
+
+Rebuilding the views
+--------------------
+
+The repository builds from its own checkout. It needs the ASAP7 kit and the OpenROAD flow scripts under ``/opt/orfs``,
+the tools listed in ``tools/README.rst`` and the sign-off command ``signoff``. To rebuild the views of a run, check
+out the commit that its manifest names and run ``make handoff`` from an empty build folder. A stage reruns only when
+the hash of its inputs changes, and every synthesis and layout run uses ``THREADS`` threads (4 unless set).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it builds
+   * - ``make bank``
+     - the bank from RTL to GDS in ``build/bank/``: synthesis, floorplan with power grid and pins, placement with
+       scan stitching, clock tree, routing, ECO, finish and GDS
+   * - ``make bank-views``
+     - ``bank.lef`` and the Liberty model and port register latency of each corner, in ``build/bank/views/``
+   * - ``make gyrfalcon``
+     - the top from RTL to the merged GDS in ``build/gyrfalcon/``, with the bank's views
+   * - ``make handoff``
+     - all of the above, then the views, reports, pin tables and manifest in ``build/handoff/``
+   * - ``make signoff``
+     - both levels from an empty build folder, the sign-off of each, then ``make measure``
+   * - ``make measure``
+     - bank read latency, control outputs after reset, Vt mix, scan shift, flat timing and idle power on the
+       finished layouts
+   * - ``python3 scripts/bump_map.py build/gyrfalcon/finish/final.def signoff/gyrfalcon_bumps.toml``
+     - the bump map, after a change of the top's outline or power grid
