@@ -4,7 +4,7 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. Every figure below comes from layout run M17 (commit 3048eca), whose sign-off
+specified in :doc:`interface`. The figures below come from layout run M17 (commit 3048eca), whose sign-off
 passed at both levels, unless it names another source.
 
 Views
@@ -62,14 +62,14 @@ file and the run that made it.
 
 Each netlist is one gate-level module and includes the fill, decap and tap cells. ``gyrfalcon.v`` instantiates
 ``bank`` eight times and takes that module from ``bank.v``. Each SPEF comes from a single extraction with the
-kit's rules, holds ground capacitance only, and serves every corner. Timing across both levels therefore reads
+kit's rules, holds ground capacitance only, and serves all three corners. Timing across both levels therefore reads
 both netlists and both SPEF files, the bank's once per instance, as the flat timing reports do.
 
 A Liberty model is written in a session of its own for each corner. The session loads that corner's libraries,
 the finished database and its SPEF, propagates the clocks and reads the functional SDC without
 ``set_driving_cell``, because a driver on ``clk`` would be counted into every arc. It also drops the derates, since
-the level above derates the model's arcs as it does its own cells. The model keeps the clock tree path, so each
-corner's insertion delay is part of it. The LEF abstract is written in the SS session.
+the level above derates the model's arcs as it does its own cells. The model keeps the clock tree path and with it
+the insertion delay of its corner. The LEF abstract is written in the SS session.
 
 The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
 counts a port budget from the mean clock arrival at the level's registers. A chip team that times without that
@@ -151,7 +151,7 @@ scan pins are on M7 along the north edge.
 ``pins/`` in the hand-off holds the two stream orders and the table of all 444 signal pins, which the finish stage
 writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``).
 
-The constraints take every input as driven by a ``BUFx2_ASAP7_75t_L`` and every output as loaded with 5 fF. The
+The constraints take each input as driven by a ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF. The
 budgets below are the share of a path that lies outside the macro, counted from the mean clock arrival at the
 top's registers. The functional mode's worst setup path at SS starts at ``pred_ready`` and has 21.5 ps of slack,
 so that budget has little room on the inside.
@@ -251,8 +251,8 @@ Resets
 ------
 
 Both resets are active low. Each is asserted asynchronously and released through a two-stage synchronizer in its
-own domain, so the chip can drive them from any source and release them at any time, in either order. Every flop
-behind the synchronizers has a synchronous reset or none, so the clocks must run while a reset is asserted.
+own domain. The chip can therefore drive them from any source and release them at any time, in either order. The
+flops behind the synchronizers have synchronous resets or none, and the clocks must run while a reset is asserted.
 
 When ``rst_n`` falls, ``srs_ready`` and ``pred_valid`` drop at once through synchronizers of their own at the west
 and east ports. The core reset then fans out through registers on ``clk``, as :doc:`top` lists. The deepest flops,
@@ -272,8 +272,8 @@ unknown. Then release the resets, set ``PATHS`` and ``TARGET_SLOT`` if their res
 Scan
 ----
 
-There are 49 chains, each on one clock, stitched by location after placement. Every scan flop is an SDFH, whose
-only output is QN, so a chain of odd length inverts. The table comes from tracing the M17 netlists with
+There are 49 chains, each on one clock, stitched by location after placement. The scan flops are SDFH cells, whose
+only output is QN, and a chain of odd length therefore inverts. The table comes from tracing the M17 netlists with
 ``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs.
 
 .. list-table::
@@ -317,14 +317,14 @@ That makes 85,267 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) se
      - 1
    * - ``rst_n``, ``reg_rst_n``
      - held at 1, because the reset synchronizers are on no chain
-   * - every data port, scan ports included
+   * - all data ports, scan ports included
      - 1,000 ps max and 0 ps min outside the macro, from the mean arrival of the port's clock (``reg_clk`` for bit
        48 and the register port)
    * - uncertainty and derates
      - as in the functional mode
 
-The bank's shift mode is the same at 5 ns with 1,000 ps on every port. In the functional mode ``scan_en`` is held
-at 0. There is no separate capture mode, so capture at speed is timed only as the functional mode.
+The bank's shift mode is the same at 5 ns with 1,000 ps on all ports. In the functional mode ``scan_en`` is held
+at 0. There is no separate capture mode. Capture at speed is timed only as the functional mode.
 
 Power
 -----
@@ -388,12 +388,12 @@ What the views leave out
 
 The SRAM macro ``fakeram_256x64`` has no layout. Its cells are empty in ``bank.gds`` and ``gyrfalcon.gds``, and
 sign-off takes it as a black box drawn as its LEF pins. The DRC and LVS figures therefore cover only what surrounds
-the SRAMs. The kit has no LVS deck either, so LVS traced the metal and vias to the cells' pins and extracted no
+the SRAMs. The kit has no LVS deck either. LVS traced the metal and vias to the cells' pins and extracted no
 device. The DRC deck ran on a sample of windows, 38 of 190 in the bank and 345 of 1,722 at the top.
 
 The SRAM's timing view is typical only (0.7 V, 25 C) and is used at every corner. The constraints derate its delays by
-10%, twice the cells' 5%, so every figure that rests on it is an estimate. That covers every path to or from an SRAM,
-in the banks' own sign-off and in the flat timing, but not the bank models' port arcs, since every bank port is
+10%, twice the cells' 5%, and the figures that rest on it are estimates. That covers each path to or from an SRAM,
+in the banks' own sign-off and in the flat timing, but not the bank models' port arcs, since each bank port is
 registered.
 
 The SRAM has no power model apart from a clock pin energy in its timing view. The sign-off configuration sets
@@ -409,7 +409,7 @@ Rebuilding the views
 The repository builds from its own checkout. It needs the ASAP7 kit and the OpenROAD flow scripts under ``/opt/orfs``,
 the tools listed in ``tools/README.rst`` and the sign-off command ``signoff``. To rebuild the views of a run, check
 out the commit that its manifest names and run ``make handoff`` from an empty build folder. A stage reruns only when
-the hash of its inputs changes, and every synthesis and layout run uses ``THREADS`` threads (4 unless set).
+the hash of its inputs changes, and each synthesis and layout run uses ``THREADS`` threads (4 unless set).
 
 .. list-table::
    :header-rows: 1
