@@ -52,10 +52,11 @@ PAIR_BANKS_1_5 = Grid([path(21.0, 40.5, -1.5, 9500, 80),
 ONE_BANK_6 = Grid([path(26.5, 13.5, 1.5, 9000, 0),
                    path(26.5, 50.5, 5.5, 8500, 41)])
 
-# Rails of the second butterfly stage (s3, lane 1 of pass 1) in bank 0.  In each of four antenna columns the
-# subbands x and x + 16 hold one value and x + 8 and x + 24 its bitwise inverse, so the first stage's sums meet
-# the second stage as a difference of 65,535: an I and a Q of 32,768 at twiddle 1 (x = 0), and a Q and an I of
-# -46,340 at 45 degrees (x = 2).
+# Rails of the second butterfly stage (s3, lane 1 of pass 1) in every bank.  In each of four antenna columns of
+# a bank the subbands x and x + 16 hold one value and x + 8 and x + 24 its bitwise inverse, so the first stage's
+# sums meet the second stage as a difference of 65,535: an I and a Q of 32,768 at twiddle 1 (x = 0), and a Q and
+# an I of -46,340 at 45 degrees (x = 2).  Each bank counts its own four saturations, so SATURATIONS misses any
+# bank whose lane 1 drops them.
 def opposite_columns(columns):
     overrides = []
     for occasion, antenna, first, value_re, value_im in columns:
@@ -68,17 +69,20 @@ def opposite_columns(columns):
 
 SECOND_STAGE = Grid([path(6.0, 3.0, 1.0, 9000, 30),
                      path(10.0, 40.0, -1.0, 6000, 100)],
-                    overrides=opposite_columns([(1, 4, 0, 32767, 0),
-                                                (3, 2, 0, 0, 32767),
-                                                (5, 6, 2, -32768, -32768),
-                                                (7, 1, 2, -32768, 32767)]))
+                    overrides=opposite_columns([(occasion, 8 * bank + antenna, first, value_re, value_im)
+                                                for bank in range(8)
+                                                for occasion, antenna, first, value_re, value_im in
+                                                [(1, 4, 0, 32767, 0),
+                                                 (3, 2, 0, 0, 32767),
+                                                 (5, 6, 2, -32768, -32768),
+                                                 (7, 1, 2, -32768, 32767)]]))
 
 CASES = {
     "pairs": Case([("grid", PAIR_BANKS_2_6), ("grid", PAIR_BANKS_1_5), ("grid", ONE_BANK_6)],
                   [(16, slot(8.5)), (16, slot(9.0)), (16, slot(8.75))],
                   "paths in banks 2 and 6, in banks 1 and 5, and in bank 6 alone, K = 16"),
     "second_stage": Case([("grid", SECOND_STAGE)], [(4, slot(8.5))],
-                         "rails of the second butterfly stage in bank 0, K = 4"),
+                         "rails of the second butterfly stage in every bank, K = 4"),
 }
 
 
