@@ -340,8 +340,8 @@ raises the assertion's error at the fourth command in both simulators.
 Mutants out of reach
 --------------------
 
-Some mutants of the bank change nothing at the ports, or only in a state that the top never reaches. The
-sign-off's proof does not always settle them on a design of this size, so they are listed here with the reason.
+Some mutants change nothing at the ports, or only in a state that the top never reaches. The sign-off's proof
+does not always settle them on a design of this size, so they are listed here with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,20 @@ sign-off's proof does not always settle them on a design of this size, so they a
    * - An SRAM enabled in every cycle, or the bank's root clock gate held open
      - The extra reads are taken by no pass, response, merge or peak search slot, and the gate's only effect
        is power. The idle-power measurement sees the open gate.
+   * - A bank's ``job_buffer`` set to 1 in every idle cycle of its control that starts no transform or last
+       pass (the hold arm of the ``start_last`` branch)
+     - ``job_buffer`` is loaded as a transform or last pass starts and holds until the job ends. It selects the
+       buffer only for the pass's reads, writes and received turn words, and for the read select two cycles
+       behind a read. The pass control issues these only while it runs, which lies inside the control's
+       ``TRANSFORM`` and ``LAST`` states. A rebuild uses no SRAM, and the refine engine's accesses and the
+       rescan take ``searched_buffer``.
+   * - The register port's ``access_address``, ``access_write`` and ``access_write_data`` also loaded in
+       ``CORE_ACKED`` (``core_state[1]`` stuck at 0 in their load condition)
+     - In ``CORE_ACKED`` the access has been carried out, so ``access_valid`` is 0 and the register block has
+       no read pending. The block decodes the three only for a write on ``access_valid`` or a pending read, and
+       the path index they select reaches only the read data (the sequencer reads the path table with its own
+       index). ``CORE_ACKED`` leads only to ``CORE_IDLE``, and the next access loads all three again at the
+       edge at which ``access_valid`` rises, so what the extra loads write is never used.
 
 The bank's sign-off run of lock, design, bench, coverage and mutants with ``bank_jobs_tb`` as an extra bench
 gave the figures below. The control draw held the mutant that lets a job command pass a full queue
