@@ -82,8 +82,8 @@ the cases are read from tests/cases/. A local build and run look like this::
   verilator --binary --timing -Wno-fatal -j 4 --top-module gyrfalcon_tb -f tests/bench.f --Mdir build/bench/rtl
   build/bench/rtl/Vgyrfalcon_tb +test=workload +seed=1 +period_ns=0.678168
 
-The ten runs below take 30,000 to 82,000 cycles each and about 22 seconds of CPU together on the RTL in the
-sign-off's Verilator build. The bank's sign-off also runs the two seeds of ``bank_jobs_tb`` (section
+The ten runs below take 30,000 to 84,000 cycles each and 14 seconds together on the RTL in the sign-off's
+Verilator build of the bench (17 seconds in its build for mutants). The bank's sign-off also runs the two seeds of ``bank_jobs_tb`` (section
 "Unit benches"), about 4,900 cycles each, which count only for its coverage and mutants.
 
 .. list-table::
@@ -142,9 +142,9 @@ sign-off's Verilator build. The bank's sign-off also runs the two seeds of ``ban
      - Paths that wrap on every axis, at delays 3/4 and 27/28 (bank boundaries), in neighbouring bins and at
        Doppler bin 4 (K written as 20); both saturation rails of the first butterfly stage; a path at -1
        Doppler bin at target slot 8.4; a quarter-bin path; both rails of I and Q at the second stage's rotated
-       output in bank 0, where lane 1 runs that stage. Each grid is sent once the previous extraction has
-       ended, every page is read in full, and ``SATURATIONS`` equals the model's total, then reads 0 after a
-       write.
+       output in every bank, where lane 1 runs that stage, four saturations a bank. Each grid is sent once the
+       previous extraction has ended, every page is read in full, and ``SATURATIONS`` equals the model's total,
+       then reads 0 after a write.
      - R5, R6, C1
      - edges, rails, negative_doppler, quarter, second_stage
    * - ``framing``
@@ -376,10 +376,11 @@ does not always settle them on a design of this size, so they are listed here wi
        edge at which ``access_valid`` rises, so what the extra loads write is never used.
 
 The bank's sign-off run of lock, design, bench, coverage and mutants with ``bank_jobs_tb`` as an extra bench
-gave the figures below. The control draw held the mutant that lets a job command pass a full queue
-(``job_command && job_full`` stuck at 0 in ``head_accept``), and ``bank_jobs_tb`` caught it with seed 1. The five
-survivors are those of the table (path store entry 15, rebuild phase bit 6, ``top_q_sum`` bit 16, an SRAM enable
-stuck at 1 and an ``xbi_valid`` that keeps the root gate awake).
+gave the figures below, with the ``second_stage`` case that has rails in every bank. The control draw held the
+mutant that lets a job command pass a full queue (``job_command && job_full`` stuck at 0 in ``head_accept``), and
+``bank_jobs_tb`` caught it with seed 1. The five survivors are those of the table (path store entry 15, rebuild
+phase bit 6, ``top_q_sum`` bit 16, an SRAM enable stuck at 1 and an ``xbi_valid`` that keeps the root gate
+awake).
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +395,32 @@ stuck at 1 and an ``xbi_valid`` that keeps the root gate awake).
      - 18 of 20
      - 17 of 20
    * - line coverage
-     - 99.9% (742 of 743)
+     - 99.9% (745 of 746)
      - 99.9%
    * - branch coverage
      - 99.5% (407 of 409)
      - 99.5%
+
+The top's sign-off run of bench, coverage and mutants gave the figures below. The edges run caught the mutant
+that keeps lane 1 of bank 5 from counting saturations (``result_position < 12'sd1024`` stuck at 0 in its
+``result_valid``), which had survived while the ``second_stage`` case held rails in bank 0 alone. With rails in
+every bank, ``SATURATIONS`` read 0x14A against the model's 0x14E. The two survivors are the last two rows of the
+table above (``job_buffer`` of bank 1 and the register port's access registers), and one more mutant was proved
+equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gyrfalcon_tb``
+   * - mutants caught, all
+     - 29 of 30
+   * - mutants caught, control
+     - 19 of 20
+   * - line coverage
+     - 99.2% (1,878 of 1,893)
+   * - branch coverage
+     - 98.3% (878 of 893)
 
 Not checked
 -----------
