@@ -1,8 +1,12 @@
-# Standard-cell power at TT with the input stream stalled, against full load, from RTL activity on the netlists
+# Standard-cell power at TT of full load, drained idle and a stalled fill, from RTL activity on the netlists
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set limit_percent 15.0
 set failed_result "idle power: not measured (%s), limit ${limit_percent}%% of full load: FAIL"
+
+# Bench windows and their names in the results
+set windows {full full idle drained fill stalled}
+set idle_windows {idle drained fill {stalled fill}}
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -46,6 +50,24 @@ proc cells_power {cells} {
         }
     }
     return $sum
+}
+
+# First and last cycle of each window, from the lines "window NAME_start cycle N" of the bench log
+proc window_cycles {log} {
+    set channel [open $log]
+    set cycles [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^window (\w+)_(start|end) cycle (\d+)$} $line -> window edge cycle]} {
+            dict set cycles $window $edge $cycle
+        }
+    }
+    close $channel
+    foreach {window name} $::windows {
+        if {![dict exists $cycles $window start] || ![dict exists $cycles $window end]} {
+            error "$log gives no edges of the $window window"
+        }
+    }
+    return $cycles
 }
 
 # Activity table of one window: RTL bit, transitions per ps, share of time at 1
@@ -130,16 +152,34 @@ proc annotate {table} {
     return $counts
 }
 
+# Standard-cell power of one window, with its report and its log line
+proc window_power {window method banks report_folder note} {
+    set groups [power_groups]
+    set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
+    set bank_cells [get_cells -filter "ref_name !~ fakeram*" [lmap bank $banks { string cat [get_full_name $bank] /* }]]
+    set in_banks [cells_power $bank_cells]
+    report_power -digits 6 > $report_folder/$window.$method.txt
+    report_power -highest_power_instances 100 -digits 6 >> $report_folder/$window.$method.txt
+    puts [format "%-8s %-10s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f; banks %.3f, top %.3f), SRAMs left out %.3f mW, %s" \
+        [dict get $::windows $window] $method [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Sequential]}] \
+        [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
+        [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] [expr {1e3 * [dict get $groups Macro]}] $note]
+    return $cells
+}
+
 proc measure {} {
-    global root limit_percent
+    global root limit_percent windows idle_windows
 
     set top_netlist [input_file [setting IDLE_TOP_NETLIST]]
     set top_spef [input_file [setting IDLE_TOP_SPEF]]
     set bank_netlist [input_file [setting IDLE_BANK_NETLIST]]
     set bank_spef [input_file [setting IDLE_BANK_SPEF]]
     set sdc [input_file [setting IDLE_SDC]]
-    set full_activity [input_file [setting IDLE_FULL_ACTIVITY]]
-    set idle_activity [input_file [setting IDLE_STALLED_ACTIVITY]]
+    set cycles [window_cycles [input_file [setting IDLE_WINDOWS]]]
+    set tables [dict create]
+    foreach {window name} $windows {
+        dict set tables $window [input_file [file join [setting IDLE_ACTIVITY] $window.activity]]
+    }
     set report_folder [setting IDLE_REPORTS]
     file mkdir $report_folder
 
@@ -169,10 +209,9 @@ proc measure {} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
-    # Power of each window
-    set lines {}
-    foreach {window file} [list full $full_activity stalled $idle_activity] {
-        set counts [annotate [read_activity $file]]
+    # RTL activity on the registers, propagated by the power tool
+    foreach {window name} $windows {
+        set counts [annotate [read_activity [dict get $tables $window]]]
         set registers [dict get $counts registers]
         set share [expr {100.0 * [dict get $counts registers_named] / max($registers, 1)}]
         if {$registers == 0 || $share < 99.0} {
@@ -182,32 +221,36 @@ proc measure {} {
             error [format "the %s activity names %d of %d clock gates" $window [dict get $counts gates_named] \
                 [dict get $counts gates]]
         }
-        set groups [power_groups]
-        set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
-        dict set power $window $cells
-        set bank_cells [get_cells -filter "ref_name !~ fakeram*" [lmap bank $banks { string cat [get_full_name $bank] /* }]]
-        set in_banks [cells_power $bank_cells]
-        report_power -digits 6 > $report_folder/$window.txt
-        report_power -highest_power_instances 100 -digits 6 >> $report_folder/$window.txt
-        lappend lines [format "%-7s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f; banks %.3f, top %.3f), SRAMs left out %.3f mW, %.1f%% of %d registers and %d clock gates annotated" \
-            $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Sequential]}] \
-            [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
-            [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] \
-            [expr {1e3 * [dict get $groups Macro]}] $share $registers [dict get $counts gates]]
-    }
-    foreach line $lines {
-        puts $line
+        dict set power propagated $window [window_power $window propagated $banks $report_folder \
+            [format "%.1f%% of %d registers and %d clock gates annotated" $share $registers [dict get $counts gates]]]
     }
 
-    set full [dict get $power full]
+    # Windows side by side
+    puts [format "%-8s %-30s %14s" window cycles propagated]
+    foreach {window name} $windows {
+        set first [dict get $cycles $window start]
+        set last [dict get $cycles $window end]
+        puts [format "%-8s %-30s %11.3f mW" $name "$first to $last ([expr {$last - $first}])" \
+            [expr {1e3 * [dict get $power propagated $window]}]]
+    }
+
+    # Ratios
+    set status 0
+    set full [dict get $power propagated full]
     if {$full <= 0} {
         error "full-load power is $full W"
     }
-    set ratio [expr {100.0 * [dict get $power stalled] / $full}]
-    set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
-    puts [format "idle power: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $ratio \
-        [expr {1e3 * [dict get $power stalled]}] [expr {1e3 * $full}] $limit_percent $verdict]
-    return [expr {$verdict eq "PASS" ? 0 : 1}]
+    foreach {window name} $idle_windows {
+        set idle [dict get $power propagated $window]
+        set ratio [expr {100.0 * $idle / $full}]
+        set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
+        if {$verdict ne "PASS"} {
+            set status 1
+        }
+        puts [format "idle power, %s: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $name $ratio \
+            [expr {1e3 * $idle}] [expr {1e3 * $full}] $limit_percent $verdict]
+    }
+    return $status
 }
 
 if {[catch {measure} status]} {

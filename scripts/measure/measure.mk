@@ -102,27 +102,30 @@ measure-flat-bad:
 	$(call measure_flat,flat_bad,func $(MEASURE_CASES)/flat_fast_clock.sdc)
 
 # Idle power against full load
-# RTL activity of four runs that end at the windows' edges, mapped onto the final netlists' registers.
+# RTL activity of runs that end at the windows' edges, mapped onto the final netlists' registers.
+MEASURE_POWER_EDGES := fill_start fill_end full_start full_end idle_start idle_end
+MEASURE_POWER_WINDOWS := fill full idle
+
 # $(1) name, $(2) files ahead of the RTL folders
 define measure_idle
 	$(call measure_rtl_list,$(MEASURE_DIR)/power_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
 	$(call measure_build,power_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,--trace-saif --trace-max-array 128 --trace-max-width 4096) \
 		|| { echo "idle power: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
-	cd $(MEASURE_ROOT) && for edge in full_start full_end idle_start idle_end; do \
+	cd $(MEASURE_ROOT) && for edge in $(MEASURE_POWER_EDGES); do \
 		$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,power_tb,+case_dir=$(MEASURE_CASES) +case=$(MEASURE_POWER_CASE) +stop=$$edge \
 			+activity=$(MEASURE_BUILD)/$(1)/$$edge.saif,$(MEASURE_BUILD)/$(1)/$$edge.log) \
 		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/$$edge.log || echo "idle power: run to $$edge failed: FAIL"; exit 1; }; \
 	done
-	for window in full idle; do \
+	for window in $(MEASURE_POWER_WINDOWS); do \
 		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope power_tb/dut $(MEASURE_BUILD)/$(1)/$${window}_start.saif \
 			$(MEASURE_BUILD)/$(1)/$${window}_end.saif $(MEASURE_BUILD)/$(1)/$$window.activity \
 		|| { echo "idle power: no $$window activity: FAIL"; exit 1; }; \
 	done
 	$(call measure_timer,$(MEASURE_DIR)/idle_power.tcl,$(MEASURE_BUILD)/$(1)/power.log,IDLE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 		IDLE_TOP_SPEF=$(MEASURE_TOP_SPEF) IDLE_BANK_NETLIST=$(MEASURE_BANK_NETLIST) IDLE_BANK_SPEF=$(MEASURE_BANK_SPEF) \
-		IDLE_SDC=$(MEASURE_POWER_SDC) IDLE_FULL_ACTIVITY=$(MEASURE_BUILD)/$(1)/full.activity \
-		IDLE_STALLED_ACTIVITY=$(MEASURE_BUILD)/$(1)/idle.activity IDLE_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
-	grep -E '^(full|stalled) ' $(MEASURE_BUILD)/$(1)/power.log; \
+		IDLE_SDC=$(MEASURE_POWER_SDC) IDLE_ACTIVITY=$(MEASURE_BUILD)/$(1) IDLE_WINDOWS=$(MEASURE_BUILD)/$(1)/idle_end.log \
+		IDLE_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^(full|drained|stalled|window) ' $(MEASURE_BUILD)/$(1)/power.log; \
 	$(call measure_verdict,$(MEASURE_BUILD)/$(1)/power.log,$$status)
 endef
 

@@ -1,4 +1,4 @@
-// Activity of the top for the idle-power ratio: grids back to back, then the input stream stalled
+// Activity of the top for the idle-power ratio: a stall in the first fill, grids back to back, then drained
 `timescale 1ns / 1ps
 
 module power_tb;
@@ -6,6 +6,8 @@ module power_tb;
   localparam int STREAM_LINES_MAX = 32768;
   localparam int IDLE_SETTLE_CYCLES = 256;
   localparam int IDLE_CYCLES = 2048;
+  localparam int FILL_GAP_CYCLES = 900;
+  localparam int FILL_WINDOW_CYCLES = 512;
   localparam longint WATCHDOG_CYCLES = 200000;
 
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -84,6 +86,8 @@ module power_tb;
   logic [128:0] stream_word [0:STREAM_LINES_MAX-1];
   int stream_lines;
   int grids;
+  int gap_beat;
+  longint fill_gap_start = -1;
 
   task automatic load_case();
     string path;
@@ -113,6 +117,12 @@ module power_tb;
     $readmemh(path, stream_word, 0, stream_lines - 1);
     if ($isunknown(stream_word[stream_lines - 1]))
       stop_unmeasured({"short file ", path});
+    gap_beat = 0;
+    while (gap_beat < stream_lines && stream_word[gap_beat][128] !== 1'b1)
+      gap_beat++;
+    gap_beat = gap_beat / 2;
+    if (gap_beat < 1)
+      stop_unmeasured({"no first grid to stall in ", path});
   endtask
 
   // Register writes at falling edges of reg_clk
@@ -133,7 +143,7 @@ module power_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("stop=%s", stop_event));
     void'($value$plusargs("activity=%s", activity_file));
-    if (!(stop_event inside {"full_start", "full_end", "idle_start", "idle_end"}))
+    if (!(stop_event inside {"fill_start", "fill_end", "full_start", "full_end", "idle_start", "idle_end"}))
       stop_unmeasured({"unknown stop event ", stop_event});
     load_case();
     if (activity_file != "") begin
@@ -159,6 +169,13 @@ module power_tb;
 
     @(negedge clk);
     for (int beat = 0; beat < stream_lines; beat++) begin
+      if (beat == gap_beat) begin
+        srs_valid = 1'b0;
+        srs_last = 1'b0;
+        fill_gap_start = cycle;
+        repeat (FILL_GAP_CYCLES)
+          @(negedge clk);
+      end
       srs_valid = 1'b1;
       srs_last = stream_word[beat][128];
       srs_data = stream_word[beat][127:0];
@@ -171,9 +188,10 @@ module power_tb;
   end
 
   // Windows
-  // Full load runs from the first grid's last beat to the last grid's last beat, while later grids fill and
-  // earlier ones are transformed, extracted and rebuilt. Idle starts once every prediction has left and the
-  // clock gates have had time to close.
+  // The stalled fill lies inside a gap of 900 cycles in the middle of the first grid's fill, with nothing else
+  // in flight, once the beats taken have been written to the banks. Full load runs from the first grid's last
+  // beat to the last grid's last beat, while later grids fill and earlier ones are transformed, extracted and
+  // rebuilt. Idle starts once every prediction has left and the clock gates have had time to close.
   int grids_in = 0;
   int predictions = 0;
   longint idle_start = -1;
@@ -187,6 +205,10 @@ module power_tb;
   endtask
 
   always @(negedge clk) begin
+    if (fill_gap_start >= 0 && cycle == fill_gap_start + IDLE_SETTLE_CYCLES)
+      mark("fill_start", cycle);
+    if (fill_gap_start >= 0 && cycle == fill_gap_start + IDLE_SETTLE_CYCLES + FILL_WINDOW_CYCLES)
+      mark("fill_end", cycle);
     if (rst_n && srs_valid && srs_ready && srs_last) begin
       grids_in++;
       if (grids_in == 1)
