@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Switching activity of every RTL bit in one window, from two SAIF files that runs ending at its edges wrote from time 0."""
+"""Switching activity of one window, from two SAIF files of runs that started recording at the same time and ended
+at the window's edges: a table of every bit, or a SAIF file of the window."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,37 +20,54 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def table(start_path, end_path, scope, output_path):
+def window(start_path, end_path, scope, output_path, saif):
     scope = scope.split("/")
     path = []
     duration = None
     timescale = False
     rows = []
-    with open(start_path) as start, open(end_path) as end:
-        for number, (early, late) in enumerate(zip(start, end), 1):
-            early = early.strip()
-            late = late.strip()
-            early_net = NET.match(early)
-            late_net = NET.match(late)
+    bits = 0
+    files = [open(start_path), open(end_path)]
+    part_path = output_path + ".part"
+    output = open(part_path, "w")
+    try:
+        for number, texts in enumerate(zip(*files), 1):
+            texts = [text.strip() for text in texts]
+            early, late = texts
+            nets = [NET.match(text) for text in texts]
 
             # Bits
-            if early_net and late_net:
-                if early_net.group(1) != late_net.group(1):
-                    raise Unreadable(f"line {number}: {early_net.group(1)} against {late_net.group(1)}")
-                instances = [name for name in path if name is not None]
+            if all(nets):
+                name = nets[1].group(1)
+                if nets[0].group(1) != name:
+                    raise Unreadable(f"line {number}: {nets[0].group(1)} against {name}")
+                instances = [entry for entry in path if entry is not None]
                 if instances[:len(scope)] != scope:
+                    if saif:
+                        output.write(late + "\n")
                     continue
-                t0, t1, _, _, _, toggles = (int(b) - int(a) for a, b in zip(early_net.groups()[1:],
-                                                                              late_net.groups()[1:]))
-                if min(t0, t1, toggles) < 0:
-                    raise Unreadable(f"line {number}: {late_net.group(1)} counts less in the later file")
-                rows.append(("/".join(instances[len(scope):] + [unescape(late_net.group(1))]), toggles, t0, t1))
+                counts = [int(nets[1].group(field)) - int(nets[0].group(field)) for field in range(2, 8)]
+                if min(counts) < 0:
+                    raise Unreadable(f"line {number}: {name} counts less in the later file")
+                bits += 1
+                if saif:
+                    output.write(f"({name} (T0 {counts[0]}) (T1 {counts[1]}) (TZ {counts[2]}) (TX {counts[3]}) "
+                                 f"(TB {counts[4]}) (TC {counts[5]}))\n")
+                else:
+                    bit = "/".join(instances[len(scope):] + [unescape(name)])
+                    rows.append((bit, counts[5], counts[0], counts[1]))
                 continue
 
             # Structure
-            if early != late and not (DURATION.match(early) and DURATION.match(late)):
-                if not (early.startswith("//") and late.startswith("//")):
-                    raise Unreadable(f"line {number} differs: {late[:80]}")
+            if DURATION.match(early) and DURATION.match(late):
+                duration = int(DURATION.match(late).group(1)) - int(DURATION.match(early).group(1))
+                if saif:
+                    output.write(f"(DURATION {duration})\n")
+                continue
+            if early != late and not (early.startswith("//") and late.startswith("//")):
+                raise Unreadable(f"line {number} differs: {late[:80]}")
+            if saif:
+                output.write(late + "\n")
             if late.startswith("(INSTANCE "):
                 path.append(unescape(late.split(None, 1)[1]))
             elif late == "(NET":
@@ -56,36 +75,42 @@ def table(start_path, end_path, scope, output_path):
             elif late == ")":
                 if path:
                     path.pop()
-            elif DURATION.match(late):
-                duration = int(DURATION.match(late).group(1)) - int(DURATION.match(early).group(1))
             elif TIMESCALE.match(late):
                 timescale = True
-        if start.readline() or end.readline():
+        if any(handle.readline() for handle in files):
             raise Unreadable("the files have different lengths")
-
-    if not timescale:
-        raise Unreadable("the time scale is not 1 ps")
-    if duration is None or duration <= 0:
-        raise Unreadable(f"the window lasts {duration} ps")
-    if not rows:
-        raise Unreadable(f"nothing under {'/'.join(scope)}")
-    with open(output_path, "w") as output:
-        output.write(f"# {len(rows)} bits over {duration} ps: name, transitions per ps, share of time at 1\n")
-        for name, toggles, t0, t1 in rows:
-            duty = t1 / (t0 + t1) if t0 + t1 else 0.0
-            output.write(f"{name} {toggles / duration:.6e} {duty:.6f}\n")
-    return len(rows), duration
+        if not timescale:
+            raise Unreadable("the time scale is not 1 ps")
+        if duration is None or duration <= 0:
+            raise Unreadable(f"the window lasts {duration} ps")
+        if not bits:
+            raise Unreadable(f"nothing under {'/'.join(scope)}")
+        if not saif:
+            output.write(f"# {bits} bits over {duration} ps: name, transitions per ps, share of time at 1\n")
+            for name, toggles, t0, t1 in rows:
+                duty = t1 / (t0 + t1) if t0 + t1 else 0.0
+                output.write(f"{name} {toggles / duration:.6e} {duty:.6f}\n")
+        output.close()
+        os.replace(part_path, output_path)
+    finally:
+        for handle in files:
+            handle.close()
+        if not output.closed:
+            output.close()
+            os.remove(part_path)
+    return bits, duration
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="SAIF of the run that ends where the window starts")
     parser.add_argument("end", help="SAIF of the run that ends where the window ends")
-    parser.add_argument("output", help="table of the window's activity")
+    parser.add_argument("--output", required=True, help="table or SAIF file of the window's activity")
     parser.add_argument("--scope", required=True, help="instance path of the design in the files, such as tb/dut")
+    parser.add_argument("--saif", action="store_true", help="write the window as a SAIF file instead of a table")
     arguments = parser.parse_args()
     try:
-        bits, duration = table(arguments.start, arguments.end, arguments.scope, arguments.output)
+        bits, duration = window(arguments.start, arguments.end, arguments.scope, arguments.output, arguments.saif)
     except (OSError, Unreadable) as error:
         print(f"activity table: {error}", file=sys.stderr)
         return 2

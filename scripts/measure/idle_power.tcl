@@ -1,4 +1,5 @@
-# Standard-cell power at TT of full load, drained idle and a stalled fill, from RTL activity on the netlists
+# Standard-cell power at TT of full load, drained idle and a stalled fill, from RTL activity on the netlists and,
+# where given, from the netlists' own recorded activity
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set limit_percent 15.0
@@ -99,7 +100,7 @@ proc rtl_name {cell} {
 
 # Activity of the registers, clock gates and SRAM outputs, from the RTL bits of the same names
 proc annotate {table} {
-    set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins 0]
+    set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins {} ports {}]
     foreach cell [get_cells -hierarchical *] {
         set master [get_property $cell ref_name]
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -133,7 +134,7 @@ proc annotate {table} {
                 set duty [expr {1.0 - $duty}]
             }
             set_power_activity -pins $pin -density $density -duty $duty
-            dict incr counts pins
+            dict lappend counts pins $pin
             set named 1
         }
         if {$named && $kind ne "macro"} {
@@ -147,7 +148,23 @@ proc annotate {table} {
         if {[dict exists $table $key]} {
             lassign [dict get $table $key] density duty
             set_power_activity -input_ports $port -density $density -duty $duty
+            dict lappend counts ports $port
         }
+    }
+    return $counts
+}
+
+# Pins by source of their activity, from report_activity_annotation
+proc annotation_counts {} {
+    with_output_to_variable text { report_activity_annotation }
+    set counts [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> source pins]} {
+            dict set counts $source $pins
+        }
+    }
+    if {![dict exists $counts saif] || ![dict exists $counts unannotated]} {
+        error "report_activity_annotation gave no count of SAIF and unannotated pins"
     }
     return $counts
 }
@@ -177,8 +194,13 @@ proc measure {} {
     set sdc [input_file [setting IDLE_SDC]]
     set cycles [window_cycles [input_file [setting IDLE_WINDOWS]]]
     set tables [dict create]
+    set recorded [dict create]
+    set saif_folder [expr {[info exists ::env(IDLE_SAIF)] ? $::env(IDLE_SAIF) : ""}]
     foreach {window name} $windows {
         dict set tables $window [input_file [file join [setting IDLE_ACTIVITY] $window.activity]]
+        if {$saif_folder ne ""} {
+            dict set recorded $window [input_file [file join $saif_folder $window.saif]]
+        }
     }
     set report_folder [setting IDLE_REPORTS]
     file mkdir $report_folder
@@ -210,6 +232,7 @@ proc measure {} {
     set_propagated_clock [all_clocks]
 
     # RTL activity on the registers, propagated by the power tool
+    set methods propagated
     foreach {window name} $windows {
         set counts [annotate [read_activity [dict get $tables $window]]]
         set registers [dict get $counts registers]
@@ -225,30 +248,58 @@ proc measure {} {
             [format "%.1f%% of %d registers and %d clock gates annotated" $share $registers [dict get $counts gates]]]
     }
 
+    # Activity of every pin, recorded in the netlist simulation
+    # The RTL figures are taken off first, since the SAIF file names only what the simulation saw.
+    if {[dict size $recorded] != 0} {
+        lappend methods recorded
+        unset_power_activity -pins [dict get $counts pins]
+        unset_power_activity -input_ports [dict get $counts ports]
+        set scope [setting IDLE_SAIF_SCOPE]
+        foreach {window name} $windows {
+            read_saif -scope $scope [dict get $recorded $window]
+            set pins [annotation_counts]
+            set total [expr {[tcl::mathop::+ {*}[dict values $pins]]}]
+            set unannotated [dict get $pins unannotated]
+            if {$total == 0 || $unannotated > 0.01 * $total} {
+                error "the $window SAIF file leaves $unannotated of $total pins without activity"
+            }
+            dict set power recorded $window [window_power $window recorded $banks $report_folder \
+                [format "%d of %d pins annotated" [dict get $pins saif] $total]]
+        }
+    }
+
     # Windows side by side
-    puts [format "%-8s %-30s %14s" window cycles propagated]
+    puts [format "%-8s %-30s %14s %14s" window cycles propagated recorded]
     foreach {window name} $windows {
         set first [dict get $cycles $window start]
         set last [dict get $cycles $window end]
-        puts [format "%-8s %-30s %11.3f mW" $name "$first to $last ([expr {$last - $first}])" \
-            [expr {1e3 * [dict get $power propagated $window]}]]
+        set figures {}
+        foreach method {propagated recorded} {
+            lappend figures [expr {[dict exists $power $method $window] ? \
+                [format "%.3f mW" [expr {1e3 * [dict get $power $method $window]}]] : "not run"}]
+        }
+        puts [format "%-8s %-30s %14s %14s" $name "$first to $last ([expr {$last - $first}])" {*}$figures]
     }
 
     # Ratios
+    # A short run cuts full load to its first cycles, so each line gives the length of the window it divides by.
     set status 0
-    set full [dict get $power propagated full]
-    if {$full <= 0} {
-        error "full-load power is $full W"
-    }
-    foreach {window name} $idle_windows {
-        set idle [dict get $power propagated $window]
-        set ratio [expr {100.0 * $idle / $full}]
-        set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
-        if {$verdict ne "PASS"} {
-            set status 1
+    set full_cycles [expr {[dict get $cycles full end] - [dict get $cycles full start]}]
+    foreach method $methods {
+        set full [dict get $power $method full]
+        if {$full <= 0} {
+            error "$method full-load power is $full W"
         }
-        puts [format "idle power, %s: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $name $ratio \
-            [expr {1e3 * $idle}] [expr {1e3 * $full}] $limit_percent $verdict]
+        foreach {window name} $idle_windows {
+            set idle [dict get $power $method $window]
+            set ratio [expr {100.0 * $idle / $full}]
+            set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
+            if {$verdict ne "PASS"} {
+                set status 1
+            }
+            puts [format "idle power, %s, %s: %.1f%% of full load over %d cycles (%.3f of %.3f mW, TT), limit %.0f%%: %s" \
+                $name $method $ratio $full_cycles [expr {1e3 * $idle}] [expr {1e3 * $full}] $limit_percent $verdict]
+        }
     }
     return $status
 }

@@ -22,6 +22,9 @@ MEASURE_FLAT_SDC ?= func $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc shift $(
 MEASURE_POWER_SDC ?= $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc
 MEASURE_LATENCY_CASES ?= single edges
 MEASURE_POWER_CASE ?= workload
+MEASURE_POWER_SCOPE := power_tb/dut
+MEASURE_GATE_CYCLES ?=
+MEASURE_JOBS ?= 2
 MEASURE_XCHECK_SEEDS ?= 1 2 3
 
 # Result lines of logs $(1); passes only where every log holds a PASS line and status $(2) is 0
@@ -39,9 +42,10 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
-	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad
+	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
+	measure-idle-gate
 
-measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan
+measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan
 
 # Bank read latency
 # $(1) name, $(2) files ahead of the RTL folders
@@ -101,15 +105,21 @@ measure-flat:
 measure-flat-bad:
 	$(call measure_flat,flat_bad,func $(MEASURE_CASES)/flat_fast_clock.sdc)
 
+# Models of the kit's cells for netlist simulation
+MEASURE_CELLS := $(MEASURE_BUILD)/cells/cells.v
+$(MEASURE_CELLS): $(MEASURE_DIR)/cell_models.tcl
+	mkdir -p $(@D)
+	CELL_MODELS=$@ $(MEASURE_YOSYS) -q -c $< > $(@D)/cells.log 2>&1
+
 # Idle power against full load
 # RTL activity of runs that end at the windows' edges, mapped onto the final netlists' registers.
 MEASURE_POWER_EDGES := fill_start fill_end full_start full_end idle_start idle_end
 MEASURE_POWER_WINDOWS := fill full idle
 
 # $(1) name, $(2) files ahead of the RTL folders
-define measure_idle
+define measure_idle_rtl
 	$(call measure_rtl_list,$(MEASURE_DIR)/power_tb.sv,$(2),$(MEASURE_BUILD)/$(1)/files.f)
-	$(call measure_build,power_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,--trace-saif --trace-max-array 128 --trace-max-width 4096) \
+	$(call measure_build,power_tb,$(MEASURE_BUILD)/$(1)/files.f,$(MEASURE_BUILD)/$(1)/obj,$(MEASURE_BUILD)/$(1)/build.log,$(measure_saif_rtl)) \
 		|| { echo "idle power: bench does not build, see $(MEASURE_BUILD)/$(1)/build.log: FAIL"; exit 1; }
 	cd $(MEASURE_ROOT) && for edge in $(MEASURE_POWER_EDGES); do \
 		$(call measure_run,$(MEASURE_BUILD)/$(1)/obj,power_tb,+case_dir=$(MEASURE_CASES) +case=$(MEASURE_POWER_CASE) +stop=$$edge \
@@ -117,30 +127,95 @@ define measure_idle
 		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/$$edge.log || echo "idle power: run to $$edge failed: FAIL"; exit 1; }; \
 	done
 	for window in $(MEASURE_POWER_WINDOWS); do \
-		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope power_tb/dut $(MEASURE_BUILD)/$(1)/$${window}_start.saif \
-			$(MEASURE_BUILD)/$(1)/$${window}_end.saif $(MEASURE_BUILD)/$(1)/$$window.activity \
+		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope $(MEASURE_POWER_SCOPE) --output $(MEASURE_BUILD)/$(1)/$$window.activity \
+			$(MEASURE_BUILD)/$(1)/$${window}_start.saif $(MEASURE_BUILD)/$(1)/$${window}_end.saif \
 		|| { echo "idle power: no $$window activity: FAIL"; exit 1; }; \
 	done
+endef
+
+# Power of the windows of $(1) from the RTL tables and, with $(2) a folder that holds a SAIF file and the RTL table
+# of each window and their edges, from the netlists' own activity too
+define measure_idle_power
 	$(call measure_timer,$(MEASURE_DIR)/idle_power.tcl,$(MEASURE_BUILD)/$(1)/power.log,IDLE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 		IDLE_TOP_SPEF=$(MEASURE_TOP_SPEF) IDLE_BANK_NETLIST=$(MEASURE_BANK_NETLIST) IDLE_BANK_SPEF=$(MEASURE_BANK_SPEF) \
-		IDLE_SDC=$(MEASURE_POWER_SDC) IDLE_ACTIVITY=$(MEASURE_BUILD)/$(1) IDLE_WINDOWS=$(MEASURE_BUILD)/$(1)/idle_end.log \
-		IDLE_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+		IDLE_SDC=$(MEASURE_POWER_SDC) IDLE_ACTIVITY=$(or $(2),$(MEASURE_BUILD)/$(1)) \
+		IDLE_WINDOWS=$(if $(2),$(2)/windows.txt,$(MEASURE_BUILD)/$(1)/idle_end.log) \
+		IDLE_SAIF=$(2) IDLE_SAIF_SCOPE=$(MEASURE_POWER_SCOPE) IDLE_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
 	grep -E '^(full|drained|stalled|window) ' $(MEASURE_BUILD)/$(1)/power.log; \
 	$(call measure_verdict,$(MEASURE_BUILD)/$(1)/power.log,$$status)
 endef
 
 measure-idle:
-	$(call measure_idle,idle,)
+	$(call measure_idle_rtl,idle,)
+	$(call measure_idle_power,idle,)
 
 measure-idle-bad:
-	$(call measure_idle,idle_bad,$(MEASURE_CASES)/idle_gate_open.sv)
+	$(call measure_idle_rtl,idle_bad,$(MEASURE_CASES)/idle_gate_open.sv)
+	$(call measure_idle_power,idle_bad,)
+
+# Idle power from the netlists' own activity
+# The same bench drives the final netlists and records every pin from the first cycle of a window on, since
+# recording is slow. Each window takes two runs that start recording at its first cycle, one ending there and one
+# at its last cycle. Where MEASURE_GATE_CYCLES is set, a longer window is cut to its first MEASURE_GATE_CYCLES
+# cycles, and the RTL table is taken again over the same cycles. Every run must pass the windows' edges at the RTL
+# run's cycles, and the first failure ends the others.
+# $(1) name, $(2) files ahead of the RTL folders, $(3) files ahead of the cell models
+define measure_idle_gate
+	$(call measure_idle_rtl,$(1),$(2))
+	mkdir -p $(MEASURE_BUILD)/$(1)/netlist
+	grep -ohE '^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+' $(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST) | sort -u \
+		| awk '{ print "module " $$1 " ();\nendmodule" }' > $(MEASURE_BUILD)/$(1)/netlist/physical.v
+	printf '%s\n' $(3) $(MEASURE_CELLS) $(MEASURE_BUILD)/$(1)/netlist/physical.v $(MEASURE_ROOT)/tb/fakeram_256x64.sv \
+		$(MEASURE_TOP_NETLIST) $(MEASURE_BANK_NETLIST) $(MEASURE_DIR)/power_tb.sv > $(MEASURE_BUILD)/$(1)/netlist/files.f
+	$(call measure_build,power_tb,$(MEASURE_BUILD)/$(1)/netlist/files.f,$(MEASURE_BUILD)/$(1)/netlist/obj,$(MEASURE_BUILD)/$(1)/netlist/build.log,-DNETLIST $(measure_saif_netlist)) \
+		|| { echo "idle power: netlist bench does not build, see $(MEASURE_BUILD)/$(1)/netlist/build.log: FAIL"; exit 1; }
+	cd $(MEASURE_ROOT) && rtl=$(MEASURE_BUILD)/$(1); folder=$$rtl/netlist; runs=(); \
+	grep '^window ' $$rtl/idle_end.log > $$folder/edges.txt; \
+	: > $$folder/windows.txt; \
+	for window in full idle fill; do \
+		first=$$(awk -v edge=$${window}_start '$$2 == edge { print $$4 }' $$folder/edges.txt); \
+		last=$$(awk -v edge=$${window}_end '$$2 == edge { print $$4 }' $$folder/edges.txt); \
+		test -n "$$first" -a -n "$$last" || { echo "idle power: no $$window window in $$rtl/idle_end.log: FAIL"; exit 1; }; \
+		limit=$(or $(MEASURE_GATE_CYCLES),0); \
+		test $$limit -eq 0 -o $$((last - first)) -le $$limit || last=$$((first + limit)); \
+		printf 'window %s_start cycle %s\nwindow %s_end cycle %s\n' $$window $$first $$window $$last >> $$folder/windows.txt; \
+		echo "netlist window $$window: cycles $$first to $$last"; \
+		runs+=("$${window}_end $$first $$last" "$${window}_start $$first $$first"); \
+		$(call measure_run,$$rtl/obj,power_tb,+case_dir=$(MEASURE_CASES) +case=$(MEASURE_POWER_CASE) +stop_at=$$last \
+			+activity=$$folder/$${window}_rtl.saif,$$folder/$${window}_rtl.log) \
+		|| { grep -h ': FAIL$$' $$folder/$${window}_rtl.log || echo "idle power: RTL run to cycle $$last failed: FAIL"; exit 1; }; \
+		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope $(MEASURE_POWER_SCOPE) --output $$folder/$$window.activity \
+			$$rtl/$${window}_start.saif $$folder/$${window}_rtl.saif \
+		|| { echo "idle power: no $$window activity: FAIL"; exit 1; }; \
+	done; \
+	stop_on_failure() { grep -hs ': FAIL$$' $$folder/*_start.log $$folder/*_end.log || return 0; kill $$(jobs -rp) 2> /dev/null; wait; return 1; }; \
+	for run in "$${runs[@]}"; do \
+		set -- $$run; \
+		while [ $$(jobs -rp | wc -l) -ge $(MEASURE_JOBS) ]; do wait -n; stop_on_failure || exit 1; done; \
+		$(call measure_run,$$folder/obj,power_tb,+case_dir=$(MEASURE_CASES) +case=$(MEASURE_POWER_CASE) +edges=$$folder/edges.txt \
+			+record_at=$$2 +stop_at=$$3 +activity=$$folder/$$1.saif,$$folder/$$1.log) & \
+	done; \
+	while [ $$(jobs -rp | wc -l) -gt 0 ]; do wait -n; stop_on_failure || exit 1; done; \
+	for run in "$${runs[@]}"; do \
+		set -- $$run; \
+		grep -qx "run ends at cycle $$3" $$folder/$$1.log \
+			|| { grep -h ': FAIL$$' $$folder/$$1.log || echo "idle power: netlist run $$1 did not reach cycle $$3: FAIL"; exit 1; }; \
+	done
+	for window in $(MEASURE_POWER_WINDOWS); do \
+		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --saif --scope $(MEASURE_POWER_SCOPE) --output $(MEASURE_BUILD)/$(1)/netlist/$$window.saif \
+			$(MEASURE_BUILD)/$(1)/netlist/$${window}_start.saif $(MEASURE_BUILD)/$(1)/netlist/$${window}_end.saif \
+		|| { echo "idle power: no netlist activity of the $$window window: FAIL"; exit 1; }; \
+	done
+	$(call measure_idle_power,$(1),$(MEASURE_BUILD)/$(1)/netlist)
+endef
+
+# The netlist run over the whole full-load window takes about an hour and a half
+measure-idle-gate: MEASURE_TIMEOUT = 10800
+
+measure-idle-gate: $(MEASURE_CELLS)
+	$(call measure_idle_gate,idle_gate,,)
 
 # Scan shift through every chain of a stitched netlist
-MEASURE_CELLS := $(MEASURE_BUILD)/cells/cells.v
-$(MEASURE_CELLS): $(MEASURE_DIR)/cell_models.tcl
-	mkdir -p $(@D)
-	CELL_MODELS=$@ $(MEASURE_YOSYS) -q -c $< > $(@D)/cells.log 2>&1
-
 # $(1) name, $(2) top module, $(3) netlists, top first, $(4) bench options
 define measure_scan
 	mkdir -p $(MEASURE_BUILD)/$(1)

@@ -76,11 +76,14 @@ module power_tb;
 
   // Run options
   // +stop names the event at which the run ends, so that the difference of two runs' activity files gives the
-  // activity of one window.
+  // activity of one window. +stop_at ends the run at a given cycle instead, and +record_at starts recording there.
   string case_dir = "tests/cases";
   string case_name = "workload";
   string stop_event = "idle_end";
   string activity_file = "";
+  longint record_at = -1;
+  longint stop_at = -1;
+  string edges_file = "";
 
   logic [31:0] job_word [0:26];
   logic [128:0] stream_word [0:STREAM_LINES_MAX-1];
@@ -125,6 +128,42 @@ module power_tb;
       stop_unmeasured({"no first grid to stall in ", path});
   endtask
 
+  // Window edges that the run must pass at the same cycles, as lines "window NAME cycle N" of an earlier run
+  longint expected_edges [string];
+
+  task automatic load_edges();
+    int descriptor;
+    string name;
+    longint at;
+    descriptor = $fopen(edges_file, "r");
+    if (descriptor == 0)
+      stop_unmeasured({"cannot open ", edges_file});
+    while ($fscanf(descriptor, "window %s cycle %d\n", name, at) == 2)
+      expected_edges[name] = at;
+    if (!$feof(descriptor) || expected_edges.num() == 0)
+      stop_unmeasured({"cannot read ", edges_file});
+    $fclose(descriptor);
+  endtask
+
+  // Activity of every net and pin of the netlists, or of the RTL's registers. A netlist run records from a given
+  // cycle only, because recording every pin is slow.
+  task automatic record_activity();
+    $dumpfile(activity_file);
+`ifdef NETLIST
+    $dumpvars(0, dut);
+`else
+    $dumpvars(1, dut);
+    $dumpvars(1, dut.u_bank0);
+    $dumpvars(1, dut.u_bank1);
+    $dumpvars(1, dut.u_bank2);
+    $dumpvars(1, dut.u_bank3);
+    $dumpvars(1, dut.u_bank4);
+    $dumpvars(1, dut.u_bank5);
+    $dumpvars(1, dut.u_bank6);
+    $dumpvars(1, dut.u_bank7);
+`endif
+  endtask
+
   // Register writes at falling edges of reg_clk
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     @(negedge reg_clk);
@@ -143,21 +182,18 @@ module power_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("stop=%s", stop_event));
     void'($value$plusargs("activity=%s", activity_file));
+    void'($value$plusargs("record_at=%d", record_at));
+    void'($value$plusargs("stop_at=%d", stop_at));
+    void'($value$plusargs("edges=%s", edges_file));
     if (!(stop_event inside {"fill_start", "fill_end", "full_start", "full_end", "idle_start", "idle_end"}))
       stop_unmeasured({"unknown stop event ", stop_event});
+    if (stop_at >= 0 && stop_at < record_at)
+      stop_unmeasured($sformatf("recording from cycle %0d stops at cycle %0d", record_at, stop_at));
     load_case();
-    if (activity_file != "") begin
-      $dumpfile(activity_file);
-      $dumpvars(1, dut);
-      $dumpvars(1, dut.u_bank0);
-      $dumpvars(1, dut.u_bank1);
-      $dumpvars(1, dut.u_bank2);
-      $dumpvars(1, dut.u_bank3);
-      $dumpvars(1, dut.u_bank4);
-      $dumpvars(1, dut.u_bank5);
-      $dumpvars(1, dut.u_bank6);
-      $dumpvars(1, dut.u_bank7);
-    end
+    if (edges_file != "")
+      load_edges();
+    if (activity_file != "" && record_at < 0)
+      record_activity();
 
     repeat (24) @(posedge clk);
     reg_rst_n = 1'b1;
@@ -198,7 +234,15 @@ module power_tb;
 
   task automatic mark(input string name, input longint at);
     $display("window %s cycle %0d", name, at);
-    if (name == stop_event) begin
+    if (edges_file != "") begin
+      if (!expected_edges.exists(name))
+        stop_unmeasured($sformatf("window edge %s is not in %s", name, edges_file));
+      if (expected_edges[name] != at)
+        stop_unmeasured($sformatf("window edge %s at cycle %0d, in %s at cycle %0d", name, at, edges_file,
+                                  expected_edges[name]));
+      expected_edges.delete(name);
+    end
+    if (name == stop_event && stop_at < 0) begin
       $display("run ends at %s", name);
       $finish;
     end
@@ -225,6 +269,18 @@ module power_tb;
       mark("idle_start", cycle);
     if (idle_start >= 0 && cycle == idle_start + IDLE_CYCLES)
       mark("idle_end", cycle);
+    if (activity_file != "" && cycle == record_at) begin
+      $display("recording from cycle %0d at %0d ps", cycle, longint'($realtime * 1000.0));
+      record_activity();
+    end
+    if (cycle == stop_at) begin
+      foreach (expected_edges[name])
+        if (expected_edges[name] <= cycle)
+          stop_unmeasured($sformatf("no window edge %s by cycle %0d, in %s at cycle %0d", name, cycle, edges_file,
+                                    expected_edges[name]));
+      $display("run ends at cycle %0d", cycle);
+      $finish;
+    end
     if (cycle == WATCHDOG_CYCLES)
       stop_unmeasured($sformatf("%0d of %0d grids in and %0d predictions out in %0d cycles", grids_in, grids,
                                 predictions, WATCHDOG_CYCLES));
