@@ -43,7 +43,7 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
-	measure-idle-gate
+	measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan
 
@@ -209,11 +209,17 @@ define measure_idle_gate
 	$(call measure_idle_power,$(1),$(MEASURE_BUILD)/$(1)/netlist)
 endef
 
-# The netlist run over the whole full-load window takes about an hour and a half
-measure-idle-gate: MEASURE_TIMEOUT = 10800
+# The netlist run over the whole full-load window takes about 50 minutes
+measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad: MEASURE_TIMEOUT = 10800
 
 measure-idle-gate: $(MEASURE_CELLS)
 	$(call measure_idle_gate,idle_gate,,)
+
+measure-idle-gate-bad: $(MEASURE_CELLS)
+	$(call measure_idle_gate,idle_gate_bad,,$(MEASURE_CASES)/bank_root_gate_open.v)
+
+measure-idle-edges-bad: $(MEASURE_CELLS)
+	$(call measure_idle_gate,idle_edges_bad,$(MEASURE_CASES)/latency_slow_station.sv,)
 
 # Scan shift through every chain of a stitched netlist
 # $(1) name, $(2) top module, $(3) netlists, top first, $(4) bench options
