@@ -1,10 +1,10 @@
 Measurements
 ============
 
-The sign-off command judges most of Gyrfalcon-CHP. Six short checks of our own cover what it leaves out: the
-bank read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the
-idle-power ratio and a scan shift through every chain. Each is a make target that prints one result line with its
-figure, the limit and PASS or FAIL. A target exits with an error on a miss, and also when it cannot run, for
+The sign-off command judges most of Gyrfalcon-CHP. Six short checks of our own cover what it leaves out: the bank
+read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the idle-
+power ratio and a scan shift through every chain. Each is a make target that prints a result line for each of its
+figures, with the limit and PASS or FAIL. A target exits with an error on a miss, and also when it cannot run, for
 example on a missing file, a line it cannot read, a crash or a time-out.
 
 .. list-table::
@@ -31,9 +31,13 @@ example on a missing file, a line it cannot read, a crash or a time-out.
      - no negative slack
      - final netlists, SPEF, top SDC
    * - ``measure-idle``
-     - standard-cell power with the input stalled, as a share of full load, at TT
+     - standard-cell power with the input stalled, drained and in mid-fill, as a share of full load, at TT
      - 15%
      - RTL activity, final netlists, SPEF
+   * - ``measure-idle-gate``
+     - the same, with the activity of every pin recorded in a simulation of the final netlists
+     - 15%
+     - final netlists, SPEF, RTL runs for the windows' edges
    * - ``measure-scan``
      - scan shift through every chain of the bank and of the top
      - no mismatch
@@ -97,28 +101,144 @@ count from the mean clock arrival of all registers, which here includes the bank
 Idle power
 ----------
 
-A gate-level simulation of both final netlists runs the 40,000-cycle workload in a few seconds, but while it
-records the activity of every net it slows to about 50 cycles a second, some 15 minutes a run. We therefore take
-the activity from an RTL simulation and map it onto the final netlists' registers.
+The specification limits standard-cell power with the input stream stalled to 15% of full-load power, at TT. We
+judge two stalls against full load. In drained idle every grid has left. In a stalled fill the stream stops in
+the middle of a grid with nothing else in flight, as in the testbench's ``idle`` run, which holds a 900-cycle gap
+in the middle of a fill.
 
-``power_tb.sv`` runs the case ``workload`` (three grids back to back) in the two-state simulator and then stalls
-the input stream. Full load is the window from the first grid's last beat to the last grid's last beat, while
-later grids fill and earlier ones are transformed, extracted and rebuilt. The idle window is 2,048 cycles long
-and starts 256 cycles after the last prediction beat, once the banks' clock gates have closed. The simulator
-writes its SAIF file from time 0 only, so four runs end at the windows' edges and ``activity_table.py`` takes the
-difference of each window's pair.
+``power_tb.sv`` runs the case ``workload`` (three grids back to back) and holds a gap of 900 cycles before beat
+2,047 of the first grid. The gap is part of every run of the bench, so all windows come from one stimulus. Cycles
+count rising edges of ``clk`` from time 0, and every run prints the windows' edges as it passes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Cycles
+     - State
+   * - full load
+     - 5,190 to 22,920 (17,730)
+     - from the first grid's last beat to the last grid's last beat, while later grids fill and earlier ones are
+       transformed, extracted and rebuilt
+   * - drained idle
+     - 40,244 to 42,292 (2,048)
+     - from 256 cycles after the last prediction beat
+   * - stalled fill
+     - 2,498 to 3,010 (512)
+     - from 256 cycles into the gap, once the beats taken are in the banks and the banks' clock gates have closed,
+       to 132 cycles before the stream resumes
+
+The gap moves full load and drained idle 900 cycles later than in a bench without it. The RTL activity of the
+full-load window is the same as without the gap, bit for bit, apart from the phase of ``reg_clk``, so full load
+still means the same work.
+
+Two methods give the activity of these windows, and each reports both ratios.
+
+Propagated activity
+~~~~~~~~~~~~~~~~~~~
+
+``measure-idle`` runs the RTL in the two-state simulator. The simulator writes its SAIF file from time 0, so six
+runs end at the windows' edges and ``activity_table.py`` takes the difference of each window's pair.
 
 ``idle_power.tcl`` then loads the typical libraries, both netlists, the SPEF files and the functional SDC. It sets
 the activity of each register output from the RTL bit of the same name (synthesis keeps the RTL name and adds a
 suffix, and a ``QN`` output takes the inverted duty), of each clock gate's ``ENA`` and ``GCLK`` pins and of each
 SRAM output from the RTL pins of the same instance, and of the top's data inputs. The layout tool propagates the
 rest through the logic and the clock trees. A run fails unless 99% of the registers and every clock gate are
-named by the activity. Standard-cell power is the total less the macros, and the line gives it for the banks and
+named by the activity. Standard-cell power is the total less the macros, and each line gives it for the banks and
 the top apart.
 
-This leaves out glitches and the correlation between signals, since combinational activity is propagated from
-the register outputs rather than simulated. Combinational logic is most of the full-load power, so the ratio rests
-on that estimate. The SRAMs are left out as well, since they have no power model.
+The propagation adds up the transitions of every input of a gate as if the inputs were independent. Through
+reconvergent logic such as the lanes' adders and multipliers it gives many nets several transitions a cycle,
+which the results below show to be far more than the netlists make.
+
+Recorded activity
+~~~~~~~~~~~~~~~~~
+
+``measure-idle-gate`` drives the final top netlist, with the final bank netlist in its eight bank instances, from
+the same bench with ``NETLIST`` defined. The kit's cells are modelled from the typical Liberty by
+``cell_models.tcl``, as for the scan shift, and the SRAM by ``tb/fakeram_256x64.sv``. The simulation has no delays
+and records the transitions and the time at 1 of every net and cell pin, about 5.3 million signals, in SAIF.
+
+The netlists simulate the workload at about 30 cycles a second, and recording every pin under full load slows
+them to about 6. A run therefore records from the first cycle of its window only. The simulator counts a
+transition into every signal that is at 1 when recording starts, so each window takes two runs that start
+recording at its first cycle, one ending there and one at the window's last cycle, and ``activity_table.py``
+takes their difference. The six runs go ``MEASURE_JOBS`` (2) at a time. ``MEASURE_GATE_CYCLES`` cuts longer
+windows to their first so many cycles for a quick check of the flow, and the RTL tables are then taken again over
+the same cycles. Each ratio line gives the length of the full-load window it divides by, because the ratio of a
+cut run is not the specification's.
+
+Each netlist run reads the RTL run's window edges and fails if it passes one at another cycle, which shows that
+the netlists got the same stimulus and kept pace with the RTL. ``idle_power.tcl`` computes the propagated figures
+first, takes those annotations off, and then reads each window's SAIF file, which gives every pin its own
+activity. It fails if more than 1% of the pins are left without.
+
+Results
+~~~~~~~
+
+The figures below come from ``make measure-idle`` and ``make measure-idle-gate`` with the scripts of commit
+aa41ef0, on the layouts of run M17 (commit 3048eca), over the whole windows. They are estimates, because the SRAM
+has a typical view only, which sets the loads and slews that the cells around it see. The SRAMs' own power is left
+out, since they have no power model.
+
+.. list-table:: Standard-cell power at TT, run M17 layouts
+   :header-rows: 1
+
+   * - Window
+     - Propagated
+     - Recorded
+   * - full load
+     - 383.820 mW
+     - 208.908 mW
+   * - drained idle
+     - 39.305 mW
+     - 39.305 mW
+   * - stalled fill
+     - 39.305 mW
+     - 39.321 mW
+
+.. list-table:: Share of full load, limit 15%, run M17 layouts
+   :header-rows: 1
+
+   * - Idle window
+     - Propagated
+     - Recorded
+   * - drained idle
+     - 10.2%, PASS
+     - 18.8%, FAIL
+   * - stalled fill
+     - 10.2%, PASS
+     - 18.8%, FAIL
+
+The idle-power target is met on the propagated activity and missed on the recorded activity, so
+``measure-idle-gate`` fails, and the requirement counts as missed until a better estimate of full load shows
+otherwise.
+
+The methods agree on both idle windows to within 0.04%. With the input stalled only the clock trees and the
+registers' clock pins move. The top's own cells draw 31.7 mW of the 39.3 mW, because the top's registers are not
+behind clock gates, and the eight banks draw 7.6 mW. A stalled fill and drained idle cost the same.
+
+The methods part on full load. Clock power is 46.3 mW by both, sequential power is 122.2 mW propagated against
+109.0 mW recorded, and combinational power 215.3 mW against 53.6 mW. The register outputs are not the cause. Their
+transitions in the netlist run add up to 91.10 million against 91.04 million for the RTL bits (0.06% more), and
+3,759 of the 85,275 registers differ by 10 transitions or more, 3,752 of them SRAM write-data registers. When the
+recorded activity is kept on the outputs of the registers, clock gates and SRAMs only and the layout tool
+propagates the rest, it gives 383.4 mW, the same as from the RTL (combinational 215.8 mW). The whole difference
+therefore comes from the activity that the propagation gives the logic between registers, which also drives the
+registers' data inputs. In a sample of every 50th combinational output the propagated activity is 4.9 times the
+recorded one, and 73% of it lies on pins that the propagation gives more than one transition a cycle, up to 15.6. A
+net in the simulation changes at most once a cycle, apart from the clocks.
+
+Neither figure is exact. The recorded one has no glitches, since the simulation has no delays, and glitches add
+to full load only, so the recorded ratio errs high. The propagated one counts every input transition through
+reconvergent logic, so its ratio errs low. No simulation with delays has been run to settle where the design
+lies between 10.2% and 18.8%.
+
+Run times on this machine, with other work on it: ``measure-idle`` 1 to 1.5 minutes, with a peak of 2.4 GB.
+``measure-idle-gate`` took 54 minutes. Its netlist run over the whole full-load window took 48 minutes at 2.4 GB,
+the two runs to the drained idle window 24 and 22 minutes at 1.4 GB each, and the power step a peak of 4.0 GB.
+With ``MEASURE_GATE_CYCLES=64`` it took 27 minutes, set by the runs to the drained idle window.
 
 Scan shift
 ----------
@@ -170,7 +290,15 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - setup WNS -421 ps, FAIL
    * - ``measure-idle-bad``
      - ``idle_gate_open.sv``, a bank root clock gate that never closes
-     - 23.7% of full load, FAIL
+     - drained idle and stalled fill both 31.4% of full load (121.4 of 386.5 mW), FAIL
+   * - ``measure-idle-gate-bad``
+     - ``bank_root_gate_open.v``, clock gate cell models whose bank root gates never close, with
+       ``MEASURE_GATE_CYCLES=64``
+     - recorded drained idle and stalled fill both 121.4 mW, 56.8% of the first 64 cycles of full load, FAIL
+   * - ``measure-idle-edges-bad``
+     - ``latency_slow_station.sv`` in the RTL, whose last grid ends 144 cycles later than the netlists', with
+       ``MEASURE_GATE_CYCLES=64``
+     - window edge ``full_end`` at cycle 22,920 in a netlist run, 23,064 in the RTL run, FAIL
    * - ``measure-scan-bad``
      - ``scan_enable_tied.v``, a bank netlist with one scan enable tied low
      - 68 mismatches on chain 2, FAIL
@@ -181,6 +309,12 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
      - no SRAM-captured path, FAIL
 
+The three idle-power bad inputs ran on the layouts of run M17 (commit 3048eca) with the scripts of commit
+b142da4. ``measure-idle-gate`` fails on the good netlists too, since the recorded ratio misses the limit, so the
+verdict of ``measure-idle-gate-bad`` alone shows nothing. Its figures do: the recorded idle power of the banks rises
+from 7.6 to 89.7 mW, as it does in the RTL with ``idle_gate_open.sv``, while the good netlists read 39.3 mW and
+19.5% over the same 64 cycles.
+
 Every check also fails when its input files are missing.
 
 What has been run
@@ -190,7 +324,9 @@ The last run of ``make measure`` used the layouts of run M16 (commit cdeefd5, bo
 folder), and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose record is
 ``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
 netlists carry them only through the sign-off command's equivalence check of each level, which settles most
-compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles.
+compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles. ``make measure-idle``
+and ``make measure-idle-gate`` ran on the layouts of run M17 (commit 3048eca) with the scripts of commit aa41ef0,
+as described in their section. The rest of ``make measure`` has not been run on M17.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +349,12 @@ compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 rando
    * - flat timing
      - setup WNS +18.9 ps at SS, hold WNS +5.2 ps at FF, 2,132 hold buffers at the top, PASS
      - M16
-   * - idle power
-     - 10.2% of full load (39.3 of 383.8 mW), PASS, an estimate
-     - M16
+   * - idle power, propagated
+     - drained idle and stalled fill 10.2% of full load (39.3 of 383.8 mW), PASS, an estimate
+     - M17
+   * - idle power, recorded
+     - drained idle and stalled fill 18.8% of full load (39.3 of 208.9 mW), FAIL, an estimate
+     - M17
 
 Across the bank edge the flat run of M16 found setup slack of 71.9 ps into the banks and 47.6 ps out of them,
 and hold slack of 54.9 ps and 36.8 ps, so its worst paths lie inside the levels.
