@@ -1,8 +1,13 @@
-# Standard-cell power at TT with the input stream stalled, against full load, from RTL activity on the netlists
+# Standard-cell power at TT of full load, drained idle and a stalled fill, from RTL activity on the netlists and,
+# where given, from the netlists' own recorded activity
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set limit_percent 15.0
 set failed_result "idle power: not measured (%s), limit ${limit_percent}%% of full load: FAIL"
+
+# Bench windows and their names in the results
+set windows {full full idle drained fill stalled}
+set idle_windows {idle drained fill {stalled fill}}
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,6 +53,24 @@ proc cells_power {cells} {
     return $sum
 }
 
+# First and last cycle of each window, from the lines "window NAME_start cycle N" of the bench log
+proc window_cycles {log} {
+    set channel [open $log]
+    set cycles [dict create]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^window (\w+)_(start|end) cycle (\d+)$} $line -> window edge cycle]} {
+            dict set cycles $window $edge $cycle
+        }
+    }
+    close $channel
+    foreach {window name} $::windows {
+        if {![dict exists $cycles $window start] || ![dict exists $cycles $window end]} {
+            error "$log gives no edges of the $window window"
+        }
+    }
+    return $cycles
+}
+
 # Activity table of one window: RTL bit, transitions per ps, share of time at 1
 proc read_activity {file} {
     set table [dict create]
@@ -77,7 +100,7 @@ proc rtl_name {cell} {
 
 # Activity of the registers, clock gates and SRAM outputs, from the RTL bits of the same names
 proc annotate {table} {
-    set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins 0]
+    set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins {} ports {}]
     foreach cell [get_cells -hierarchical *] {
         set master [get_property $cell ref_name]
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -111,7 +134,7 @@ proc annotate {table} {
                 set duty [expr {1.0 - $duty}]
             }
             set_power_activity -pins $pin -density $density -duty $duty
-            dict incr counts pins
+            dict lappend counts pins $pin
             set named 1
         }
         if {$named && $kind ne "macro"} {
@@ -125,21 +148,67 @@ proc annotate {table} {
         if {[dict exists $table $key]} {
             lassign [dict get $table $key] density duty
             set_power_activity -input_ports $port -density $density -duty $duty
+            dict lappend counts ports $port
         }
     }
     return $counts
 }
 
+# Pins by source of their activity, from report_activity_annotation
+proc annotation_counts {} {
+    with_output_to_variable text { report_activity_annotation }
+    set counts [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> source pins]} {
+            dict set counts $source $pins
+        }
+    }
+    if {![dict exists $counts saif] || ![dict exists $counts unannotated]} {
+        error "report_activity_annotation gave no count of SAIF and unannotated pins"
+    }
+    return $counts
+}
+
+# Result lines, printed and kept for the summary report
+set summary_lines {}
+proc say {line} {
+    puts $line
+    lappend ::summary_lines $line
+}
+
+# Standard-cell power of one window, with its report and its log line
+proc window_power {window method banks report_folder note} {
+    set groups [power_groups]
+    set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
+    set bank_cells [get_cells -filter "ref_name !~ fakeram*" [lmap bank $banks { string cat [get_full_name $bank] /* }]]
+    set in_banks [cells_power $bank_cells]
+    report_power -digits 6 > $report_folder/$window.$method.txt
+    report_power -highest_power_instances 100 -digits 6 >> $report_folder/$window.$method.txt
+    say [format "%-8s %-10s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f; banks %.3f, top %.3f), SRAMs left out %.3f mW, %s" \
+        [dict get $::windows $window] $method [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Sequential]}] \
+        [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
+        [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] [expr {1e3 * [dict get $groups Macro]}] $note]
+    return $cells
+}
+
 proc measure {} {
-    global root limit_percent
+    global root limit_percent windows idle_windows
 
     set top_netlist [input_file [setting IDLE_TOP_NETLIST]]
     set top_spef [input_file [setting IDLE_TOP_SPEF]]
     set bank_netlist [input_file [setting IDLE_BANK_NETLIST]]
     set bank_spef [input_file [setting IDLE_BANK_SPEF]]
     set sdc [input_file [setting IDLE_SDC]]
-    set full_activity [input_file [setting IDLE_FULL_ACTIVITY]]
-    set idle_activity [input_file [setting IDLE_STALLED_ACTIVITY]]
+    set cycles [window_cycles [input_file [setting IDLE_WINDOWS]]]
+    set tables [dict create]
+    set recorded [dict create]
+    set saif_folder [expr {[info exists ::env(IDLE_SAIF)] ? $::env(IDLE_SAIF) : ""}]
+    foreach {window name} $windows {
+        dict set tables $window [input_file [file join [setting IDLE_ACTIVITY] $window.activity]]
+        if {$saif_folder ne ""} {
+            dict set recorded $window [input_file [file join $saif_folder $window.saif]]
+        }
+    }
     set report_folder [setting IDLE_REPORTS]
     file mkdir $report_folder
 
@@ -169,10 +238,10 @@ proc measure {} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
-    # Power of each window
-    set lines {}
-    foreach {window file} [list full $full_activity stalled $idle_activity] {
-        set counts [annotate [read_activity $file]]
+    # RTL activity on the registers, propagated by the power tool
+    set methods propagated
+    foreach {window name} $windows {
+        set counts [annotate [read_activity [dict get $tables $window]]]
         set registers [dict get $counts registers]
         set share [expr {100.0 * [dict get $counts registers_named] / max($registers, 1)}]
         if {$registers == 0 || $share < 99.0} {
@@ -182,34 +251,67 @@ proc measure {} {
             error [format "the %s activity names %d of %d clock gates" $window [dict get $counts gates_named] \
                 [dict get $counts gates]]
         }
-        set groups [power_groups]
-        set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
-        dict set power $window $cells
-        set bank_cells [get_cells -filter "ref_name !~ fakeram*" [lmap bank $banks { string cat [get_full_name $bank] /* }]]
-        set in_banks [cells_power $bank_cells]
-        report_power -digits 6 > $report_folder/$window.txt
-        report_power -highest_power_instances 100 -digits 6 >> $report_folder/$window.txt
-        lappend lines [format "%-7s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f; banks %.3f, top %.3f), SRAMs left out %.3f mW, %.1f%% of %d registers and %d clock gates annotated" \
-            $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Sequential]}] \
-            [expr {1e3 * [dict get $groups Combinational]}] [expr {1e3 * [dict get $groups Clock]}] \
-            [expr {1e3 * $in_banks}] [expr {1e3 * ($cells - $in_banks)}] \
-            [expr {1e3 * [dict get $groups Macro]}] $share $registers [dict get $counts gates]]
+        dict set power propagated $window [window_power $window propagated $banks $report_folder \
+            [format "%.1f%% of %d registers and %d clock gates annotated" $share $registers [dict get $counts gates]]]
     }
-    set full [dict get $power full]
-    if {$full <= 0} {
-        error "full-load power is $full W"
+
+    # Activity of every pin, recorded in the netlist simulation
+    # The RTL figures are taken off first, since the SAIF file names only what the simulation saw.
+    if {[dict size $recorded] != 0} {
+        lappend methods recorded
+        unset_power_activity -pins [dict get $counts pins]
+        unset_power_activity -input_ports [dict get $counts ports]
+        set scope [setting IDLE_SAIF_SCOPE]
+        foreach {window name} $windows {
+            read_saif -scope $scope [dict get $recorded $window]
+            set pins [annotation_counts]
+            set total [expr {[tcl::mathop::+ {*}[dict values $pins]]}]
+            set unannotated [dict get $pins unannotated]
+            if {$total == 0 || $unannotated > 0.01 * $total} {
+                error "the $window SAIF file leaves $unannotated of $total pins without activity"
+            }
+            dict set power recorded $window [window_power $window recorded $banks $report_folder \
+                [format "%d of %d pins annotated" [dict get $pins saif] $total]]
+        }
     }
-    set ratio [expr {100.0 * [dict get $power stalled] / $full}]
-    set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
-    lappend lines [format "idle power: %.1f%% of full load (%.3f of %.3f mW, TT), limit %.0f%%: %s" $ratio \
-        [expr {1e3 * [dict get $power stalled]}] [expr {1e3 * $full}] $limit_percent $verdict]
+
+    # Windows side by side
+    say [format "%-8s %-30s %14s %14s" window cycles propagated recorded]
+    foreach {window name} $windows {
+        set first [dict get $cycles $window start]
+        set last [dict get $cycles $window end]
+        set figures {}
+        foreach method {propagated recorded} {
+            lappend figures [expr {[dict exists $power $method $window] ? \
+                [format "%.3f mW" [expr {1e3 * [dict get $power $method $window]}]] : "not run"}]
+        }
+        say [format "%-8s %-30s %14s %14s" $name "$first to $last ([expr {$last - $first}])" {*}$figures]
+    }
+
+    # Ratios
+    # A short run cuts full load to its first cycles, so each line gives the length of the window it divides by.
+    set status 0
+    set full_cycles [expr {[dict get $cycles full end] - [dict get $cycles full start]}]
+    foreach method $methods {
+        set full [dict get $power $method full]
+        if {$full <= 0} {
+            error "$method full-load power is $full W"
+        }
+        foreach {window name} $idle_windows {
+            set idle [dict get $power $method $window]
+            set ratio [expr {100.0 * $idle / $full}]
+            set verdict [expr {$ratio <= $limit_percent ? "PASS" : "FAIL"}]
+            if {$verdict ne "PASS"} {
+                set status 1
+            }
+            say [format "idle power, %s, %s: %.1f%% of full load over %d cycles (%.3f of %.3f mW, TT), limit %.0f%%: %s" \
+                $name $method $ratio $full_cycles [expr {1e3 * $idle}] [expr {1e3 * $full}] $limit_percent $verdict]
+        }
+    }
     set summary [open $report_folder/summary.txt w]
-    foreach line $lines {
-        puts $line
-        puts $summary $line
-    }
+    puts $summary [join $::summary_lines "\n"]
     close $summary
-    return [expr {$verdict eq "PASS" ? 0 : 1}]
+    return $status
 }
 
 if {[catch {measure} status]} {
