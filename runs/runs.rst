@@ -391,7 +391,9 @@ for 63% at the start and mirrored the east banks (:doc:`outline`). Its bank pass
 top failed on electrical and ir, see :doc:`signoff_m17`. M17 rebuilt the top with spaced scan port wires and the
 new bump map, and the bank again from the same commit, which gave the same bank layout byte for byte. Built a
 second time from an empty folder, M17 gave the same stage reports, and its whole sign-off passed at both levels
-(bank setup +24.7 ps and hold +1.9 ps, top +21.5 ps and +8.3 ps), as did ``make measure``.
+(bank setup +24.7 ps and hold +1.9 ps, top +21.5 ps and +8.3 ps), as did ``make measure``. Release run R1
+built commit de7a858 from a clean clone, gave the same layouts, and passed the whole sign-off of both levels with
+the release bars, see :doc:`release_1_0`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -421,6 +423,7 @@ Records of the runs that decided something:
 - :doc:`outline` (M15, M16): the bank at 63% starting utilization and the mirrored east banks.
 - :doc:`signoff_m15` (M15): the whole sign-off of both levels on the earlier outline.
 - :doc:`signoff_m17` (M16, M17): the whole sign-off of both levels on the final outline.
+- :doc:`release_1_0` (R1): the release run of commit de7a858.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged

@@ -1,0 +1,93 @@
+Release 1.0
+===========
+
+Release 1.0 of Gyrfalcon-CHP is commit de7a858. It delivers the hard macro ``gyrfalcon`` (406.08 x 419.04 um,
+eight copies of the hardened ``bank`` inside) on ASAP7 at 1,474.56 MHz, with the views that
+:doc:`integration` lists. Both levels passed the sign-off command's whole run with its release bars on that
+commit, with nothing on the pending list, and every measurement of ``make measure`` passed on the same layouts.
+The run is release run R1, recorded in ``runs/release_1_0.rst``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Bank
+     - Top
+   * - setup slack at SS (an estimate where SRAM paths bind)
+     - 0 or more
+     - +24.7 ps
+     - +21.5 ps
+   * - hold slack at FF
+     - 0 or more
+     - +1.9 ps
+     - +8.3 ps
+   * - flat timing across both levels
+     - 0 or more
+     -
+     - setup +18.9 ps, hold +5.2 ps
+   * - static IR drop (3 mW per SRAM, an estimate)
+     - bank 1%, top 2%
+     - 0.44%
+     - 1.37%
+   * - die area
+     - bank 17,460 um2, top 175,900 um2
+     - 16,813 um2
+     - 170,164 um2
+   * - bank read latency, farthest bank
+     - 9 cycles
+     -
+     - 7 cycles
+   * - idle power, activity propagated from the registers (an estimate)
+     - 15% of full load
+     -
+     - 10.2%
+   * - SLVT share of cells
+     - 28%
+     - 1.5%
+     - 1.4%
+   * - mutants caught, all and control, own bench alone
+     - 85%, 70%
+     - 90%, 85%
+     - 97%, 95%
+   * - coverage, lines and branches
+     - 90%
+     - 99.9%, 99.5%
+     - 99.2%, 98.3%
+
+Open items and weaknesses
+-------------------------
+
+- Idle power read with activity recorded in the final netlists is 18.8% of full load, in both the drained and
+  the stalled-fill window, against the specification's 15%. This measurement came after the release (commit
+  ce629b6) on the same layouts. Activity propagated from the registers gives 10.2%. A zero-delay simulation has
+  no glitches, so the first figure errs high, and the propagation errs low. :doc:`measurements` gives the
+  analysis.
+- The SRAM macro has no layout and a typical-only timing view, derated by 10%. Every figure that rests on it,
+  and the drop analysis with its assumed 3 mW per active SRAM, is an estimate. DRC and LVS cover what surrounds
+  the SRAM cells, which are empty in every GDS.
+- Cancelling only the 3 x 3 x 3 neighbourhood of each path leaves the kernel's side lobes. Dense grids at K = 16
+  predict at -9 to -13 dB against the true channel in the model.
+- Mutants survive in the bank (path store entry 15, rebuild phase bit 6, ``top_q_sum`` bit 16, an SRAM enable
+  stuck at 1, ``xbi_valid`` keeping the root clock gate awake, and at a release the job-queue mutant, which only
+  the unit bench of the job queue catches) and in the top (the register port's idle test and bank 1's
+  ``job_buffer`` on a last job). :doc:`verification` gives the reason for each.
+- The bank's hold slack at FF is +1.9 ps, on the fill inputs, and a coupling-aware bound of the timing is
+  negative at both levels. No crosstalk analysis with timing windows was run.
+- The top's Liberty model leaves out the exceptions between ``reg_clk`` and ``clk``, and its check against flat
+  timing covers ten stream ports.
+
+Rebuilding the release
+----------------------
+
+Check out commit de7a858 and run, from an empty build folder::
+
+    make signoff-bank signoff-gyrfalcon measure THREADS=8 SIGNOFF_FLAGS="--release -j 14"
+    make handoff THREADS=8
+
+The first command is ``make signoff`` with the release bars and takes about an hour on 15 cores. The second
+gathers the views in ``build/handoff/`` with a manifest that names the commit and the key of every stage. The
+layout stages are deterministic for a fixed thread count, so the stage reports and the recorded figures repeat.

@@ -10,14 +10,24 @@ taps and decap aside).
 ![Top level layout: eight banks in two rows around the spine](doc/images/gyrfalcon.png)
 ![Bank partition: two SRAM columns, lanes and control between them](doc/images/bank.png)
 
-The pictures are drawn by `make picture` from the finished layouts of run M17.
+The pictures are drawn by `make picture` from the finished layouts of run M17, which release 1.0 shares.
+
+## Release 1.0
+
+Release 1.0 is commit de7a858. Run R1 built it from a clean clone and an empty build folder with `make
+signoff-bank signoff-gyrfalcon measure SIGNOFF_FLAGS="--release -j 14"` (`make signoff` with the release bars):
+SIGNOFF PASS with `--release` at both levels, nothing open, and every own measurement passed. `make handoff` then
+gathered the views, reports and pin tables of both levels with a manifest (`runs/release_1_0.rst`,
+`doc/release.rst`).
 
 ## Targets and results
 
-Every figure comes from run M17, which built both levels from an empty folder on commit 3048eca (RTL of commit
-89696de, whose change synthesis drops): the whole sign-off of each level with `--record` on that commit
-(`runs/signoff_m17.rst`, `runs/signoff.csv`), the bench runs inside it, and `make measure` on the same layouts.
-Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
+Every figure comes from release run R1 on commit de7a858, whose layouts are those of run M17 (commit 3048eca,
+RTL of commit 89696de, whose change synthesis drops): the whole sign-off of each level with `--release`, the
+bench runs inside it, and `make measure` on the same layouts. The sign-off figures equal those recorded by M17's
+runs in `runs/signoff.csv`, which the release bars compared. The second idle-power row comes from commit
+ce629b6 on the same layouts. Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are
+estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
@@ -29,13 +39,14 @@ Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW 
 | Partition outline: starting utilization, aspect | 63%, 2:1 | 63.5%, 1.98 | | `make bank-check` |
 | Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 (workload), 7,700 (worst, `one_bank`) | bench |
 | Bank read latency, farthest bank, no contention | 9 cycles | | 7, on the RTL, carried to the netlists by equivalence | `make measure-latency` |
-| Idle power, standard cells, TT (estimate) | 15% of full load | | 10.2% with every grid drained (39.3 of 383.8 mW); the stalled fill is not measured yet | `make measure-idle` |
+| Idle power, standard cells, TT, activity propagated from the registers (estimate) | 15% of full load | | 10.2% drained and 10.2% in a stalled fill (39.3 of 383.8 mW) | `make measure-idle` |
+| Idle power, as above, activity recorded in the netlists (estimate) | 15% of full load | | 18.8% drained and 18.8% in a stalled fill (39.3 of 208.9 mW), a listed miss | `make measure-idle-gate` |
 | SLVT share of cells | 28% | 1.5% | 1.4% | `make measure-vt` |
 | Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 48,464 | synthesis, sign-off `size` |
 | Scan chains | 2,000 flops a chain | 5, up to 1,836 | 49 with the banks', 0 mismatches | `make measure-scan` |
 | Power at full load, TT | | 72.2 mW | 611.6 mW (each bank at its own run) | sign-off `power` |
 | Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, pass | sign-off |
-| Mutants caught (all, control) | 85%, 70% | 90%, 90% | 93%, 95% | sign-off `mutants` |
+| Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 85% | 97%, 95% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 98.3% | sign-off `coverage` |
 
 Other measured figures, from the bench's workload run: grid interval 9,588 cycles at K = 16 (the lanes run the
@@ -46,15 +57,19 @@ hold (`runs/timing_guards.rst`). It is a bound, not a target.
 
 ## What is closed and what is open
 
-Both levels pass their whole sign-off on commit 3048eca (run M17, SIGNOFF PASS at each level), and `make
-measure` passes on the same layouts. `signoff/pending` is empty. The bank starts at 63.5% utilization within
-2:1, the east banks are mirrored so that every bank's crossbar pins face the spine centre, and both levels keep
-more than 10 ps of setup slack at SS. The guard reports of coupling-aware timing and of the SRAM's paths are in
-`runs/timing_guards.rst`.
+Closed: both levels pass their whole sign-off, and pass it again with the release bars on commit de7a858
+(release 1.0). `signoff/pending` is empty. The bank starts at 63.5% utilization within 2:1, the east banks are
+mirrored so that every bank's crossbar pins face the spine centre, and both levels keep more than 10 ps of setup
+slack at SS. `make handoff` builds every view of both levels with a manifest. The guard reports of
+coupling-aware timing and of the SRAM's paths are in `runs/timing_guards.rst`.
 
-Still open: the idle-power ratio with the input stalled in the middle of a fill, and a confirmation of both
-idle windows with activity recorded from the final netlists. Only the drained window has been measured, with
-register activity from the RTL propagated through the netlists. No release has been made.
+Open: the idle-power ratio read with activity recorded in the final netlists is 18.8% against the
+specification's 15%, in both the drained and the stalled-fill window, while activity propagated from the
+registers gives 10.2%. The two differ in full-load combinational power alone (53.6 against 215.3 mW). A
+simulation without delays sees no glitches, so the first figure errs high, and the propagation gives many nets
+more than one transition a cycle, so the second errs low. No simulation with delays has been run to settle it.
+`make measure-idle-gate` fails on this miss, so `make measure` and `make signoff` fail on commits from ce629b6
+on, and the measurement takes about 50 minutes. Release 1.0 predates that measurement.
 
 Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
 
@@ -65,10 +80,10 @@ Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
   (review C1). A single path is now recovered within 1/64 bin, but cancelling only the 3 x 3 x 3 neighbourhood
   leaves the kernel's side lobes, and dense grids with K = 16 predict at only -9 to -13 dB against the true
   channel in the model.
-- Mutants that survive the sign-off's draw: five in the bank, explained in doc/verification.rst as out of
-  reach at the ports, and three in the top, which have neither a test nor a written reason yet (the register
-  port's idle test at `reg_port.sv` line 212, the upper bound of a pass result's position in bank 5 at
-  `pass_control.sv` line 186, bank 1's `job_buffer` on a last job at `bank_ctrl.sv` line 164).
+- Mutants that survive the sign-off's draw, each with its reason in doc/verification.rst: five in the bank
+  (six at a release, where the job-queue bench does not count) and two in the top (the register port's idle
+  test at `reg_port.sv` line 212 and bank 1's `job_buffer` on a last job at `bank_ctrl.sv` line 164), none of
+  them visible at the ports.
 - The bank is 42,405 cells against the plan's 35,000, and the chip 387,704 against 315,000. The specification
   now gives the measured counts and where they go.
 - The bank's hold slack at FF is +1.9 ps, on the fill inputs, whose budget allows a minimum delay of 0.
@@ -92,12 +107,12 @@ synthesis drops.
 | `scripts/` | floorplan and flow checks, own measurements, table generators |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items |
 | `doc/` | specification, interface, arithmetic, design notes, review table, budgets, integration notes |
-| `runs/` | table of layout runs and records of the runs that decided something |
+| `runs/` | table of layout runs, records of the runs that decided something, and the release run |
 
 ## Building and testing
 
 The project needs the ASAP7 kit and OpenROAD flow scripts where this machine keeps them, the tools named in
-[tools/README.rst](tools/README.rst), and the sign-off command `signoff`, which judges every level. Nothing else
+[tools/README.rst](tools/README.rst), and the sign-off command `signoff` (version 1.6d), which judges every level. Nothing else
 is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 
 | Command | What it does |
@@ -105,8 +120,8 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 | `make test` | what CI runs: model tests, bench and mutants at both levels, the unit benches, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/` |
-| `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure` |
-| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power |
+| `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure`; `SIGNOFF_FLAGS="--release"` applies the release bars |
+| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity (the last about 50 minutes) |
 | `make model` | the protocol models, about 11 minutes |
 
 Stages rerun only when the hash of their inputs changes. `build/` may be a link to a folder elsewhere.
