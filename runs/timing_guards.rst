@@ -61,6 +61,16 @@ banks 2 and 6, and the flat top missed hold at SS by 0.3 ps even without couplin
 17.5 of the 32.3 ps lost are the gap between the capture clock and the port's reference clock, so the hold
 figures are the most pessimistic part of the report.
 
+The report ran again on the layouts of run M17 (commit 3048eca), which release 1.0 shares, after the
+measurement scripts took their common procedures into one file. The bank is M16's layout and read the same. The
+top, whose scan port wires gained their spacing, read::
+
+    top wire capacitance with the banks' 572.8 pF, of it coupling 158.8 pF (27.7%)
+    top setup (SS) WNS without coupling     18.9 ps, with   -100.4 ps, change   -119.3 ps
+    top hold  (FF) WNS without coupling      5.2 ps, with    -10.3 ps, change    -15.5 ps
+    top setup (SS) ten worst paths with coupling, largest change -172.0 ps
+    top hold  (FF) ten worst paths with coupling, largest change -26.6 ps
+
 SRAM paths
 ----------
 

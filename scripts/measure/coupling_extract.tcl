@@ -2,12 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] common.tcl]
 
 proc extract {} {
     global root

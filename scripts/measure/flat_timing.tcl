@@ -3,19 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set failed_result "flat timing: not measured (%s), limit 0 ps of negative slack: FAIL"
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] common.tcl]
 
 proc measure {} {
     global root
@@ -34,18 +22,8 @@ proc measure {} {
     # its own.
     source $root/flow/settings/common.tcl
     set_thread_count $threads
-    set views {}
-    foreach corner {slow fast} {
-        set files {}
-        foreach flavor $flavors {
-            lappend files {*}$liberty($corner,$flavor)
-        }
-        lappend files $sram_liberty
-        dict set views $corner $files
-    }
-    foreach file [lsort -unique [concat {*}[dict values $views]]] {
-        read_liberty [input_file $file]
-    }
+    set views [corner_views]
+    read_views $views
 
     # Netlists
     read_verilog $top_netlist

@@ -9,19 +9,7 @@ set failed_result "idle power: not measured (%s), limit ${limit_percent}%% of fu
 set windows {full full idle drained fill stalled}
 set idle_windows {idle drained fill {stalled fill}}
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # Watts by group from report_power
 proc power_groups {} {

@@ -10,19 +10,7 @@ set failed_result "liberty check: not measured (%s): FAIL"
 set period 1000.0
 set output_load 5
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # Top ports as the netlist declares them
 proc top_ports {netlist} {
@@ -103,16 +91,7 @@ proc libraries {} {
     global root
     source $root/flow/settings/common.tcl
     set_thread_count $threads
-    set views {}
-    foreach corner {slow fast} {
-        set files {}
-        foreach flavor $flavors {
-            lappend files {*}$liberty($corner,$flavor)
-        }
-        lappend files $sram_liberty
-        dict set views $corner $files
-    }
-    return $views
+    return [corner_views]
 }
 
 # The model in a wrapper; writes its figures for the flat side
@@ -153,9 +132,7 @@ proc flat_side {ports} {
     set model_figures [input_file $folder/model.txt]
 
     set views [libraries]
-    foreach file [lsort -unique [concat {*}[dict values $views]]] {
-        read_liberty [input_file $file]
-    }
+    read_views $views
     read_verilog $top_netlist
     read_verilog $bank_netlist
     link_design gyrfalcon

@@ -329,7 +329,7 @@ measure-liberty-bad:
 # Report files that other rules take, each remade where it is missing or older than what it rests on. A
 # measurement that fails leaves its report out, so those rules stop there.
 MEASURE_LAYOUT_FILES := $(MEASURE_BANK_NETLIST) $(MEASURE_BANK_SPEF) $(MEASURE_TOP_NETLIST) $(MEASURE_TOP_SPEF)
-MEASURE_SOURCES := $(MEASURE_DIR)/measure.mk $(wildcard $(MEASURE_ROOT)/tools/measure.mk)
+MEASURE_SOURCES := $(MEASURE_DIR)/measure.mk $(MEASURE_DIR)/common.tcl $(wildcard $(MEASURE_ROOT)/tools/measure.mk)
 MEASURE_RTL := $(wildcard $(MEASURE_ROOT)/rtl/*.sv $(MEASURE_ROOT)/tb/*.sv $(MEASURE_CASES)/*)
 
 MEASURE_FLAT_REPORTS := $(MEASURE_BUILD)/flat/summary.txt \

@@ -3,19 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set failed_result "SRAM paths: not measured (%s): FAIL"
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] common.tcl]
 
 # Worst path of a class at a corner: slack, the SRAM's own delay or check on it, start and end, and the report.
 # A launched path carries the SRAM's clock-to-output arc, a captured one its setup or hold time.
@@ -75,18 +63,8 @@ proc measure {} {
     # Libraries
     source $root/flow/settings/common.tcl
     set_thread_count $threads
-    set views {}
-    foreach corner {slow fast} {
-        set files {}
-        foreach flavor $flavors {
-            lappend files {*}$liberty($corner,$flavor)
-        }
-        lappend files $sram_liberty
-        dict set views $corner $files
-    }
-    foreach file [lsort -unique [concat {*}[dict values $views]]] {
-        read_liberty [input_file $file]
-    }
+    set views [corner_views]
+    read_views $views
 
     # Design, scenes, parasitics and constraints
     # The SDC picks the register that port delays count from on the parasitics read before it.

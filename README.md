@@ -52,8 +52,8 @@ estimates.
 Other measured figures, from the bench's workload run: grid interval 9,588 cycles at K = 16 (the lanes run the
 transform, the path words and the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency
 18,462 cycles from the first SRS beat of a grid. A coupling-aware guard report, which counts every coupling
-capacitance twice for setup and not at all for hold, reads M16's top at -90.4 ps of setup and -10.5 ps of
-hold (`runs/timing_guards.rst`). It is a bound, not a target.
+capacitance twice for setup and not at all for hold, reads the top of M17 at -100.4 ps of setup and -10.3
+ps of hold (`runs/timing_guards.rst`). It is a bound, not a target.
 
 ## What is closed and what is open
 
