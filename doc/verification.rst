@@ -382,6 +382,10 @@ mutant that lets a job command pass a full queue (``job_command && job_full`` st
 phase bit 6, ``top_q_sum`` bit 16, an SRAM enable stuck at 1 and an ``xbi_valid`` that keeps the root gate
 awake).
 
+A release counts the design's own bench alone, so in the release run of commit de7a858 that mutant survived
+too, and the bank caught 17 of 20 control mutants there. ``gyrfalcon_tb`` never fills a bank's job queue (see
+below), so only the unit bench reaches it.
+
 .. list-table::
    :header-rows: 1
 
