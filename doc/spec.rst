@@ -511,3 +511,83 @@ enable sit on a short ungated branch ahead of it. The gate opens while reset is 
 register holds a valid word. The gate's enable register loads from the boundary inputs at the same edge as the
 boundary registers, so the gate is open in the cycle in which the first word sits in its boundary register, and
 that word waits no extra cycle. The gate closes only with no job, empty stations and no pending report.
+
+Clock gating at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's registers run on gated branches of ``clk`` too. The entry, the trunk and the H to the eight bank clock
+pins stay ungated, since each bank gates its own tree. Below the tap every top register either sits behind a
+clock gate or on a free branch of its own. A gate covers a group of wide data registers that load only with a
+valid word, a busy phase or a register access. State machines, valid bits, running counters and the registers
+with a reset stay on the free branch, so that reset and the control flow never wait for a gate.
+
+Every gate is the kit's integrated clock gate behind the ``clock_gate`` wrapper, with ``scan_en`` on its test
+enable, so in the ``shift`` mode every gate is transparent and every chain shifts. A gate's enable is the OR of
+the load conditions of the registers behind it, or a signal that covers them, and each register keeps its own load
+condition inside the gated process. So a gate that opens more often than needed changes nothing, and one that
+opened less would lose a word. Enables come from registered valid, busy and phase signals through a few levels of
+logic at most, because a gate's clock arrives ahead of its registers' clock. No input port reaches an enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Enable
+     - Registers behind the gates
+   * - crossbar
+     - two in each of the 18 stations (36)
+     - main register: a word offered or waiting in the auxiliary register (``in_valid || aux_valid``);
+       auxiliary register: a word accepted
+     - station data, 2,602 flops
+   * - refine engine
+     - 17
+     - a peak report arriving (report keys), a word at port 8 or a cancelled sample (27 samples), the run state
+       (request word), the schedule's entry step (working page), all reports fresh (frozen page, neighbour bins),
+       the multiply, landing and estimator stages, a division running
+     - 5,098 of 5,261 flops
+   * - egress
+     - 34
+     - a rebuild word for place k (one gate per place); the output station as in the crossbar
+     - reorder buffer 2,048 and station data 258 flops
+   * - fill bus and ingest
+     - 5
+     - the valid that goes with the word into each column, and a counted beat that is not dropped
+     - column words 564 and fill word 141 flops
+   * - sequencer
+     - 3
+     - a command about to be built, the path-sending phase, and the counter events (end of a transform, a grid
+       done, a prediction done, reset)
+     - command word, held path entry and the three status counters, 233 flops
+   * - registers and register port
+     - 3
+     - a register access or reset; a status word, a saturation or an access; the synchronized request with the
+       core side idle
+     - read data, configuration and saturation counts, access word, 163 flops
+
+The unit gated least is the ingest. Its beat register (129 flops) loads every cycle, because putting
+``srs_valid`` on its enable would put a port onto a gate's enable. The ``reg_clk`` side of the register port and
+every synchronizer stay ungated. In all, 11,107 of the top's 11,872 flops sit behind 98 gates, and in idle every
+one of these gates is closed.
+
+No word waits for a gate. A gate opens at the edge after its enable rises, and the enable is high in the cycle in
+which the word stands at the register's input, so the register takes the word at the same edge as it did without
+the gate. The data path latencies of the tables above (bank read latency, transform, prediction) are therefore
+the same as without gates.
+
+The clock stage hangs the gates and one buffer for the free registers on the top's tap, builds a tree below each
+of them, and then puts delay buffers ahead of each early branch until the mean clock arrival of every branch lies
+within half a buffer of the latest one at SS. The delay between root and tap then lines the top's registers up
+with the banks' port registers as before.
+
+Power
+-----
+
+The specification limits standard-cell power with the input stream stalled to 15% of full-load power at TT. In
+idle the data stays still, so what remains is the clock: the trees, the gates and the clock pins of every register
+whose branch still runs. Each bank stops its tree behind its root gate and keeps only its boundary stations
+running. In release 1.0 the top had no gates, and its 11,859 registers and their tree drew 31.7 of the 39.3 mW of
+idle power, against 7.6 mW for all eight banks, which gave 18.8% of full load on activity recorded from the
+netlists. The top's gates (above) leave the top's free registers, the gates themselves, the trees above them and
+the trunk and H to the bank pins running in idle. We aim at 12% or less in both idle windows, to keep margin on the
+specification's limit, and the banks stay as they are.
