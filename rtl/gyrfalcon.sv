@@ -390,6 +390,7 @@ module gyrfalcon
   xbar u_xbar (
     .clk            (clk),
     .reset_n        (spine_reset_n),
+    .scan_en        (scan_en),
     .bank_out_valid (xbo_valid),
     .bank_out_data  (xbo_data),
     .bank_out_dest  (xbo_dest),

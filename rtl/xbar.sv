@@ -11,6 +11,7 @@ module xbar
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic [7:0]       bank_out_valid,
   input  logic [7:0][63:0] bank_out_data,
@@ -79,6 +80,7 @@ module xbar
     ) u_input (
       .clk         (clk),
       .reset_n     (reset_n),
+      .scan_en     (scan_en),
       .bank_valid  (bank_out_valid[bank]),
       .bank_data   (bank_out_data[bank]),
       .bank_dest   (bank_out_dest[bank]),
@@ -125,11 +127,12 @@ module xbar
     end
   end
 
-  relay_station #(
+  gated_relay_station #(
     .WIDTH (72)
   ) u_spine_input (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (entry_valid),
     .in_data   ({entry_data, entry_target}),
     .in_stop   (entry_stop),
@@ -162,6 +165,7 @@ module xbar
     ) u_output (
       .clk           (clk),
       .reset_n       (reset_n),
+      .scan_en       (scan_en),
       .spine_request (port_target[bank]),
       .spine_data    (port_data),
       .spine_kind    (port_kind),
@@ -182,6 +186,7 @@ module xbar
   xbar_spine_output u_spine_output (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .request      (spine_request),
     .request_data (head_data),
     .request_kind (head_kind),

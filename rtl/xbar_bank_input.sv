@@ -4,6 +4,7 @@ module xbar_bank_input #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        bank_valid,
   input  logic [63:0] bank_data,
   input  logic [3:0]  bank_dest,
@@ -25,11 +26,12 @@ module xbar_bank_input #(
 
   // Wire station
   if (WIRE_STATION) begin : g_wire
-    relay_station #(
+    gated_relay_station #(
       .WIDTH (70)
     ) u_wire (
       .clk       (clk),
       .reset_n   (reset_n),
+      .scan_en   (scan_en),
       .in_valid  (bank_valid),
       .in_data   ({bank_data, bank_kind, bank_dest}),
       .in_stop   (bank_stop),
@@ -54,11 +56,12 @@ module xbar_bank_input #(
   end
 
   // Input station
-  relay_station #(
+  gated_relay_station #(
     .WIDTH (75)
   ) u_input (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (link_valid),
     .in_data   ({link_data, link_kind, link_target}),
     .in_stop   (link_stop),

@@ -9,6 +9,7 @@ module xbar_bank_output
 ) (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            spine_request,
   input  logic [63:0]     spine_data,
   input  logic [1:0]      spine_kind,
@@ -84,11 +85,12 @@ module xbar_bank_output
   assign station_data = spine_request ? {spine_data, spine_kind, SPINE_PORT}
                                       : {turn_word_data, turn_word_kind, 1'b0, source_index};
 
-  relay_station #(
+  gated_relay_station #(
     .WIDTH (70)
   ) u_output (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (station_valid),
     .in_data   (station_data),
     .in_stop   (station_stop),
@@ -99,11 +101,12 @@ module xbar_bank_output
 
   // Wire station
   if (WIRE_STATION) begin : g_wire
-    relay_station #(
+    gated_relay_station #(
       .WIDTH (70)
     ) u_wire (
       .clk       (clk),
       .reset_n   (reset_n),
+      .scan_en   (scan_en),
       .in_valid  (link_valid),
       .in_data   (link_data),
       .in_stop   (link_stop),

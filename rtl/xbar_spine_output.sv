@@ -6,6 +6,7 @@ module xbar_spine_output
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic [7:0]      request,
   input  logic [7:0][63:0] request_data,
   input  logic [7:0][1:0] request_kind,
@@ -75,11 +76,12 @@ module xbar_spine_output
   end
 
   // Capture station
-  relay_station #(
+  gated_relay_station #(
     .WIDTH (70)
   ) u_capture (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (|pick),
     .in_data   ({pick_data, pick_kind, 1'b0, pick_index}),
     .in_stop   (capture_stop),
