@@ -2,9 +2,11 @@
 // forms each of the four real products as radix-4 Booth rows, compresses them to a sum and a carry row, and
 // inverts the rows of the product that is subtracted (which one depends on the conjugate of B). The second
 // stage adds the four rows of each output. The rnd14 constant and the 2 that completes an inverted pair of rows
-// ride in free bits of a Booth correction row.
+// ride in free bits of a Booth correction row. The operand and row registers take separate gated clocks, which
+// the caller opens in the cycles in which the stage takes an operation.
 module complex_multiplier (
-  input  logic               clk,
+  input  logic               operand_clk,
+  input  logic               row_clk,
 
   input  logic signed [18:0] a_re,
   input  logic signed [18:0] a_im,
@@ -91,7 +93,7 @@ module complex_multiplier (
   endfunction
 
   // Operand registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     a_re_stage <= a_re;
     a_im_stage <= a_im;
     b_re_stage <= b_re;
@@ -107,7 +109,7 @@ module complex_multiplier (
   assign constant_re = {23'd0, round_stage, 11'd0, !conjugate_stage, 1'b0};
   assign constant_im = {23'd0, round_stage, 11'd0, conjugate_stage, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     re_re <= product_rows(a_re_stage, b_re_stage, constant_re);
     im_im <= product_rows(a_im_stage, b_im_stage, '0) ^ {negate_re, negate_re};
     re_im <= product_rows(a_re_stage, b_im_stage, '0) ^ {negate_im, negate_im};

@@ -1,6 +1,7 @@
 // Restoring divider, one quotient bit a cycle. The caller gives the dividend as a first partial remainder below
 // the divisor and the low bits still to be brought down. The quotient and the tag stay valid for one cycle
-// with done, while a new division may already start in that cycle.
+// with done, while a new division may already start in that cycle. The data registers are clocked only
+// while a division starts or runs.
 module divider #(
   parameter int WIDTH = 35,
   parameter int STEPS = 7,
@@ -8,6 +9,7 @@ module divider #(
 ) (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   input  logic                start,
   input  logic [WIDTH-1:0]    remainder_in,
@@ -31,6 +33,8 @@ module divider #(
   logic [WIDTH+1:0]      trial;
   logic                  fits;
   logic                  last;
+  logic                  step_enable;
+  logic                  step_clk;
 
   // Trial subtraction
   assign shifted = {remainder, low[STEPS-1]};
@@ -38,7 +42,17 @@ module divider #(
   assign fits = !trial[WIDTH+1];
   assign last = count == COUNT_BITS'(1);
 
-  always_ff @(posedge clk) begin
+  // Data clock gate
+  assign step_enable = start || count != '0;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= remainder_in;
       low <= dividend_low;
@@ -50,13 +64,13 @@ module divider #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (count != '0) begin
       quotient <= {quotient[STEPS-2:0], fits};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (last) begin
       tag <= tag_running;
     end

@@ -1,17 +1,21 @@
 // Path table with a working page, which the refine engine writes, and a frozen page, which serves the rebuild
 // and the registers. A freeze copies the working page into the frozen page in one cycle, together with the
 // extraction's path count and target slot, and toggles the page number. Frozen entries at or above the path
-// count read as zero.
+// count read as zero. Each page sits behind its own clock gate, which opens only in the cycles in which a write
+// or a freeze can happen.
 module path_table (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
+  input  logic               write_window,
   input  logic               write_enable,
   input  logic [3:0]         write_index,
   input  logic [31:0]        write_geometry,
   input  logic signed [17:0] write_amplitude_i,
   input  logic signed [17:0] write_amplitude_q,
 
+  input  logic               freeze_window,
   input  logic               freeze,
   input  logic [4:0]         freeze_paths,
   input  logic [15:0]        freeze_target_slot,
@@ -37,16 +41,32 @@ module path_table (
   entry_t frozen [ENTRIES];
   entry_t selected;
   logic   index_in_page;
+  logic   working_clk;
+  logic   frozen_clk;
 
   // Working page
-  always_ff @(posedge clk) begin
+  clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (write_window),
+    .test_enable (scan_en),
+    .gated_clk   (working_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
     if (write_enable) begin
       working[write_index] <= {write_geometry, write_amplitude_q, write_amplitude_i};
     end
   end
 
   // Frozen page
-  always_ff @(posedge clk) begin
+  clock_gate u_frozen_gate (
+    .clk         (clk),
+    .enable      (freeze_window),
+    .test_enable (scan_en),
+    .gated_clk   (frozen_clk)
+  );
+
+  always_ff @(posedge frozen_clk) begin
     if (freeze) begin
       frozen <= working;
     end

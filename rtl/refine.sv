@@ -2,11 +2,14 @@
 // all eight banks' peak reports, picks the global peak, reads its 3 x 3 x 3 neighbourhood, estimates the
 // offsets and the amplitude, writes the cancelled samples back and asks the written banks for new reports.
 // The path entries go into the working page of the path table, which is frozen when the extraction ends.
+// The control state and valid bits run on the free clock, and every data register group sits behind a clock
+// gate that is closed while the engine is idle and no report or response arrives.
 module refine
   import gyrfalcon_pkg::*;
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [4:0]  paths,
@@ -52,8 +55,10 @@ module refine
   logic [4:0]             path_limit;
   logic [15:0]            extraction_target_slot;
   logic [4:0]             path_count;
+  logic                   reports_complete;
   logic                   pick;
   logic                   finish;
+  logic                   extraction_clk;
 
   logic                   report_valid;
   logic                   read_response;
@@ -68,11 +73,14 @@ module refine
   logic [2:0]             delay_match;
   logic [2:0]             angle_match;
   logic [2:0]             doppler_match;
+  logic                   neighbour_clk;
 
   logic [26:0][31:0]      samples;
   logic [26:0]            sample_valid;
   logic [26:0]            cancelled;
   logic [26:0]            response_hit;
+  logic                   sample_enable;
+  logic                   sample_clk;
 
   logic                   word_valid;
   logic [63:0]            word_data;
@@ -80,6 +88,8 @@ module refine
   logic [3:0]             word_dest;
   logic                   word_accepted;
   logic                   word_free;
+  logic                   word_enable;
+  logic                   word_clk;
 
   logic [4:0]             read_index;
   logic [3:0]             reserved;
@@ -97,6 +107,7 @@ module refine
   logic                   report_load;
   logic                   path_finished;
 
+  logic                   entry_window;
   logic                   entry_valid;
   logic [2:0][6:0]        offset;
   logic signed [17:0]     amplitude_i;
@@ -176,8 +187,9 @@ module refine
   endfunction
 
   // Extraction control
-  assign pick = state == STATE_WAIT && all_fresh && path_count != path_limit;
-  assign finish = state == STATE_WAIT && all_fresh && path_count == path_limit;
+  assign reports_complete = state == STATE_WAIT && all_fresh;
+  assign pick = reports_complete && path_count != path_limit;
+  assign finish = reports_complete && path_count == path_limit;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,7 +222,15 @@ module refine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Extraction parameters
+  clock_gate u_extraction_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (extraction_clk)
+  );
+
+  always_ff @(posedge extraction_clk) begin
     if (state == STATE_IDLE && start) begin
       path_limit <= paths > 5'd16 ? 5'd16 : paths;
       extraction_target_slot <= target_slot;
@@ -235,6 +255,7 @@ module refine
   refine_pick u_pick (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .report_valid (report_valid),
     .report_bank  (response_src[2:0]),
     .report_power (response_data[31:0]),
@@ -245,7 +266,14 @@ module refine
   );
 
   // Neighbour coordinates, wrapping at the grid edges
-  always_ff @(posedge clk) begin
+  clock_gate u_neighbour_gate (
+    .clk         (clk),
+    .enable      (reports_complete),
+    .test_enable (scan_en),
+    .gated_clk   (neighbour_clk)
+  );
+
+  always_ff @(posedge neighbour_clk) begin
     if (pick) begin
       near_delay <= {winner_bin[13:9] + 5'd1, winner_bin[13:9], winner_bin[13:9] - 5'd1};
       near_angle <= {winner_bin[8:3] + 6'd1, winner_bin[8:3], winner_bin[8:3] - 6'd1};
@@ -265,7 +293,17 @@ module refine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stored samples change only with a response word or a cancelled sample
+  assign sample_enable = response_valid || cancel_valid;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     for (int p = 0; p < NEIGHBOURS; p++) begin
       if (response_hit[p]) begin
         samples[p] <= response_data[31:0];
@@ -354,7 +392,7 @@ module refine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (data_load) begin
       report_bank <= send_bin[13:11];
     end
@@ -362,7 +400,16 @@ module refine
 
   assign path_finished = word_accepted && send_phase == SEND_FINISHED;
 
-  // Request word
+  // Request word. The pick loads the first read, and every other load happens in the run state.
+  assign word_enable = state == STATE_RUN || reports_complete;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
@@ -373,7 +420,7 @@ module refine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (pick) begin
       word_data <= {ACCESS_READ, 43'd0, 4'd0, 2'b00, first_bin};
       word_kind <= KIND_ACCESS;
@@ -405,9 +452,11 @@ module refine
   refine_datapath u_datapath (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .start           (pick),
     .samples         (samples),
     .sample_valid    (sample_valid),
+    .entry_window    (entry_window),
     .entry_valid     (entry_valid),
     .offset          (offset),
     .amplitude_i     (amplitude_i),
@@ -426,11 +475,14 @@ module refine
   path_table u_path_table (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .write_window       (entry_window),
     .write_enable       (entry_valid),
     .write_index        (path_count[3:0]),
     .write_geometry     ({entry_delay, entry_angle, entry_doppler}),
     .write_amplitude_i  (amplitude_i),
     .write_amplitude_q  (amplitude_q),
+    .freeze_window      (reports_complete),
     .freeze             (finish),
     .freeze_paths       (path_limit),
     .freeze_target_slot (extraction_target_slot),

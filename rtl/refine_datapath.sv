@@ -2,14 +2,18 @@
 // pipelined complex multiplier. A fixed schedule issues at most one product a cycle, and holds only where a
 // product needs a sample that has not arrived yet. Every product lands in its own destination register, so a
 // hold never changes a result. Cancelled samples leave as writes to the sample store, at most one a cycle.
+// The data registers sit behind clock gates that follow an operation down the pipeline. While no path is
+// being worked on, only the schedule and the valid bits are clocked.
 module refine_datapath (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic               start,
   input  logic [26:0][31:0]  samples,
   input  logic [26:0]        sample_valid,
 
+  output logic               entry_window,
   output logic               entry_valid,
   output logic [2:0][6:0]    offset,
   output logic signed [17:0] amplitude_i,
@@ -143,6 +147,15 @@ module refine_datapath (
   logic signed [19:0] difference_im;
   logic               saturated_re;
   logic               saturated_im;
+
+  logic               issue_clk;
+  logic               row_clk;
+  logic               result_enable;
+  logic               result_clk;
+  logic               third_enable;
+  logic               third_clk;
+  logic               sequence_enable;
+  logic               sequence_clk;
 
   function automatic logic [4:0] neighbour_position(input logic [1:0] axis, input logic side);
     case (axis)
@@ -375,10 +388,12 @@ module refine_datapath (
   refine_estimator u_estimator (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .power            (power),
     .projection_minus (projection[0]),
     .projection_plus  (projection[1]),
     .axis             (control.estimate_axis),
+    .first_pending    (control.first),
     .first            (advance && control.first),
     .offset_sign      (offset_sign),
     .offset_magnitude (offset_magnitude),
@@ -497,8 +512,19 @@ module refine_datapath (
   assign kernel_im[3] = 16'sd0;
   assign table_sign = {1'b0, offset_sign};
 
+  // Table and alpha registers load only while the schedule runs. The last operation may issue after the
+  // schedule has gone idle, but its table entry was loaded when it was decoded.
+  assign sequence_enable = sequence_phase != SEQUENCE_IDLE;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
   // A negative offset reads the entry of the opposite offset, conjugated
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (advance) begin
       table_re <= next_control.b_source == B_RECIPROCAL ? reciprocal_re[next_control.axis]
                                                         : kernel_re[next_control.axis];
@@ -540,16 +566,33 @@ module refine_datapath (
     endcase
   end
 
+  // Issue and row stages, each clocked in the cycles in which it takes an operation. An operation held for
+  // its sample loads the operand registers again, and issued stays 0 until it leaves.
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (control.multiply),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (issued),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
   complex_multiplier u_multiplier (
-    .clk        (clk),
-    .a_re       (operand_a_re),
-    .a_im       (operand_a_im),
-    .b_re       (operand_b_re),
-    .b_im       (operand_b_im),
-    .conjugate  (operand_conjugate),
-    .round      (control.round),
-    .product_re (product_re),
-    .product_im (product_im)
+    .operand_clk (issue_clk),
+    .row_clk     (row_clk),
+    .a_re        (operand_a_re),
+    .a_im        (operand_a_im),
+    .b_re        (operand_b_re),
+    .b_im        (operand_b_im),
+    .conjugate   (operand_conjugate),
+    .round       (control.round),
+    .product_re  (product_re),
+    .product_im  (product_im)
   );
 
   // Destination pipeline, alongside the two multiplier stages
@@ -563,11 +606,14 @@ module refine_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     issued_destination <= control.destination;
     issued_side <= control.side;
     issued_index <= control.destination == D_FIRST_TERM ? control.term : control.neighbour;
     issued_position <= control.position;
+  end
+
+  always_ff @(posedge row_clk) begin
     landing_destination <= issued_destination;
     landing_side <= issued_side;
     landing_index <= issued_index;
@@ -578,7 +624,16 @@ module refine_datapath (
   assign rounded_im = product_im[32:14];
 
   // Product registers
-  always_ff @(posedge clk) begin
+  assign result_enable = landing && landing_destination != D_THIRD_TERM;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (landing) begin
       case (landing_destination)
         D_ROTATED: begin
@@ -613,11 +668,12 @@ module refine_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     alpha_re <= saturate18(alpha_raw_re);
     alpha_im <= saturate18(alpha_raw_im);
   end
 
+  assign entry_window = control.entry;
   assign entry_valid = advance && control.entry;
   assign amplitude_i = alpha_re;
   assign amplitude_q = alpha_im;
@@ -631,7 +687,16 @@ module refine_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign third_enable = landing && landing_destination == D_THIRD_TERM;
+
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (third_enable),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
     third_position <= landing_position;
     third_re <= rounded_re;
     third_im <= rounded_im;

@@ -2,15 +2,18 @@
 // denominator, scales them by the axis gain, and rounds their ratio to 1/64 bin with the shared divider. The
 // clamp to half a bin is decided by comparisons before the division, so the divider needs only seven steps.
 // Four register stages, each with two-operand adds only, take an axis in the cycles after first, and a new
-// axis may enter while the divider still works on the previous one.
+// axis may enter while the divider still works on the previous one. Each stage has its own clock gate, opened
+// by the strobe of the axis that the stage takes, and the first stage's gate opens while an axis waits to enter.
 module refine_estimator (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic signed [33:0] power,
   input  logic signed [33:0] projection_minus,
   input  logic signed [33:0] projection_plus,
   input  logic [1:0]         axis,
+  input  logic               first_pending,
   input  logic               first,
 
   output logic [2:0]         offset_sign,
@@ -54,6 +57,10 @@ module refine_estimator (
   logic [1:0]         done_axis;
   logic [1:0]         done_result;
   logic signed [6:0]  value;
+  logic               first_clk;
+  logic               second_clk;
+  logic               third_clk;
+  logic               offset_clk;
 
   // Stage strobes
   always_ff @(posedge clk) begin
@@ -68,8 +75,37 @@ module refine_estimator (
     end
   end
 
+  // Stage clock gates
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_pending),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (third),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (divider_done),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
   // First stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     if (first) begin
       numerator <= 35'(projection_minus) - 35'(projection_plus);
       projection_sum <= 35'(projection_minus) + 35'(projection_plus);
@@ -100,7 +136,8 @@ module refine_estimator (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // The second and third stages are read only by the next stage, in the cycle after their strobe
+  always_ff @(posedge second_clk) begin
     gain_partial <= (numerator_wide <<< 14) - shift_first;
     gain_rest <= shift_second + shift_third;
     denominator <= (36'(power) <<< 1) - 36'(projection_sum);
@@ -108,7 +145,7 @@ module refine_estimator (
   end
 
   // Third stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge third_clk) begin
     gain_numerator <= gain_partial - gain_rest;
     scaled_denominator <= (50'(denominator) <<< 13) + (50'(denominator) <<< 7);
     divisor <= denominator[34:0];
@@ -140,6 +177,7 @@ module refine_estimator (
   ) u_divider (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .start        (load),
     .remainder_in (dividend[49:15]),
     .dividend_low (dividend[14:8]),
@@ -163,7 +201,7 @@ module refine_estimator (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offset_clk) begin
     if (divider_done) begin
       offset_sign[done_axis] <= value[6];
       offset[done_axis] <= value;

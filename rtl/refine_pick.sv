@@ -1,10 +1,12 @@
 // Keeps the latest peak report of each bank with a fresh flag and picks the global peak. Each arriving report
 // is compared with the seven stored ones at once, and the results update one row and one column of a
 // pairwise order matrix, so the winner is known the cycle after the last report arrives. The largest power
-// wins, and equal powers go to the smaller bin, which is the smaller linear index.
+// wins, and equal powers go to the smaller bin, which is the smaller linear index. The keys and the matrix
+// are clocked only in a report's cycle.
 module refine_pick (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        report_valid,
   input  logic [2:0]  report_bank,
@@ -24,6 +26,7 @@ module refine_pick (
   logic [7:0]  above;
   logic [7:0]  beats [BANKS];
   logic [7:0]  winner;
+  logic        report_clk;
 
   // Larger key wins, and the inverted bin breaks ties toward the smaller bin
   assign key_in = {report_power, ~report_bin};
@@ -35,7 +38,14 @@ module refine_pick (
   end
 
   // Stored reports
-  always_ff @(posedge clk) begin
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_valid),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     if (report_valid) begin
       key[report_bank] <= key_in;
     end
@@ -59,7 +69,7 @@ module refine_pick (
   assign all_fresh = &fresh;
 
   // Order matrix: beats[i][j] is set while bank i's key is above bank j's
-  always_ff @(posedge clk) begin
+  always_ff @(posedge report_clk) begin
     if (report_valid) begin
       for (int j = 0; j < BANKS; j++) begin
         if (report_bank != j[2:0]) begin
