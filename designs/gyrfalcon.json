@@ -29,6 +29,7 @@
     "rtl/divider.sv",
     "rtl/egress.sv",
     "rtl/fill_bus.sv",
+    "rtl/gated_relay_station.sv",
     "rtl/gyrfalcon.sv",
     "rtl/ingest.sv",
     "rtl/kernel_rom.sv",

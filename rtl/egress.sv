@@ -1,12 +1,14 @@
 // Prediction egress. Rebuild words from port 8 land in a reorder buffer of one subband row (32 words of two
 // samples), at the place of their bank and of their order within the bank's share. Beats leave in antenna order
 // as both of their words are present, and each bank gets four words of credit back once its two beats of the
-// row have left the buffer, so a rebuild word never waits at port 8.
+// row have left the buffer, so a rebuild word never waits at port 8. Each place of the buffer is clocked only by
+// the write to it, and the output station only while a beat is offered or waits in it.
 module egress
   import gyrfalcon_pkg::*;
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         port_enable,
   input  logic         word_valid,
   input  logic [63:0]  word_data,
@@ -28,7 +30,7 @@ module egress
   logic [31:0][63:0] row_buffer;
   logic [31:0]       present;
   logic [7:0][1:0]   share_position;
-  logic [4:0]        write_slot;
+  logic [31:0]       place_enable;
   logic [3:0]        beat_column;
   logic [4:0]        beat_row;
   logic              beat_ready;
@@ -45,8 +47,6 @@ module egress
 
   // Reorder buffer write
   // Bank p's share of a row is words 4p to 4p + 3, which arrive in antenna order.
-  assign write_slot = {word_bank, share_position[word_bank]};
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       share_position <= '0;
@@ -55,10 +55,26 @@ module egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      row_buffer[write_slot] <= word_data;
+  // One clock gate a place, opened by the write to it, so the buffer needs no load multiplexers
+  for (genvar place = 0; place < 32; place++) begin : g_place
+    logic        place_clk;
+    logic [63:0] place_word;
+
+    assign place_enable[place] = word_valid && (word_bank == 3'(place / 4))
+                              && (share_position[place / 4] == 2'(place % 4));
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (place_enable[place]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_word <= word_data;
     end
+
+    assign row_buffer[place] = place_word;
   end
 
   // Beat order
@@ -83,7 +99,7 @@ module egress
       present <= '0;
     end else begin
       for (int slot = 0; slot < 32; slot++) begin
-        if (word_valid && write_slot == 5'(slot)) begin
+        if (place_enable[slot]) begin
           present[slot] <= 1'b1;
         end else if (beat_take && beat_column == 4'(slot / 2)) begin
           present[slot] <= 1'b0;
@@ -94,15 +110,17 @@ module egress
 
   // Output station
   // pred_ data comes straight from the station's main register. A beat leaves only while the core is out of
-  // reset, as pred_valid falls with the reset synchronizer.
+  // reset, as pred_valid falls with the reset synchronizer. The station's gates open on beat_ready and its own
+  // auxiliary valid, never on pred_ready.
   assign beat_take = beat_ready && !station_stop;
   assign output_stop = !(pred_ready && port_enable);
 
-  relay_station #(
+  gated_relay_station #(
     .WIDTH (129)
   ) u_output (
     .clk       (clk),
     .reset_n   (reset_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_ready),
     .in_data   ({beat_last, beat_data}),
     .in_stop   (station_stop),

@@ -158,6 +158,7 @@ module gyrfalcon
   ingest u_ingest (
     .clk              (clk),
     .reset_n          (spine_reset_n),
+    .scan_en          (scan_en),
     .port_enable      (srs_port_enable),
     .srs_valid        (srs_valid),
     .srs_last         (srs_last),
@@ -180,6 +181,7 @@ module gyrfalcon
   fill_bus u_fill_bus (
     .clk            (clk),
     .reset_n        (spine_reset_n),
+    .scan_en        (scan_en),
     .in_valid       (ingest_valid),
     .in_bank        (ingest_bank),
     .in_buffer      (ingest_buffer),
@@ -457,6 +459,7 @@ module gyrfalcon
   sequencer u_sequencer (
     .clk                (clk),
     .reset_n            (spine_reset_n),
+    .scan_en            (scan_en),
     .filling            (filling),
     .grid_buffer        (grid_buffer),
     .grid_done          (grid_done),
@@ -493,6 +496,7 @@ module gyrfalcon
   egress u_egress (
     .clk             (clk),
     .reset_n         (spine_reset_n),
+    .scan_en         (scan_en),
     .port_enable     (pred_port_enable),
     .word_valid      (rebuild_valid),
     .word_data       (spine_data),
@@ -513,6 +517,7 @@ module gyrfalcon
   regs u_regs (
     .clk                   (clk),
     .reset_n               (spine_reset_n),
+    .scan_en               (scan_en),
     .access_valid          (access_valid),
     .access_write          (access_write),
     .access_address        (access_address),
@@ -550,6 +555,7 @@ module gyrfalcon
     .reg_rdata         (reg_rdata),
     .clk               (clk),
     .reset_n           (spine_reset_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -6,6 +6,7 @@ module ingest
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
   input  logic         port_enable,
   input  logic         srs_valid,
   input  logic         srs_last,
@@ -38,6 +39,8 @@ module ingest
   logic [11:0]  beat_count;
   logic         dropping;
   logic         final_beat;
+  logic         fill_enable;
+  logic         fill_clk;
 
   // Input acceptance
   // srs_ready also falls with the asynchronously asserted reset synchronizer, so no beat is taken once rst_n
@@ -77,6 +80,8 @@ module ingest
     end
   end
 
+  // The beat register stays on the free clock and loads every cycle, because a gate or a load condition would put
+  // srs_valid on the enable of 129 registers, beside the srs_ready path and its small margin.
   always_ff @(posedge clk) begin
     beat_last <= srs_last;
     beat_data <= srs_data;
@@ -127,15 +132,25 @@ module ingest
 
   // Fill bus word
   // Beat b goes to bank (b mod 16) / 2, at occasion, subband and the half of the bank's eight antennas.
+  assign fill_enable = beat_valid && !dropping;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_valid <= 1'b0;
     end else begin
-      fill_valid <= beat_valid && !dropping;
+      fill_valid <= fill_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word is clocked only with the valid that goes out with it, and the banks look at it only with that valid
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     fill_bank <= beat_count[3:1];
     fill_address <= {beat_count[11:9], beat_count[8:4], beat_count[0]};
     fill_buffer <= (beat_count == '0) ? free_buffer : grid_buffer;

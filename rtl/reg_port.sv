@@ -15,6 +15,7 @@ module reg_port (
 
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   output logic        access_valid,
   output logic        access_write,
   output logic [11:0] access_address,
@@ -54,6 +55,8 @@ module reg_port (
   logic        core_reset_flag;
   logic        acknowledge;
   logic        request_dropped;
+  logic        access_enable;
+  logic        access_clk;
 
   // Host side
   // After its own reset the host side waits until reg_req has been seen low and the clk side has closed any
@@ -207,8 +210,18 @@ module reg_port (
   end
 
   // Access registers in the clk domain
-  // The held access has been stable for the two synchronizer cycles when the request is seen.
-  always_ff @(posedge clk) begin
+  // The held access has been stable for the two synchronizer cycles when the request is seen. Their gate opens
+  // with the synchronized request in the idle state, which covers their load.
+  assign access_enable = request_seen && (core_state == CORE_IDLE);
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (core_state == CORE_IDLE && request_seen && !core_reset_flag) begin
       access_write <= held_write;
       access_address <= held_address;

@@ -6,6 +6,7 @@ module regs
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        access_valid,
   input  logic        access_write,
@@ -61,6 +62,11 @@ module regs
   logic        framing;
   logic [31:0] register_value;
   logic [31:0] path_value;
+  logic        status_seen;
+  logic        access_enable;
+  logic        access_clk;
+  logic        saturation_enable;
+  logic        saturation_clk;
 
   // Access decode
   // The path table is 0x100 + 16k + 4f for path k and field f.
@@ -83,9 +89,20 @@ module regs
     end
   end
 
+  // Access clock gate
+  // Read data and the control registers load only in reset or with an access.
+  assign access_enable = !reset_n || access_valid || read_pending;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
   // Read data
   // The crossing samples it after the done pulse, so it holds until the next access and has no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (write_now) begin
       access_read_data <= '0;
     end else if (read_now) begin
@@ -120,7 +137,7 @@ module regs
 
   // Control registers
   // A PATHS write above 16 stores 16.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!reset_n) begin
       enable <= 1'b0;
       paths <= 5'd16;
@@ -144,10 +161,31 @@ module regs
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       saturations_seen <= '0;
+      status_seen <= 1'b0;
+    end else begin
+      saturations_seen <= saturations;
+      status_seen <= bank_saturations_valid;
+    end
+  end
+
+  // The bank count is nonzero only in the cycle after a status word, and the gate opens once more then to clear
+  // it. With no saturation seen, no status word and no access, the sum equals the count, so a closed gate loses
+  // nothing.
+  assign saturation_enable = !reset_n || access_valid || bank_saturations_valid || status_seen
+                          || (|saturations_seen);
+
+  clock_gate u_saturation_gate (
+    .clk         (clk),
+    .enable      (saturation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (saturation_clk)
+  );
+
+  always_ff @(posedge saturation_clk) begin
+    if (!reset_n) begin
       bank_saturations_seen <= '0;
       saturation_count <= '0;
     end else begin
-      saturations_seen <= saturations;
       bank_saturations_seen <= bank_saturations_valid ? bank_saturations : 32'd0;
       if (write_now && access_address == ADDRESS_SATURATIONS) begin
         saturation_count <= {30'd0, saturations_seen} + bank_saturations_seen;

@@ -7,6 +7,7 @@ module sequencer
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        filling,
   input  logic        grid_buffer,
@@ -108,6 +109,14 @@ module sequencer
   logic           newest_full;
   logic           both_full;
   logic           paths_sent;
+  logic           transform_end;
+
+  logic           broadcast_enable;
+  logic           broadcast_clk;
+  logic           path_enable;
+  logic           path_clk;
+  logic           count_enable;
+  logic           count_clk;
 
   // Buffer choice for the ingest
   assign buffer_available = (buffer_state[0] == BUFFER_FREE) || (buffer_state[1] == BUFFER_FREE);
@@ -124,6 +133,7 @@ module sequencer
   end
 
   assign all_reported = &reported;
+  assign transform_end = (lane_job == LANES_LAST_PASS) && all_reported;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -213,7 +223,7 @@ module sequencer
       if (start_transform) begin
         buffer_state[transform_buffer] <= BUFFER_TRANSFORMING;
       end
-      if (lane_job == LANES_LAST_PASS && all_reported) begin
+      if (transform_end) begin
         buffer_state[job_buffer] <= BUFFER_SEARCHED;
       end
       if (refine_done && refine_active) begin
@@ -320,8 +330,34 @@ module sequencer
     end
   end
 
+  // Command word gates
+  // start_transform waits on the refine engine's hold, which is too deep for a gate's enable, so the broadcast
+  // gate opens in every cycle in which one of the three broadcasts could start. The path words load only while
+  // the paths are being sent.
+  assign broadcast_enable = (send_state == SEND_IDLE)
+                         && ((lane_job == LANES_WAIT_LAST)
+                          || ((lane_job == LANES_IDLE)
+                           && ((rebuild_state == REBUILD_READY)
+                            || (buffer_state[0] == BUFFER_FULL)
+                            || (buffer_state[1] == BUFFER_FULL))));
+  assign path_enable = (rebuild_state == REBUILD_PATHS);
+
+  clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (broadcast_enable),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  clock_gate u_path_gate (
+    .clk         (clk),
+    .enable      (path_enable),
+    .test_enable (scan_en),
+    .gated_clk   (path_clk)
+  );
+
   // Command words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge broadcast_clk) begin
     if (start_last_pass) begin
       broadcast_word <= {OP_LAST_PASS, 59'd0, job_buffer};
     end else if (start_rebuild) begin
@@ -331,7 +367,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge path_clk) begin
     if (start_paths) begin
       send_paths <= frozen_paths;
     end
@@ -361,7 +397,6 @@ module sequencer
     if (!reset_n) begin
       transform_running <= 1'b0;
       transform_count <= '0;
-      transform_cycles <= '0;
     end else begin
       if (start_transform) begin
         transform_running <= 1'b1;
@@ -369,19 +404,32 @@ module sequencer
       end else if (transform_running) begin
         transform_count <= transform_count + 32'd1;
       end
-      if (lane_job == LANES_LAST_PASS && all_reported) begin
+      if (transform_end) begin
         transform_running <= 1'b0;
-        transform_cycles <= transform_count;
       end
     end
   end
 
-  // Counters
-  always_ff @(posedge clk) begin
+  // Register counters
+  // The gate opens in reset and in the cycles of their three events.
+  assign count_enable = !reset_n || transform_end || grid_done || prediction_done;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!reset_n) begin
+      transform_cycles <= '0;
       grids <= '0;
       predictions <= '0;
     end else begin
+      if (transform_end) begin
+        transform_cycles <= transform_count;
+      end
       if (grid_done) begin
         grids <= grids + 32'd1;
       end
