@@ -431,6 +431,7 @@ module gyrfalcon
   refine u_refine (
     .clk                (clk),
     .reset_n            (spine_reset_n),
+    .scan_en            (scan_en),
     .start              (refine_start),
     .paths              (paths),
     .target_slot        (target_slot),
