@@ -78,20 +78,46 @@ set tap_x [expr {$centre_x + $clock_tap_offset}]
 set tap [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $register_pins] \
     -location [list $tap_x $spine_y] -buffer_name clock_top -net_name clock_top]
 lappend clock_cells $tap
+
+# Gated branches
+# The clock gates hang on the tap, and the free registers behind a buffer of their own, so that every branch below
+# the tap starts with one cell. The tree builder builds a tree only on the nets it is given, so every branch joins
+# the list.
+set free_pins {}
+set gates {}
+foreach term [[output_net $tap] getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        lappend free_pins $term
+    }
+}
+set free [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $free_pins] \
+    -location [list $tap_x $spine_y] -buffer_name clock_free -net_name clock_free]
+lappend clock_cells $free
+set branches [list [list [input_pin $free] $free_pins]]
+set tree_nets [list [output_net $tap] [output_net $free]]
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set pins [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+    lappend branches [list [sta::db_to_sta_pin [$gate findITerm CLK]] $pins]
+    lappend tree_nets $net
+}
+set flop_pins [concat {*}[lmap branch $branches { lindex $branch 1 }]]
+puts [format "clock: %d gates and %d free registers below the tap, %d registers in all" \
+    [llength $gates] [llength $free_pins] [llength $flop_pins]]
 set register_clock_net [[$block findBTerm reg_clk] getNet]
-clock_tree_synthesis -clk_nets [list [[output_net $tap] getName] [$register_clock_net getName]] \
+clock_tree_synthesis -clk_nets [concat [lmap net $tree_nets { $net getName }] [list [$register_clock_net getName]]] \
     -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay to the tap
-# The bank's run gives the mean clock latency of its port registers at each corner. Delay buffers go between root
-# and tap until the top's registers lie clock_alignment behind those at SS, measured on every
-# clock_sample_step-th register.
-set port_latency {}
-foreach {corner tag} {slow SS fast FF} {
-    dict set port_latency $corner [string trim [read [open $build/../bank/views/bank_${tag}_port_latency.txt]]]
-}
+# Branch balance
+# The tree builder balances each branch on its own, so a gate's branch, with the gate's delay on top, and the free
+# branch arrive at different times. Delay buffers go ahead of each early branch until its registers' mean arrival
+# at SS is within half a buffer of the latest branch.
 proc mean_arrival {pins corner} {
     set total 0.0
     set count 0
@@ -104,10 +130,52 @@ proc mean_arrival {pins corner} {
     }
     expr {$total / max($count, 1)}
 }
-set sample {}
-for {set index 0} {$index < [llength $register_pins]} {incr index $clock_sample_step} {
-    lappend sample [sta::db_to_sta_pin [lindex $register_pins $index]]
+proc branch_sample {pins} {
+    set step [expr {[llength $pins] > 4 * $::clock_sample_step ? $::clock_sample_step : 1}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [sta::db_to_sta_pin [lindex $pins $index]]
+    }
+    return $sample
 }
+set arrivals {}
+foreach branch $branches {
+    lappend arrivals [mean_arrival [branch_sample [lindex $branch 1]] slow]
+}
+set latest [tcl::mathfunc::max {*}$arrivals]
+set balance_count 0
+foreach branch $branches arrival $arrivals {
+    lassign $branch head pins
+    set sample [branch_sample $pins]
+    lassign [[sta::sta_to_db_pin $head] getAvgXY] found head_x head_y
+    if {[llength $sample] == 0} {
+        error "clock: a gate at [get_full_name $head] drives no register"
+    }
+    set step 0.0
+    while {$latest - $arrival > $step / 2} {
+        set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $head \
+            -location [list [expr {$head_x / double($dbu)}] [expr {$head_y / double($dbu)}]] \
+            -buffer_name clock_balance -net_name clock_balance]
+        lappend clock_cells $buffer
+        incr balance_count
+        set head [input_pin $buffer]
+        estimate_parasitics -placement
+        set after [mean_arrival $sample slow]
+        set step [expr {$after - $arrival}]
+        set arrival $after
+    }
+}
+puts [format "clock: %d delay buffers balance %d branches to %.1f ps at SS" $balance_count [llength $branches] $latest]
+
+# Delay to the tap
+# The bank's run gives the mean clock latency of its port registers at each corner. Delay buffers go between root
+# and tap until the top's registers lie clock_alignment behind those at SS, measured on every
+# clock_sample_step-th register.
+set port_latency {}
+foreach {corner tag} {slow SS fast FF} {
+    dict set port_latency $corner [string trim [read [open $build/../bank/views/bank_${tag}_port_latency.txt]]]
+}
+set sample [branch_sample $flop_pins]
 set bank_clock_pins [sta_pins $bank_pins]
 proc alignment {corner} {
     global sample bank_clock_pins port_latency
@@ -131,7 +199,11 @@ while {$gap > $step / 2} {
 }
 set_dont_touch $clock_cells
 puts [format "clock: %d cells on the trunk, the H and the delay" [llength $clock_cells]]
+set free_sample [branch_sample $free_pins]
+set gated_sample [branch_sample [lrange $flop_pins [llength $free_pins] end]]
 foreach corner {slow fast} {
     puts [format "clock: at %s the top's registers lie %.1f ps behind the banks' port registers" \
         $corner [alignment $corner]]
+    puts [format "clock: at %s the gated registers lie %.1f ps behind the free ones" \
+        $corner [expr {[mean_arrival $gated_sample $corner] - [mean_arrival $free_sample $corner]}]]
 }
