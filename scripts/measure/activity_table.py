@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Switching activity of one window, from two SAIF files of runs that started recording at the same time and ended
-at the window's edges: a table of every bit, or a SAIF file of the window."""
+at the window's edges: a table of every bit, or a SAIF file of the window, and optionally the clock gates whose
+output moved in the window."""
 
 import argparse
 import os
@@ -20,7 +21,7 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def window(start_path, end_path, scope, output_path, saif):
+def window(start_path, end_path, scope, output_path, saif, gates):
     scope = scope.split("/")
     path = []
     duration = None
@@ -50,6 +51,8 @@ def window(start_path, end_path, scope, output_path, saif):
                 if min(counts) < 0:
                     raise Unreadable(f"line {number}: {name} counts less in the later file")
                 bits += 1
+                if unescape(name) == "GCLK" and instances and instances[-1].split(".")[-1] == "u_cell":
+                    gates.append((".".join(instances[len(scope):]), counts[5]))
                 if saif:
                     output.write(f"({name} (T0 {counts[0]}) (T1 {counts[1]}) (TZ {counts[2]}) (TX {counts[3]}) "
                                  f"(TB {counts[4]}) (TC {counts[5]}))\n")
@@ -108,13 +111,25 @@ def main():
     parser.add_argument("--output", required=True, help="table or SAIF file of the window's activity")
     parser.add_argument("--scope", required=True, help="instance path of the design in the files, such as tb/dut")
     parser.add_argument("--saif", action="store_true", help="write the window as a SAIF file instead of a table")
+    parser.add_argument("--gates", help="report of the clock gates' output transitions in the window")
     arguments = parser.parse_args()
+    gates = []
     try:
-        bits, duration = window(arguments.start, arguments.end, arguments.scope, arguments.output, arguments.saif)
+        bits, duration = window(arguments.start, arguments.end, arguments.scope, arguments.output, arguments.saif,
+                                gates)
+        if arguments.gates:
+            if not gates:
+                raise Unreadable("no clock gate output in the files")
+            with open(arguments.gates, "w") as report:
+                for gate, toggles in gates:
+                    report.write(f"{'open' if toggles else 'closed'} {gate} {toggles}\n")
     except (OSError, Unreadable) as error:
         print(f"activity table: {error}", file=sys.stderr)
         return 2
     print(f"{arguments.output}: {bits} bits over {duration / 1000:.1f} ns")
+    if arguments.gates:
+        opened = sum(1 for gate, toggles in gates if toggles)
+        print(f"{arguments.gates}: {len(gates) - opened} of {len(gates)} clock gates closed")
     return 0
 
 

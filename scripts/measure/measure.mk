@@ -135,9 +135,22 @@ define measure_idle_rtl
 	done
 	for window in $(MEASURE_POWER_WINDOWS); do \
 		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --scope $(MEASURE_POWER_SCOPE) --output $(MEASURE_BUILD)/$(1)/$$window.activity \
+			$$([ $$window = full ] || echo --gates $(MEASURE_BUILD)/$(1)/$$window.gates) \
 			$(MEASURE_BUILD)/$(1)/$${window}_start.saif $(MEASURE_BUILD)/$(1)/$${window}_end.saif \
 		|| { echo "idle power: no $$window activity: FAIL"; exit 1; }; \
 	done
+endef
+
+# Every clock gate, in the banks and at the top, must be closed through both idle windows. $(1) is the folder of
+# the gate reports.
+define measure_gates_closed
+	for window in fill idle; do \
+		test -s $(1)/$$window.gates || { echo "idle power: no clock gate report of the $$window window: FAIL"; exit 1; }; \
+	done; \
+	open=$$(grep -h '^open ' $(1)/fill.gates $(1)/idle.gates | sort -u -k2,2); \
+	echo "idle power: $$(grep -c '^closed ' $(1)/idle.gates) of $$(wc -l < $(1)/idle.gates) clock gates closed in drained idle," \
+		"$$(grep -c '^closed ' $(1)/fill.gates) of $$(wc -l < $(1)/fill.gates) in the stalled fill"; \
+	test -z "$$open" || { echo "$$open" | head -n 20; echo "idle power: clock gates open in an idle window: FAIL"; exit 1; }
 endef
 
 # Power of the windows of $(1) from the RTL tables and, with $(2) a folder that holds a SAIF file and the RTL table
@@ -155,10 +168,12 @@ endef
 measure-idle:
 	$(call measure_idle_rtl,idle,)
 	$(call measure_idle_power,idle,)
+	$(call measure_gates_closed,$(MEASURE_BUILD)/idle)
 
 measure-idle-bad:
 	$(call measure_idle_rtl,idle_bad,$(MEASURE_CASES)/idle_gate_open.sv)
 	$(call measure_idle_power,idle_bad,)
+	$(call measure_gates_closed,$(MEASURE_BUILD)/idle_bad)
 
 # Idle power from the netlists' own activity
 # The same bench drives the final netlists and records every pin from the first cycle of a window on, since
@@ -210,10 +225,12 @@ define measure_idle_gate
 	done
 	for window in $(MEASURE_POWER_WINDOWS); do \
 		$(MEASURE_PYTHON) $(MEASURE_DIR)/activity_table.py --saif --scope $(MEASURE_POWER_SCOPE) --output $(MEASURE_BUILD)/$(1)/netlist/$$window.saif \
+			$$([ $$window = full ] || echo --gates $(MEASURE_BUILD)/$(1)/netlist/$$window.gates) \
 			$(MEASURE_BUILD)/$(1)/netlist/$${window}_start.saif $(MEASURE_BUILD)/$(1)/netlist/$${window}_end.saif \
 		|| { echo "idle power: no netlist activity of the $$window window: FAIL"; exit 1; }; \
 	done
 	$(call measure_idle_power,$(1),$(MEASURE_BUILD)/$(1)/netlist)
+	$(call measure_gates_closed,$(MEASURE_BUILD)/$(1)/netlist)
 endef
 
 # The netlist run over the whole full-load window takes about 50 minutes
@@ -347,6 +364,7 @@ $(MEASURE_IDLE_REPORTS) &: $(MEASURE_LAYOUT_FILES) $(MEASURE_RTL) $(MEASURE_POWE
 		$(MEASURE_DIR)/activity_table.py $(MEASURE_DIR)/idle_power.tcl $(MEASURE_SOURCES)
 	$(call measure_idle_rtl,idle,)
 	$(call measure_idle_power,idle,)
+	$(call measure_gates_closed,$(MEASURE_BUILD)/idle)
 
 MEASURE_VT_REPORT := $(MEASURE_BUILD)/vt/vt_mix.txt
 $(MEASURE_VT_REPORT): $(MEASURE_VT_INPUTS) $(MEASURE_DIR)/vt_mix.py $(MEASURE_SOURCES)
