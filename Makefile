@@ -62,7 +62,8 @@ early-gyrfalcon: gyrfalcon-place
 	signoff run signoff/gyrfalcon.toml --early $(BUILD)/gyrfalcon/place/place.def --out $(BUILD)/signoff/gyrfalcon.early
 
 # Whole sign-off, the bank first, then the top that takes its views
-# A release passes SIGNOFF_FLAGS="--release --record", which also writes the figures to runs/signoff.csv.
+# A recorded run passes SIGNOFF_FLAGS=--record, which writes its figures to runs/signoff.csv. A release passes
+# SIGNOFF_FLAGS=--release, which compares them with the last recorded run; the sign-off refuses the two together.
 SIGNOFF_FLAGS ?=
 signoff-bank: bank bank-views
 	signoff run signoff/bank.toml $(SIGNOFF_FLAGS)
