@@ -5,8 +5,15 @@ XBAR_SEEDS ?= 1 2 3
 XBAR_FILES ?= tests/xbar.f
 BANK_JOBS_SEEDS ?= 1 2
 BANK_JOBS_FILES ?= tests/bank_jobs.f
+TOP_GATES_FILES ?= tests/top_gates.f
+TOP_GATES_SEED ?= 1
 
-.PHONY: test-xbar test-bank-jobs test-bank-jobs-bad
+# Runs of the top gate bench, each with the closed run that every gate must reach in its stall: a few hundred
+# cycles under the stall of 1,500 cycles and the idle spell of 2,000
+TOP_GATES_RUNS ?= stalled_fill:1200 drained:1700
+TOP_GATES_DRAINED_CLOSED = $(patsubst drained:%,%,$(filter drained:%,$(TOP_GATES_RUNS)))
+
+.PHONY: test-xbar test-bank-jobs test-bank-jobs-bad test-top-gates test-top-gates-bad
 
 # Crossbar slot order and port 8 traffic, and a bank's response queue.  A run passes only when its log
 # ends with BENCH PASS.
@@ -44,3 +51,37 @@ test-bank-jobs-bad:
 	@printf '%s\n' rtl/gyrfalcon_pkg.sv tests/cases/bank_jobs_overrun.sv '-y rtl' '-y tb' '+libext+.sv' \
 	  tests/bank_jobs_tb.sv > $(UNIT_BUILD)/bank_jobs_bad.f
 	$(call bank_jobs,test-bank-jobs-bad,$(UNIT_BUILD)/bank_jobs_bad.f)
+
+# The top's clock gates with the gate checks bound: each run's plusargs go in a file list of its own.
+# $(1) target, $(2) file list, $(3) run, $(4) closed run
+top_gates_run = list=$(UNIT_BUILD)/$(1).$(3).f; log=$(UNIT_BUILD)/$(1).$(3).log; \
+  printf '%s\n' '-f $(2)' +test=$(3) +gate_closed_cycles=$(4) > $$list; \
+  $(call unit_bench,top_gates_tb,$$list,$(TOP_GATES_SEED),$$log)
+
+test-top-gates:
+	@mkdir -p $(UNIT_BUILD)
+	@for run in $(TOP_GATES_RUNS); do \
+	  test=$${run%%:*}; closed=$${run##*:}; \
+	  $(call top_gates_run,top_gates,$(TOP_GATES_FILES),$$test,$$closed) || \
+	    { tail -n 20 $$log; echo "test-top-gates: $$test failed, see $$log" >&2; exit 1; }; \
+	  if grep -q "BENCH FAIL\|BENCH ERROR" $$log || [ "$$(grep -v '^$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    tail -n 20 $$log; echo "test-top-gates: $$test failed, see $$log" >&2; exit 1; \
+	  fi; \
+	  echo "test-top-gates: $$test passed"; \
+	done
+
+# Must see the bench fail: crossbar stations whose main gate's enable is stuck at 1. The target passes only when
+# the drained run fails on that gate, both on the enable check and on the closed run.
+test-top-gates-bad:
+	@mkdir -p $(UNIT_BUILD)
+	@printf '%s\n' rtl/gyrfalcon_pkg.sv tests/cases/top_gate_open.sv '-y rtl' '-y tb' '+libext+.sv' \
+	  tests/gate_checks.sv tests/top_gates_tb.sv > $(UNIT_BUILD)/top_gates_bad.f
+	@$(call top_gates_run,top_gates_bad,$(UNIT_BUILD)/top_gates_bad.f,drained,$(TOP_GATES_DRAINED_CLOSED)); \
+	if grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+	   && grep -q "main gate enable at 1 with no word offered or waiting" $$log \
+	   && grep -q "clock gate .*u_main_gate: longest closed run" $$log; then \
+	  echo "test-top-gates-bad: the drained run failed on the stuck main gate enable"; \
+	else \
+	  tail -n 20 $$log; \
+	  echo "test-top-gates-bad: the drained run did not fail on the stuck enable, see $$log" >&2; exit 1; \
+	fi

@@ -1,0 +1,90 @@
+// Bad input of the top gate bench: gated_relay_station with its main gate's enable stuck at 1
+module gated_relay_station #(
+  parameter int WIDTH = 70
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_stop,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_stop
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             aux_valid;
+  logic [WIDTH-1:0] aux_data;
+  logic             accept;
+  logic             leave;
+  logic             advance;
+  logic             main_next;
+  logic             aux_next;
+  logic             main_enable;
+  logic             main_clk;
+  logic             aux_clk;
+
+  assign accept = in_valid && !in_stop;
+  assign leave = main_valid && !out_stop;
+  assign advance = leave || !main_valid;
+
+  // Occupancy after the edge
+  assign main_next = advance ? (aux_valid || accept) : 1'b1;
+  assign aux_next = aux_valid ? (!advance || accept) : (accept && !advance);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      main_valid <= 1'b0;
+      aux_valid <= 1'b0;
+    end else begin
+      main_valid <= main_next;
+      aux_valid <= aux_next;
+    end
+  end
+
+  // Data clock gates
+  assign main_enable = 1'b1;
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_enable),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  clock_gate u_aux_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (aux_clk)
+  );
+
+  // Main register
+  always_ff @(posedge main_clk) begin
+    if (advance) begin
+      main_data <= aux_valid ? aux_data : in_data;
+    end
+  end
+
+  // Auxiliary register takes the word that finds the main register busy
+  always_ff @(posedge aux_clk) begin
+    if (accept && (aux_valid || !advance)) begin
+      aux_data <= in_data;
+    end
+  end
+
+  // Registered stop, set in reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_stop <= 1'b1;
+    end else begin
+      in_stop <= main_next && aux_next;
+    end
+  end
+
+  assign out_valid = main_valid;
+  assign out_data = main_data;
+
+endmodule
