@@ -108,6 +108,21 @@ module egress
     end
   end
 
+  // Place gate check
+  // A place gate that opens on a word still waiting for its beat would lose that word
+  always_ff @(posedge clk) begin : place_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert ($onehot0(place_enable) && (word_valid || place_enable == '0))
+      else $error("place gates open with no rebuild word or more than one place");
+      assert ((place_enable & present) == '0)
+      else $error("place gate open on a word not yet sent");
+    end
+  end
+
   // Output station
   // pred_ data comes straight from the station's main register. A beat leaves only while the core is out of
   // reset, as pred_valid falls with the reset synchronizer. The station's gates open on beat_ready and its own

@@ -77,6 +77,18 @@ module gated_relay_station #(
     end
   end
 
+  // Main gate check
+  always_ff @(posedge clk) begin : main_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (main_enable || !(advance && main_next))
+      else $error("station word loaded while the main gate is closed");
+    end
+  end
+
   // Registered stop, set in reset
   always_ff @(posedge clk) begin
     if (!reset_n) begin

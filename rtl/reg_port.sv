@@ -229,4 +229,16 @@ module reg_port (
     end
   end
 
+  // Access gate check
+  always_ff @(posedge clk) begin : access_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (access_enable || !(core_state == CORE_IDLE && request_seen && !core_reset_flag))
+      else $error("access registers loaded while the access gate is closed");
+    end
+  end
+
 endmodule

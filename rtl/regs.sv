@@ -197,6 +197,23 @@ module regs
     end
   end
 
+  // Register gate check
+  // A closed saturation gate must find the bank count clear, or the count would miss it
+  always_ff @(posedge clk) begin : register_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (access_enable || !(write_now || read_now))
+      else $error("register access carried out while the access gate is closed");
+      assert (saturation_enable || !(write_now && access_address == ADDRESS_SATURATIONS))
+      else $error("saturation count cleared while the saturation gate is closed");
+      assert (saturation_enable || bank_saturations_seen == '0)
+      else $error("bank saturations pending while the saturation gate is closed");
+    end
+  end
+
   // Error flags
   // A framing error in the cycle of a clearing write stays set.
   always_ff @(posedge clk) begin

@@ -392,6 +392,23 @@ module sequencer
     end
   end
 
+  // Command word gate check
+  always_ff @(posedge clk) begin : command_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (broadcast_enable || !(start_last_pass || start_rebuild || start_transform))
+      else $error("broadcast word loaded while the broadcast gate is closed");
+      assert (path_enable || !(start_paths || send_state == SEND_PATH_LOAD))
+      else $error("path words loaded while the path gate is closed");
+      assert (!(broadcast_enable && buffer_state[0] != BUFFER_FULL && buffer_state[1] != BUFFER_FULL
+                && rebuild_state != REBUILD_READY && lane_job != LANES_WAIT_LAST))
+      else $error("broadcast gate open with no broadcast due");
+    end
+  end
+
   // Transform length
   always_ff @(posedge clk) begin
     if (!reset_n) begin
