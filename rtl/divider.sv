@@ -91,4 +91,16 @@ module divider #(
     end
   end
 
+  // Clock gate enables
+  always_ff @(posedge clk) begin : clock_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!(reset_seen && last && !u_step_gate.enable))
+      else $error("tag loaded with the divider step gate closed");
+    end
+  end
+
 endmodule

@@ -91,4 +91,18 @@ module path_table (
   assign path_amplitude_i = index_in_page ? selected.amplitude_i : 18'd0;
   assign path_amplitude_q = index_in_page ? selected.amplitude_q : 18'd0;
 
+  // Clock gate enables
+  always_ff @(posedge clk) begin : clock_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!(reset_seen && write_enable && !u_working_gate.enable))
+      else $error("path entry written with the working page gate closed");
+      assert (!(reset_seen && freeze && !u_frozen_gate.enable))
+      else $error("page frozen with the frozen page gate closed");
+    end
+  end
+
 endmodule

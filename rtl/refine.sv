@@ -495,4 +495,56 @@ module refine
     .frozen_page        (frozen_page)
   );
 
+  // Clock gate enables
+  // Every check reads the enable at the gate's pin, by hierarchical name. Idle means no extraction, no start and
+  // no word at the port. The extraction and report gates are left out of the idle checks, as they open only with
+  // start and with a response. Synthesis drops the check and its flags.
+  always_ff @(posedge clk) begin : clock_gate_check
+    static logic reset_seen = 1'b0;
+    static logic idle;
+
+    idle = reset_seen && !busy && !start && !response_valid;
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!(reset_seen && (|response_hit || cancel_valid) && !u_sample_gate.enable))
+      else $error("sample store loaded with the sample gate closed");
+      assert (!(reset_seen && pick && !u_neighbour_gate.enable))
+      else $error("neighbour coordinates loaded with the neighbour gate closed");
+      assert (!(reset_seen && (pick || read_load || address_load || data_load || report_load) && !u_word_gate.enable))
+      else $error("request word loaded with the word gate closed");
+
+      assert (!(idle && u_neighbour_gate.enable))
+      else $error("neighbour gate open while idle");
+      assert (!(idle && u_sample_gate.enable))
+      else $error("sample gate open while idle");
+      assert (!(idle && u_word_gate.enable))
+      else $error("word gate open while idle");
+      assert (!(idle && u_path_table.u_working_gate.enable))
+      else $error("working page gate open while idle");
+      assert (!(idle && u_path_table.u_frozen_gate.enable))
+      else $error("frozen page gate open while idle");
+      assert (!(idle && u_datapath.u_sequence_gate.enable))
+      else $error("sequence gate open while idle");
+      assert (!(idle && u_datapath.u_issue_gate.enable))
+      else $error("issue gate open while idle");
+      assert (!(idle && u_datapath.u_row_gate.enable))
+      else $error("row gate open while idle");
+      assert (!(idle && u_datapath.u_result_gate.enable))
+      else $error("result gate open while idle");
+      assert (!(idle && u_datapath.u_third_gate.enable))
+      else $error("third term gate open while idle");
+      assert (!(idle && u_datapath.u_estimator.u_first_gate.enable))
+      else $error("estimator first stage gate open while idle");
+      assert (!(idle && u_datapath.u_estimator.u_second_gate.enable))
+      else $error("estimator second stage gate open while idle");
+      assert (!(idle && u_datapath.u_estimator.u_third_gate.enable))
+      else $error("estimator third stage gate open while idle");
+      assert (!(idle && u_datapath.u_estimator.u_offset_gate.enable))
+      else $error("offset gate open while idle");
+      assert (!(idle && u_datapath.u_estimator.u_divider.u_step_gate.enable))
+      else $error("divider step gate open while idle");
+    end
+  end
+
 endmodule

@@ -720,4 +720,24 @@ module refine_datapath (
     end
   end
 
+  // Clock gate enables
+  // The alpha registers load in the cycle after alpha lands, so the sequence gate must be open then.
+  always_ff @(posedge clk) begin : clock_gate_check
+    static logic reset_seen = 1'b0;
+    static logic alpha_landed;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+      alpha_landed <= 1'b0;
+    end else begin
+      assert (!(reset_seen && issue && !u_issue_gate.enable))
+      else $error("product issued with the issue gate closed");
+      assert (!(reset_seen && alpha_landed && !u_sequence_gate.enable))
+      else $error("alpha loaded with the sequence gate closed");
+      assert (!(reset_seen && advance && next_control.multiply && !u_sequence_gate.enable))
+      else $error("table entry loaded with the sequence gate closed");
+      alpha_landed <= landing && landing_destination == D_ALPHA;
+    end
+  end
+
 endmodule

@@ -209,4 +209,16 @@ module refine_estimator (
     end
   end
 
+  // Clock gate enables
+  always_ff @(posedge clk) begin : clock_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      assert (!(reset_seen && first && !u_first_gate.enable))
+      else $error("first stage loaded with the first stage gate closed");
+    end
+  end
+
 endmodule
