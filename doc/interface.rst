@@ -101,7 +101,8 @@ A grid therefore takes at least 4,099 cycles at the input. Clearing ``CONTROL.en
 next grid boundary.
 
 A prediction is 512 beats in the same order over antennas and subbands, for the target slot. ``pred_last``
-marks beat 511. Predictions leave in the order in which their grids arrived. ``pred_valid`` may drop between
+marks beat 511 and is 0 whenever ``pred_valid`` is 0. ``pred_data`` is undefined while ``pred_valid`` is 0.
+Predictions leave in the order in which their grids arrived. ``pred_valid`` may drop between
 beats, and ``pred_ready`` may stay low for any time without loss.
 
 A grid whose ``srs_last`` is not on its beat 4,095 is discarded and sets ``ERROR.framing``. If ``srs_last`` comes

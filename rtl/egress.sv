@@ -145,7 +145,9 @@ module egress
   );
 
   assign pred_valid = output_valid && port_enable;
-  assign pred_last = output_last;
+  // The station's data registers load only with a beat, so after reset they hold no known value until the first
+  // one. pred_last is therefore qualified, so that it is 0 whenever pred_valid is.
+  assign pred_last = output_last && pred_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

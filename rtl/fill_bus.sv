@@ -37,37 +37,27 @@ module fill_bus (
     end
   end
 
-  // Column word
-  // A column's word is clocked only together with a valid. The banks look at a word only with its valid, so a
-  // column that keeps an old word behind a cleared valid loses nothing.
-  for (genvar column = 0; column < 4; column++) begin : g_column
-    logic         column_enable;
-    logic         column_clk;
-    logic [2:0]   bank;
-    logic         buffer;
-    logic [8:0]   address;
-    logic [127:0] data;
+  // Column words
+  // All four columns share one gate, which runs while a valid goes into any column, so that the word moving from
+  // one column to the next stays on one clock branch. The banks look at a word only with its valid, so a column
+  // that keeps an old word, or takes one behind a cleared valid, loses nothing.
+  logic column_enable;
+  logic column_clk;
 
-    assign column_enable = word_valid[column];
+  assign column_enable = |word_valid;
 
-    clock_gate u_column_gate (
-      .clk         (clk),
-      .enable      (column_enable),
-      .test_enable (scan_en),
-      .gated_clk   (column_clk)
-    );
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_enable),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
 
-    always_ff @(posedge column_clk) begin
-      bank <= word_bank[column];
-      buffer <= word_buffer[column];
-      address <= word_address[column];
-      data <= word_data[column];
-    end
-
-    assign column_bank[column] = bank;
-    assign column_buffer[column] = buffer;
-    assign column_address[column] = address;
-    assign column_data[column] = data;
+  always_ff @(posedge column_clk) begin
+    column_bank <= word_bank;
+    column_buffer <= word_buffer;
+    column_address <= word_address;
+    column_data <= word_data;
   end
 
 endmodule

@@ -205,8 +205,7 @@ module relay_gate_checks (
   input logic accept,
   input logic advance,
   input logic main_next,
-  input logic main_enable,
-  input logic aux_enable
+  input logic main_enable
 );
 
   string path;
@@ -220,15 +219,12 @@ module relay_gate_checks (
           && main_enable !== 1'b1)
         gate_checks_pkg::fail($sformatf("%s: the main register loads a word with its gate enable at %b", path,
                                         main_enable));
-      if (accept === 1'b1 && (aux_valid === 1'b1 || advance === 1'b0) && aux_enable !== 1'b1)
+      if (accept === 1'b1 && (aux_valid === 1'b1 || advance === 1'b0) && main_enable !== 1'b1)
         gate_checks_pkg::fail($sformatf("%s: the auxiliary register loads a word with its gate enable at %b",
-                                        path, aux_enable));
+                                        path, main_enable));
       if (main_enable !== 1'b0 && in_valid !== 1'b1 && aux_valid !== 1'b1)
-        gate_checks_pkg::fail($sformatf("%s: main gate enable at %b with no word offered or waiting", path,
+        gate_checks_pkg::fail($sformatf("%s: data gate enable at %b with no word offered or waiting", path,
                                         main_enable));
-      if (aux_enable !== 1'b0 && accept !== 1'b1)
-        gate_checks_pkg::fail($sformatf("%s: auxiliary gate enable at %b with no word accepted", path,
-                                        aux_enable));
     end
   end
 
@@ -252,10 +248,8 @@ bind gated_relay_station relay_gate_checks u_gate_checks (
   .accept      (accept),
   .advance     (advance),
   .main_next   (main_next),
-  .main_enable (main_enable),
-  .aux_enable  (accept)
+  .main_enable (data_enable)
 );
 
-// Unit gate checks
-// The modules for the gates of the refine engine, egress, ingest, fill bus, sequencer and registers (instances
-// u_<group>_gate) go below this line, each with its bind, in the style of relay_gate_checks.
+// The enables of the units' own gates are checked by assertions in the RTL, which run in the design's bench too,
+// since the sign-off does not let that bench bind a module into the design.

@@ -70,7 +70,7 @@ test-top-gates:
 	  echo "test-top-gates: $$test passed"; \
 	done
 
-# Must see the bench fail: crossbar stations whose main gate's enable is stuck at 1. The target passes only when
+# Must see the bench fail: crossbar stations whose data gate's enable is stuck at 1. The target passes only when
 # the drained run fails on that gate, both on the enable check and on the closed run.
 test-top-gates-bad:
 	@mkdir -p $(UNIT_BUILD)
@@ -78,9 +78,9 @@ test-top-gates-bad:
 	  tests/gate_checks.sv tests/top_gates_tb.sv > $(UNIT_BUILD)/top_gates_bad.f
 	@$(call top_gates_run,top_gates_bad,$(UNIT_BUILD)/top_gates_bad.f,drained,$(TOP_GATES_DRAINED_CLOSED)); \
 	if grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
-	   && grep -q "main gate enable at 1 with no word offered or waiting" $$log \
-	   && grep -q "clock gate .*u_main_gate: longest closed run" $$log; then \
-	  echo "test-top-gates-bad: the drained run failed on the stuck main gate enable"; \
+	   && grep -q "data gate enable at 1 with no word offered or waiting" $$log \
+	   && grep -q "clock gate .*u_data_gate: longest closed run" $$log; then \
+	  echo "test-top-gates-bad: the drained run failed on the stuck data gate enable"; \
 	else \
 	  tail -n 20 $$log; \
 	  echo "test-top-gates-bad: the drained run did not fail on the stuck enable, see $$log" >&2; exit 1; \

@@ -1,4 +1,4 @@
-// Bad input of the top gate bench: gated_relay_station with its main gate's enable stuck at 1
+// Bad input of the top gate bench: gated_relay_station with its data gate's enable stuck at 1
 module gated_relay_station #(
   parameter int WIDTH = 70
 ) (
@@ -22,9 +22,8 @@ module gated_relay_station #(
   logic             advance;
   logic             main_next;
   logic             aux_next;
-  logic             main_enable;
-  logic             main_clk;
-  logic             aux_clk;
+  logic             data_enable;
+  logic             data_clk;
 
   assign accept = in_valid && !in_stop;
   assign leave = main_valid && !out_stop;
@@ -44,34 +43,39 @@ module gated_relay_station #(
     end
   end
 
-  // Data clock gates
-  assign main_enable = 1'b1;
+  // Data clock gate
+  assign data_enable = 1'b1;
 
-  clock_gate u_main_gate (
+  clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (main_enable),
+    .enable      (data_enable),
     .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  clock_gate u_aux_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (aux_clk)
+    .gated_clk   (data_clk)
   );
 
   // Main register
-  always_ff @(posedge main_clk) begin
+  always_ff @(posedge data_clk) begin
     if (advance) begin
       main_data <= aux_valid ? aux_data : in_data;
     end
   end
 
   // Auxiliary register takes the word that finds the main register busy
-  always_ff @(posedge aux_clk) begin
+  always_ff @(posedge data_clk) begin
     if (accept && (aux_valid || !advance)) begin
       aux_data <= in_data;
+    end
+  end
+
+  // Data gate check
+  always_ff @(posedge clk) begin : data_gate_check
+    static logic reset_seen = 1'b0;
+
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (data_enable || !(advance && main_next))
+      else $error("station word loaded while the data gate is closed");
     end
   end
 
