@@ -89,23 +89,46 @@ proc scan_stitch {} {
         set band [expr {round($::scan_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
         for {set chain 0} {$chain < $count} {incr chain} {
             set members [lrange $by_x [expr {$chain * $slice}] [expr {($chain + 1) * $slice - 1}]]
-            set bands {}
-            foreach item $members {
-                dict lappend bands [expr {[lindex $item 2] / $band}] $item
-            }
             set order {}
-            set eastward 1
-            foreach row [lsort -integer [dict keys $bands]] {
-                set items [lsort -integer -index 1 [dict get $bands $row]]
-                if {!$eastward} { set items [lreverse $items] }
-                lappend order {*}[lmap item $items { lindex $item 0 }]
-                set eastward [expr {!$eastward}]
+            if {$::scan_by_branch} {
+                # Where gates split the clock, each branch's flops are walked in a run of their own, from the
+                # southmost branch up, because a link between two branches has little clock path in common and
+                # would need hold buffers.
+                set branches {}
+                foreach item $members {
+                    dict lappend branches [[[lindex $item 0] findITerm CLK] getNet] $item
+                }
+                set runs [lmap {net items} $branches {
+                    list [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / [llength $items]}] $items
+                }]
+                foreach run [lsort -real -index 0 $runs] {
+                    lappend order {*}[scan_walk [lindex $run 1] $band]
+                }
+            } else {
+                set order [scan_walk $members $band]
             }
             set order [scan_chain_end $order $owner]
             scan_connect [lindex $ports $chain] $order
             puts "scan: chain [lindex $ports $chain] $clock [llength $order] flops"
         }
     }
+}
+
+# Flops of a chain in bands of the given height from south to north, east and west by turns
+proc scan_walk {members band} {
+    set bands {}
+    foreach item $members {
+        dict lappend bands [expr {[lindex $item 2] / $band}] $item
+    }
+    set order {}
+    set eastward 1
+    foreach row [lsort -integer [dict keys $bands]] {
+        set items [lsort -integer -index 1 [dict get $bands $row]]
+        if {!$eastward} { set items [lreverse $items] }
+        lappend order {*}[lmap item $items { lindex $item 0 }]
+        set eastward [expr {!$eastward}]
+    }
+    return $order
 }
 
 # A chain must not end on the first stage of a synchronizer: a flop whose data comes straight from a flop of

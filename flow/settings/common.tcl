@@ -63,6 +63,7 @@ foreach flavor $flavors {
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chain_length 2000
 set scan_band 5.4
+set scan_by_branch 0
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L

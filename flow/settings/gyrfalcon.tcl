@@ -79,3 +79,8 @@ set route_setup_margin 10
 set hold_margin 3
 set input_hold_margin 15
 set area_per_period 10
+
+# Scan
+# The top's clock gates split its registers into many branches, so chains walk each branch's flops in a run of
+# their own.
+set scan_by_branch 1
