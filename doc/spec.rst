@@ -536,39 +536,41 @@ logic at most, because a gate's clock arrives ahead of its registers' clock. No 
      - Enable
      - Registers behind the gates
    * - crossbar
-     - two in each of the 18 stations (36)
-     - main register: a word offered or waiting in the auxiliary register (``in_valid || aux_valid``);
-       auxiliary register: a word accepted
-     - station data, 2,602 flops
+     - one in each of the 18 stations
+     - a word offered or waiting in the auxiliary register (``in_valid || aux_valid``), for the main and the
+       auxiliary register together
+     - station data, 2,602 of 2,808 flops
    * - refine engine
      - 17
      - a peak report arriving (report keys), a word at port 8 or a cancelled sample (27 samples), the run state
        (request word), the schedule's entry step (working page), all reports fresh (frozen page, neighbour bins),
        the multiply, landing and estimator stages, a division running
-     - 5,098 of 5,261 flops
+     - 5,070 of 5,233 flops
    * - egress
-     - 34
+     - 33
      - a rebuild word for place k (one gate per place); the output station as in the crossbar
-     - reorder buffer 2,048 and station data 258 flops
+     - reorder buffer 2,048 and station data 258, 2,306 of 2,379 flops
    * - fill bus and ingest
-     - 5
-     - the valid that goes with the word into each column, and a counted beat that is not dropped
-     - column words 564 and fill word 141 flops
+     - 2
+     - a valid going into any of the four columns, and a counted beat that is not dropped
+     - column words 564 of 568 and fill word 141 of 292 flops
    * - sequencer
      - 3
      - a command about to be built, the path-sending phase, and the counter events (end of a transform, a grid
        done, a prediction done, reset)
-     - command word, held path entry and the three status counters, 233 flops
+     - command word, held path entry and the three status counters, 233 of 299 flops
    * - registers and register port
      - 3
      - a register access or reset; a status word, a saturation or an access; the synchronized request with the
        core side idle
-     - read data, configuration and saturation counts, access word, 163 flops
+     - read data, configuration and saturation counts, access word, 163 of 264 flops
 
 The unit gated least is the ingest. Its beat register (129 flops) loads every cycle, because putting
 ``srs_valid`` on its enable would put a port onto a gate's enable. The ``reg_clk`` side of the register port and
-every synchronizer stay ungated. In all, 11,107 of the top's 11,872 flops sit behind 98 gates, and in idle every
-one of these gates is closed.
+every synchronizer stay ungated. In all, 11,079 of the top's 11,860 flops sit behind 76 gates in the synthesized
+netlist, and in idle every one of these gates is closed. Registers that pass a word straight from one to the next
+share a gate where they can (a station's two registers, the four fill bus columns), so that the link between them
+stays on one clock branch.
 
 No word waits for a gate. A gate opens at the edge after its enable rises, and the enable is high in the cycle in
 which the word stands at the register's input, so the register takes the word at the same edge as it did without

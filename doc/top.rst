@@ -54,7 +54,8 @@ next grid overwrites them.
 
 The fill bus runs west to east through four column registers. Bank p reads column p mod 4, so a beat reaches
 banks 0 and 4 one cycle after the ingest's output register and banks 3 and 7 four cycles after it. The bus has
-no back-pressure, and the word moves without an enable.
+no back-pressure. Each column's word register sits behind a clock gate that opens with the valid going into the
+column, so a column keeps its last word while no beat passes, and a bank reads a word only with its valid.
 
 ``srs_ready`` is a register, gated by the asynchronously asserted output of a core reset synchronizer. It
 stays high while a grid is open on the input side, that is from its first beat up to the next ``srs_last``,

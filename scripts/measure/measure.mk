@@ -46,7 +46,8 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
-	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad
+	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
+	measure-idle-top-bad measure-idle-gate-top-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan
 
@@ -175,6 +176,11 @@ measure-idle-bad:
 	$(call measure_idle_power,idle_bad,)
 	$(call measure_gates_closed,$(MEASURE_BUILD)/idle_bad)
 
+measure-idle-top-bad:
+	$(call measure_idle_rtl,idle_top_bad,$(MEASURE_CASES)/working_gate_open.sv)
+	$(call measure_idle_power,idle_top_bad,)
+	$(call measure_gates_closed,$(MEASURE_BUILD)/idle_top_bad)
+
 # Idle power from the netlists' own activity
 # The same bench drives the final netlists and records every pin from the first cycle of a window on, since
 # recording is slow. Each window takes two runs that start recording at its first cycle, one ending there and one
@@ -234,13 +240,16 @@ define measure_idle_gate
 endef
 
 # The netlist run over the whole full-load window takes about 50 minutes
-measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad: MEASURE_TIMEOUT = 10800
+measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad measure-idle-gate-top-bad: MEASURE_TIMEOUT = 10800
 
 measure-idle-gate: $(MEASURE_CELLS)
 	$(call measure_idle_gate,idle_gate,,)
 
 measure-idle-gate-bad: $(MEASURE_CELLS)
 	$(call measure_idle_gate,idle_gate_bad,,$(MEASURE_CASES)/bank_root_gate_open.v)
+
+measure-idle-gate-top-bad: $(MEASURE_CELLS)
+	$(call measure_idle_gate,idle_gate_top_bad,,$(MEASURE_CASES)/working_gate_open.v)
 
 measure-idle-edges-bad: $(MEASURE_CELLS)
 	$(call measure_idle_gate,idle_edges_bad,$(MEASURE_CASES)/latency_slow_station.sv,)
