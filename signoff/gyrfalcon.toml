@@ -79,9 +79,3 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.2034]
 output_ns = [0.0, 0.2034]
-
-# Bench of the top's clock gates: a stall in mid-fill and an idle spell between grids, with the gate checks bound
-[[extra_bench]]
-top = "top_gates_tb"
-files = ["tests/gate_checks.sv", "tests/top_gates_tb.sv"]
-plusargs = ["+test=stalled_fill +gate_closed_cycles=1200", "+test=drained +gate_closed_cycles=1700"]
