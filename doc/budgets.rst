@@ -95,9 +95,17 @@ Clock
 The bank's ``clk`` pin reaches its port registers through the ungated branch, and its other registers through
 the root gate, all on one balanced tree. The insertion delay is part of the bank's timing model at each corner,
 as the model's clock tree path, and the bank's views also give the mean latency of its port registers at each
-corner. The top's clock stage drives the bank pins on an H along the spine and puts a delay ahead of the tree
-of its own registers, so that these lie level with the bank's port registers, and it prints how far they lie
-behind them. The flat timing run reads the same figures from the bank's own parasitics.
+corner. The top's clock stage drives the bank pins on an H along the spine and puts a delay ahead of the tap of
+its own registers, so that these lie level with the bank's port registers, and it prints how far they lie
+behind them. Below the tap the top's clock gates and the buffer of its free registers each have a tree, and delay
+buffers line these branches up with each other, so the budgets below hold for gated and free registers alike.
+The flat timing run reads the same figures from the bank's own parasitics.
+
+On the finished top of run M18 with extracted wires, the bank clock pins see the clock 228.6 ps after the
+``clk`` port at SS and 142.5 ps at FF. The top's 11,079 gated registers see it at 514.8 ps and 305.4 ps on
+average, and its 691 free registers at 504.3 ps and 296.3 ps, so the gated registers lie 10.5 ps behind the free
+ones at SS and 9.1 ps at FF. At the clock tree stage, with estimated wires, the stage put them 4.2 ps behind at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +122,7 @@ behind them. The flat timing run reads the same figures from the bank's own para
 
 The figures are those of the layout run M7. The top's tree sets its registers 15 ps behind the banks' port
 registers at SS. They come out 8 ps ahead at FF, because the top's delay buffers slow down more from FF to SS
-than the bank's tree, which holds gates and longer wires. Every top register is on that one tree, not only those
-at the bank pins. Lining up only the stations and leaving the rest of the top about 250 ps earlier fails on the
+than the bank's tree, which holds gates and longer wires. Every top register hangs below that one tap, not only
+those at the bank pins. Lining up only the stations and leaving the rest of the top about 250 ps earlier fails on the
 paths from the stations into port 8's capture station and the refine engine, which have 35 to 65 ps of slack
 with ideal clocks. The run records of the top's clock structure give the trials.

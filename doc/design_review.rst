@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. Each finding below comes with the case that fails, the fix that went into the
 plan or the specification, and the test or run that covers it. Findings R1 to R9 come from the first review.
 C1 to C4 come from a second reading of the plan against the requirements. C5 to C15 come from a review of the
-design as changed since, and C16 records the change that put a register at every SRAM input.
+design as changed since, and C16 records the change that put a register at every SRAM input. C17 to C21 come
+from a review of the clock gates added to the top after release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,35 @@ design as changed since, and C16 records the change that put a register at every
      - A register beside each SRAM drives every SRAM input, the lane output register goes so that a pass still
        writes 12 cycles after its read, and the wire stations go. The bank read latency is seven cycles.
      - ``measure-latency``, bank layout runs
+   * - C17
+     - In release 1.0 the top's 11,859 registers had no clock gate. With the stream stalled they and their tree
+       drew 31.7 of the 39.3 mW of idle power, 18.8% of full load on recorded activity against the limit of 15%.
+     - high
+     - 76 gates at the top on the data registers of every unit, with enables from valid, busy and phase signals
+       (specification, Clock gating at the top).
+     - ``measure-idle``, ``measure-idle-gate``, top gate bench
+   * - C18
+     - A gate that never closes changes the idle ratio too little to fail it: the refine engine's working page
+       gate held open gave 4.1% against 3.3%.
+     - medium
+     - The idle measurements fail unless every gate's output stays still through both idle windows.
+     - ``measure-idle-top-bad``, ``measure-idle-gate-top-bad``
+   * - C19
+     - The tree builder balances each gated branch on its own, which left the gated registers about 100 ps behind
+       the free ones.
+     - high
+     - The free registers hang behind a buffer of their own, and delay buffers go ahead of each early branch.
+     - top layout runs, sign-off at both corners
+   * - C20
+     - A register that passes its word straight to one on another gate's branch, or a scan link between two
+       branches, shares little clock path with it and needed hold buffers: 11,457 at the top's clock stage.
+     - medium
+     - A station's two registers and the fill bus columns share one gate, and the top's chains walk each
+       branch in a run of its own, which left 3,800.
+     - top layout run M18
+   * - C21
+     - With its station's data registers gated, ``pred_last`` held no known value after reset until the first
+       beat.
+     - medium
+     - ``pred_last`` is 0 whenever ``pred_valid`` is 0, as the interface now states.
+     - ``measure-xcheck``

@@ -194,10 +194,34 @@ Clock
 
 ``clk`` enters at the north edge above the centre channel, between bank columns 1 and 2. A trunk of buffers runs
 down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and a
-chain of delay buffers feeds one tree for all of the top's registers. The chain lines the top's registers up with
-the banks' port registers, and at M17's clock tree stage they lay 4.1 ps behind them at SS and 16.6 ps ahead at
-FF. ``reg_clk`` enters beside ``clk`` and has a small tree of its own. It is asynchronous to ``clk`` and needs no
-balance with it.
+chain of delay buffers feeds the tap of the top's own registers. The tap drives the top's 76 clock gates and one
+buffer for its 691 free registers, each with a tree of its own, and delay buffers ahead of the early branches
+line the branches up with each other. The chain lines the top's registers up with the banks' port registers, and
+at M18's clock tree stage they lay 12.1 ps behind them at SS and 13.0 ps ahead at FF. ``reg_clk`` enters beside
+``clk`` and has a small tree of its own. It is asynchronous to ``clk`` and needs no balance with it.
+
+The bank clock pins and the free branch are never gated, so a bank sees its clock whatever the top's gates do.
+On the finished top of M18 with its extracted wires, the clock arrives as below. Only the top's own gates and the
+registers behind them depend on the gating, and they lie 10.5 ps behind the free registers at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival from the ``clk`` port (spread)
+     - SS
+     - FF
+   * - the eight bank clock pins
+     - 228.6 ps (227.9 to 229.0)
+     - 142.5 ps (142.1 to 143.0)
+   * - the top's clock gates
+     - 426.9 ps (305.0 to 485.8)
+     - 255.3 ps (184.3 to 284.5)
+   * - the top's 11,079 gated registers
+     - 514.8 ps (498.1 to 537.9)
+     - 305.4 ps (295.9 to 317.8)
+   * - the top's 691 free registers
+     - 504.3 ps (496.9 to 511.8)
+     - 296.3 ps (291.1 to 302.9)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
 mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the macro's

@@ -33,9 +33,11 @@ Levels and units
 
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
-a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops and the top 48,464, SRAMs and
-banks aside, so the chip holds 387,704 before layout. Buffers, the clock tree and repair bring the finished bank
-to 48,682 cells and the top to 57,511 (run M17). Most of the difference lies in registers, which the table counts by unit.
+a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
+top (run M18) gives the top 46,610, SRAMs and banks aside, so the chip holds 385,850 before layout. Buffers, the
+clock tree and repair bring the finished bank to 48,682 cells and the top to 61,492 (run M18), of which 6,377
+are hold buffers and 356 the delay buffers that balance the top's clock branches. Most of the difference lies in
+registers, which the table counts by unit.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +48,9 @@ to 48,682 cells and the top to 57,511 (run M17). Most of the difference lies in 
      - peak search 4,015 (the power keys of the running maxima), path store 1,120, ``bank_ctrl`` 813, SRAM
        input and output registers 736, two lanes 1,194, rebuild phase 536, rebuild 180, link 286, fill port 140,
        access port 125, pass control 63
-   * - top (11,859)
+   * - top (11,860)
      - refine 5,233, crossbar stations 2,808, egress 2,379, fill bus 568, sequencer 299, ingest 292, register
-       port and registers 264, reset logic 14, others 2
+       port and registers 265, reset logic 14, others 2
 
 Data flow
 ---------

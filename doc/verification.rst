@@ -337,6 +337,50 @@ the queue, so the bank ran three rebuilds (384 words, five status words and repo
 next word at cycle 1,659, before the first status word. The same fault in a copy of the RTL with its assertion
 raises the assertion's error at the fourth command in both simulators.
 
+Top clock gates
+~~~~~~~~~~~~~~~
+
+The top's clock gates change nothing at the ports when they work, so they are checked inside the design. Each
+unit that has gates carries assertions on their enables in its RTL, in the style of the bank's job queue check,
+and these run in every RTL run of the design's own bench (the sign-off's mutant runs leave assertions out). A load of a register behind a gate must fall inside the
+gate's enable, wherever the enable is a wider expression than the load, and with the refine engine idle its 15
+gates must be closed. The sequencer's broadcast gate and the egress's place gates have the same kind of idle
+check. Each assertion was seen to fail on a copy of the RTL with one enable narrowed or widened. The design's
+bench cannot bind a module into the design, since the sign-off counts a ``bind`` in its files as reaching inside
+it, which is why these checks live in the RTL.
+
+``top_gates_tb`` (tests/top_gates_tb.sv, sources in tests/top_gates.f) is an extra bench of the top with the
+case ``single``. tests/gate_checks.sv binds a monitor to every ``clock_gate``, top and bank, and a check of the
+enable to every ``gated_relay_station``. The monitor checks that a gate passes every clock edge while its test
+enable is 1 and never a pulse while ``clk`` is low, and it counts the longest run of closed cycles inside the
+bench's stall. ``make test-top-gates`` runs both tests in the four-state simulator as a CI step. The bench is not
+an extra bench of the top's sign-off, because the sign-off's mutant runs read the RTL flattened, where the bound
+monitors find no ``clock_gate`` to attach to and the bench fails with no mutant on. So the bench catches no
+mutant in the sign-off's draw, and mutants there are judged by the design's own bench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it does and checks
+   * - ``stalled_fill``
+     - 2,048 beats, a stall of 1,500 cycles with nothing else in flight, then the rest of the grid.
+       ``srs_ready`` stays high and the first beat after the stall is taken in the cycle it is offered. Every
+       gate must stay closed for at least 1,200 cycles of the stall, and the prediction and the counters must
+       match the case.
+   * - ``drained``
+     - A grid to its last prediction beat, 2,000 idle cycles, then the same grid again. Every gate must stay
+       closed for at least 1,700 cycles of the idle stretch. The first beat after it is taken at once, a
+       register read takes the same number of ``reg_clk`` edges as one before the stretch, and the second
+       grid's first prediction beat comes as many cycles after its first beat as the first grid's did (11,952
+       for this case).
+
+Every one of the 372 gates (296 in the banks, 76 at the top) closed in both stalls, for at least 1,493 of the
+1,500 stalled cycles and 1,995 of the 2,000 idle ones. ``make test-top-gates-bad`` runs the drained test with
+tests/cases/top_gate_open.sv, a station whose gate enable is stuck at 1, and passes only when the bench fails
+on that gate's enable check and on its closed run. Both tests take about 6 s in the four-state simulator.
+
 Mutants out of reach
 --------------------
 

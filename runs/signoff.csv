@@ -16,7 +16,7 @@ bank,excepted_endpoints,0
 bank,exceptions,2
 bank,hold_slack_ns,0.001945
 bank,period_ns,0.678168
-bank,power_mw,72.2449
+bank,power_mw,72.1175
 bank,setup_slack_ns,0.02466
 bank,synth_cells,42405
 bank,timed_endpoints,38080
@@ -31,16 +31,16 @@ gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
 gyrfalcon,bench_workload_end_ns,29929
 gyrfalcon,bench_workload_start_ns,576
-gyrfalcon,cell_area_um2,8263.1
+gyrfalcon,cell_area_um2,8656.34
 gyrfalcon,core_area_um2,168386
 gyrfalcon,die_area_um2,170164
 gyrfalcon,excepted_endpoints,336
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.008325
+gyrfalcon,hold_slack_ns,0.009662
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,611.585
-gyrfalcon,setup_slack_ns,0.021523
-gyrfalcon,synth_cells,48464
-gyrfalcon,timed_endpoints,51336
-gyrfalcon,wire_length_um,546819
+gyrfalcon,power_mw,586.697
+gyrfalcon,setup_slack_ns,0.01374
+gyrfalcon,synth_cells,46610
+gyrfalcon,timed_endpoints,51492
+gyrfalcon,wire_length_um,532677

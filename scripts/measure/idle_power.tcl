@@ -29,6 +29,65 @@ proc power_groups {} {
     return $groups
 }
 
+# Total and leakage watts of a list of cells
+proc cells_power_leakage {cells} {
+    if {[llength $cells] == 0} {
+        return {0.0 0.0}
+    }
+    with_output_to_variable text { report_power -instances $cells -digits 9 }
+    set sum 0.0
+    set leakage_sum 0.0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*[-+.0-9e]+\s+[-+.0-9e]+\s+([-+.0-9e]+)\s+([-+.0-9e]+)\s+\S+$} $line -> leakage total]} {
+            set sum [expr {$sum + $total}]
+            set leakage_sum [expr {$leakage_sum + $leakage}]
+        }
+    }
+    return [list $sum $leakage_sum]
+}
+
+# Standard cells of each level by kind: registers, clock cells (gates and the tree's cells, which the clock stages
+# name clkbuf*, clock_* and sram_clock_buffer*) and the rest
+proc level_kinds {banks} {
+    set bank_names [lmap bank $banks { get_full_name $bank }]
+    set kinds [dict create]
+    foreach level {banks top} {
+        foreach kind {clock sequential combinational} {
+            dict set kinds $level/$kind {}
+        }
+    }
+    foreach cell [get_cells -hierarchical *] {
+        set master [get_property $cell ref_name]
+        if {$master eq "bank" || [string match fakeram* $master]} continue
+        set name [get_full_name $cell]
+        set level [expr {[lsearch -exact $bank_names [lindex [split $name /] 0]] >= 0 ? "banks" : "top"}]
+        set leaf [lindex [split [string map {\\ ""} $name] /.] end]
+        if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+            set kind sequential
+        } elseif {[string match ICG* $master] || [regexp {^(clkbuf|clock_|sram_clock_buffer)} $leaf]} {
+            set kind clock
+        } else {
+            set kind combinational
+        }
+        dict lappend kinds $level/$kind $cell
+    }
+    return $kinds
+}
+
+proc say_level_kinds {window method kinds} {
+    foreach level {top banks} {
+        set figures {}
+        set leakage 0.0
+        foreach kind {clock sequential combinational} {
+            lassign [cells_power_leakage [dict get $kinds $level/$kind]] total kind_leakage
+            lappend figures [expr {1e3 * $total}]
+            set leakage [expr {$leakage + $kind_leakage}]
+        }
+        say [format "%-8s %-10s %-5s clock %.3f, sequential %.3f, combinational %.3f mW, leakage among them %.3f mW" \
+            [dict get $::windows $window] $method $level {*}$figures [expr {1e3 * $leakage}]]
+    }
+}
+
 # Total watts of a list of cells
 proc cells_power {cells} {
     with_output_to_variable text { report_power -instances $cells -digits 9 }
@@ -227,6 +286,7 @@ proc measure {} {
     set_propagated_clock [all_clocks]
 
     # RTL activity on the registers, propagated by the power tool
+    set kinds [level_kinds $banks]
     set methods propagated
     foreach {window name} $windows {
         set counts [annotate [read_activity [dict get $tables $window]]]
@@ -241,6 +301,7 @@ proc measure {} {
         }
         dict set power propagated $window [window_power $window propagated $banks $report_folder \
             [format "%.1f%% of %d registers and %d clock gates annotated" $share $registers [dict get $counts gates]]]
+        say_level_kinds $window propagated $kinds
     }
 
     # Activity of every pin, recorded in the netlist simulation
@@ -260,6 +321,7 @@ proc measure {} {
             }
             dict set power recorded $window [window_power $window recorded $banks $report_folder \
                 [format "%d of %d pins annotated" [dict get $pins saif] $total]]
+            say_level_kinds $window recorded $kinds
         }
     }
 
