@@ -4,8 +4,8 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M17 (commit 3048eca), whose sign-off
-passed at both levels, unless it names another source.
+specified in :doc:`interface`. The figures below come from layout run M18 (commit db65bff), whose sign-off
+passed at both levels and which release 1.1 shares, unless they name another source.
 
 Views
 -----
@@ -225,7 +225,7 @@ registers behind them depend on the gating, and they lie 10.5 ps behind the free
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
 mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the macro's
-pin earlier than to the registers of the estimator and the precoder by that arrival (512.0 ps at SS), which is to
+pin earlier than to the registers of the estimator and the precoder by that arrival (521.6 ps at SS), which is to
 say it should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the
 register host. The top's Liberty models carry these delays in their clock tree paths.
 
@@ -237,19 +237,19 @@ register host. The top's Liberty models carry these delays in their clock tree p
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 512.0 ps
-     - 380.4 ps
-     - 305.0 ps
+     - 521.6 ps
+     - 386.8 ps
+     - 309.8 ps
    * - ``reg_clk`` at the register port
-     - 175.9 ps
-     - 133.4 ps
-     - 109.1 ps
+     - 132.8 ps
+     - 101.4 ps
+     - 83.6 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
      - 242.9 ps
      - 183.2 ps
      - 148.8 ps
 
-The top's figures are from its sign-off of M17. The bank's are the mean over its 428 port registers, written with
+The top's figures are from its sign-off of M18. The bank's are the mean over its 428 port registers, written with
 its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads them to line its
 registers up. The whole bank tree spans 217.6 to 257.9 ps at SS, 166.9 to 196.4 ps at TT
 and 139.3 to 162.2 ps at FF on the rising edge (``bank_SS_latency.txt`` and the others).
@@ -305,8 +305,9 @@ unknown. Then release the resets, set ``PATHS`` and ``TARGET_SLOT`` if their res
 Scan
 ----
 
-There are 49 chains, each on one clock, stitched by location after placement. The scan flops are SDFH cells, whose
-only output is QN, and a chain of odd length therefore inverts. The table comes from tracing the M17 netlists with
+There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
+branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
+therefore inverts. The table comes from tracing the M18 netlists with
 ``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs.
 
 .. list-table::
@@ -330,14 +331,14 @@ only output is QN, and a chain of odd length therefore inverts. The table comes 
      - yes
    * - 47, top
      - ``clk``
-     - 1,466
-     - no
+     - 1,467
+     - yes
    * - 48, top
      - ``reg_clk``
      - 88
      - no
 
-That makes 85,267 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
+That makes 85,268 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
 
 .. list-table::
    :header-rows: 1
@@ -405,13 +406,13 @@ own list.
    * - ``bank``
      - 1%
      - 0.435% (3.04 mV)
-     - 0.399% (2.80 mV)
-     - 72.2 mW
+     - 0.399% (2.79 mV)
+     - 72.1 mW
    * - ``gyrfalcon``
      - 2%
-     - 1.22% (8.56 mV)
-     - 1.37% (9.56 mV)
-     - 611.6 mW, each bank at 72.2 mW
+     - 1.22% (8.54 mV)
+     - 1.36% (9.54 mV)
+     - 586.7 mW, each bank at 72.1 mW
 
 The figures are static drops from the sign-off of each level, with the power of the bench's workload run. The bank
 is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.

@@ -38,6 +38,10 @@ example on a missing file, a line it cannot read, a crash or a time-out.
      - the same, with the activity of every pin recorded in a simulation of the final netlists
      - 15%
      - final netlists, SPEF, RTL runs for the windows' edges
+   * - ``measure-idle``, ``measure-idle-gate``
+     - clock gates whose output moves in the drained idle or the stalled-fill window, by each method
+     - none
+     - the same activity
    * - ``measure-scan``
      - scan shift through every chain of the bank and of the top
      - no mismatch
@@ -177,63 +181,132 @@ activity. It fails if more than 1% of the pins are left without.
 Results
 ~~~~~~~
 
-The figures below come from ``make measure-idle`` and ``make measure-idle-gate`` with the scripts of commit
-aa41ef0, on the layouts of run M17 (commit 3048eca), over the whole windows. They are estimates, because the SRAM
-has a typical view only, which sets the loads and slews that the cells around it see. The SRAMs' own power is left
-out, since they have no power model.
+The figures below come from ``make measure-idle`` and ``make measure-idle-gate`` on the layouts of run M18
+(commit db65bff), with the scripts of commit cb12e94, over the whole windows, and from the same scripts on the
+layouts of run M17 for release 1.0. They are estimates, because the SRAM has a typical view only, which sets the
+loads and slews that the cells around it see. The SRAMs' own power is left out, since they have no power model.
 
-.. list-table:: Standard-cell power at TT, run M17 layouts
+.. list-table:: Standard-cell power at TT
    :header-rows: 1
 
    * - Window
-     - Propagated
-     - Recorded
+     - M17, propagated
+     - M17, recorded
+     - M18, propagated
+     - M18, recorded
    * - full load
      - 383.820 mW
      - 208.908 mW
+     - 358.616 mW
+     - 184.269 mW
    * - drained idle
      - 39.305 mW
      - 39.305 mW
+     - 11.892 mW
+     - 11.893 mW
    * - stalled fill
      - 39.305 mW
      - 39.321 mW
+     - 11.886 mW
+     - 11.901 mW
 
-.. list-table:: Share of full load, limit 15%, run M17 layouts
+.. list-table:: Share of full load, limit 15%
    :header-rows: 1
 
    * - Idle window
-     - Propagated
-     - Recorded
+     - M17, propagated
+     - M17, recorded
+     - M18, propagated
+     - M18, recorded
    * - drained idle
      - 10.2%, PASS
      - 18.8%, FAIL
+     - 3.3%, PASS
+     - 6.5%, PASS
    * - stalled fill
      - 10.2%, PASS
      - 18.8%, FAIL
+     - 3.3%, PASS
+     - 6.5%, PASS
 
-The idle-power target is met on the propagated activity and missed on the recorded activity, so
-``measure-idle-gate`` fails, and the requirement counts as missed until a better estimate of full load shows
-otherwise.
+With the top's clock gates the target is met by both methods in both windows, with margin on the aim of 12%.
+All 372 gates (296 in the banks, 76 at the top) stay closed through both idle windows, by both methods. The
+table below splits the recorded power by level and kind. Clock counts the clock gates and the cells of the clock
+trees, which the clock stages name ``clkbuf*``, ``clock_*`` and ``sram_clock_buffer*``, sequential counts the
+registers and combinational the rest. Leakage is the part of the three that leaks.
 
-The methods agree on both idle windows to within 0.04%. With the input stalled only the clock trees and the
-registers' clock pins move. The top's own cells draw 31.7 mW of the 39.3 mW, because the top's registers are not
-behind clock gates, and the eight banks draw 7.6 mW. A stalled fill and drained idle cost the same.
+.. list-table:: Recorded standard-cell power at TT by level and kind, mW
+   :header-rows: 1
 
-The methods part on full load. Clock power is 46.3 mW by both, sequential power is 122.2 mW propagated against
-109.0 mW recorded, and combinational power 215.3 mW against 53.6 mW. The register outputs are not the cause. Their
-transitions in the netlist run add up to 91.10 million against 91.04 million for the RTL bits (0.06% more), and
-3,759 of the 85,275 registers differ by 10 transitions or more, 3,752 of them SRAM write-data registers. When the
-recorded activity is kept on the outputs of the registers, clock gates and SRAMs only and the layout tool
-propagates the rest, it gives 383.4 mW, the same as from the RTL (combinational 215.8 mW). The whole difference
-therefore comes from the activity that the propagation gives the logic between registers, which also drives the
-registers' data inputs. In a sample of every 50th combinational output the propagated activity is 4.9 times the
-recorded one, and 73% of it lies on pins that the propagation gives more than one transition a cycle, up to 15.6. A
-net in the simulation changes at most once a cycle, apart from the clocks.
+   * - Window and level
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage among them
+   * - full load, top, M17
+     - 9.791
+     - 21.643
+     - 3.003
+     - 0.076
+   * - full load, top, M18
+     - 3.908
+     - 3.578
+     - 3.048
+     - 0.089
+   * - full load, banks, M17
+     - 36.513
+     - 87.317
+     - 50.642
+     - 0.502
+   * - full load, banks, M18
+     - 36.513
+     - 87.173
+     - 50.049
+     - 0.504
+   * - drained idle, top, M17
+     - 9.791
+     - 21.842
+     - 0.056
+     - 0.087
+   * - drained idle, top, M18
+     - 2.876
+     - 1.339
+     - 0.062
+     - 0.102
+   * - drained idle, banks, M17
+     - 2.717
+     - 4.526
+     - 0.374
+     - 0.613
+   * - drained idle, banks, M18
+     - 2.717
+     - 4.527
+     - 0.373
+     - 0.612
+
+The stalled fill gives the same split within 0.01 mW. In idle the top now draws 4.3 mW, where it drew 31.7.
+What is left is the clock of its 691 free registers, the gates themselves, the trunk and H to the bank pins and
+the 356 delay buffers that balance the branches, all above the gates, and the leakage of its cells. The banks'
+7.6 mW is unchanged, and it is now the larger part. Gating also took 23.9 mW off full load at the top, since
+most of its registers only load with a word (the top's own cells went from 34.4 to 10.5 mW), so the ratio fell less
+than the idle figure alone.
+
+In both releases the methods agree on the idle windows to within 0.2%. They part on full load. In M17 clock
+power was 46.3 mW by both, sequential power 122.2 mW propagated against 109.0 mW recorded, and combinational
+power 215.3 mW against 53.6 mW. The register outputs are not the cause. Their transitions in the netlist run add up
+to 91.10 million against 91.04 million for the RTL bits (0.06% more), and 3,759 of the 85,275 registers differ by
+10 transitions or more, 3,752 of them SRAM write-data registers. When the recorded activity is kept on the outputs
+of the registers, clock gates and SRAMs only and the layout tool propagates the rest, it gives 383.4 mW, the same
+as from the RTL (combinational 215.8 mW). The whole difference therefore comes from the activity that the
+propagation gives the logic between registers, which also drives the registers' data inputs. In a sample of every
+50th combinational output the propagated activity is 4.9 times the recorded one, and 73% of it lies on pins that
+the propagation gives more than one transition a cycle, up to 15.6. A net in the simulation changes at most once a
+cycle, apart from the clocks.
 
 Neither figure is exact. The recorded one has no glitches, since the simulation has no delays, and glitches add
 to full load only, so the recorded ratio errs high. The propagated one counts every input transition through
-reconvergent logic, so its ratio errs low. No simulation with delays has been run to settle where the design
-lies between 10.2% and 18.8%.
+reconvergent logic, so its ratio errs low. No simulation with delays has been run. Both now lie well within the
+limit, so the outcome no longer rests on where the design lies between them.
 
 Run times on this machine, with other work on it: ``measure-idle`` 1 to 1.5 minutes, with a peak of 2.4 GB.
 ``measure-idle-gate`` took 54 minutes. Its netlist run over the whole full-load window took 48 minutes at 2.4 GB,
@@ -290,7 +363,11 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - setup WNS -421 ps, FAIL
    * - ``measure-idle-bad``
      - ``idle_gate_open.sv``, a bank root clock gate that never closes
-     - drained idle and stalled fill both 31.4% of full load (121.4 of 386.5 mW), FAIL
+     - drained idle and stalled fill both 26.0% of full load (94.0 of 361.3 mW), FAIL
+   * - ``measure-idle-top-bad``
+     - ``working_gate_open.sv``, the refine engine's working page gate held open
+     - 4.1% of full load (14.8 of 361.5 mW) in both windows, which passes, but 371 of 372 gates closed, the
+       working page gate open, FAIL
    * - ``measure-idle-gate-bad``
      - ``bank_root_gate_open.v``, clock gate cell models whose bank root gates never close, with
        ``MEASURE_GATE_CYCLES=64``
@@ -299,6 +376,11 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - ``latency_slow_station.sv`` in the RTL, whose last grid ends 144 cycles later than the netlists', with
        ``MEASURE_GATE_CYCLES=64``
      - window edge ``full_end`` at cycle 22,920 in a netlist run, 23,064 in the RTL run, FAIL
+   * - ``measure-idle-gate-top-bad``
+     - ``working_gate_open.v``, clock gate cell models that hold the same gate open, with
+       ``MEASURE_GATE_CYCLES=64``
+     - recorded drained idle 14.8 mW, 8.3% of the first 64 cycles of full load, which passes, but 371 of 372
+       gates closed in both windows, the working page gate open, FAIL
    * - ``measure-scan-bad``
      - ``scan_enable_tied.v``, a bank netlist with one scan enable tied low
      - 68 mismatches on chain 2, FAIL
@@ -309,25 +391,25 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
      - no SRAM-captured path, FAIL
 
-The three idle-power bad inputs ran on the layouts of run M17 (commit 3048eca) with the scripts of commit
-b142da4. ``measure-idle-gate`` fails on the good netlists too, since the recorded ratio misses the limit, so the
-verdict of ``measure-idle-gate-bad`` alone shows nothing. Its figures do: the recorded idle power of the banks rises
-from 7.6 to 89.7 mW, as it does in the RTL with ``idle_gate_open.sv``, while the good netlists read 39.3 mW and
-19.5% over the same 64 cycles.
+``measure-idle-bad`` and the two top cases ran on the layouts of run M18 with the scripts of commit cb12e94,
+the other two idle-power bad inputs on the layouts of run M17 (commit 3048eca) with the scripts of commit
+b142da4. With the top gated, a single gate held open moves the ratio too little to fail it, so the measurements
+also fail when any gate's output moves in an idle window. In release 1.0 ``measure-idle-gate`` failed on the
+good netlists too, since the recorded ratio missed the limit, so the verdict of ``measure-idle-gate-bad`` alone
+showed nothing. Its figures did: the recorded idle power of the banks rose from 7.6 to 89.7 mW, as it does in the
+RTL with ``idle_gate_open.sv``, while the good netlists read 39.3 mW and 19.5% over the same 64 cycles.
 
 Every check also fails when its input files are missing.
 
 What has been run
 -----------------
 
-The last run of ``make measure`` used the layouts of run M17 (commit 3048eca, both levels built from an empty
-folder), and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose record is
-``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
+The last run of ``make measure`` used the layouts of run M18 (commit db65bff) with the scripts of commit
+cb12e94 and passed, and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose
+record is ``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
 netlists carry them only through the sign-off command's equivalence check of each level, which settles most
-compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles. ``make measure-idle``
-and ``make measure-idle-gate`` ran on the layouts of run M17 (commit 3048eca) with the scripts of commit aa41ef0,
-as described in their section. The rest of ``make measure`` ran on the same layouts with the scripts of commit
-3048eca.
+compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles. ``make measure`` took
+61 minutes beside a sign-off run, most of it in ``measure-idle-gate``.
 
 .. list-table::
    :header-rows: 1
@@ -343,22 +425,22 @@ as described in their section. The rest of ``make measure`` ran on the same layo
      - RTL, seeds 1 to 3
    * - Vt mix
      - bank 1.5% and top 1.4% SLVT, PASS
-     - M17
+     - M18
    * - scan shift
-     - bank 5 chains of up to 1,836 flops, top 49 chains, 0 mismatches, PASS
-     - M17
+     - bank 5 chains of up to 1,836 flops, top 49 chains of 88 to 1,836 flops, 0 mismatches, PASS
+     - M18
    * - flat timing
-     - setup WNS +18.9 ps at SS, hold WNS +5.2 ps at FF, 2,155 hold buffers at the top, PASS
-     - M17
+     - setup WNS +18.9 ps at SS, hold WNS +4.6 ps at FF, 6,377 hold buffers at the top, PASS
+     - M18
    * - idle power, propagated
-     - drained idle and stalled fill 10.2% of full load (39.3 of 383.8 mW), PASS, an estimate
-     - M17
+     - drained idle and stalled fill 3.3% of full load (11.9 of 358.6 mW), PASS, an estimate
+     - M18
    * - idle power, recorded
-     - drained idle and stalled fill 18.8% of full load (39.3 of 208.9 mW), FAIL, an estimate
-     - M17
+     - drained idle and stalled fill 6.5% of full load (11.9 of 184.3 mW), PASS, every gate closed, an estimate
+     - M18
 
-Across the bank edge the flat run of M17 found setup slack of 61.1 ps into the banks and 61.7 ps out of them,
-and hold slack of 53.7 ps and 36.5 ps, so its worst paths lie inside the levels.
+Across the bank edge the flat run of M18 found setup slack of 50.1 ps into the banks and 62.5 ps out of them,
+and hold slack of 55.8 ps and 31.6 ps, so its worst paths lie inside the levels.
 
 Flow checks
 -----------

@@ -373,6 +373,56 @@ banks.
      - 0
      - 48,682 and 57,511
      - 64.4% and 24.4%
+   * - T14
+     - top
+     - finished, the crossbar's stations gated, a tree on each gate's net
+     - +12.5 ps
+     - 0.0 ns
+     - +3.1 ps
+     -
+     - 0
+     - 64,246
+     -
+   * - T15
+     - top
+     - finished, T14 with the clock branches balanced
+     - +13.2 ps
+     - 0.0 ns
+     - +3.1 ps
+     -
+     - 0
+     - 60,157
+     -
+   * - T16
+     - top
+     - finished, every unit gated (98 gates)
+     - +11.8 ps
+     - 0.0 ns
+     - +4.9 ps
+     -
+     - 0
+     - 69,473
+     -
+   * - T17
+     - top
+     - finished, one gate a station and one for the fill bus (76 gates)
+     - +10.6 ps
+     - 0.0 ns
+     - +4.6 ps
+     -
+     - 0
+     - 73,082
+     -
+   * - M18
+     - both
+     - finished, commit db65bff: the top's clock gates, chains by clock branch, port buffers by ECO
+     - bank +18.5 ps, top +12.5 ps
+     - 0.0 ns
+     - bank +5.0 ps, top +3.4 ps
+     - 11 and 95 edges, all with free tracks
+     - 0
+     - 48,682 and 61,492
+     - 64.4% and 25.5%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -393,7 +443,10 @@ new bump map, and the bank again from the same commit, which gave the same bank 
 second time from an empty folder, M17 gave the same stage reports, and its whole sign-off passed at both levels
 (bank setup +24.7 ps and hold +1.9 ps, top +21.5 ps and +8.3 ps), as did ``make measure``. Release run R1
 built commit de7a858 from a clean clone, gave the same layouts, and passed the whole sign-off of both levels with
-the release bars, see :doc:`release_1_0`.
+the release bars, see :doc:`release_1_0`. T14 to T17 and M18 put clock gates on the top's registers, see :doc:`top_gates`.
+M18 rebuilt the bank, byte for byte as M17's, and a top with 76 gates, whose whole sign-off passed at both levels
+(top setup +13.7 ps and hold +9.7 ps) and whose recorded idle power is 6.5% of full load, as did ``make
+measure``.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -424,9 +477,10 @@ Records of the runs that decided something:
 - :doc:`signoff_m15` (M15): the whole sign-off of both levels on the earlier outline.
 - :doc:`signoff_m17` (M16, M17): the whole sign-off of both levels on the final outline.
 - :doc:`release_1_0` (R1): the release run of commit de7a858.
+- :doc:`top_gates` (T14 to T17, M18): clock gates at the top, their tree, and idle power before and after.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
-M13's top, both levels of M15 and of M17, and M16's bank, see :doc:`signoff_m15` and :doc:`signoff_m17`. The
-layouts of M17 pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check (``make
+M13's top, both levels of M15, M17 and M18, and M16's bank, see :doc:`signoff_m15`, :doc:`signoff_m17` and
+:doc:`top_gates`. The layouts of M18 pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check (``make
 check-flow-bank check-flow-gyrfalcon``) and ``make measure``.
