@@ -449,26 +449,31 @@ below), so only the unit bench reaches it.
      - 99.5% (407 of 409)
      - 99.5%
 
-The top's sign-off run of bench, coverage and mutants gave the figures below. The edges run caught the mutant
-that keeps lane 1 of bank 5 from counting saturations (``result_position < 12'sd1024`` stuck at 0 in its
-``result_valid``), which had survived while the ``second_stage`` case held rails in bank 0 alone. With rails in
-every bank, ``SATURATIONS`` read 0x14A against the model's 0x14E. The two survivors are the last two rows of the
-table above (``job_buffer`` of bank 1 and the register port's access registers), and one more mutant was proved
-equivalent.
+The top's sign-off run of bench, coverage and mutants gave the figures below, in run M18 with the top's clock
+gates, against release 1.0's run M17. In M18 the one survivor is bank 1's ``job_buffer`` (the fifth row of the
+table above). The register port's access registers, the sixth row, were caught this time, and the draw also held
+``!reset_n`` stuck at 1 in the sequencer's counter gate enable, which the sign-off proved to change no output: it
+only opens that gate more often. The branch coverage fell because of the new checks' ``reset_seen`` arms and the
+``else`` arms of load conditions inside gated processes (``runs/top_gates.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``gyrfalcon_tb``
+     - ``gyrfalcon_tb``, M17
+     - ``gyrfalcon_tb``, M18
    * - mutants caught, all
      - 29 of 30
+     - 30 of 30
    * - mutants caught, control
+     - 19 of 20
      - 19 of 20
    * - line coverage
      - 99.2% (1,878 of 1,893)
+     - 99.2% (1,947 of 1,963)
    * - branch coverage
      - 98.3% (878 of 893)
+     - 96.9% (895 of 924)
 
 Not checked
 -----------
