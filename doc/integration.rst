@@ -75,8 +75,8 @@ the insertion delay of its corner. The LEF abstract is written in the SS session
 
 ``liberty_check.txt`` compares the top's model with flat timing of both levels on ten stream ports
 (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``, ``pred_valid``,
-``pred_last``, ``pred_data[0]``, ``pred_data[127]``) at SS and FF. On the layouts of run M17 the model lies
-within 1.6 ps of flat timing on setup (``srs_ready`` at SS) and within 0.9 ps on hold. The model leaves out the
+``pred_last``, ``pred_data[0]``, ``pred_data[127]``) at SS and FF. On the layouts of run M18 (release run R2)
+the model lies within 1.3 ps of flat timing on setup and within 0.5 ps on hold. The model leaves out the
 timing exceptions that name ``-through`` or ``-to`` points (the bounds between ``reg_clk`` and ``clk``), so
 it can be tighter than the constraints there, and the register port, scan and reset pins are not compared.
 

@@ -1,3 +1,119 @@
+Release 1.1
+===========
+
+Release 1.1 of Gyrfalcon-CHP is commit cb12e94. It puts 76 clock gates on the top level's data registers, so that
+idle power meets the specification's 15% on activity recorded from the netlists as well, which release 1.0
+missed (18.8%). The banks, the interface, the outline and the views are those of release 1.0, and the bank's
+layout is the same byte for byte. Both levels passed the sign-off command's whole run with its release bars on
+that commit, with nothing on the pending list, and every measurement of ``make measure`` passed on the same
+layouts, ``measure-idle-gate`` included. The run is release run R2, recorded in ``runs/release_1_1.rst``, and
+its layouts are those of run M18 (``runs/top_gates.rst``).
+
+What changed
+------------
+
+- RTL: a clock gate on each group of data registers of the crossbar stations, the refine engine, the egress,
+  the fill bus, the ingest, the sequencer and the registers (specification, Clock gating at the top), with
+  assertions on the enables. ``pred_last`` is now 0 whenever ``pred_valid`` is 0. The bank's RTL is unchanged.
+- Layout: the top's clock stage builds a tree below each gate and balances the branches, the top's scan chains
+  walk each branch in a run of its own, and the ECO stage puts back any input port buffer that repair took out.
+- Checks: the idle measurements fail unless every gate stays closed through both idle windows, with bad inputs
+  for one top gate; a bench of the top's gates runs in CI.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0, top
+     - Release 1.1, bank
+     - Release 1.1, top
+   * - setup slack at SS (an estimate where SRAM paths bind)
+     - 0 or more
+     - +21.5 ps
+     - +24.7 ps
+     - +13.7 ps
+   * - hold slack at FF
+     - 0 or more
+     - +8.3 ps
+     - +1.9 ps
+     - +9.7 ps
+   * - flat timing across both levels
+     - 0 or more
+     - setup +18.9 ps, hold +5.2 ps
+     -
+     - setup +18.9 ps, hold +4.6 ps
+   * - static IR drop (3 mW per SRAM, an estimate)
+     - bank 1%, top 2%
+     - 1.37%
+     - 0.43%
+     - 1.36%
+   * - idle power, recorded activity (an estimate)
+     - 15% of full load
+     - 18.8%
+     -
+     - 6.5% (11.9 of 184.3 mW)
+   * - idle power, propagated activity (an estimate)
+     - 15% of full load
+     - 10.2%
+     -
+     - 3.3% (11.9 of 358.6 mW)
+   * - power at full load, TT, workload run
+     -
+     - 611.6 mW
+     - 72.1 mW
+     - 586.7 mW
+   * - bank read latency, farthest bank
+     - 9 cycles
+     - 7 cycles
+     -
+     - 7 cycles
+   * - SLVT share of cells
+     - 28%
+     - 1.4%
+     - 1.5%
+     - 1.4%
+   * - cells, synthesized and finished
+     -
+     - 48,464 and 57,511
+     - 42,405 and 48,682
+     - 46,610 and 61,492
+   * - mutants caught, all and control, own bench alone
+     - 85%, 70%
+     - 97%, 95%
+     - 90%, 85%
+     - 100%, 95%
+   * - coverage, lines and branches
+     - 90%
+     - 99.2%, 98.3%
+     - 99.9%, 99.5%
+     - 99.2%, 96.9%
+
+Open items and weaknesses
+-------------------------
+
+Those of release 1.0 below stay, but for the idle-power miss, which is closed. Added:
+
+- The top has 6,377 hold buffers against 2,155, most on shift links between registers of different clock
+  branches, and 356 delay buffers balance the branches. The top's setup slack fell from +21.5 to +13.7 ps.
+- The bench of the top's gates binds monitors into the design, which the sign-off's flattened mutant runs do not
+  allow, so it runs in CI alone and catches no mutant of the sign-off's draw.
+- The coupling-aware guard report and the SRAM path report were not run again on the layouts of M18.
+
+Rebuilding the release
+----------------------
+
+Check out commit cb12e94 and run, from an empty build folder::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 14"
+    make handoff THREADS=8
+
+The first command builds both levels, runs the whole sign-off of each with the release bars and then ``make
+measure``, in about two hours on 15 cores. The second gathers the views in ``build/handoff/`` with a manifest.
+
 Release 1.0
 ===========
 

@@ -4,74 +4,70 @@ Gyrfalcon-CHP is the angle-delay-Doppler channel predictor of a 64-antenna massi
 user's SRS channel estimates (64 antennas, 32 subbands, 8 occasions) on a 128-bit stream, transforms them into
 the angle-delay-Doppler domain, extracts up to 16 paths with off-grid refinement, and rebuilds the 64 x 32
 channel at a target slot for the precoder. It runs on ASAP7 at 1,474.56 MHz (678.168 ps) in eight hardened bank
-partitions with 64 SRAMs around a central crossbar, 387,704 synthesized and 446,967 finished cells in all (fill,
+partitions with 64 SRAMs around a central crossbar, 385,850 synthesized and 450,948 finished cells in all (fill,
 taps and decap aside).
 
 ![Top level layout: eight banks in two rows around the spine](doc/images/gyrfalcon.png)
 ![Bank partition: two SRAM columns, lanes and control between them](doc/images/bank.png)
 
-The pictures are drawn by `make picture` from the finished layouts of run M17, which release 1.0 shares.
+The pictures are drawn by `make picture` from the finished layouts of run M18, which release 1.1 shares.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit de7a858. Run R1 built it from a clean clone and an empty build folder with `make
-signoff-bank signoff-gyrfalcon measure SIGNOFF_FLAGS="--release -j 14"` (`make signoff` with the release bars):
-SIGNOFF PASS with `--release` at both levels, nothing open, and every own measurement passed. `make handoff` then
-gathered the views, reports and pin tables of both levels with a manifest (`runs/release_1_0.rst`,
-`doc/release.rst`).
+Release 1.1 is commit cb12e94. It adds clock gates to the top level, which brings idle power within the
+specification on activity recorded from the netlists. Run R2 built both levels in a clean clone from an empty
+build folder and ran `make signoff-bank signoff-gyrfalcon measure THREADS=8 SIGNOFF_FLAGS="--release -j 14"`
+(`make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 14"` does the same from an empty build folder): SIGNOFF
+PASS with `--release` at both levels, nothing open, and every own measurement passed, `measure-idle-gate`
+included. `make handoff` then gathered the views, reports and pin tables of both
+levels with a manifest (`runs/release_1_1.rst`, `doc/release.rst`). Release 1.0 is commit de7a858.
 
 ## Targets and results
 
-Every figure comes from release run R1 on commit de7a858, whose layouts are those of run M17 (commit 3048eca,
-RTL of commit 89696de, whose change synthesis drops): the whole sign-off of each level with `--release`, the
-bench runs inside it, and `make measure` on the same layouts. The sign-off figures equal those recorded by M17's
-runs in `runs/signoff.csv`, which the release bars compared. The second idle-power row comes from commit
-ce629b6 on the same layouts. Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are
-estimates.
+Every figure comes from run M18 (commit db65bff for the layouts, cb12e94 for the record): the whole sign-off of
+each level with `--record`, whose figures `runs/signoff.csv` holds and release run R2 matched with the release
+bars, the bench runs inside it, and `make measure` on the same layouts. Figures that rest on the SRAM's
+typical-only timing view or on its assumed 3 mW are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +24.7 ps (estimate) | +21.5 ps (estimate) | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +1.9 ps | +8.3 ps | sign-off `slack` |
-| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +18.9 ps, hold +5.2 ps | `make measure-flat` |
-| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.44% (VDD), 0.40% (VSS) | 1.22% (VDD), 1.37% (VSS) | sign-off `ir` |
+| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +24.7 ps (estimate) | +13.7 ps (estimate) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +1.9 ps | +9.7 ps | sign-off `slack` |
+| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +18.9 ps, hold +4.6 ps | `make measure-flat` |
+| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.43% (VDD), 0.40% (VSS) | 1.22% (VDD), 1.36% (VSS) | sign-off `ir` |
 | Die area | bank 17,460 um2, top 175,900 um2 | 16,813 um2 | 170,164 um2 | sign-off `goals` |
 | Partition outline: starting utilization, aspect | 63%, 2:1 | 63.5%, 1.98 | | `make bank-check` |
 | Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 (workload), 7,700 (worst, `one_bank`) | bench |
 | Bank read latency, farthest bank, no contention | 9 cycles | | 7, on the RTL, carried to the netlists by equivalence | `make measure-latency` |
-| Idle power, standard cells, TT, activity propagated from the registers (estimate) | 15% of full load | | 10.2% drained and 10.2% in a stalled fill (39.3 of 383.8 mW) | `make measure-idle` |
-| Idle power, as above, activity recorded in the netlists (estimate) | 15% of full load | | 18.8% drained and 18.8% in a stalled fill (39.3 of 208.9 mW), a listed miss | `make measure-idle-gate` |
+| Idle power, standard cells, TT, activity recorded in the netlists (estimate) | 15% of full load | | 6.5% drained and 6.5% in a stalled fill (11.9 of 184.3 mW), every clock gate closed | `make measure-idle-gate` |
+| Idle power, as above, activity propagated from the registers (estimate) | 15% of full load | | 3.3% drained and 3.3% in a stalled fill (11.9 of 358.6 mW) | `make measure-idle` |
 | SLVT share of cells | 28% | 1.5% | 1.4% | `make measure-vt` |
-| Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 48,464 | synthesis, sign-off `size` |
+| Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 46,610 | synthesis, sign-off `size` |
 | Scan chains | 2,000 flops a chain | 5, up to 1,836 | 49 with the banks', 0 mismatches | `make measure-scan` |
-| Power at full load, TT | | 72.2 mW | 611.6 mW (each bank at its own run) | sign-off `power` |
+| Power at full load, TT | | 72.1 mW | 586.7 mW (each bank at its own run) | sign-off `power` |
 | Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, pass | sign-off |
-| Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 85% | 97%, 95% | sign-off `mutants` |
-| Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 98.3% | sign-off `coverage` |
+| Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 85% | 100%, 95% | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 96.9% | sign-off `coverage` |
 
 Other measured figures, from the bench's workload run: grid interval 9,588 cycles at K = 16 (the lanes run the
 transform, the path words and the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency
-18,462 cycles from the first SRS beat of a grid. A coupling-aware guard report, which counts every coupling
-capacitance twice for setup and not at all for hold, reads the top of M17 at -100.4 ps of setup and -10.3
-ps of hold (`runs/timing_guards.rst`). It is a bound, not a target.
+18,462 cycles from the first SRS beat of a grid. None of these, nor the bank read latency, changed with the top's
+clock gates. Idle power went from 39.3 to 11.9 mW and full load on recorded activity from 208.9 to 184.3
+mW (`runs/top_gates.rst`). A coupling-aware guard report of the top of M17, which counts every coupling
+capacitance twice for setup and not at all for hold, read -100.4 ps of setup and -10.3 ps of hold
+(`runs/timing_guards.rst`). It is a bound, not a target, and was not run again on M18.
 
 ## What is closed and what is open
 
-Closed: both levels pass their whole sign-off, and pass it again with the release bars on commit de7a858
-(release 1.0). `signoff/pending` is empty. The bank starts at 63.5% utilization within 2:1, the east banks are
-mirrored so that every bank's crossbar pins face the spine centre, and both levels keep more than 10 ps of setup
-slack at SS. `make handoff` builds every view of both levels with a manifest. The guard reports of
-coupling-aware timing and of the SRAM's paths are in `runs/timing_guards.rst`.
+Closed: both levels pass their whole sign-off, and pass it again with the release bars on commit cb12e94
+(release 1.1). `signoff/pending` is empty. The top's 76 clock gates close in both idle windows, and idle power is
+within the specification's 15% on activity recorded from the netlists as well as on activity propagated from the
+registers, so `make measure` and `make signoff` pass again. The bank starts at 63.5% utilization within 2:1, the
+east banks are mirrored so that every bank's crossbar pins face the spine centre, and both levels keep more than
+10 ps of setup slack at SS. `make handoff` builds every view of both levels with a manifest.
 
-Open: the idle-power ratio read with activity recorded in the final netlists is 18.8% against the
-specification's 15%, in both the drained and the stalled-fill window, while activity propagated from the
-registers gives 10.2%. The two differ in full-load combinational power alone (53.6 against 215.3 mW). A
-simulation without delays sees no glitches, so the first figure errs high, and the propagation gives many nets
-more than one transition a cycle, so the second errs low. No simulation with delays has been run to settle it.
-`make measure-idle-gate` fails on this miss, so `make measure` and `make signoff` fail on commits from ce629b6
-on, and the measurement takes about 50 minutes. Release 1.0 predates that measurement.
-
-Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
+Open: nothing against the specification's targets. Known weaknesses, listed in doc/design_review.rst,
+doc/verification.rst and the run records:
 
 - The transform of a grid that becomes due beside a long extraction is held until at most 13 paths are to go
   (review C6). The bench run `one_bank` reads 7,700 cycles, 8,332 without the hold. The first prediction after
@@ -80,25 +76,31 @@ Known weaknesses, listed in doc/design_review.rst and doc/verification.rst:
   (review C1). A single path is now recovered within 1/64 bin, but cancelling only the 3 x 3 x 3 neighbourhood
   leaves the kernel's side lobes, and dense grids with K = 16 predict at only -9 to -13 dB against the true
   channel in the model.
+- Both idle-power figures are estimates: the recorded activity has no glitches and the propagated activity
+  overcounts them, so full load lies between the two, and the SRAM has no power model.
 - Mutants that survive the sign-off's draw, each with its reason in doc/verification.rst: five in the bank
-  (six at a release, where the job-queue bench does not count) and two in the top (the register port's idle
-  test at `reg_port.sv` line 212 and bank 1's `job_buffer` on a last job at `bank_ctrl.sv` line 164), none of
-  them visible at the ports.
-- The bank is 42,405 cells against the plan's 35,000, and the chip 387,704 against 315,000. The specification
-  now gives the measured counts and where they go.
+  (six at a release, where the job-queue bench does not count) and one in the top (bank 1's `job_buffer` on a
+  last job at `bank_ctrl.sv` line 164), none of them visible at the ports. The top gate bench cannot run in the
+  sign-off's mutant runs, which read the RTL flattened, so it catches no mutant there and runs in CI alone.
+- The top has 6,377 hold buffers against 2,155 in release 1.0, most on shift links between registers of
+  different clock branches, and 356 delay buffers that balance those branches.
+- The bank is 42,405 cells against the plan's 35,000, and the chip 385,850 against 315,000. The specification
+  gives the measured counts and where they go.
 - The bank's hold slack at FF is +1.9 ps, on the fill inputs, whose budget allows a minimum delay of 0.
 - The coupling-aware bound above is negative at both levels; no crosstalk analysis with timing windows was run.
+- The top's Liberty model leaves out the exceptions between `reg_clk` and `clk`.
 
-The RTL was frozen at commit b3331e2. Since then two changes have gone in: the sequencer's transform hold of
-commit 98ea73e, for review C6 and the failing bench run `one_bank`, and the checks of commit 89696de, which
-synthesis drops.
+The RTL was frozen at commit b3331e2. Since then three changes have gone in: the sequencer's transform hold of
+commit 98ea73e, for review C6 and the failing bench run `one_bank`, the checks of commit 89696de, which
+synthesis drops, and the top's clock gates of release 1.1, for the idle-power miss of release 1.0 (review C17
+to C21).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file (`gyrfalcon`, `bank` and their units) |
-| `tb/`, `tests/` | self-checking testbench, unit benches of the crossbar and of a bank's job queue, reference model tests, case files and their generators |
+| `tb/`, `tests/` | self-checking testbench, unit benches of the crossbar, of a bank's job queue and of the top's clock gates, reference model tests, case files and their generators |
 | `model/` | bit-exact reference model in Python |
 | `murphi/` | protocol models of the links, port 8 and the corner turn (`make model`, outside CI) |
 | `constraints/` | SDC of each level in the functional and shift modes |
@@ -121,7 +123,7 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/` |
 | `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure`; `SIGNOFF_FLAGS="--release"` applies the release bars |
-| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity (the last about 50 minutes) |
+| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity and every clock gate closed in idle (the last about 50 minutes) |
 | `make model` | the protocol models, about 11 minutes |
 
 Stages rerun only when the hash of their inputs changes. `build/` may be a link to a folder elsewhere.
