@@ -446,7 +446,8 @@ built commit de7a858 from a clean clone, gave the same layouts, and passed the w
 the release bars, see :doc:`release_1_0`. T14 to T17 and M18 put clock gates on the top's registers, see :doc:`top_gates`.
 M18 rebuilt the bank, byte for byte as M17's, and a top with 76 gates, whose whole sign-off passed at both levels
 (top setup +13.7 ps and hold +9.7 ps) and whose recorded idle power is 6.5% of full load, as did ``make
-measure``.
+measure``. Release run R2 built commit cb12e94 in a clean clone, gave the same layouts byte for byte, and passed
+the whole sign-off of both levels with the release bars, see :doc:`release_1_1`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -478,6 +479,7 @@ Records of the runs that decided something:
 - :doc:`signoff_m17` (M16, M17): the whole sign-off of both levels on the final outline.
 - :doc:`release_1_0` (R1): the release run of commit de7a858.
 - :doc:`top_gates` (T14 to T17, M18): clock gates at the top, their tree, and idle power before and after.
+- :doc:`release_1_1` (R2): the release run of commit cb12e94.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
