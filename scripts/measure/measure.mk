@@ -7,6 +7,7 @@ MEASURE_LAYOUTS ?= $(or $(FLOW_BUILD),$(MEASURE_ROOT)/build)
 MEASURE_PYTHON ?= python3
 MEASURE_YOSYS ?= yosys
 MEASURE_CASES := $(MEASURE_ROOT)/tests/cases
+include $(MEASURE_DIR)/noise.mk
 
 # Inputs
 MEASURE_BANK_NETLIST ?= $(MEASURE_LAYOUTS)/bank/finish/final.v
