@@ -1,11 +1,12 @@
 Measurements
 ============
 
-The sign-off command judges most of Gyrfalcon-CHP. Six short checks of our own cover what it leaves out: the bank
-read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the idle-
-power ratio and a scan shift through every chain. Each is a make target that prints a result line for each of its
-figures, with the limit and PASS or FAIL. A target exits with an error on a miss, and also when it cannot run, for
-example on a missing file, a line it cannot read, a crash or a time-out.
+The sign-off command judges most of Gyrfalcon-CHP. Seven short checks of our own cover what it leaves out: the bank
+read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the idle-power
+ratio, a scan shift through every chain and a noise screen of the nets on which a glitch is a failure. Each is a
+make target that prints a result line for each of its figures, with the limit and PASS or FAIL. A target exits with
+an error on a miss, and also when it cannot run, for example on a missing file, a line it cannot read, a crash or a
+time-out.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +47,15 @@ example on a missing file, a line it cannot read, a crash or a time-out.
      - scan shift through every chain of the bank and of the top
      - no mismatch
      - final netlists
+   * - ``measure-noise``
+     - coupling as a share of the total capacitance of every clock, reset, scan enable and synchronizer input net
+     - one third
+     - parasitics with coupling, final netlists, functional SDC
 
-The limits are the specification's. Every input is a make variable (``MEASURE_BANK_NETLIST``,
-``MEASURE_TOP_SPEF`` and so on, in ``scripts/measure/measure.mk``), and the logs and reports go to
-``build/measure``. The simulator and layout-tool command lines are in ``tools/measure.mk``.
+The limits are the specification's, apart from the noise screen's, whose reason is given in its section. Every input
+is a make variable (``MEASURE_BANK_NETLIST``, ``MEASURE_TOP_SPEF`` and so on, in ``scripts/measure/measure.mk``),
+and the logs and reports go to ``build/measure``. The simulator and layout-tool command lines are in
+``tools/measure.mk``.
 
 Bank read latency
 -----------------
@@ -326,6 +332,109 @@ and inverted where the chain inverts. The bank has 5 chains and the top 49, 40 o
 (:doc:`interface`, section "Scan"). The test leaves out capture and timing, which the sign-off command's timing
 checks cover in the ``shift`` mode.
 
+Noise screen
+------------
+
+On a clock, a reset, the scan enable or a synchronizer input, a glitch is a failure rather than a delay. A clock
+glitch is an extra edge, a glitch on a reset or on the scan enable changes registers that should hold, and a
+synchronizer samples its input at any moment, so no timing check covers these nets. ``make measure-noise`` lists
+every such net whose coupling capacitance is more than a third of its total capacitance, with its largest
+aggressors. It reads the extraction with coupling that ``make measure-coupling`` writes, and makes it first where
+it is missing. ``make measure`` leaves the screen out.
+
+The limit is ours. When an aggressor switches much faster than the victim's driver can hold the victim, the charge
+that the aggressor pushes through the coupling capacitance spreads over the whole victim net, and a held victim
+moves by at most VDD times Cc/Ctotal, however many aggressors switch together. The kit's libraries run at 0.63 V at
+SS, 0.7 V at TT and 0.77 V at FF, and measure delays at 50% of VDD on inputs and outputs
+(``input_threshold_pct_rise`` and ``_fall``). They hold no noise immunity data, so we take a receiver to switch near
+half of VDD. A ratio of a third bounds a glitch at 0.21 V at SS, which leaves a sixth of VDD (0.105 V at SS) below
+the switching point at every corner. On the layouts of run M18 the fastest edges that the timer gives at SS among
+the three largest aggressors of each screened net take 10.0 ps at the top and 11.0 ps in the bank (10% to 90%),
+against a median of 24.5 and 35.4 ps, and up to 240 ps, for the edges of the victims' own drivers. A glitch from
+those aggressors can come near the bound. The median aggressor edge takes 45 and 36 ps, and for those the bound is
+pessimistic. The scan enable nets get no slew, because the SDC holds ``scan_en`` at 0 in the functional mode.
+
+``noise_nets.tcl`` loads a level in the layout tool as ``measure-coupling`` does, the top flat on the bank's
+netlist, with the SS libraries, the parasitics with coupling grounded and the functional SDC with propagated clocks.
+It picks the nets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets
+   * - clock
+     - every net whose driver the timer reaches with a clock of the functional mode. Every clock gate's output
+       must be one.
+   * - reset
+     - from the last stage of each reset synchronizer (``reset_sync``) and each register of ``u_reset_release``
+       at the top, and from the bank's reset register, through buffers and inverters to the first other cell
+   * - scan enable
+     - from the ``scan_en`` port through buffers and inverters
+   * - synchronizer
+     - the nets on the data and asynchronous set and reset pins of the first stage of every synchronizer
+       (``reset_sync`` and ``sync_bit``), with the buffers and inverters ahead of them
+   * - all
+     - a bank pin ends a branch at the top, since the bank's own run screens what lies behind it
+
+The synchronizers are listed by instance path in ``scripts/measure/noise.mk``. A run fails if one of them is not in
+the netlist, or if the netlist holds a first stage (a register named ``stage1``) that is not listed.
+``noise_screen.py`` then reads the SPEF. A net's total capacitance is its wire capacitance to ground, its coupling
+capacitance and the capacitance of its pins, the smaller of rise and fall at SS from the timer, which can only raise
+the ratio. At the top the pins include those inside the banks. Each coupling is given to the net of its far node,
+and each net's capacitances must add up to its SPEF total. A run fails if a screened net is not in the SPEF, or if a
+class is empty that the level must hold (all four at the top, all but the synchronizers in the bank). The table of
+every screened net, largest ratio first, is in ``build/measure/noise/LEVEL/screen.txt``.
+
+The figures below come from the layouts of run M18, which fail the screen.
+
+.. list-table:: Noise screen of run M18, limit one third
+   :header-rows: 1
+
+   * - Level and class
+     - Nets
+     - Above a third
+     - Worst ratio
+   * - bank, clock
+     - 333
+     - 1
+     - 0.334, the output of lane 0's clock gate
+   * - bank, reset
+     - 11
+     - 0
+     - 0.316
+   * - bank, scan enable
+     - 387
+     - 2
+     - 0.393
+   * - top, clock
+     - 1,261
+     - 1
+     - 0.337, ``clknet_0_reg_clk``
+   * - top, reset
+     - 91
+     - 13
+     - 0.569
+   * - top, scan enable
+     - 635
+     - 16
+     - 0.777
+   * - top, synchronizer
+     - 30
+     - 4
+     - 0.653, ``rst_n``
+
+At the top, 29 of the 34 nets above a third are driven by buffers that timing repair added (``rebuffer*`` and
+``load_slew*``), most of them to three loads or fewer. The worst, a scan enable branch at the top, has 10.0 of its
+12.9 fF in coupling, 5.0 fF of it to one neighbour. ``rst_n`` couples 19.5 of its 36.1 fF to the port net
+``reg_wdata[3]``. With the larger of rise and fall pin capacitance, 2 nets in the bank and 25 at the top stay above
+a third.
+
+The screen is a bound. It leaves out timing windows, the victims' drivers and the filtering of a short glitch by the
+next buffer of a tree. The top can route on M7 over the banks, whose abstract blocks M1 to M6, and neither
+extraction sees a top wire above a bank's own wires, so that coupling is missing at both levels, and the bank wires
+of a top net that enters a bank are screened in the bank run only.
+
 Guard reports
 -------------
 
@@ -337,6 +446,164 @@ and not at all on early ones, which bounds neighbours that switch against a wire
 ``make measure-sram`` gives the worst slack of the paths that the bank's SRAMs launch and capture, and the SRAM
 derate at which each reaches zero slack, an estimate on the SRAM's typical view. The reports are in
 ``build/measure/coupling`` and ``build/measure/sram``.
+
+Crosstalk with switching windows
+--------------------------------
+
+``make measure-crosstalk`` narrows the bound of ``measure-coupling`` with switching windows. It is a guard report
+without a limit like the others, but ``make measure`` runs it. It times the functional mode (``bank_func.sdc``,
+``gyrfalcon_func.sdc``) at SS for setup and at FF for hold in three configurations: the bank alone, the top alone
+on the bank's timing views (``bank_SS.lib``, ``bank_FF.lib``), and the top flat with its eight banks.
+
+Model
+~~~~~
+
+A coupling capacitance counts twice on a victim's late arrival and not at all on its early arrival only where its
+aggressor can switch inside the victim's transition window. Elsewhere it counts once, as a grounded capacitance.
+
+* A net's rise window in a scene runs from the earliest rise arrival at its driver to the latest rise arrival at
+  any of its loads plus that load's rise slew, and its fall window likewise. Arrivals count from the launching
+  clock edge. Every window is widened by 20 ps at both ends, the SDCs' setup uncertainty, which is the larger of
+  their two.
+* Two windows overlap where they meet modulo the period of their clock (678.2 ps for ``clk``, 4 ns for
+  ``reg_clk``). A window of a period or longer overlaps every other. Where the two nets are not timed by one and the
+  same clock, for example a ``reg_clk`` net beside a ``clk`` net, the clocks are unrelated and the pair always
+  overlaps. So does a net that is not constant but has no arrival.
+* A net held constant by the constraints (``scan_en`` under ``set_case_analysis``, the nets it drives and the tie
+  cells' outputs) never switches, so its couplings count once.
+* Clock nets are victims and aggressors like any other net, with the clock's own edges as their windows.
+* A wire that crosses a bank pin is one net on both sides. In the flat top its windows are the union of those of
+  the top net and of the bank's port net.
+
+The analysis starts from the bound, where every pair overlaps. It takes the windows, relaxes the pairs that do not
+overlap to a factor of 1, times again and takes new windows, until the worst setup slack at SS and the worst hold
+slack at FF each move by less than 0.5 ps. It fails if they have not settled after six rounds. Each round's
+windows come from delays that still count more coupling than the windows allow, so they are never narrower than
+the windows of the final delays, and the estimate can never be kinder than the windows allow.
+
+Method
+~~~~~~
+
+``crosstalk_timing.tcl`` loads a level in the layout tool as ``measure-coupling`` does, with both scenes, the SDC
+read after the flow's hand-off parasitics (so that the ports are timed from the same register) and the SRAM
+derates. ``crosstalk_parasitics.py`` reads the extraction with coupling once and stays open beside the timer. In
+each round it writes, for each scene, a late SPEF in which every coupling becomes a grounded capacitance at its
+node with the pair's factor (2 or 1), and an early SPEF with 0 or 1. The extraction lists each coupling in both
+nets' sections, so each net gets its own side, and every net's total is recomputed. The timer reads them with
+``read_spef -corner`` and ``-max`` or ``-min``, and in the flat top each bank instance gets its own pair of files
+through ``-path``, since its windows are its own.
+
+The windows come from the timer. The earliest and latest arrivals of each scene are read at each net's driver
+with ``report_arrival -scene``, which also names the clocks. The stretch from the driver to the latest load and
+that load's slew come from the pin properties ``arrival_max_rise``, ``arrival_max_fall``, ``slew_max_rise`` and
+``slew_max_fall``, which hold the latest over both scenes, and a net is constant where
+``pin_sim_logic_value`` gives 0 or 1.
+
+The report gives, per configuration, the worst and total negative slack of the plain reading (every coupling
+grounded once by the timer), of the bound and of the windows, the rounds, and the coupling share of the wire
+capacitance, with each coupling counted on both of its nets as in ``measure-coupling``. It then lists the worst
+victims of each check by class (crossbar bus, fill bus, SRAM pins, clock, register port, scan, other). The victims
+are the nets on the 300 worst paths of the check, and for clocks the nets up the tree from the registers at their
+ends, that carry at least 0.5 fF of coupling to aggressors that switch in their window. Each is listed with its
+three largest aggressors and their coupled length, the parallel run on the same layer at the next track in the
+routed DEF. A net is classed by the pins on it first (clock, SRAM, scan pins) and then by the names of the net,
+its cells and the ends of its worst path, since most nets between registers carry names given by synthesis. The
+reports are in ``build/measure/crosstalk/LEVEL``, with ``summary.txt``, ``victims_table.txt`` and the ten worst
+paths of each check.
+
+The analysis checks itself in three ways.
+
+* Every run also times a grounded copy of the extraction from the writer, with every factor at 1, and fails if its
+  worst slacks differ from the timer's plain reading by more than 0.5 ps.
+* ``make measure-crosstalk-overlap`` forces every pair to overlap and fails unless each configuration then gives
+  the bound within 0.5 ps. It prints the figures of ``measure-coupling`` beside it.
+* The bad inputs in the next section make each check fail.
+
+Its approximations are these. They widen windows or keep pairs overlapping, so the result stays on the safe side.
+
+* Rise and fall windows are taken together, so an aggressor that switches in either window of a victim counts in
+  both directions. Across a bank pin both sides' windows are joined into one span.
+* The stretch to the latest load and its slew are those of the slow scene, which at FF makes the windows longer.
+* A net on several clocks, or on arrivals without a clock such as reset paths, overlaps every neighbour.
+* The top alone sees no coupling inside the banks, and neither the top nor the flat run sees any coupling between
+  a top wire and a bank's wires, because each level was extracted on its own.
+* A victim that a coupling slows is still timed with a grounded capacitance, so a fast aggressor's steeper edge is
+  not modelled.
+* A coupled length of 0 means that the pair runs at more than one track apart, for example on a clock route with
+  extra spacing, and the coupling comes from the wider gap or from another layer.
+
+Results
+~~~~~~~
+
+The figures below come from ``make measure-crosstalk`` on the layouts of run M18. Every configuration settled
+after two rounds. Plain is the timer's reading of the same extraction with every coupling grounded once, and the
+grounded copy from the writer gave the same figures to 0.1 ps in every run.
+
+.. list-table:: Functional mode, setup at SS and hold at FF, ps
+   :header-rows: 1
+
+   * - Configuration and check
+     - Plain WNS
+     - Bound WNS
+     - Windows WNS
+     - Bound TNS
+     - Windows TNS
+   * - bank, setup
+     - 18.9
+     - -51.0
+     - -48.8
+     - -770.0
+     - -622.5
+   * - bank, hold
+     - 4.0
+     - -23.6
+     - -21.3
+     - -2,740.3
+     - -2,165.6
+   * - top on the bank's views, setup
+     - 14.3
+     - -41.2
+     - -35.4
+     - -254.0
+     - -195.8
+   * - top on the bank's views, hold
+     - 8.7
+     - -4.2
+     - -4.2
+     - -11.1
+     - -11.1
+   * - top flat, setup
+     - 18.9
+     - -124.0
+     - -120.8
+     - -14,310.1
+     - -12,067.3
+   * - top flat, hold
+     - 4.6
+     - -14.4
+     - -13.4
+     - -3,121.8
+     - -2,381.7
+
+Coupling is 28.7% of the wire capacitance of the bank, 31.3% of the top's and 29.2% flat. The windows relax
+little. At SS the median window of a bank net is 230 ps long before the margins and 270 ps with them, and each
+net has a rise and a fall window, so most neighbours meet somewhere in the 678 ps. In the bank 26,682 of the 29,077 coupled pairs still overlap at SS (7.8 of the 8.3 pF of coupling
+capacitors), at the top alone 46,241 of 49,042 and flat 260,289 of 281,658. The windows take up to 6 ps off the
+worst slacks and a sixth to a quarter off the negative totals, so the conclusion of the bound stands. With coupling the
+layouts miss setup at SS by 49 ps in the bank and 121 ps flat, and hold at FF by 21 ps and 13 ps.
+
+The worst setup victims are the crossbar's wires into the banks (flat, -120.8 ps, on paths from
+``u_xbar.g_output[4]`` into ``u_bank4``), the link register inputs in the bank (-48.8 ps), the SRAM read data
+(``rd_out`` of ``g_sram[4]`` into the link's output register, up to 22 fF of coupling, -25 ps) and flat the
+fill bus from ``u_fill_bus`` into ``u_bank6`` (-75.2 ps). In hold the bank's
+worst victims are the fill bus inputs (-21.3 ps, with 10.5 fF of coupling and aggressors running beside them for
+18 to 23 um), and flat the ``reg_clk`` register port (-4.2 ps) and the top's clock spine (-13.4 ps). The tables
+with every class are in ``victims_table.txt``. The three configurations took 4.1 minutes with 4 threads, 3.4 of
+them flat.
+
+``make measure-crosstalk-overlap`` gave the bound in every configuration after one round, to the 0.1 ps of the
+report (bank -51.0 and -23.6 ps, flat -124.0 and -14.4 ps, the figures of ``measure-coupling``, and the top alone
+-41.2 and -4.2 ps).
 
 Failing inputs
 --------------
@@ -387,9 +654,22 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
    * - ``measure-coupling-bad``
      - the flow's hand-off SPEF of the bank in place of the one with coupling
      - no coupling capacitance, FAIL
+   * - ``measure-crosstalk-bad``
+     - the flow's hand-off SPEF of the bank in place of the one with coupling
+     - no coupling capacitance, FAIL
+   * - ``measure-crosstalk-ground-bad``
+     - the bank with the writer's grounded copy at twice every coupling
+     - setup WNS of the grounded copy -22.1 ps against 18.9 ps plain, FAIL
+   * - ``measure-crosstalk-overlap-bad``
+     - the bank with the windows in use, compared with the bound as ``measure-crosstalk-overlap`` does
+     - setup WNS -48.8 ps against the bound's -51.0 ps, FAIL
    * - ``measure-sram-bad``
      - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
      - no SRAM-captured path, FAIL
+   * - ``measure-noise-bad``
+     - ``noise_clock_coupled.v``, ``.spef`` and ``.sdc``, a small bank whose clock net beside a data input has
+       3.0 fF of coupling against 1.2 fF to ground
+     - ratio 0.615 on the clock net ``clock_leaf``, FAIL
 
 ``measure-idle-bad`` and the two top cases ran on the layouts of run M18 with the scripts of commit cb12e94,
 the other two idle-power bad inputs on the layouts of run M17 (commit 3048eca) with the scripts of commit
@@ -398,6 +678,9 @@ also fail when any gate's output moves in an idle window. In release 1.0 ``measu
 good netlists too, since the recorded ratio missed the limit, so the verdict of ``measure-idle-gate-bad`` alone
 showed nothing. Its figures did: the recorded idle power of the banks rose from 7.6 to 89.7 mW, as it does in the
 RTL with ``idle_gate_open.sv``, while the good netlists read 39.3 mW and 19.5% over the same 64 cycles.
+
+The noise screen fails on the layouts of run M18 as well, so its bad input shows by its figure. The clock net of
+the small bank reads 0.615, where no clock net of run M18 goes above 0.337.
 
 Every check also fails when its input files are missing.
 
@@ -409,7 +692,9 @@ cb12e94 and passed, and ``make measure-coupling measure-sram`` ran on those of c
 record is ``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
 netlists carry them only through the sign-off command's equivalence check of each level, which settles most
 compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles. ``make measure`` took
-61 minutes beside a sign-off run, most of it in ``measure-idle-gate``.
+61 minutes beside a sign-off run, most of it in ``measure-idle-gate``. ``make measure-noise`` ran apart from it on
+the layouts of run M18, on the extraction with coupling that ``make measure-coupling`` wrote for them, and took
+20 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +716,9 @@ compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 rando
      - M18
    * - flat timing
      - setup WNS +18.9 ps at SS, hold WNS +4.6 ps at FF, 6,377 hold buffers at the top, PASS
+     - M18
+   * - noise screen, ``make measure-noise``
+     - bank 3 of 731 nets and top 34 of 2,017 above a third, worst 0.393 and 0.777, FAIL
      - M18
    * - idle power, propagated
      - drained idle and stalled fill 3.3% of full load (11.9 of 358.6 mW), PASS, an estimate

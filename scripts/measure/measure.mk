@@ -48,9 +48,11 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
 	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
-	measure-idle-top-bad measure-idle-gate-top-bad
+	measure-idle-top-bad measure-idle-gate-top-bad measure-crosstalk measure-crosstalk-overlap measure-crosstalk-bad \
+	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad
 
-measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan
+measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan \
+	measure-crosstalk
 
 # Bank read latency
 # $(1) name, $(2) files ahead of the RTL folders
@@ -313,6 +315,65 @@ measure-coupling:
 measure-coupling-bad:
 	mkdir -p $(MEASURE_BUILD)/coupling_bad
 	$(call measure_coupling,coupling_bad,bank,$(MEASURE_BANK_SPEF),)
+
+# Crosstalk delay with switching windows, a guard report
+MEASURE_BANK_DEF ?= $(MEASURE_LAYOUTS)/bank/finish/final.def
+MEASURE_TOP_DEF ?= $(MEASURE_LAYOUTS)/gyrfalcon/finish/final.def
+MEASURE_BANK_VIEWS ?= $(MEASURE_LAYOUTS)/bank/views/bank_SS.lib $(MEASURE_LAYOUTS)/bank/views/bank_FF.lib
+MEASURE_CROSSTALK_LEVELS ?= bank top flat
+MEASURE_COUPLED_BANK := $(MEASURE_BUILD)/coupling/bank_coupled.spef
+MEASURE_COUPLED_TOP := $(MEASURE_BUILD)/coupling/top_coupled.spef
+
+# The parasitics with coupling come from the rules of noise.mk, which extract them as measure-coupling does where
+# they are missing. An extraction older than its database is not timed.
+measure_coupled_current = for pair in "$(MEASURE_COUPLED_BANK) $(MEASURE_BANK_DATABASE)" \
+		"$(MEASURE_COUPLED_TOP) $(MEASURE_TOP_DATABASE)"; do \
+	set -- $$pair; \
+	test $$1 -nt $$2 || { echo "crosstalk timing: $$1 is older than $$2, make measure-coupling first: FAIL"; exit 1; }; \
+	done
+
+# $(1) name, $(2) levels, $(3) the bank's parasitics with coupling, $(4) more environment
+define measure_crosstalk
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	status=0; for level in $(2); do \
+		$(call measure_timer,$(MEASURE_DIR)/crosstalk_timing.tcl,$(MEASURE_BUILD)/$(1)/$$level.log,CROSSTALK_LEVEL=$$level \
+			CROSSTALK_BANK_NETLIST=$(MEASURE_BANK_NETLIST) CROSSTALK_BANK_SPEF=$(MEASURE_BANK_SPEF) CROSSTALK_BANK_COUPLED=$(3) \
+			CROSSTALK_BANK_DEF=$(MEASURE_BANK_DEF) CROSSTALK_BANK_SDC=$(MEASURE_BANK_SDC) \
+			CROSSTALK_TOP_NETLIST=$(MEASURE_TOP_NETLIST) CROSSTALK_TOP_SPEF=$(MEASURE_TOP_SPEF) \
+			CROSSTALK_TOP_COUPLED=$(MEASURE_COUPLED_TOP) CROSSTALK_TOP_DEF=$(MEASURE_TOP_DEF) \
+			CROSSTALK_TOP_SDC=$(MEASURE_TOP_SDC) CROSSTALK_BANK_VIEW_SS=$(word 1,$(MEASURE_BANK_VIEWS)) \
+			CROSSTALK_BANK_VIEW_FF=$(word 2,$(MEASURE_BANK_VIEWS)) CROSSTALK_PYTHON=$(MEASURE_PYTHON) \
+			CROSSTALK_REPORTS=$(MEASURE_BUILD)/$(1)/$$level $(4)) || status=1; \
+		grep -E '^(bank|top|flat) [a-z]+ (WNS|TNS)|^iteration ' $(MEASURE_BUILD)/$(1)/$$level.log; \
+	done; $(call measure_report_verdict,$(foreach level,$(2),$(MEASURE_BUILD)/$(1)/$(level).log),$$status)
+endef
+
+measure-crosstalk: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
+	$(measure_coupled_current)
+	$(call measure_crosstalk,crosstalk,$(MEASURE_CROSSTALK_LEVELS),$(MEASURE_COUPLED_BANK),)
+
+# With every window overlapping, the analysis must give the coupling guard report's bound.
+measure-crosstalk-overlap: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
+	$(measure_coupled_current)
+	$(call measure_crosstalk,crosstalk_overlap,$(MEASURE_CROSSTALK_LEVELS),$(MEASURE_COUPLED_BANK),CROSSTALK_FORCE_OVERLAP=1)
+	for level in bank top; do \
+		test ! -f $(MEASURE_BUILD)/coupling/$$level/summary.txt \
+			|| grep -E '^(bank|top) (setup \(SS\)|hold  \(FF\)) WNS' $(MEASURE_BUILD)/coupling/$$level/summary.txt; \
+	done
+
+# The same comparison with the windows in use, which must differ
+measure-crosstalk-overlap-bad: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
+	$(measure_coupled_current)
+	$(call measure_crosstalk,crosstalk_overlap_bad,bank,$(MEASURE_COUPLED_BANK),CROSSTALK_EXPECT_BOUND=1)
+
+# The flow's hand-off parasitics hold no couplings.
+measure-crosstalk-bad:
+	$(call measure_crosstalk,crosstalk_bad,bank,$(MEASURE_BANK_SPEF),)
+
+# A grounded copy at twice the coupling must differ from the timer's plain reading.
+measure-crosstalk-ground-bad: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
+	$(measure_coupled_current)
+	$(call measure_crosstalk,crosstalk_ground_bad,bank,$(MEASURE_COUPLED_BANK),CROSSTALK_GROUND_FACTOR=2)
 
 # Paths that the bank's SRAMs launch and capture, a guard report
 # $(1) name, $(2) SDC
