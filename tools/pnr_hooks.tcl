@@ -3,8 +3,17 @@
 # Steps and reports aim at the sign-off's timing, which reads the tables on extracted wires and counts no
 # coupling between switching wires. On the bank of run M4 the sign-off read +51.7 ps of setup and +9.9 ps of hold.
 # This aim read +45.0 and +9.9 ps there, and the tool's default aim, which counts coupling, -48.9 and -2.0 ps.
+#
+# Where a level sets crosstalk_factor, repairs also count what switching neighbours do to late and early edges,
+# by that factor on the tool's own model. On the bank of run M18 the factor 1.5 read -42.4 ps of setup and -9.7 ps
+# of hold, near the project's own crosstalk bound there (-51.0 and -23.6 ps), while 2 read -236 ps. Views are
+# written without it, since the level above times them as cells.
 proc hook_session {} {
-    set_signoff_aim -plain
+    if {[info exists ::crosstalk_factor] && ![info exists ::views_corner]} {
+        set_signoff_aim -plain -coupling $::crosstalk_factor
+    } else {
+        set_signoff_aim -plain
+    }
 }
 
 # Threshold swaps on the cells of failing paths alone
