@@ -16,6 +16,88 @@ if {[info exists spaced_ports]} {
     }
 }
 
+# Spaced clocks and long nets
+# Coupling on a clock net moves the clock edge, and on a long net it grows with the run, which its driver must
+# charge twice over when a neighbour switches against it. Every clock net, and every signal net whose pins span
+# more than spaced_length, keeps a free track on each side on the layers of spaced_layers.
+if {[info exists spaced_length]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    create_ndr -name clock_spacing -spacing [list $spaced_clock_layers *2]
+    create_ndr -name long_spacing -spacing [list $spaced_layers *2]
+    set clock_rule [$block findNonDefaultRule clock_spacing]
+    set long_rule [$block findNonDefaultRule long_spacing]
+    set clock_nets [lmap net [sta::find_all_clk_nets] { $block findNet [get_full_name $net] }]
+    foreach net $clock_nets {
+        if {$net ne "NULL"} { $net setNonDefaultRule $clock_rule }
+    }
+    set long_count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach term [$net getBTerms] {
+            set box [$term getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} continue
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span > $spaced_length} {
+            $net setNonDefaultRule $long_rule
+            incr long_count
+        }
+    }
+    puts "spacing: [llength $clock_nets] clock nets, $long_count nets over $spaced_length um"
+
+    # Quiet nets
+    # A glitch on a reset behind its synchronizer, on the scan enable or at a synchronizer's input is a failure
+    # rather than a delay. These nets, and the buffer trees that they feed, keep their free tracks however short
+    # they are.
+    set quiet_nets {}
+    foreach port $quiet_ports {
+        set term [$block findBTerm $port]
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend quiet_nets [$term getNet] }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set quiet 0
+        foreach pattern $quiet_registers {
+            if {[string match $pattern $name]} { set quiet 1 }
+        }
+        if {!$quiet} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend quiet_nets $net }
+        }
+    }
+    set quiet_rule [$block findNonDefaultRule long_spacing]
+    set seen {}
+    while {[llength $quiet_nets]} {
+        set quiet_nets [lassign $quiet_nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        $net setNonDefaultRule $quiet_rule
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend quiet_nets [$output getNet] }
+            }
+        }
+    }
+    puts "spacing: [dict size $seen] quiet nets"
+}
+
 # Global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
