@@ -20,6 +20,9 @@ MEASUREMENTS = {
     "scan_top": ("measure-scan-top", ("bank/finish", "gyrfalcon/finish")),
     "latency": ("measure-latency", ()),
     "liberty": ("measure-liberty", ("bank/finish", "gyrfalcon/finish", "gyrfalcon/views")),
+    "coupling": ("measure-coupling", ("bank/finish", "gyrfalcon/finish")),
+    "crosstalk": ("measure-crosstalk", ("bank/finish", "gyrfalcon/finish", "bank/views")),
+    "noise": ("measure-noise", ("bank/finish", "gyrfalcon/finish")),
 }
 
 
