@@ -26,7 +26,7 @@ file and the run that made it.
      - ``bank_SS.lib``, ``bank_TT.lib``, ``bank_FF.lib``
      - timing model of one corner each
    * - ``bank/``
-     - ``bank.gds``, ``bank.v``, ``bank.spef``
+     - ``bank.gds``, ``bank.v``, ``bank.spef``, ``bank_coupled.spef``
      - layout, netlist and parasitics
    * - ``bank/``
      - ``bank_func.sdc``, ``bank_shift.sdc``
@@ -48,15 +48,18 @@ file and the run that made it.
      - ``liberty_check.txt``
      - the model's port paths against flat timing of the same paths
    * - ``gyrfalcon/``
-     - ``gyrfalcon.v``, ``gyrfalcon.spef``
+     - ``gyrfalcon.v``, ``gyrfalcon.spef``, ``gyrfalcon_coupled.spef``
      - netlist and parasitics of the top alone
    * - ``gyrfalcon/``
      - ``gyrfalcon_func.sdc``, ``gyrfalcon_shift.sdc``
      - constraints of the two modes
    * - ``reports/``
      - ``flat_summary.txt``, ``flat_func_SS.txt`` and the other three, ``bank_read_latency.txt``,
-       ``idle_power*.txt``, ``vt_mix.txt``, ``scan_chains_bank.txt``, ``scan_chains_gyrfalcon.txt``
-     - flat timing of both levels at SS and FF in both modes, bank read latency, idle power, Vt mix, scan chains
+       ``idle_power*.txt``, ``vt_mix.txt``, ``scan_chains_bank.txt``, ``scan_chains_gyrfalcon.txt``,
+       ``crosstalk_bank.txt``, ``crosstalk_top.txt``, ``crosstalk_flat.txt``, ``noise_bank.txt``,
+       ``noise_gyrfalcon.txt``
+     - flat timing of both levels at SS and FF in both modes, bank read latency, idle power, Vt mix, scan chains,
+       crosstalk with switching windows and the noise screen
    * - ``pins/``
      - ``srs_pin_order.txt``, ``pred_pin_order.txt``, ``gyrfalcon_pin_order.txt``
      - ``srs_`` pin order on the west edge, ``pred_`` pin order on the east edge, every pin with its layer and
@@ -434,8 +437,20 @@ The SRAM has no power model apart from a clock pin energy in its timing view. Th
 3 mW for each active SRAM (``power.macro_mw`` in ``signoff/bank.limits.toml``), so the power and drop figures are
 estimates.
 
-The SPEF files hold no coupling capacitance. ``make measure-coupling`` reports timing with coupling as a guard,
-without a limit (:doc:`measurements`).
+The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
+The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
+couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
+(:doc:`measurements`). Release 1.1 does not meet timing with coupling counted: our analysis with switching windows
+reads -48.8 ps of setup and -21.3 ps of hold in the bank and -120.8 ps and -13.4 ps on the top flat with its banks
+(run M18, ``runs/crosstalk.rst``), and 3 bank nets and 34 top nets on clocks, resets, the scan enable and
+synchronizer inputs have more than a third of their capacitance in coupling. The chip's own crosstalk analysis
+must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:
+
+- the coupling between the top's wires on M7 and the bank's own wires below them, since each level was extracted
+  on its own against the other's abstract;
+- the coupling between the block's wires near its edges and the chip's wires beside or above it, on the top's pins
+  (``srs_*``, ``pred_*``, ``reg_*`` and the scan ports) above all;
+- the couplings below the extraction's default threshold, which both coupled SPEF files ground.
 
 Rebuilding the views
 --------------------

@@ -480,6 +480,7 @@ Records of the runs that decided something:
 - :doc:`release_1_0` (R1): the release run of commit de7a858.
 - :doc:`top_gates` (T14 to T17, M18): clock gates at the top, their tree, and idle power before and after.
 - :doc:`release_1_1` (R2): the release run of commit cb12e94.
+- :doc:`crosstalk` (M18, T18 to T25): crosstalk on release 1.1, and spacing rules and crosstalk-aware repair tried.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
