@@ -11,6 +11,9 @@ taps and decap aside).
 ![Bank partition: two SRAM columns, lanes and control between them](doc/images/bank.png)
 
 The pictures are drawn by `make picture` from the finished layouts of run M18, which release 1.1 shares.
+The commits after release 1.1 add the crosstalk analysis and noise screen, and spacing rules and crosstalk-aware
+repair as flow options that no level sets. A clean clone of commit 32fd0e2 rebuilt both levels with DEF files
+equal byte for byte to M18's.
 
 ## Release 1.1
 
@@ -45,6 +48,8 @@ typical-only timing view or on its assumed 3 mW are estimates.
 | Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 46,610 | synthesis, sign-off `size` |
 | Scan chains | 2,000 flops a chain | 5, up to 1,836 | 49 with the banks', 0 mismatches | `make measure-scan` |
 | Power at full load, TT | | 72.1 mW | 586.7 mW (each bank at its own run) | sign-off `power` |
+| Setup at SS and hold at FF with coupling, switching windows (our own estimate, not a sign-off check) | slack 0 or more, an aim | -48.8 ps, -21.3 ps | on the bank's views -35.4 ps, -4.2 ps; flat -120.8 ps, -13.4 ps | `make measure-crosstalk` |
+| Noise screen: clock, reset, scan enable and synchronizer input nets with over a third of their capacitance in coupling | none | 3 | 34 | `make measure-noise` |
 | Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, pass | sign-off |
 | Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 85% | 100%, 95% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 96.9% | sign-off `coverage` |
@@ -53,9 +58,9 @@ Other measured figures, from the bench's workload run: grid interval 9,588 cycle
 transform, the path words and the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency
 18,462 cycles from the first SRS beat of a grid. None of these, nor the bank read latency, changed with the top's
 clock gates. Idle power went from 39.3 to 11.9 mW and full load on recorded activity from 208.9 to 184.3
-mW (`runs/top_gates.rst`). A coupling-aware guard report of the top of M17, which counts every coupling
-capacitance twice for setup and not at all for hold, read -100.4 ps of setup and -10.3 ps of hold
-(`runs/timing_guards.rst`). It is a bound, not a target, and was not run again on M18.
+mW (`runs/top_gates.rst`). The crosstalk and noise rows were measured on M18's layouts with the scripts of
+commits 00680ae and 2a50e14 (`runs/crosstalk.rst`). The bound that counts every coupling twice for setup and not
+at all for hold reads -51.0 and -23.6 ps in the bank and -124.0 and -14.4 ps flat, so the windows relax little.
 
 ## What is closed and what is open
 
@@ -87,7 +92,14 @@ doc/verification.rst and the run records:
 - The bank is 42,405 cells against the plan's 35,000, and the chip 385,850 against 315,000. The specification
   gives the measured counts and where they go.
 - The bank's hold slack at FF is +1.9 ps, on the fill inputs, whose budget allows a minimum delay of 0.
-- The coupling-aware bound above is negative at both levels; no crosstalk analysis with timing windows was run.
+- Release 1.1 misses timing with coupling counted, by the figures above, and fails the noise screen at both
+  levels. Trials T18 to T25 (`runs/crosstalk.rst`) put spacing rules on clocks, long nets and the glitch-critical
+  nets and let repair count crosstalk. The best bank reached +11.4 ps of setup and -2.0 ps of hold with windows
+  and passed the noise screen, but no top plan met the aim and kept its plain timing, and with that bank the flat
+  top missed hold without coupling. Release 1.2, which was to close crosstalk, is not made, and no layout on
+  `main` changed. The hand-off now carries both levels' SPEF with couplings, and the integration notes say what
+  the chip's own crosstalk analysis must cover.
+- The flat top misses hold at SS by 1.3 ps without coupling (M18); flat timing checks hold at FF only.
 - The top's Liberty model leaves out the exceptions between `reg_clk` and `clk`.
 
 The RTL was frozen at commit b3331e2. Since then three changes have gone in: the sequencer's transform hold of
