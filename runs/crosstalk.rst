@@ -239,7 +239,9 @@ negative. The tool's model read -108.6 ps of setup after the tree and -47.2 ps a
 left it off at the top (T23, T24). The top's own part then misses setup by 29 to 38 ps with windows, on the crossbar's links and
 the fill bus, and with T20's bank the flat top misses hold without coupling by 10 to 17 ps on the inputs
 ``pred_ready`` and ``scan_in[40]``. The bank's port register latency in its views moved by only 2 ps, so that is
-not the cause, and we have not traced it yet.
+not the cause. In T23 the clock of the egress register behind ``pred_ready`` arrives at 357.1 ps at FF against
+326.1 ps in M18, while the inputs' reference arrival moved by 5.5 ps (279.5 against 274.0 ps), so the top's own
+tree now delays that branch by some 25 ps more. Why it does was not traced.
 
 A fifth trial (T25) put the spacing rules on after the route stage's repair, so that the nets of its buffers get them too.
 The bank's routing stage took 105 minutes, and the trial was stopped in its ECO stage.
@@ -251,7 +253,8 @@ What stays open
   of hold with windows, limited by the fill bus inputs. The best flat top reads -48.1 ps of setup (T21, whose
   plain timing fails) or -87.1 to -88.5 ps with the plain timing kept (T23, T24), limited by the crossbar links into
   the outer banks, which run side by side for about 180 um on small drivers.
-- The flat hold miss of T23 and T24 without coupling is not traced.
+- The flat hold miss of T23 and T24 without coupling, a top clock branch some 25 ps later than in M18, is not
+  traced to its cause.
 - The trials' power, idle power, hold buffers and sign-off were not measured.
 - The next plan is a routed repair stage that reads the project's own windowed parasitics at the top (the tool's
   model is too pessimistic there), with the top's links and fill bus on stronger drivers and repeaters, on T20's
