@@ -36,3 +36,27 @@ proc read_views {views} {
         read_liberty [input_file $file]
     }
 }
+
+# Parasitics of the level and of each bank instance, with extra read_spef options
+proc read_parasitics {spef bank_spef banks options} {
+    read_spef {*}$options $spef
+    foreach bank $banks {
+        read_spef {*}$options -path [get_full_name $bank] $bank_spef
+    }
+}
+
+# Functional mode at SS and FF, on the flow's hand-off parasitics, with the SRAM's derates. The SDC counts port
+# delays from the register whose clock arrival is nearest the mean, picked on the parasitics read before it, so
+# readings on other parasitics later time the ports from the same register.
+proc read_functional_mode {views spef bank_spef banks sdc} {
+    upvar sram_master sram_master
+    set_mode func
+    define_scene slow -mode func -liberty [dict get $views slow]
+    define_scene fast -mode func -liberty [dict get $views fast]
+    read_parasitics $spef $bank_spef $banks {}
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
+}

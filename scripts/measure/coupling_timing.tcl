@@ -5,14 +5,6 @@ set failed_result "coupling timing: not measured (%s): FAIL"
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Parasitics of the level and of each bank instance, with extra read_spef options
-proc read_parasitics {spef bank_spef banks options} {
-    read_spef {*}$options $spef
-    foreach bank $banks {
-        read_spef {*}$options -path [get_full_name $bank] $bank_spef
-    }
-}
-
 # Where a path lies: the bank instance that holds both ends, across a bank edge, or the level's own
 proc path_place {start end banks level} {
     foreach bank $banks {
@@ -77,17 +69,7 @@ proc measure {} {
     }
 
     # Scenes, parasitics and constraints
-    # The SDC counts port delays from the register whose clock arrival is nearest the mean, picked on the
-    # parasitics read before it. These are the flow's, so both readings time the ports from the same register.
-    set_mode func
-    define_scene slow -mode func -liberty [dict get $views slow]
-    define_scene fast -mode func -liberty [dict get $views fast]
-    read_parasitics $spef $bank_spef $banks {}
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
+    read_functional_mode $views $spef $bank_spef $banks $sdc
 
     # Slack without coupling, on the flow's hand-off parasitics
     set checks {setup slow max hold fast min}

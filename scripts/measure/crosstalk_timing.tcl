@@ -7,14 +7,6 @@ set step_started [clock milliseconds]
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Parasitics of the level and of each bank instance, with extra read_spef options
-proc read_parasitics {spef bank_spef banks options} {
-    read_spef {*}$options $spef
-    foreach bank $banks {
-        read_spef {*}$options -path [get_full_name $bank] $bank_spef
-    }
-}
-
 # Requests to the parasitics writer, which answers with lines up to "done"
 proc ask {writer request} {
     if {$request ne ""} {
@@ -288,17 +280,8 @@ proc measure {} {
 
     step "netlists read"
 
-    # Scenes, parasitics and constraints, as for the coupling guard report, so that the ports are timed from the
-    # same register
-    set_mode func
-    define_scene slow -mode func -liberty [dict get $views slow]
-    define_scene fast -mode func -liberty [dict get $views fast]
-    read_parasitics $spef $bank_spef $banks {}
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram_master]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram_master]
+    # Scenes, parasitics and constraints
+    read_functional_mode $views $spef $bank_spef $banks $sdc
 
     # Windows widen at both ends by the SDCs' larger clock uncertainty, that of setup.
     set margin 20.0
