@@ -38,8 +38,9 @@ inputs_floorplan = $(call result_synth,$(1)) $(call flow_settings,$(1)) $(call b
 inputs_place = $(call result_floorplan,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/place.tcl \
 	$(wildcard $(FLOW_DIR)/$(1)/regions.tcl)
 inputs_cts = $(call result_place,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/cts.tcl $(wildcard $(FLOW_DIR)/$(1)/clock.tcl)
-inputs_route = $(call result_cts,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/route.tcl
-inputs_eco = $(call result_route,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/eco.tcl \
+inputs_route = $(call result_cts,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/quiet.tcl
+inputs_eco = $(call result_route,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/quiet.tcl \
+	$(FLOW_DIR)/markers.tcl \
 	$(sort $(wildcard $(FLOW_ROOT)/eco/$(1)/*.tcl))
 inputs_finish = $(call result_eco,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/finish.tcl
 

@@ -3,6 +3,7 @@
 set input_db $::env(FLOW_BUILD)/cts/cts.odb
 set clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] quiet.tcl]
 file mkdir $build/route
 
 # Spaced port wires
@@ -18,19 +19,23 @@ if {[info exists spaced_ports]} {
 
 # Spaced clocks and long nets
 # Coupling on a clock net moves the clock edge, and on a long net it grows with the run, which its driver must
-# charge twice over when a neighbour switches against it. Every clock net, and every signal net whose pins span
-# more than spaced_length, keeps a free track on each side on the layers of spaced_layers.
-if {[info exists spaced_length]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+# charge twice over when a neighbour switches against it. Every clock net keeps a free track on each side on the
+# layers of spaced_clock_layers, and every signal net whose pins span more than spaced_length on those of
+# spaced_layers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists spaced_clock_layers]} {
     create_ndr -name clock_spacing -spacing [list $spaced_clock_layers *2]
-    create_ndr -name long_spacing -spacing [list $spaced_layers *2]
     set clock_rule [$block findNonDefaultRule clock_spacing]
-    set long_rule [$block findNonDefaultRule long_spacing]
     set clock_nets [lmap net [sta::find_all_clk_nets] { $block findNet [get_full_name $net] }]
     foreach net $clock_nets {
         if {$net ne "NULL"} { $net setNonDefaultRule $clock_rule }
     }
+    puts "spacing: [llength $clock_nets] clock nets"
+}
+if {[info exists spaced_length]} {
+    create_ndr -name long_spacing -spacing [list $spaced_layers *2]
+    set long_rule [$block findNonDefaultRule long_spacing]
     set long_count 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
@@ -56,46 +61,15 @@ if {[info exists spaced_length]} {
             incr long_count
         }
     }
-    puts "spacing: [llength $clock_nets] clock nets, $long_count nets over $spaced_length um"
+    puts "spacing: $long_count nets over $spaced_length um"
+}
 
-    # Quiet nets
-    # A glitch on a reset behind its synchronizer, on the scan enable or at a synchronizer's input is a failure
-    # rather than a delay. These nets, and the buffer trees that they feed, keep their free tracks however short
-    # they are.
-    set quiet_nets {}
-    foreach port $quiet_ports {
-        set term [$block findBTerm $port]
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} { lappend quiet_nets [$term getNet] }
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set quiet 0
-        foreach pattern $quiet_registers {
-            if {[string match $pattern $name]} { set quiet 1 }
-        }
-        if {!$quiet} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend quiet_nets $net }
-        }
-    }
-    set quiet_rule [$block findNonDefaultRule long_spacing]
-    set seen {}
-    while {[llength $quiet_nets]} {
-        set quiet_nets [lassign $quiet_nets net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        $net setNonDefaultRule $quiet_rule
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend quiet_nets [$output getNet] }
-            }
-        }
-    }
-    puts "spacing: [dict size $seen] quiet nets"
+# Quiet nets
+if {[info exists quiet_ports] || [info exists quiet_registers]} {
+    set rule [quiet_rule $block]
+    set nets [quiet_nets $block]
+    foreach net $nets { $net setNonDefaultRule $rule }
+    puts "spacing: [llength $nets] quiet nets"
 }
 
 # Global route

@@ -62,11 +62,13 @@ foreach x [lsort -real [dict keys $columns]] {
     lappend clock_cells $buffer
     dict lappend halves [expr {$x < $centre_x ? "west" : "east"}] [list $x [input_pin $buffer]]
 }
+set half_pins {}
 dict for {half entries} $halves {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
     set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap entry $entries { lindex $entry 1 }] \
         -location [list $x $spine_y] -buffer_name clock_half -net_name clock_half]
     lappend clock_cells $buffer
+    lappend half_pins [input_pin $buffer]
 }
 
 # Top registers
@@ -143,6 +145,7 @@ foreach branch $branches {
     lappend arrivals [mean_arrival [branch_sample [lindex $branch 1]] slow]
 }
 set latest [tcl::mathfunc::max {*}$arrivals]
+set latest_head [get_full_name [lindex $branches [lsearch -exact $arrivals $latest] 0]]
 set balance_count 0
 foreach branch $branches arrival $arrivals {
     lassign $branch head pins
@@ -165,7 +168,8 @@ foreach branch $branches arrival $arrivals {
         set arrival $after
     }
 }
-puts [format "clock: %d delay buffers balance %d branches to %.1f ps at SS" $balance_count [llength $branches] $latest]
+puts [format "clock: %d delay buffers balance %d branches to %.1f ps at SS, the latest at %s" $balance_count \
+    [llength $branches] $latest $latest_head]
 
 # Delay to the tap
 # The bank's run gives the mean clock latency of its port registers at each corner. Delay buffers go between root
@@ -197,6 +201,28 @@ while {$gap > $step / 2} {
     set step [expr {$after - $before}]
     set gap [expr {$clock_alignment - $after}]
 }
+
+# Delay to the banks
+# Where the latest branch leaves the top's registers more than clock_alignment behind the banks' port registers,
+# buffers go between root and both halves of the H instead, until the banks catch up. They are as strong as the
+# H's own, since a delay buffer there moved the banks by 86 ps at once.
+set step 0.0
+set gap [expr {[alignment slow] - $clock_alignment}]
+set bank_delay_count 0
+while {$gap > $step / 2} {
+    set before [alignment slow]
+    set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $half_pins \
+        -location [list $centre_x $spine_y] -buffer_name clock_bank_delay -net_name clock_bank_delay]
+    lappend clock_cells $buffer
+    incr bank_delay_count
+    set half_pins [list [input_pin $buffer]]
+    estimate_parasitics -placement
+    set after [alignment slow]
+    set step [expr {$before - $after}]
+    set gap [expr {$after - $clock_alignment}]
+    if {$step <= 0} { error "clock: a delay buffer ahead of the banks moved them by $step ps" }
+}
+puts "clock: $bank_delay_count buffers ahead of the banks"
 set_dont_touch $clock_cells
 puts [format "clock: %d cells on the trunk, the H and the delay" [llength $clock_cells]]
 set free_sample [branch_sample $free_pins]
