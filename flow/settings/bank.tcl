@@ -50,3 +50,15 @@ set setup_margin 10
 set route_setup_margin 10
 set hold_margin 5
 set routing_adjustment 0.25
+
+# Crosstalk
+# Clock nets, nets whose pins span more than spaced_length, the scan enable tree and the reset registers' nets
+# keep a free track on each side. Every repair counts switching neighbours at 1.5 times their coupling on the
+# layout tool's model, which on the bank of run M18 read -42.4 ps of setup against -51.0 ps for the project's own
+# bound. At 40 um the rule was dropped on 1,001 nets for congestion and setup fell by 25 ps.
+set spaced_length 80.0
+set spaced_layers M3:M6
+set spaced_clock_layers M4:M6
+set crosstalk_factor 1.5
+set quiet_ports {scan_en}
+set quiet_registers {reset_n*}

@@ -84,3 +84,12 @@ set area_per_period 10
 # The top's clock gates split its registers into many branches, so chains walk each branch's flops in a run of
 # their own.
 set scan_by_branch 1
+
+# Crosstalk
+# The quiet nets keep a free track on each side, and so do the nets that repair adds to their trees. On run M18
+# the noise screen found 34 top nets with over a third of their capacitance in coupling, 29 of them behind
+# repair's buffers. Spacing rules on clocks and long nets at the top cost plain timing (runs T19, T23, T24).
+set quiet_ports {scan_en rst_n reg_rst_n}
+set quiet_registers {*_sync.stage* u_reset_release.*}
+set quiet_layers M3:M7
+set quiet_after_repair 1
