@@ -113,6 +113,9 @@ handoff_top := \
 	gyrfalcon/gyrfalcon_SS.lib=$(TOP_VIEWS_DIR)/gyrfalcon_SS.lib \
 	gyrfalcon/gyrfalcon_TT.lib=$(TOP_VIEWS_DIR)/gyrfalcon_TT.lib \
 	gyrfalcon/gyrfalcon_FF.lib=$(TOP_VIEWS_DIR)/gyrfalcon_FF.lib \
+	gyrfalcon/gyrfalcon_SS_arrivals.txt=$(TOP_VIEWS_DIR)/gyrfalcon_SS_arrivals.txt \
+	gyrfalcon/gyrfalcon_TT_arrivals.txt=$(TOP_VIEWS_DIR)/gyrfalcon_TT_arrivals.txt \
+	gyrfalcon/gyrfalcon_FF_arrivals.txt=$(TOP_VIEWS_DIR)/gyrfalcon_FF_arrivals.txt \
 	gyrfalcon/liberty_check.txt=$(MEASURE_LIBERTY_REPORT)
 
 handoff_reports := \

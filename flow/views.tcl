@@ -59,3 +59,63 @@ if {$level eq "bank"} {
     close $latency
     puts "port registers: $count, mean clock latency [format %.2f [expr {$total / $count}]] ps"
 }
+if {$level eq "gyrfalcon"} {
+    # Clock arrivals
+    # Mean, least and most clk arrival at the bank clock pins, the top's clock gates and the registers behind
+    # them and behind no gate, and reg_clk's at the register port, for the integration notes.
+    set block [ord::get_db_block]
+    set bank_pins {}
+    set gate_pins {}
+    set gated {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend bank_pins [sta::db_to_sta_pin [$inst findITerm clk]]
+        } elseif {[regexp {^ICG} [$master getName]]} {
+            lappend gate_pins [sta::db_to_sta_pin [$inst findITerm CLK]]
+            set nets [list [[$inst findITerm GCLK] getNet]]
+            while {[llength $nets]} {
+                set nets [lassign $nets net]
+                foreach term [$net getITerms] {
+                    if {![$term isInputSignal]} continue
+                    set load [$term getInst]
+                    if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+                        lappend nets [[$load findITerm Y] getNet]
+                    } else {
+                        dict set gated [$load getName] 1
+                    }
+                }
+            }
+        }
+    }
+    set gated_pins {}
+    set free_pins {}
+    foreach pin [get_pins -quiet [all_registers -clock clk -clock_pins]] {
+        if {[string match u_bank* [get_full_name $pin]]} continue
+        if {[dict exists $gated [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            lappend gated_pins $pin
+        } else {
+            lappend free_pins $pin
+        }
+    }
+    set register_port_pins [get_pins -quiet [all_registers -clock reg_clk -clock_pins]]
+    set arrivals [open $build/views/${top}_${tag}_arrivals.txt w]
+    puts $arrivals "# group count mean least most, ps from the clock's port"
+    foreach {group pins} [list bank_clock_pins $bank_pins clock_gates $gate_pins gated_registers $gated_pins \
+        free_registers $free_pins register_port $register_port_pins] {
+        set values {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -digits 3 $pin]
+            if {[regexp {\((?:reg_)?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend values [expr {($early + $late) / 2}]
+            }
+        }
+        if {[llength $values] != [llength $pins] || ![llength $pins]} {
+            error "views: clock arrivals of $group read at [llength $values] of [llength $pins] pins"
+        }
+        puts $arrivals [format "%s %d %.1f %.1f %.1f" $group [llength $values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+            [tcl::mathfunc::max {*}$values]]
+    }
+    close $arrivals
+}
