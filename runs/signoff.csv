@@ -9,18 +9,18 @@ bank,bench_prediction_stream_cycles,2408
 bank,bench_transform_cycles,7468
 bank,bench_workload_end_ns,29929
 bank,bench_workload_start_ns,576
-bank,cell_area_um2,6828.86
+bank,cell_area_um2,7005.35
 bank,core_area_um2,16225.6
 bank,die_area_um2,16813
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.001945
+bank,hold_slack_ns,0.00495
 bank,period_ns,0.678168
-bank,power_mw,72.1175
-bank,setup_slack_ns,0.02466
+bank,power_mw,72.6658
+bank,setup_slack_ns,0.028166
 bank,synth_cells,42405
 bank,timed_endpoints,38080
-bank,wire_length_um,295606
+bank,wire_length_um,308809
 gyrfalcon,bench_cycles,44559
 gyrfalcon,bench_extraction_cycles,6614
 gyrfalcon,bench_grid_interval_cycles,9588
@@ -31,16 +31,16 @@ gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
 gyrfalcon,bench_workload_end_ns,29929
 gyrfalcon,bench_workload_start_ns,576
-gyrfalcon,cell_area_um2,8656.34
+gyrfalcon,cell_area_um2,8719.86
 gyrfalcon,core_area_um2,168386
 gyrfalcon,die_area_um2,170164
 gyrfalcon,excepted_endpoints,336
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.009662
+gyrfalcon,hold_slack_ns,0.0086
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,586.697
-gyrfalcon,setup_slack_ns,0.01374
-gyrfalcon,synth_cells,46610
+gyrfalcon,power_mw,591.991
+gyrfalcon,setup_slack_ns,0.023096
+gyrfalcon,synth_cells,45849
 gyrfalcon,timed_endpoints,51492
-gyrfalcon,wire_length_um,532677
+gyrfalcon,wire_length_um,539949
