@@ -176,3 +176,19 @@ picture: gyrfalcon-finish
 	cp $(BUILD)/gyrfalcon/finish/readme.png doc/images/gyrfalcon.png
 	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/bank/finish/final.def,$(BUILD)/bank/finish/readme.png,$(KIT)/lef/fakeram_256x64.lef)
 	cp $(BUILD)/bank/finish/readme.png doc/images/bank.png
+
+# The top's spine with the worst crossbar and fill bus victims of the flat crosstalk analysis (green) and their
+# aggressors (magenta); it reads the analysis's table, so make measure-crosstalk comes first. The graphical
+# session ends with status 0 even on an error, so the picture and the log decide.
+BUS_IMAGE := $(BUILD)/gyrfalcon/finish/buses.png
+BUS_VICTIMS := $(BUILD)/measure/crosstalk/flat/victims_table.txt
+.PHONY: picture-buses
+picture-buses: gyrfalcon-finish
+	test -s $(BUS_VICTIMS) || { echo "picture-buses: no $(BUS_VICTIMS), make measure-crosstalk first"; exit 1; }
+	rm -f $(BUS_IMAGE)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/gyrfalcon/finish/final.def IMAGE_LEFS=$(BUILD)/bank/views/bank.lef \
+		IMAGE_VICTIMS=$(BUS_VICTIMS) IMAGE_AREA="0 150 406.08 270" IMAGE_FILE=$(BUS_IMAGE) \
+		$(OPENROAD) -gui -no_splash $(FLOW_DIR)/bus_image.tcl > $(BUS_IMAGE:.png=.log) 2>&1
+	! grep '^bus picture:' $(BUS_IMAGE:.png=.log)
+	test -s $(BUS_IMAGE)
+	cp $(BUS_IMAGE) doc/images/gyrfalcon_buses.png
