@@ -6,7 +6,8 @@ requirements and the plan. Each finding below comes with the case that fails, th
 plan or the specification, and the test or run that covers it. Findings R1 to R9 come from the first review.
 C1 to C4 come from a second reading of the plan against the requirements. C5 to C15 come from a review of the
 design as changed since, and C16 records the change that put a register at every SRAM input. C17 to C21 come
-from a review of the clock gates added to the top after release 1.0.
+from a review of the clock gates added to the top after release 1.0, and C22 to C25 from the crosstalk
+analysis of release 1.1 and the runs that followed it (``runs/crosstalk.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,31 @@ from a review of the clock gates added to the top after release 1.0.
      - medium
      - ``pred_last`` is 0 whenever ``pred_valid`` is 0, as the interface now states.
      - ``measure-xcheck``
+   * - C22
+     - Release 1.1 is timed with every coupling grounded. With switching windows its flat top reads -120.8 ps
+       of setup and -13.4 ps of hold (run M18), on the crossbar's links into the outer banks, the fill bus and
+       the clock.
+     - high
+     - A crosstalk analysis with switching windows in ``make measure``. The bank gets spacing rules on clocks
+       and long nets and a crosstalk-aware repair, and reaches +11.4 ps of setup and -2.0 ps of hold. The
+       top's own plans missed and the top stays open.
+     - ``measure-crosstalk`` and its bad inputs, runs M18 and M19
+   * - C23
+     - A glitch on the scan enable, a reset behind its synchronizer or a synchronizer input is a failure, and 3
+       bank nets and 34 top nets of M18 had over a third of their capacitance in coupling.
+     - medium
+     - Those nets and the buffer trees behind them keep a free track on each side, and at the top so do the nets
+       that routed repair adds. The bank passes, 6 top nets stay above.
+     - ``measure-noise`` and its bad input, runs M18, T29 and M19
+   * - C24
+     - The top's branches are balanced to the latest one. With a new bank the fill bus gate's branch came out
+       67 ps later, the top's registers lay 53 ps behind the banks' and flat hold failed by 8.4 ps.
+     - high
+     - Buffers go ahead of the H until the banks are back at ``clock_alignment`` before the top's registers.
+     - ``measure-flat``, runs T26, T28 and M19
+   * - C25
+     - The router left two end-of-line markers on M2 in the bank with spacing rules, and rerouting the marked
+       nets left them in place.
+     - medium
+     - The ECO stage pads each marked cell, legalizes and routes the moved cells' nets again.
+     - sign-off ``routing``, runs T29 and M19

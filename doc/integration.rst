@@ -4,8 +4,9 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M18 (commit db65bff), whose sign-off
-passed at both levels and which release 1.1 shares, unless they name another source.
+specified in :doc:`interface`. The figures below come from layout run M19 (commit 9dd592c), whose sign-off
+passed at both levels and which release 1.2 shares, unless they name another source. Where a figure still comes
+from an earlier run, it says so.
 
 Views
 -----
@@ -78,8 +79,8 @@ the insertion delay of its corner. The LEF abstract is written in the SS session
 
 ``liberty_check.txt`` compares the top's model with flat timing of both levels on ten stream ports
 (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``, ``pred_valid``,
-``pred_last``, ``pred_data[0]``, ``pred_data[127]``) at SS and FF. On the layouts of run M18 (release run R2)
-the model lies within 1.3 ps of flat timing on setup and within 0.5 ps on hold. The model leaves out the
+``pred_last``, ``pred_data[0]``, ``pred_data[127]``) at SS and FF. On the layouts of run M19 (release run R3)
+the model lies within 1.0 ps of flat timing on setup and within 0.4 ps on hold. The model leaves out the
 timing exceptions that name ``-through`` or ``-to`` points (the bounds between ``reg_clk`` and ``clk``), so
 it can be tighter than the constraints there, and the register port, scan and reset pins are not compared.
 
@@ -199,38 +200,51 @@ Clock
 down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and a
 chain of delay buffers feeds the tap of the top's own registers. The tap drives the top's 76 clock gates and one
 buffer for its 691 free registers, each with a tree of its own, and delay buffers ahead of the early branches
-line the branches up with each other. The chain lines the top's registers up with the banks' port registers, and
-at M18's clock tree stage they lay 12.1 ps behind them at SS and 13.0 ps ahead at FF. ``reg_clk`` enters beside
-``clk`` and has a small tree of its own. It is asynchronous to ``clk`` and needs no balance with it.
+line the branches up with each other. The chain lines the top's registers up with the banks' port registers.
+Where the latest branch leaves them later than that, a buffer goes between root and H instead and delays the
+banks. In M19 one such buffer stands there, and at the clock tree stage the top's registers lay 25.1 ps behind
+the banks' port registers at SS and 3.5 ps ahead of them at FF. ``reg_clk`` enters beside ``clk`` and has a
+small tree of its own. It is asynchronous to ``clk`` and needs no balance with it.
 
 The bank clock pins and the free branch are never gated, so a bank sees its clock whatever the top's gates do.
-On the finished top of M18 with its extracted wires, the clock arrives as below. Only the top's own gates and the
-registers behind them depend on the gating, and they lie 10.5 ps behind the free registers at SS.
+On the finished top of M19 with its extracted wires and without derates, the clock arrives as below
+(``gyrfalcon_SS_arrivals.txt`` and the others, written with the top's views). Only the top's own gates and the
+registers behind them depend on the gating.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival from the ``clk`` port (spread)
+   * - Mean clock arrival from the clock's port (spread)
      - SS
+     - TT
      - FF
    * - the eight bank clock pins
-     - 228.6 ps (227.9 to 229.0)
-     - 142.5 ps (142.1 to 143.0)
+     - 242.1 ps (239.8 to 244.3)
+     - 185.1 ps (183.4 to 186.8)
+     - 153.2 ps (151.8 to 154.7)
    * - the top's clock gates
-     - 426.9 ps (305.0 to 485.8)
-     - 255.3 ps (184.3 to 284.5)
+     - 443.8 ps (274.0 to 493.2)
+     - 332.0 ps (205.1 to 366.5)
+     - 267.2 ps (165.7 to 292.5)
    * - the top's 11,079 gated registers
-     - 514.8 ps (498.1 to 537.9)
-     - 305.4 ps (295.9 to 317.8)
+     - 532.5 ps (511.6 to 551.9)
+     - 396.4 ps (381.1 to 410.0)
+     - 317.9 ps (306.9 to 329.6)
    * - the top's 691 free registers
-     - 504.3 ps (496.9 to 511.8)
-     - 296.3 ps (291.1 to 302.9)
+     - 533.6 ps (526.1 to 540.2)
+     - 397.9 ps (393.7 to 403.6)
+     - 320.1 ps (315.6 to 325.3)
+   * - ``reg_clk`` at the register port's 90 registers
+     - 138.1 ps (136.9 to 139.6)
+     - 104.2 ps (102.9 to 105.5)
+     - 85.1 ps (83.7 to 86.5)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
-mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the macro's
-pin earlier than to the registers of the estimator and the precoder by that arrival (521.6 ps at SS), which is to
-say it should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the
-register host. The top's Liberty models carry these delays in their clock tree paths.
+mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the
+macro's pin earlier than to the registers of the estimator and the precoder by that arrival (532.6 ps at SS
+over all 11,770 top registers), which is to say it should balance the pin as a sink with this insertion delay.
+The same holds for ``reg_clk`` and the register host. The top's Liberty models carry these delays in their
+clock tree paths. A chip tree balanced to release 1.1's figures must be balanced again to these.
 
 .. list-table::
    :header-rows: 1
@@ -240,22 +254,21 @@ register host. The top's Liberty models carry these delays in their clock tree p
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 521.6 ps
-     - 386.8 ps
-     - 309.8 ps
+     - 532.6 ps
+     - 396.5 ps
+     - 318.0 ps
    * - ``reg_clk`` at the register port
-     - 132.8 ps
-     - 101.4 ps
-     - 83.6 ps
+     - 138.1 ps
+     - 104.2 ps
+     - 85.1 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
-     - 242.9 ps
-     - 183.2 ps
-     - 148.8 ps
+     - 240.8 ps
+     - 180.5 ps
+     - 146.2 ps
 
-The top's figures are from its sign-off of M18. The bank's are the mean over its 428 port registers, written with
-its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads them to line its
-registers up. The whole bank tree spans 217.6 to 257.9 ps at SS, 166.9 to 196.4 ps at TT
-and 139.3 to 162.2 ps at FF on the rising edge (``bank_SS_latency.txt`` and the others).
+The top's figures are from its views of M19, without derates. The bank's are the mean over its port
+registers, written with its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads
+them to line its registers up. ``bank_SS_latency.txt`` and the others give the whole bank tree's span.
 
 Every bank port is registered, and the top keeps a station register beside each bank pin. The bank's constraints
 give the outside of each path the budgets below, counted from the mean clock arrival at the bank's registers.
@@ -310,8 +323,8 @@ Scan
 
 There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
 branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
-therefore inverts. The table comes from tracing the M18 netlists with
-``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs.
+therefore inverts. The table comes from tracing the M19 netlists (release run R3) with
+``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs, and equals that of M18.
 
 .. list-table::
    :header-rows: 1
@@ -408,16 +421,17 @@ own list.
      - Power in the analysis (TT)
    * - ``bank``
      - 1%
-     - 0.435% (3.04 mV)
-     - 0.399% (2.79 mV)
-     - 72.1 mW
+     - 0.43% (2.99 mV)
+     - 0.42% (2.93 mV)
+     - 72.7 mW
    * - ``gyrfalcon``
      - 2%
-     - 1.22% (8.54 mV)
-     - 1.36% (9.54 mV)
-     - 586.7 mW, each bank at 72.1 mW
+     - 1.23% (8.60 mV)
+     - 1.37% (9.61 mV)
+     - 592.0 mW, each bank at 72.7 mW
 
-The figures are static drops from the sign-off of each level, with the power of the bench's workload run. The bank
+The figures are static drops from the sign-off of each level in release run R3, with the power of the bench's
+workload run. The bank
 is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
 
 What the views leave out
@@ -440,10 +454,12 @@ estimates.
 The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
 The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
 couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
-(:doc:`measurements`). Release 1.1 does not meet timing with coupling counted: our analysis with switching windows
-reads -48.8 ps of setup and -21.3 ps of hold in the bank and -120.8 ps and -13.4 ps on the top flat with its banks
-(run M18, ``runs/crosstalk.rst``), and 3 bank nets and 34 top nets on clocks, resets, the scan enable and
-synchronizer inputs have more than a third of their capacitance in coupling. The chip's own crosstalk analysis
+(:doc:`measurements`). Release 1.2 does not meet timing with coupling counted at the top. Our analysis with
+switching windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -40.2 ps and -7.7 ps at the top on the
+bank's views, and -114.8 ps and -14.3 ps on the top flat with its banks (run M19, ``runs/crosstalk.rst``). The
+worst victims are the crossbar's wires into the outer banks and the fill bus for setup, and the top's clock root
+and trunk for hold. In the noise screen no bank net and 6 top nets (four scan enable branches and two
+synchronizer inputs) have more than a third of their capacitance in coupling. The chip's own crosstalk analysis
 must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:
 
 - the coupling between the top's wires on M7 and the bank's own wires below them, since each level was extracted

@@ -605,6 +605,53 @@ them flat.
 report (bank -51.0 and -23.6 ps, flat -124.0 and -14.4 ps, the figures of ``measure-coupling``, and the top alone
 -41.2 and -4.2 ps).
 
+Run M19, the layouts of release 1.2, gave the figures below in ``make measure``. Every configuration again
+settled after two rounds. The bank's spacing rules and crosstalk-aware repair lift it by 60 ps of setup and 19 ps
+of hold with windows. The top on the bank's views reads 4.8 ps and 3.5 ps worse than M18, and flat the
+crossbar's wires into ``u_bank4`` still limit setup and the top's clock root and trunk limit hold
+(``runs/crosstalk.rst``).
+
+.. list-table:: Run M19, functional mode, setup at SS and hold at FF, ps
+   :header-rows: 1
+
+   * - Configuration and check
+     - Plain WNS
+     - Bound WNS
+     - Windows WNS
+     - Windows TNS
+   * - bank, setup
+     - 23.9
+     - 9.6
+     - 11.4
+     - 0.0
+   * - bank, hold
+     - 5.0
+     - -3.1
+     - -2.0
+     - -2.4
+   * - top on the bank's views, setup
+     - 20.8
+     - -40.2
+     - -40.2
+     - -528.8
+   * - top on the bank's views, hold
+     - 3.6
+     - -8.3
+     - -7.7
+     - -22.3
+   * - top flat, setup
+     - 12.1
+     - -115.3
+     - -114.8
+     - -11,124.6
+   * - top flat, hold
+     - 1.5
+     - -15.5
+     - -14.3
+     - -2,435.9
+
+Coupling is 22.2% of the wire capacitance of the bank and 22.0% flat in M19.
+
 Failing inputs
 --------------
 
@@ -687,14 +734,14 @@ Every check also fails when its input files are missing.
 What has been run
 -----------------
 
-The last run of ``make measure`` used the layouts of run M18 (commit db65bff) with the scripts of commit
-cb12e94 and passed, and ``make measure-coupling measure-sram`` ran on those of commit d028023 (run M15), whose
-record is ``runs/timing_guards.rst``. The bank read latency and the control outputs are measured on the RTL. The final
+The last run of ``make measure`` is release run R3's on the layouts of run M19 (commit 2cfc77e, which builds
+the layouts of commit 9dd592c), and it passed. ``make measure-coupling measure-sram`` ran on those of commit
+d028023 (run M15), whose record is ``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18 and
+M19 (``runs/crosstalk.rst``). The bank read latency and the control outputs are measured on the RTL. The final
 netlists carry them only through the sign-off command's equivalence check of each level, which settles most
-compare points by proof and the rest (705 of 28,204 in the bank) by 20,000 random cycles. ``make measure`` took
-61 minutes beside a sign-off run, most of it in ``measure-idle-gate``. ``make measure-noise`` ran apart from it on
-the layouts of run M18, on the extraction with coupling that ``make measure-coupling`` wrote for them, and took
-20 seconds.
+compare points by proof and the rest by random cycles. ``make measure`` took 44 minutes after the two sign-off
+runs, most of it in ``measure-idle-gate``. ``make measure-noise`` ran after it in the same clone, on the
+extraction with coupling that ``make measure-crosstalk`` had written, and took under two minutes.
 
 .. list-table::
    :header-rows: 1
@@ -709,26 +756,31 @@ the layouts of run M18, on the extraction with coupling that ``make measure-coup
      - 0 unknown in about 8,300 samples a seed, PASS
      - RTL, seeds 1 to 3
    * - Vt mix
-     - bank 1.5% and top 1.4% SLVT, PASS
-     - M18
+     - bank 3.0% and top 0.0% SLVT, PASS
+     - M19
    * - scan shift
      - bank 5 chains of up to 1,836 flops, top 49 chains of 88 to 1,836 flops, 0 mismatches, PASS
-     - M18
+     - M19
    * - flat timing
-     - setup WNS +18.9 ps at SS, hold WNS +4.6 ps at FF, 6,377 hold buffers at the top, PASS
-     - M18
+     - setup WNS +12.1 ps at SS, hold WNS +1.5 ps at FF, 6,026 hold buffers at the top, PASS; hold at SS -7.6 ps,
+       for information
+     - M19
+   * - crosstalk with switching windows
+     - bank +11.4 and -2.0 ps, top on the bank's views -40.2 and -7.7 ps, flat -114.8 and -14.3 ps, REPORTED
+     - M19
    * - noise screen, ``make measure-noise``
-     - bank 3 of 731 nets and top 34 of 2,017 above a third, worst 0.393 and 0.777, FAIL
-     - M18
+     - bank 0 of 732 nets and top 6 of 2,157 above a third, worst 0.183 and 0.558, FAIL
+     - M19
    * - idle power, propagated
-     - drained idle and stalled fill 3.3% of full load (11.9 of 358.6 mW), PASS, an estimate
-     - M18
+     - drained idle and stalled fill 3.3% of full load (12.7 of 383.1 mW), PASS, an estimate
+     - M19
    * - idle power, recorded
-     - drained idle and stalled fill 6.5% of full load (11.9 of 184.3 mW), PASS, every gate closed, an estimate
-     - M18
+     - drained idle 6.6% and stalled fill 6.7% of full load (12.7 of 190.7 mW), PASS, every gate closed, an
+       estimate
+     - M19
 
-Across the bank edge the flat run of M18 found setup slack of 50.1 ps into the banks and 62.5 ps out of them,
-and hold slack of 55.8 ps and 31.6 ps, so its worst paths lie inside the levels.
+Across the bank edge the flat run of M19 found setup slack of 46.7 ps into the banks and 73.2 ps out of them,
+and hold slack of 58.6 ps and 28.5 ps, so its worst paths lie inside the levels.
 
 Flow checks
 -----------

@@ -1,3 +1,140 @@
+Release 1.2
+===========
+
+Release 1.2 of Gyrfalcon-CHP is commit 2cfc77e. It adds a crosstalk analysis with switching windows and a noise
+screen to the project's measurements, and hardens both layouts at the causes that they found. The RTL, the
+interface, the die areas, the partition outline and the floorplan are those of release 1.1. Its layouts are
+those of run M19, whose whole sign-off passed at both levels with ``--record`` (``runs/crosstalk.rst``). Release
+run R3 built the commit in a clean clone from an empty build folder, passed the whole sign-off of both levels
+with the release bars (SIGNOFF PASS, every recorded figure of M19 matched), passed ``make measure`` and gathered
+the hand-off (``runs/release_1_2.rst``).
+
+What changed
+------------
+
+- Measurements: ``make measure-crosstalk``, now part of ``make measure``, times each level and the flat top at
+  SS for setup and FF for hold with every coupling counted twice or not at all where its aggressor can switch in
+  the victim's window, and once elsewhere. ``make measure-noise`` lists the clock, reset, scan enable and
+  synchronizer input nets with over a third of their capacitance in coupling. Both are our own estimates, not
+  sign-off checks. The hand-off carries both levels' SPEF with couplings and these reports.
+- Bank: spacing rules on its clocks, on nets whose pins span more than 80 um and on its scan enable and reset
+  nets, and every repair counts switching neighbours at 1.5 times their coupling on the layout tool's model.
+  The ECO stage clears the router's markers by padding the marked cell and routing its nets again.
+- Top: its reset, scan enable and synchronizer nets, and the nets that routed repair adds to them, keep a free
+  track on each side. Where the latest clock branch leaves the top's registers more than 15 ps behind the banks'
+  port registers, a buffer goes ahead of the H. The top's views give the clock arrivals by group.
+- The finish stage's report reads timing without the repairs' crosstalk factor, as the sign-off does.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1, bank
+     - Release 1.1, top
+     - Release 1.2, bank
+     - Release 1.2, top
+   * - setup slack at SS (an estimate where SRAM paths bind)
+     - 0 or more
+     - +24.7 ps
+     - +13.7 ps
+     - +28.2 ps
+     - +23.1 ps
+   * - hold slack at FF
+     - 0 or more
+     - +1.9 ps
+     - +9.7 ps
+     - +5.0 ps
+     - +8.6 ps
+   * - flat timing across both levels
+     - 0 or more
+     -
+     - setup +18.9 ps, hold +4.6 ps
+     -
+     - setup +12.1 ps, hold +1.5 ps
+   * - setup and hold with coupling and switching windows (our own estimate)
+     - 0 or more, an aim
+     - -48.8 ps, -21.3 ps
+     - views -35.4 ps, -4.2 ps; flat -120.8 ps, -13.4 ps
+     - +11.4 ps, -2.0 ps
+     - views -40.2 ps, -7.7 ps; flat -114.8 ps, -14.3 ps
+   * - noise screen, nets above a third (our own check)
+     - none
+     - 3
+     - 34
+     - 0
+     - 6
+   * - static IR drop (3 mW per SRAM, an estimate)
+     - bank 1%, top 2%
+     - 0.43%
+     - 1.36%
+     - 0.43%
+     - 1.37%
+   * - idle power, recorded activity (an estimate)
+     - 15% of full load
+     -
+     - 6.5%
+     -
+     - 6.7%
+   * - power at full load, TT, workload run
+     -
+     - 72.1 mW
+     - 586.7 mW
+     - 72.7 mW
+     - 592.0 mW
+   * - SLVT share of cells
+     - 28%
+     - 1.5%
+     - 1.4%
+     - 3.0%
+     - 0.0%
+   * - cells, finished
+     -
+     - 48,682
+     - 61,492
+     - 49,549
+     - 60,385
+   * - wire length
+     -
+     - 295,606 um
+     - 532,677 um
+     - 308,809 um
+     - 539,949 um
+
+Open items and weaknesses
+-------------------------
+
+Those of release 1.1 stay, but for the bank's hold slack of +1.9 ps, which is now +5.0 ps. Added:
+
+- The crosstalk-aware aim is missed at the top, on the crossbar's wires into the outer banks and the fill bus
+  for setup and the top's clock root and trunk for hold, and in the bank by 2.0 ps of hold on its fill inputs.
+  Spacing rules at the top and the layout tool's crosstalk-aware repair, in every stage or in the routed repair
+  alone, did not meet it. A routed repair on our own windowed parasitics has not been written.
+- 6 top nets stay above a third in the noise screen.
+- The windows do not separate rise from fall, the FF windows are stretched with SS figures, and the coupling
+  between the top's wires and the bank's wires below them is not extracted.
+- Flat hold at SS without coupling reads -7.6 ps. Flat timing checks hold at FF only.
+- The top's clock latency is set by the fill bus gate's branch, and the banks are delayed to match it.
+
+Rebuilding the release
+----------------------
+
+Check out commit 2cfc77e and run, from an empty build folder::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 14"
+    make measure-noise THREADS=8
+    make handoff THREADS=8
+
+The first command builds both levels, runs the whole sign-off of each with the release bars and then ``make
+measure``. In release run R3 on 15 cores its steps took 14 minutes of layout, 15 and 20 minutes of sign-off and
+44 minutes of measurements. The second writes the noise screen's reports, which the hand-off carries; it exits
+with a failure, since 6 top nets stay above the screen's threshold. The third gathers the views in
+``build/handoff/`` with a manifest. The layouts were made at 8 threads; other thread counts were not tried for
+this release and may give other layouts.
+
 Release 1.1
 ===========
 

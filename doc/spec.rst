@@ -34,9 +34,9 @@ Levels and units
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
 a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
-top (run M18) gives the top 46,610, SRAMs and banks aside, so the chip holds 385,850 before layout. Buffers, the
-clock tree and repair bring the finished bank to 48,682 cells and the top to 61,492 (run M18), of which 6,377
-are hold buffers and 356 the delay buffers that balance the top's clock branches. Most of the difference lies in
+top on the bank's views of run M19 gives the top 45,849, SRAMs and banks aside, so the chip holds 385,089 before
+layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells and the top to 60,385 (run
+M19), of which 6,026 are hold buffers and 579 the delay buffers that balance the top's clock branches. Most of the difference lies in
 registers, which the table counts by unit.
 
 .. list-table::

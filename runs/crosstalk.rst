@@ -1,12 +1,13 @@
-Crosstalk: baseline of release 1.1 and the first hardening plans
-==================================================================
+Crosstalk: baseline of release 1.1 and the hardening plans
+==========================================================
 
 Release 1.1 is timed on extracted wires with every coupling capacitance grounded. We measured what coupling
-does to it with two reports of our own and then tried four plans that harden the layouts at the causes. None of
-the plans gives a layout that meets the crosstalk-aware aim and keeps the rest of the sign-off, so release 1.1
-stays the released design, and the flow on ``main`` still builds its layouts (the new spacing rules and the
-crosstalk-aware repair are options that no level sets). This record gives the baseline, each plan's settings and
-figures, and what stays to be done.
+does to it with two reports of our own and then tried plans that harden the layouts at the causes, in two
+rounds. The first round (T18 to T25) found the bank's settings but no top that kept its plain timing with that
+bank. The second round (T26 to T30) traced that to the top's clock balance and fixed it, and tried the routed
+repair on the tool's crosstalk model and quiet nets at the top. Run T30's settings became those of ``main``, and
+its layouts were built again as run M19 (see the end of this record). No plan meets the crosstalk-aware aim at
+the top. This record gives the baseline, each plan's settings and figures, and what stays open.
 
 Method
 ------
@@ -246,16 +247,279 @@ tree now delays that branch by some 25 ps more. Why it does was not traced.
 A fifth trial (T25) put the spacing rules on after the route stage's repair, so that the nets of its buffers get them too.
 The bank's routing stage took 105 minutes, and the trial was stopped in its ECO stage.
 
+Second round: the top's clock, the routed repair and the quiet nets
+-------------------------------------------------------------------
+
+Each trial of this round ran at 8 threads in a scratch build folder and reran the stages whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+   * - T26
+     - T20's bank, with the top at release 1.1's settings
+   * - T27
+     - T26 with each top clock gate moved to the mean position of its registers before the tree (stopped after
+       the tree)
+   * - T28
+     - T26 with buffers ahead of the H where the top's registers lie more than ``clock_alignment`` behind the
+       banks' port registers (``flow/gyrfalcon/clock.tcl``)
+   * - T29
+     - T28 with the router's markers cleared in the bank's ECO stage (``flow/markers.tcl``), and at the top the
+       quiet nets of T21 on a rule of their own (``quiet_layers M3:M7``), that rule put on the nets that the
+       routed repair adds to the quiet trees (``quiet_after_repair``) and the routed repair counting switching
+       neighbours at 1.25 on the tool's model (``eco_crosstalk_factor``)
+   * - T30
+     - T29 without ``eco_crosstalk_factor``
+
+T26 showed that the flat hold miss of T23 and T24 does not come from the top's spacing rules. With release 1.1's
+top settings the flat top still missed hold without coupling, by 8.4 ps on ``pred_ready`` into the egress
+registers, and its flat setup fell to +3.3 ps. The tree's log gives the cause. The top's branches are balanced
+to the latest one, the fill bus's column gate with 564 registers over 340 um, and that branch arrived at
+593.5 ps at SS, against 526.9 ps in M18, because the tree builder gave it eight levels instead of six. The top's
+registers then lay 53.4 ps behind the banks' port registers at SS instead of the 15 ps aimed at, and the
+delay between root and tap, which can only make them later, had nothing to do. Moving the gates to their
+registers (T27) made that branch later still, 617.4 ps. T28 instead puts buffers of the H's own size between
+root and the H until the banks catch up. One buffer brought the top to 15.1 ps behind the banks at SS, and the
+flat top to +21.3 ps of setup and +3.4 ps of hold. A first try with the delay cell of the tap's chain moved the
+banks by 86 ps at once.
+
+The routed repair on the tool's model (T29) undid all five of its rounds, since each lost more in total slack
+and hold than it won, so the top ended with the route stage's plain hold of -0.6 ps. T30 drops it and keeps the
+quiet nets, whose rule took the top's noise screen from 27 nets above a third (T28) to 6.
+
+.. list-table:: Crosstalk figures in ps, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Run
+     - Coupling share
+     - Plain
+     - Bound
+     - Windows
+     - Noise screen, nets above a third
+   * - T26 flat
+     - not run
+     - +3.3, -8.4
+     - not run
+     - not run
+     - not run
+   * - T28 top on the bank's views
+     - 
+     - +1.3, +3.5
+     - -39.0, -1.8
+     - -38.7, -0.7
+     - 27 at the top
+   * - T28 flat
+     - 22.2%
+     - +21.3, +3.4
+     - -110.0, -17.2
+     - -109.3, -14.7
+     - 
+   * - T29 bank
+     - 22.2%
+     - +23.9, +5.0
+     - +9.6, -3.1
+     - +11.4, -2.0
+     - 0
+   * - T29 top on the bank's views
+     - 
+     - +21.7, +3.6
+     - -40.2, -8.3
+     - -40.2, -7.7
+     - 6 at the top
+   * - T29 flat
+     - 22.0%
+     - +12.1, -1.4
+     - -115.3, -18.9
+     - -114.8, -18.1
+     - 
+   * - T30 top on the bank's views
+     - 
+     - +20.8, +3.6
+     - -40.2, -8.3
+     - -40.2, -7.7
+     - 6 at the top
+   * - T30 flat
+     - 22.0%
+     - +12.1, +1.5
+     - -115.3, -15.5
+     - -114.8, -14.3
+     - 
+
+.. list-table:: Cost, finished top layouts (T29's bank is T20's, 49,549 cells)
+   :header-rows: 1
+
+   * - Run
+     - Cells (taps and fill aside)
+     - SLVT
+     - Flow's setup and hold at the finish
+     - Router DRC
+   * - T26
+     - 63,026
+     - 1.4%
+     - +7.8, +1.9 ps
+     - 0
+   * - T28
+     - 63,978
+     - 1.2%
+     - +5.2, +0.9 ps
+     - 0
+   * - T29
+     - 60,385
+     - 0.0%
+     - +16.5, -0.6 ps
+     - 0
+   * - T30
+     - 60,385
+     - 0.0%
+     - +15.7, +2.2 ps
+     - 0
+
+In T30 the flat top's worst setup victims with windows are the crossbar's wires into bank 4 (-114.8 ps), then
+the fill bus into bank 6 (-62.6 ps); its worst hold victims are the top's clock root and trunk (-14.3 ps) and
+scan paths (-14.0 ps). The six nets left above a third in the noise screen are four scan enable branches (worst
+0.558) and two synchronizer inputs (worst 0.543). Why they keep that much coupling under the rule was not
+traced.
+
+Run M19, the layouts of release 1.2
+-----------------------------------
+
+Run M19 built commit 9dd592c, which holds T30's settings, in a clean clone from an empty build folder at 8
+threads. Its finished DEF files equal T30's byte for byte. Both levels passed the whole sign-off with
+``--record``, and ``make measure`` passed on them. The finish stage of commit 1371287, which only changes what
+its report reads, gave the same DEF, netlist and SPEF files again.
+
+.. list-table:: Crosstalk figures in ps, setup at SS and hold at FF, M18 against M19
+   :header-rows: 1
+
+   * - Configuration
+     - Coupling share
+     - Plain
+     - Bound
+     - Windows
+     - Noise screen, nets above a third
+   * - bank, M18
+     - 28.7%
+     - +18.9, +4.0
+     - -51.0, -23.6
+     - -48.8, -21.3
+     - 3 of 731
+   * - bank, M19
+     - 22.2%
+     - +23.9, +5.0
+     - +9.6, -3.1
+     - +11.4, -2.0
+     - 0 of 732
+   * - top on the bank's views, M18
+     - 31.3%
+     - +14.3, +8.7
+     - -41.2, -4.2
+     - -35.4, -4.2
+     - 34 of 2,017
+   * - top on the bank's views, M19
+     - 
+     - +20.8, +3.6
+     - -40.2, -8.3
+     - -40.2, -7.7
+     - 6 of 2,157
+   * - top flat, M18
+     - 27.4%
+     - +18.9, +4.6
+     - -124.0, -14.4
+     - -120.8, -13.4
+     - 
+   * - top flat, M19
+     - 22.0%
+     - +12.1, +1.5
+     - -115.3, -15.5
+     - -114.8, -14.3
+     - 
+
+``make measure-coupling measure-noise`` ran on M19 apart from ``make measure``. What the hardening cost, from the sign-off
+records of M18 and M19 and from ``make measure``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank, M18
+     - Bank, M19
+     - Top, M18
+     - Top, M19
+   * - cells, finished (taps and fill aside)
+     - 48,682
+     - 49,549
+     - 61,492
+     - 60,385
+   * - hold buffers
+     - 2,730
+     - 3,432
+     - 6,377
+     - 6,026
+   * - cell area
+     - 6,828.9 um2
+     - 7,005.4 um2
+     - 8,656.3 um2
+     - 8,719.9 um2
+   * - wire length
+     - 295,606 um
+     - 308,809 um
+     - 532,677 um
+     - 539,949 um
+   * - SLVT share
+     - 1.5%
+     - 3.0%
+     - 1.4%
+     - 0.0%
+   * - power at TT, workload run
+     - 72.1 mW
+     - 72.7 mW
+     - 586.7 mW
+     - 592.0 mW
+   * - sign-off setup at SS, hold at FF
+     - +24.7, +1.9 ps
+     - +28.2, +5.0 ps
+     - +13.7, +9.7 ps
+     - +23.1, +8.6 ps
+
+Idle power with propagated activity is 3.3% of full load in M19 (12.7 of 383.1 mW), as in M18 (11.9 of 358.6
+mW). Hold buffers are counted by instance name in the finished netlists. The top's own cells fell, since its
+synthesis and placement came out differently on the new bank's views, and 594 clock cells stand on its trunk, H
+and delays against 371.
+
+Where the buses run
+-------------------
+
+.. image:: ../doc/images/gyrfalcon_buses.png
+   :alt: The top's spine between the two rows of banks, with the worst crossbar and fill bus victims and their
+         aggressors highlighted
+
+``make picture-buses`` draws the spine of M19's top, between the two rows of banks, with the top-level victims
+of the crossbar and fill bus classes in the flat analysis's table of worst setup victims in green and their
+main aggressors in magenta; the other wiring, the power grid and the cells are left out. The picture was made
+with the analysis of release run R3's layouts, which are M19's. The crossbar link into ``u_bank4``
+(``xbi_data[23]``) runs from a slew buffer at x = 190 um along the south edge of the spine, repeated once at
+x = 120 um, to the bank's pin, about 190 um in all, beside other bits of the same bus; its two nets are the
+worst victims at -114.8 ps. The fill bus bit 74 runs along the north edge from x = 161 to 275 um and then down
+the channel between banks 5 and 6 to both bank pins (-62.6 ps). Each victim's main aggressors are its neighbours on
+the same bus, which switch in the same cycles.
+
 What stays open
 ---------------
 
-- No layout meets the aim of 0 ps or more with coupling. The best bank (T20) reads +11.4 ps of setup and -2.0 ps
-  of hold with windows, limited by the fill bus inputs. The best flat top reads -48.1 ps of setup (T21, whose
-  plain timing fails) or -87.1 to -88.5 ps with the plain timing kept (T23, T24), limited by the crossbar links into
-  the outer banks, which run side by side for about 180 um on small drivers.
-- The flat hold miss of T23 and T24 without coupling, a top clock branch some 25 ps later than in M18, is not
-  traced to its cause.
-- The trials' power, idle power, hold buffers and sign-off were not measured.
-- The next plan is a routed repair stage that reads the project's own windowed parasitics at the top (the tool's
-  model is too pessimistic there), with the top's links and fill bus on stronger drivers and repeaters, on T20's
-  bank once its fill inputs are closed.
+- The crosstalk-aware aim of 0 ps or more is met by no configuration. The bank of M19 reads +11.4 ps of setup and
+  -2.0 ps of hold with windows, limited by the fill bus inputs for hold. The top on the bank's views reads -40.2
+  and -7.7 ps, and flat -114.8 and -14.3 ps, limited by the crossbar's wires into the outer banks for setup and
+  by the top's clock root and trunk for hold. Three kinds of plan were tried at the top and missed: spacing
+  rules on long nets and clocks (T19, T23, T24), the tool's crosstalk-aware repair in every stage (T21) and in
+  the routed repair alone (T29). The best flat setup with the plain timing kept is -87.1 ps (T23), whose plain
+  hold fails.
+- The noise screen leaves 6 top nets above a third in M19, four scan enable branches and two synchronizer inputs.
+- A routed repair that reads the project's own windowed parasitics, with stronger drivers and repeaters on the
+  crossbar links and the fill bus, has not been written. The tool's own model reads far more pessimistic than
+  our bound at the top (-101.5 ps at 1.5 and -20.0 ps at 1.2 on M18, against -41.2 ps).
+- The fill bus column gate's branch, with 564 registers over 340 um, sets the top's clock balance, 603.1 ps at
+  SS in M19's tree stage against 526.9 ps in M18's. A buffer ahead of the H now keeps the banks in line, at the
+  cost of latency.
+- Flat hold at SS without coupling reads -7.6 ps in M19 (M18 -1.3 ps). Flat timing checks hold at FF only.

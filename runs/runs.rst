@@ -423,6 +423,17 @@ banks.
      - 0
      - 48,682 and 61,492
      - 64.4% and 25.5%
+   * - M19
+     - both
+     - finished, commit 9dd592c: the crosstalk settings of trial T30 (spacing rules in the bank, quiet nets and a
+       clock delay ahead of the banks at the top)
+     - bank +23.7 ps, top +15.7 ps
+     - 0.0 ns
+     - bank +4.9 ps, top +2.2 ps
+     - 110 and 132 edges, all with free tracks
+     - 0
+     - 49,549 and 60,385
+     - 66.0% and 25.7%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -447,7 +458,13 @@ the release bars, see :doc:`release_1_0`. T14 to T17 and M18 put clock gates on 
 M18 rebuilt the bank, byte for byte as M17's, and a top with 76 gates, whose whole sign-off passed at both levels
 (top setup +13.7 ps and hold +9.7 ps) and whose recorded idle power is 6.5% of full load, as did ``make
 measure``. Release run R2 built commit cb12e94 in a clean clone, gave the same layouts byte for byte, and passed
-the whole sign-off of both levels with the release bars, see :doc:`release_1_1`.
+the whole sign-off of both levels with the release bars, see :doc:`release_1_1`. T18 to T30 tried spacing rules,
+crosstalk-aware repair, quiet nets and a clock delay ahead of the banks against crosstalk, see :doc:`crosstalk`;
+they are not in the table above. M19 built T30's settings (commit 9dd592c) in a clean clone, gave T30's layouts
+byte for byte, and passed the whole sign-off of both levels with ``--record`` (bank setup +28.2 ps and hold
++5.0 ps, top +23.1 ps and +8.6 ps), as did ``make measure``. Release run R3 built commit 2cfc77e in a clean
+clone from an empty build folder, gave M19's cell counts and cell areas, and ran the whole sign-off of both
+levels with the release bars, see :doc:`release_1_2`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -480,10 +497,12 @@ Records of the runs that decided something:
 - :doc:`release_1_0` (R1): the release run of commit de7a858.
 - :doc:`top_gates` (T14 to T17, M18): clock gates at the top, their tree, and idle power before and after.
 - :doc:`release_1_1` (R2): the release run of commit cb12e94.
-- :doc:`crosstalk` (M18, T18 to T25): crosstalk on release 1.1, and spacing rules and crosstalk-aware repair tried.
+- :doc:`crosstalk` (M18, T18 to T30, M19): crosstalk on release 1.1, the hardening plans tried, and the layouts of
+  release 1.2.
+- :doc:`release_1_2` (R3): the release run of commit 2cfc77e.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
-M13's top, both levels of M15, M17 and M18, and M16's bank, see :doc:`signoff_m15`, :doc:`signoff_m17` and
-:doc:`top_gates`. The layouts of M18 pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check (``make
+M13's top, both levels of M15, M17, M18 and M19, and M16's bank, see :doc:`signoff_m15`, :doc:`signoff_m17`,
+:doc:`top_gates` and :doc:`crosstalk`. The layouts of M19 pass the floorplan and scan check (``make bank-check gyrfalcon-check``), the flow check (``make
 check-flow-bank check-flow-gyrfalcon``) and ``make measure``.

@@ -4,16 +4,30 @@ Gyrfalcon-CHP is the angle-delay-Doppler channel predictor of a 64-antenna massi
 user's SRS channel estimates (64 antennas, 32 subbands, 8 occasions) on a 128-bit stream, transforms them into
 the angle-delay-Doppler domain, extracts up to 16 paths with off-grid refinement, and rebuilds the 64 x 32
 channel at a target slot for the precoder. It runs on ASAP7 at 1,474.56 MHz (678.168 ps) in eight hardened bank
-partitions with 64 SRAMs around a central crossbar, 385,850 synthesized and 450,948 finished cells in all (fill,
+partitions with 64 SRAMs around a central crossbar, 385,089 synthesized and 456,777 finished cells in all (fill,
 taps and decap aside).
 
 ![Top level layout: eight banks in two rows around the spine](doc/images/gyrfalcon.png)
 ![Bank partition: two SRAM columns, lanes and control between them](doc/images/bank.png)
 
-The pictures are drawn by `make picture` from the finished layouts of run M18, which release 1.1 shares.
-The commits after release 1.1 add the crosstalk analysis and noise screen, and spacing rules and crosstalk-aware
-repair as flow options that no level sets. A clean clone of commit 32fd0e2 rebuilt both levels with DEF files
-equal byte for byte to M18's.
+The pictures are drawn by `make picture` from the finished layouts of run M19, which release 1.2 shares.
+`make picture-buses` draws the top's spine with the worst crossbar and fill bus victims of the crosstalk
+analysis (green) and their aggressors (magenta), from release run R3's analysis of the same layouts:
+
+![The top's spine with the worst crosstalk victims on the buses](doc/images/gyrfalcon_buses.png)
+
+## Release 1.2
+
+Release 1.2 is commit 2cfc77e. It adds a crosstalk analysis with switching windows and a noise screen to the
+project's measurements, and hardens the layouts at the causes they found: the bank gets spacing rules on its
+clocks, long nets and quiet nets and a crosstalk-aware repair, the top keeps its reset, scan enable and
+synchronizer nets spaced, and the top's clock stage delays the banks where its latest branch runs late. The RTL,
+the interface, the die areas and the floorplan are those of release 1.1. Run M19 built commit 9dd592c in a
+clean clone and passed the whole sign-off of both levels with `--record`. Release run R3 built commit 2cfc77e in
+a clean clone from an empty build folder, ran `make signoff-bank signoff-gyrfalcon measure THREADS=8
+SIGNOFF_FLAGS="--release -j 14"`, which gave SIGNOFF PASS at both levels with every recorded figure of M19 and
+passed `make measure`, and then `make handoff` (`runs/release_1_2.rst`, `doc/release.rst`). The
+crosstalk-aware aim is not met at the top, see below.
 
 ## Release 1.1
 
@@ -27,53 +41,66 @@ levels with a manifest (`runs/release_1_1.rst`, `doc/release.rst`). Release 1.0 
 
 ## Targets and results
 
-Every figure comes from run M18 (commit db65bff for the layouts, cb12e94 for the record): the whole sign-off of
-each level with `--record`, whose figures `runs/signoff.csv` holds and release run R2 matched with the release
-bars, the bench runs inside it, and `make measure` on the same layouts. Figures that rest on the SRAM's
-typical-only timing view or on its assumed 3 mW are estimates.
+Every figure comes from run M19 (commit 9dd592c for the layouts, 2cfc77e for the record): the whole sign-off of
+each level with `--record`, whose figures `runs/signoff.csv` holds and release run R3 matched with the release
+bars, the bench runs inside it, and `make measure` and `make measure-noise` on the same layouts, which R3
+repeated with the same figures. Figures that rest on the SRAM's typical-only timing view or on its
+assumed 3 mW are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +24.7 ps (estimate) | +13.7 ps (estimate) | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | +1.9 ps | +9.7 ps | sign-off `slack` |
-| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +18.9 ps, hold +4.6 ps | `make measure-flat` |
-| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.43% (VDD), 0.40% (VSS) | 1.22% (VDD), 1.36% (VSS) | sign-off `ir` |
+| Setup at SS, 0.63 V, 100 C, 678.168 ps, 5% OCV, 20 ps uncertainty | slack 0 or more | +28.2 ps (estimate) | +23.1 ps (estimate) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | +5.0 ps | +8.6 ps | sign-off `slack` |
+| Flat timing across both levels, extracted parasitics | slack 0 or more | | setup +12.1 ps, hold +1.5 ps | `make measure-flat` |
+| Static IR drop (3 mW per SRAM, an estimate) | bank 1%, top 2% | 0.43% (VDD), 0.42% (VSS) | 1.23% (VDD), 1.37% (VSS) | sign-off `ir` |
 | Die area | bank 17,460 um2, top 175,900 um2 | 16,813 um2 | 170,164 um2 | sign-off `goals` |
 | Partition outline: starting utilization, aspect | 63%, 2:1 | 63.5%, 1.98 | | `make bank-check` |
 | Transform of one grid (`TRANSFORM_CYCLES`) | 8,192 cycles | | 7,468 (workload), 7,700 (worst, `one_bank`) | bench |
 | Bank read latency, farthest bank, no contention | 9 cycles | | 7, on the RTL, carried to the netlists by equivalence | `make measure-latency` |
-| Idle power, standard cells, TT, activity recorded in the netlists (estimate) | 15% of full load | | 6.5% drained and 6.5% in a stalled fill (11.9 of 184.3 mW), every clock gate closed | `make measure-idle-gate` |
-| Idle power, as above, activity propagated from the registers (estimate) | 15% of full load | | 3.3% drained and 3.3% in a stalled fill (11.9 of 358.6 mW) | `make measure-idle` |
-| SLVT share of cells | 28% | 1.5% | 1.4% | `make measure-vt` |
-| Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 46,610 | synthesis, sign-off `size` |
+| Idle power, standard cells, TT, activity recorded in the netlists (estimate) | 15% of full load | | 6.6% drained and 6.7% in a stalled fill (12.7 of 190.7 mW), every clock gate closed | `make measure-idle-gate` |
+| Idle power, as above, activity propagated from the registers (estimate) | 15% of full load | | 3.3% drained and 3.3% in a stalled fill (12.7 of 383.1 mW) | `make measure-idle` |
+| SLVT share of cells | 28% | 3.0% | 0.0% | `make measure-vt` |
+| Cells, synthesized with scan flops (the plan estimated about 35,000) | 70,000, the specification's ceiling (the sign-off fails above 105,000) | 42,405 | 45,849 | synthesis, sign-off `size` |
 | Scan chains | 2,000 flops a chain | 5, up to 1,836 | 49 with the banks', 0 mismatches | `make measure-scan` |
-| Power at full load, TT | | 72.1 mW | 586.7 mW (each bank at its own run) | sign-off `power` |
-| Setup at SS and hold at FF with coupling, switching windows (our own estimate, not a sign-off check) | slack 0 or more, an aim | -48.8 ps, -21.3 ps | on the bank's views -35.4 ps, -4.2 ps; flat -120.8 ps, -13.4 ps | `make measure-crosstalk` |
-| Noise screen: clock, reset, scan enable and synchronizer input nets with over a third of their capacitance in coupling | none | 3 | 34 | `make measure-noise` |
+| Power at full load, TT | | 72.7 mW | 592.0 mW (each bank at its own run) | sign-off `power` |
+| Setup at SS and hold at FF with coupling, switching windows (our own estimate, not a sign-off check) | slack 0 or more, an aim | +11.4 ps, -2.0 ps | on the bank's views -40.2 ps, -7.7 ps; flat -114.8 ps, -14.3 ps | `make measure-crosstalk` |
+| Noise screen: clock, reset, scan enable and synchronizer input nets with over a third of their capacitance in coupling (our own check) | none | 0 | 6 | `make picture`, `make picture-buses` | the layout pictures of `doc/images/`; the second after `make measure-crosstalk` |
+| `make measure-noise` |
 | Router DRC, LVS, DRC deck | none | 0, pass, pass | 0, pass, pass | sign-off |
-| Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 85% | 100%, 95% | sign-off `mutants` |
+| Mutants caught (all, control), the design's own bench alone | 85%, 70% | 90%, 90% | 100%, 95% | sign-off `mutants` |
 | Coverage, lines and branches | 90% | 99.9%, 99.5% | 99.2%, 96.9% | sign-off `coverage` |
 
 Other measured figures, from the bench's workload run: grid interval 9,588 cycles at K = 16 (the lanes run the
 transform, the path words and the rebuild of each grid), extraction of 16 paths 6,614 cycles, prediction latency
-18,462 cycles from the first SRS beat of a grid. None of these, nor the bank read latency, changed with the top's
-clock gates. Idle power went from 39.3 to 11.9 mW and full load on recorded activity from 208.9 to 184.3
-mW (`runs/top_gates.rst`). The crosstalk and noise rows were measured on M18's layouts with the scripts of
-commits 00680ae and 2a50e14 (`runs/crosstalk.rst`). The bound that counts every coupling twice for setup and not
-at all for hold reads -51.0 and -23.6 ps in the bank and -124.0 and -14.4 ps flat, so the windows relax little.
+18,462 cycles from the first SRS beat of a grid. None of these, nor the bank read latency, changed with the
+crosstalk hardening. The crosstalk rows are our own estimate: the bound that counts every coupling twice for
+setup and not at all for hold reads +9.6 and -3.1 ps in the bank and -115.3 and -15.5 ps flat, so the windows
+relax little. Release 1.1 read -48.8 and -21.3 ps with windows in the bank, -35.4 and -4.2 ps at the top and
+-120.8 and -13.4 ps flat, and failed the noise screen on 3 bank and 34 top nets (run M18, `runs/crosstalk.rst`).
 
 ## What is closed and what is open
 
-Closed: both levels pass their whole sign-off, and pass it again with the release bars on commit cb12e94
-(release 1.1). `signoff/pending` is empty. The top's 76 clock gates close in both idle windows, and idle power is
-within the specification's 15% on activity recorded from the netlists as well as on activity propagated from the
-registers, so `make measure` and `make signoff` pass again. The bank starts at 63.5% utilization within 2:1, the
-east banks are mirrored so that every bank's crossbar pins face the spine centre, and both levels keep more than
-10 ps of setup slack at SS. `make handoff` builds every view of both levels with a manifest.
+Closed: both levels pass their whole sign-off with `--record` on run M19, and again with the release bars on
+commit 2cfc77e (release run R3, release 1.2). `signoff/pending` is empty. `make measure` passes on the same
+layouts, `measure-idle-gate` and the crosstalk analysis included, and so do the flow and floorplan checks. The
+bank meets the crosstalk-aware setup aim (+11.4 ps with windows) and passes the noise screen. The router leaves
+no marker at either level. `make handoff` builds every view of both levels with a manifest, the SPEF with
+couplings included. `.ci/run` passed on a fresh clone of 2cfc77e with an empty home folder, 23 of 23 steps.
 
-Open: nothing against the specification's targets. Known weaknesses, listed in doc/design_review.rst,
-doc/verification.rst and the run records:
+Open: nothing against the specification's targets. Our aim of slack 0 or more with coupling counted is missed
+at the top, and the known weaknesses are listed in doc/design_review.rst, doc/verification.rst and the run
+records:
 
+- Timing with coupling (our own estimate, not a sign-off check): the bank misses hold by 2.0 ps with windows on
+  its fill inputs, the top on the bank's views misses by 40.2 ps of setup and 7.7 ps of hold, and the top flat
+  by 114.8 ps and 14.3 ps, on the crossbar's wires into the outer banks and the fill bus for setup and the top's
+  clock root and trunk for hold. Spacing rules at the top and the layout tool's crosstalk-aware repair in every
+  stage or in the routed repair alone did not meet it (trials T18 to T30, `runs/crosstalk.rst`). A routed repair
+  that reads our own windowed parasitics has not been written.
+- The noise screen leaves 6 top nets above a third, four scan enable branches and two synchronizer inputs.
+- The fill bus gate's branch, with 564 registers over 340 um, sets the top's clock balance. A buffer ahead of
+  the H keeps the banks in line with it, at the cost of clock latency (doc/integration.rst gives the arrivals).
+- Flat hold at SS without coupling reads -7.6 ps (M19); flat timing checks hold at FF only, where it is +1.5 ps.
 - The transform of a grid that becomes due beside a long extraction is held until at most 13 paths are to go
   (review C6). The bench run `one_bank` reads 7,700 cycles, 8,332 without the hold. The first prediction after
   a reset comes about 950 cycles later in the workload run.
@@ -87,19 +114,10 @@ doc/verification.rst and the run records:
   (six at a release, where the job-queue bench does not count) and one in the top (bank 1's `job_buffer` on a
   last job at `bank_ctrl.sv` line 164), none of them visible at the ports. The top gate bench cannot run in the
   sign-off's mutant runs, which read the RTL flattened, so it catches no mutant there and runs in CI alone.
-- The top has 6,377 hold buffers against 2,155 in release 1.0, most on shift links between registers of
-  different clock branches, and 356 delay buffers that balance those branches.
-- The bank is 42,405 cells against the plan's 35,000, and the chip 385,850 against 315,000. The specification
+- The top has 6,026 hold buffers against 2,155 in release 1.0, most on shift links between registers of
+  different clock branches, and 579 delay buffers that balance those branches.
+- The bank is 42,405 cells against the plan's 35,000, and the chip 385,089 against 315,000. The specification
   gives the measured counts and where they go.
-- The bank's hold slack at FF is +1.9 ps, on the fill inputs, whose budget allows a minimum delay of 0.
-- Release 1.1 misses timing with coupling counted, by the figures above, and fails the noise screen at both
-  levels. Trials T18 to T25 (`runs/crosstalk.rst`) put spacing rules on clocks, long nets and the glitch-critical
-  nets and let repair count crosstalk. The best bank reached +11.4 ps of setup and -2.0 ps of hold with windows
-  and passed the noise screen, but no top plan met the aim and kept its plain timing, and with that bank the flat
-  top missed hold without coupling. Release 1.2, which was to close crosstalk, is not made, and no layout on
-  `main` changed. The hand-off now carries both levels' SPEF with couplings, and the integration notes say what
-  the chip's own crosstalk analysis must cover.
-- The flat top misses hold at SS by 1.3 ps without coupling (M18); flat timing checks hold at FF only.
 - The top's Liberty model leaves out the exceptions between `reg_clk` and `clk`.
 
 The RTL was frozen at commit b3331e2. Since then three changes have gone in: the sequencer's transform hold of
@@ -135,7 +153,9 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/` |
 | `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure`; `SIGNOFF_FLAGS="--release"` applies the release bars |
-| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity and every clock gate closed in idle (the last about 50 minutes) |
+| `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity and every clock gate closed in idle (the last about 50 minutes), and the crosstalk analysis with switching windows, which reports without a limit |
+| `make picture`, `make picture-buses` | the layout pictures of `doc/images/`; the second after `make measure-crosstalk` |
+| `make measure-noise` | the noise screen of clock, reset, scan enable and synchronizer input nets, after `make measure-coupling`; it fails at the top of release 1.2 |
 | `make model` | the protocol models, about 11 minutes |
 
 Stages rerun only when the hash of their inputs changes. `build/` may be a link to a folder elsewhere.
