@@ -112,7 +112,8 @@ Those of release 1.1 stay, but for the bank's hold slack of +1.9 ps, which is no
 - The crosstalk-aware aim is missed at the top, on the crossbar's wires into the outer banks and the fill bus
   for setup and the top's clock root and trunk for hold, and in the bank by 2.0 ps of hold on its fill inputs.
   Spacing rules at the top and the layout tool's crosstalk-aware repair, in every stage or in the routed repair
-  alone, did not meet it. A routed repair on our own windowed parasitics has not been written.
+  alone, did not meet it, nor did the spacing rules tried again on the layouts of M19 (trial T31). A routed
+  repair on our own windowed parasitics has not been written.
 - 6 top nets stay above a third in the noise screen.
 - The windows do not separate rise from fall, the FF windows are stretched with SS figures, and the coupling
   between the top's wires and the bank's wires below them is not extracted.

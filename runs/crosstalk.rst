@@ -505,6 +505,50 @@ worst victims at -114.8 ps. The fill bus bit 74 runs along the north edge from x
 the channel between banks 5 and 6 to both bank pins (-62.6 ps). Each victim's main aggressors are its neighbours on
 the same bus, which switch in the same cycles.
 
+Trial T31: the top's spacing rules with the clock fix
+-----------------------------------------------------
+
+T23 and T24 had put spacing rules on the top's long nets and clocks on a top whose clock balance was not yet
+mended (T26), so T31 tried them again on M19: the top of commit 2cfc77e with T23's rules added
+(``spaced_length 40.0``, ``spaced_layers M3:M7``, ``spaced_clock_layers M4:M7``) and M19's bank, at 8 threads in
+a scratch build folder, with ``make measure-crosstalk measure-flat``. It did not go to sign-off.
+
+.. list-table:: T31 against M19, ps, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Configuration
+     - M19
+     - T31
+   * - top, flow's finish report
+     - +15.7, +2.2
+     - +11.4, +4.0
+   * - top on the bank's views, plain
+     - +20.8, +3.6
+     - +12.6, +3.5
+   * - top on the bank's views, windows
+     - -40.2, -7.7
+     - -50.2, -1.6
+   * - flat, plain
+     - +12.1, +1.5
+     - -8.1, -4.0 (FAIL)
+   * - flat, windows
+     - -114.8, -14.3
+     - -121.4, -21.0
+   * - flat coupling share, the analysis's own count
+     - 23.6%
+     - 21.5%
+   * - top cells, finished
+     - 60,385
+     - 63,054
+
+Global routing took the rule off 1,000 nets or more for congestion (its message limit), and the router wrote
+37,076 um of ruled wire as taper near pins. The spaced clock wires are faster than the tree stage's estimate: in
+the views the bank clock pins arrive 7.0 ps earlier at SS and 5.0 ps earlier at FF than in M19, and the top's
+registers 2.7 and 1.7 ps later, which the tree stage, whose report equals M19's, did not see. The flat top then
+fails its plain timing on ``pred_ready`` into the egress registers. The crossbar links into bank 4 still limit
+setup with windows (-121.4 ps) and the top's clock root and trunk limit hold (-21.0 ps). T31 is a fourth plan
+that misses, and it stays a trial.
+
 What stays open
 ---------------
 
@@ -512,8 +556,8 @@ What stays open
   -2.0 ps of hold with windows, limited by the fill bus inputs for hold. The top on the bank's views reads -40.2
   and -7.7 ps, and flat -114.8 and -14.3 ps, limited by the crossbar's wires into the outer banks for setup and
   by the top's clock root and trunk for hold. Three kinds of plan were tried at the top and missed: spacing
-  rules on long nets and clocks (T19, T23, T24), the tool's crosstalk-aware repair in every stage (T21) and in
-  the routed repair alone (T29). The best flat setup with the plain timing kept is -87.1 ps (T23), whose plain
+  rules on long nets and clocks (T19, T23, T24, and T31 on M19's clock fix), the tool's crosstalk-aware repair
+  in every stage (T21) and in the routed repair alone (T29). The best flat setup with the plain timing kept is -87.1 ps (T23), whose plain
   hold fails.
 - The noise screen leaves 6 top nets above a third in M19, four scan enable branches and two synchronizer inputs.
 - A routed repair that reads the project's own windowed parasitics, with stronger drivers and repeaters on the
