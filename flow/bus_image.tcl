@@ -14,12 +14,7 @@ set flow [file normalize [file dirname [info script]]]
 
 proc draw {flow} {
     set root [file dirname $flow]
-    source $flow/settings/common.tcl
-    read_lef $tech_lef
-    foreach file [concat $cell_lefs $::env(IMAGE_LEFS)] {
-        read_lef $file
-    }
-    read_def $::env(IMAGE_DEF)
+    source $flow/image_read.tcl
     set block [ord::get_db_block]
 
     # Victims of the crossbar and fill bus classes in the setup check, and their aggressors, where they lie at the

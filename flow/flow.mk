@@ -128,9 +128,10 @@ $(FLOW_BUILD)/gyrfalcon/finish/final.gds: $(call result_finish,gyrfalcon) $(FLOW
 		--out $@,$(FLOW_BUILD)/gyrfalcon/finish/gds.log)
 
 # Pictures
-$(FLOW_BUILD)/bank/finish/final.png: $(call result_finish,bank) $(FLOW_DIR)/image.tcl
+$(FLOW_BUILD)/bank/finish/final.png: $(call result_finish,bank) $(FLOW_DIR)/image.tcl $(FLOW_DIR)/image_read.tcl
 	$(call run_image,$(FLOW_BUILD)/bank/finish/final.def,$@,$(KIT)/lef/fakeram_256x64.lef)
-$(FLOW_BUILD)/gyrfalcon/finish/final.png: $(call result_finish,gyrfalcon) $(FLOW_DIR)/image.tcl
+$(FLOW_BUILD)/gyrfalcon/finish/final.png: $(call result_finish,gyrfalcon) $(FLOW_DIR)/image.tcl \
+		$(FLOW_DIR)/image_read.tcl
 	$(call run_image,$(FLOW_BUILD)/gyrfalcon/finish/final.def,$@,$(BANK_VIEWS_DIR)/bank.lef)
 
 # Floorplan and scan check of a placed level; it fails the build on any miss

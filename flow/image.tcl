@@ -2,12 +2,7 @@
 
 set flow [file normalize [file dirname [info script]]]
 set root [file dirname $flow]
-source $flow/settings/common.tcl
-read_lef $tech_lef
-foreach file [concat $cell_lefs $::env(IMAGE_LEFS)] {
-    read_lef $file
-}
-read_def $::env(IMAGE_DEF)
+source $flow/image_read.tcl
 
 # About a thousand pixels across the longer side, unless IMAGE_PIXELS asks for another size
 set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1000}]
