@@ -168,6 +168,15 @@ $(HANDOFF)/MANIFEST.rst: $(foreach file,$(handoff_files) $(handoff_pins),$(call 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.rst
 
+# The noise screen's reports, where make measure-noise has not written them yet. It fails while a net stays
+# above its threshold, as 6 top nets do in release 1.2, and each report ends with that verdict, so the hand-off
+# takes the reports as they are and stops only where one is missing.
+NOISE_REPORTS := $(MEASURE_BUILD)/noise/bank/screen.txt $(MEASURE_BUILD)/noise/top/screen.txt
+$(NOISE_REPORTS) &:
+	$(MAKE) --no-print-directory measure-noise || echo "handoff: the noise screen failed; its reports carry that verdict"
+	test -s $(MEASURE_BUILD)/noise/bank/screen.txt
+	test -s $(MEASURE_BUILD)/noise/top/screen.txt
+
 # The README's pictures of the top and the bank, drawn small from the finished layouts
 .PHONY: picture
 picture: gyrfalcon-finish

@@ -152,7 +152,7 @@ is fetched: `.ci/run` installs the few Debian and Python packages it uses.
 |---|---|
 | `make test` | what CI runs: model tests, bench and mutants at both levels, the unit benches, latency and four-state checks, both levels through detailed routing, early sign-off, floorplan and flow checks, equivalence |
 | `make bank`, `make gyrfalcon` | one level to GDS (the top takes the bank's views) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the bank's port budgets, the measurements' reports, the pin tables and a manifest in `build/handoff/`; after `make signoff`, and it runs the noise screen where its reports are missing (on commits after release 1.2; at 2cfc77e run `make measure-noise` first) |
 | `make signoff` | both levels from a clean build, the whole sign-off of each, then `make measure`; `SIGNOFF_FLAGS="--release"` applies the release bars |
 | `make measure` | bank read latency, control outputs after reset, Vt mix, scan shift, flat timing, idle power with propagated and with recorded activity and every clock gate closed in idle (the last about 50 minutes), and the crosstalk analysis with switching windows, which reports without a limit |
 | `make picture`, `make picture-buses` | the layout pictures of `doc/images/`; the second after `make measure-crosstalk` |
