@@ -114,7 +114,8 @@ Those of release 1.1 stay, but for the bank's hold slack of +1.9 ps, which is no
   Spacing rules at the top and the layout tool's crosstalk-aware repair, in every stage or in the routed repair
   alone, did not meet it, nor did the spacing rules tried again on the layouts of M19 (trial T31). A routed
   repair on our own windowed parasitics has not been written.
-- 6 top nets stay above a third in the noise screen.
+- 6 top nets stay above a third in the noise screen. They carry the quiet rule, but their coupling lies on M1
+  and M2, where the rule adds no spacing, and at their pins.
 - The windows do not separate rise from fall, the FF windows are stretched with SS figures, and the coupling
   between the top's wires and the bank's wires below them is not extracted.
 - Flat hold at SS without coupling reads -7.6 ps. Flat timing checks hold at FF only.

@@ -379,8 +379,11 @@ quiet nets, whose rule took the top's noise screen from 27 nets above a third (T
 In T30 the flat top's worst setup victims with windows are the crossbar's wires into bank 4 (-114.8 ps), then
 the fill bus into bank 6 (-62.6 ps); its worst hold victims are the top's clock root and trunk (-14.3 ps) and
 scan paths (-14.0 ps). The six nets left above a third in the noise screen are four scan enable branches (worst
-0.558) and two synchronizer inputs (worst 0.543). Why they keep that much coupling under the rule was not
-traced.
+0.558) and two synchronizer inputs (worst 0.543). All six carry the quiet rule in M19's DEF. They are short
+nets between buffers, 0.9 to 3.9 fF of wire, and from about half to all of their segments lie on M1 and M2, where the rule's
+definition adds width only and no spacing (``quiet_layers M3:M7``), while 4 to 11 segments of each are written as
+taper at their pins. Their coupling therefore sits where the rule does not reach. Starting the rule's spacing
+on M2 would be the next step; it was not tried.
 
 Run M19, the layouts of release 1.2
 -----------------------------------
@@ -559,7 +562,8 @@ What stays open
   rules on long nets and clocks (T19, T23, T24, and T31 on M19's clock fix), the tool's crosstalk-aware repair
   in every stage (T21) and in the routed repair alone (T29). The best flat setup with the plain timing kept is -87.1 ps (T23), whose plain
   hold fails.
-- The noise screen leaves 6 top nets above a third in M19, four scan enable branches and two synchronizer inputs.
+- The noise screen leaves 6 top nets above a third in M19, four scan enable branches and two synchronizer inputs,
+  whose coupling lies on M1 and M2, below the quiet rule's spacing, and at their pins.
 - A routed repair that reads the project's own windowed parasitics, with stronger drivers and repeaters on the
   crossbar links and the fill bus, has not been written. The tool's own model reads far more pessimistic than
   our bound at the top (-101.5 ps at 1.5 and -20.0 ps at 1.2 on M18, against -41.2 ps).

@@ -98,7 +98,8 @@ records:
   stage or in the routed repair alone did not meet it (trials T18 to T31, `runs/crosstalk.rst`; T31 tried the
   spacing rules again on M19's clock fix and lost 10 ps of setup with windows and the flat plain timing). A routed repair
   that reads our own windowed parasitics has not been written.
-- The noise screen leaves 6 top nets above a third, four scan enable branches and two synchronizer inputs.
+- The noise screen leaves 6 top nets above a third, four scan enable branches and two synchronizer inputs. They
+  carry the quiet rule, but their coupling lies on M1 and M2, where the rule adds no spacing, and at their pins.
 - The fill bus gate's branch, with 564 registers over 340 um, sets the top's clock balance. A buffer ahead of
   the H keeps the banks in line with it, at the cost of clock latency (doc/integration.rst gives the arrivals).
 - Flat hold at SS without coupling reads -7.6 ps (M19); flat timing checks hold at FF only, where it is +1.5 ps.
