@@ -382,8 +382,8 @@ scan paths (-14.0 ps). The six nets left above a third in the noise screen are f
 0.558) and two synchronizer inputs (worst 0.543). All six carry the quiet rule in M19's DEF. They are short
 nets between buffers, 0.9 to 3.9 fF of wire, and from about half to all of their segments lie on M1 and M2, where the rule's
 definition adds width only and no spacing (``quiet_layers M3:M7``), while 4 to 11 segments of each are written as
-taper at their pins. Their coupling therefore sits where the rule does not reach. Starting the rule's spacing
-on M2 would be the next step; it was not tried.
+taper at their pins. Their coupling therefore sits where the rule does not reach. Trial T32 below starts the rule's spacing
+on M2.
 
 Run M19, the layouts of release 1.2
 -----------------------------------
@@ -552,6 +552,17 @@ fails its plain timing on ``pred_ready`` into the egress registers. The crossbar
 setup with windows (-121.4 ps) and the top's clock root and trunk limit hold (-21.0 ps). T31 is a fourth plan
 that misses, and it stays a trial.
 
+Trial T32: the quiet rule from M2
+---------------------------------
+
+T32 is the top of commit 120a013 with ``quiet_layers M2:M7`` instead of M3:M7, on M19's bank, at 8 threads in a
+scratch build folder, measured with ``make measure-crosstalk measure-flat measure-noise``. It did not go to
+sign-off. The noise screen fell from 6 top nets above a third to 3, all scan enable branches (worst 0.507). The flow's finish report read +13.1 ps of setup and +1.1 ps of hold with 60,811
+cells. With windows the top on the bank's views read -42.2 and -9.6 ps (M19 -40.2 and -7.7) and flat -109.1
+and -20.3 ps (M19 -114.8 and -14.3). The flat top missed hold without coupling by 1.0 ps at FF, on
+``pred_ready`` into the egress registers, so T32 fails a measurement that M19 passes and stays a trial. The next
+trial would keep the rule from M2 and restore the flat hold margin on ``pred_ready``.
+
 What stays open
 ---------------
 
@@ -563,7 +574,8 @@ What stays open
   in every stage (T21) and in the routed repair alone (T29). The best flat setup with the plain timing kept is -87.1 ps (T23), whose plain
   hold fails.
 - The noise screen leaves 6 top nets above a third in M19, four scan enable branches and two synchronizer inputs,
-  whose coupling lies on M1 and M2, below the quiet rule's spacing, and at their pins.
+  whose coupling lies on M1 and M2, below the quiet rule's spacing, and at their pins. The rule from M2 (T32)
+  left 3, but missed flat hold without coupling by 1.0 ps.
 - A routed repair that reads the project's own windowed parasitics, with stronger drivers and repeaters on the
   crossbar links and the fill bus, has not been written. The tool's own model reads far more pessimistic than
   our bound at the top (-101.5 ps at 1.5 and -20.0 ps at 1.2 on M18, against -41.2 ps).

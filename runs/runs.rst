@@ -458,7 +458,7 @@ the release bars, see :doc:`release_1_0`. T14 to T17 and M18 put clock gates on 
 M18 rebuilt the bank, byte for byte as M17's, and a top with 76 gates, whose whole sign-off passed at both levels
 (top setup +13.7 ps and hold +9.7 ps) and whose recorded idle power is 6.5% of full load, as did ``make
 measure``. Release run R2 built commit cb12e94 in a clean clone, gave the same layouts byte for byte, and passed
-the whole sign-off of both levels with the release bars, see :doc:`release_1_1`. T18 to T31 tried spacing rules,
+the whole sign-off of both levels with the release bars, see :doc:`release_1_1`. T18 to T32 tried spacing rules,
 crosstalk-aware repair, quiet nets and a clock delay ahead of the banks against crosstalk, see :doc:`crosstalk`;
 they are not in the table above. M19 built T30's settings (commit 9dd592c) in a clean clone, gave T30's layouts
 byte for byte, and passed the whole sign-off of both levels with ``--record`` (bank setup +28.2 ps and hold
@@ -497,7 +497,7 @@ Records of the runs that decided something:
 - :doc:`release_1_0` (R1): the release run of commit de7a858.
 - :doc:`top_gates` (T14 to T17, M18): clock gates at the top, their tree, and idle power before and after.
 - :doc:`release_1_1` (R2): the release run of commit cb12e94.
-- :doc:`crosstalk` (M18, T18 to T31, M19): crosstalk on release 1.1, the hardening plans tried, and the layouts of
+- :doc:`crosstalk` (M18, T18 to T32, M19): crosstalk on release 1.1, the hardening plans tried, and the layouts of
   release 1.2.
 - :doc:`release_1_2` (R3): the release run of commit 2cfc77e.
 

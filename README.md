@@ -95,11 +95,12 @@ records:
   its fill inputs, the top on the bank's views misses by 40.2 ps of setup and 7.7 ps of hold, and the top flat
   by 114.8 ps and 14.3 ps, on the crossbar's wires into the outer banks and the fill bus for setup and the top's
   clock root and trunk for hold. Spacing rules at the top and the layout tool's crosstalk-aware repair in every
-  stage or in the routed repair alone did not meet it (trials T18 to T31, `runs/crosstalk.rst`; T31 tried the
+  stage or in the routed repair alone did not meet it (trials T18 to T32, `runs/crosstalk.rst`; T31 tried the
   spacing rules again on M19's clock fix and lost 10 ps of setup with windows and the flat plain timing). A routed repair
   that reads our own windowed parasitics has not been written.
 - The noise screen leaves 6 top nets above a third, four scan enable branches and two synchronizer inputs. They
   carry the quiet rule, but their coupling lies on M1 and M2, where the rule adds no spacing, and at their pins.
+  The rule from M2 (trial T32) left 3 such nets, but the flat top then missed hold by 1.0 ps without coupling.
 - The fill bus gate's branch, with 564 registers over 340 um, sets the top's clock balance. A buffer ahead of
   the H keeps the banks in line with it, at the cost of clock latency (doc/integration.rst gives the arrivals).
 - Flat hold at SS without coupling reads -7.6 ps (M19); flat timing checks hold at FF only, where it is +1.5 ps.
