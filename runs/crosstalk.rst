@@ -557,11 +557,12 @@ Trial T32: the quiet rule from M2
 
 T32 is the top of commit 120a013 with ``quiet_layers M2:M7`` instead of M3:M7, on M19's bank, at 8 threads in a
 scratch build folder, measured with ``make measure-crosstalk measure-flat measure-noise``. It did not go to
-sign-off. The noise screen fell from 6 top nets above a third to 3, all scan enable branches (worst 0.507). The flow's finish report read +13.1 ps of setup and +1.1 ps of hold with 60,811
-cells. With windows the top on the bank's views read -42.2 and -9.6 ps (M19 -40.2 and -7.7) and flat -109.1
-and -20.3 ps (M19 -114.8 and -14.3). The flat top missed hold without coupling by 1.0 ps at FF, on
-``pred_ready`` into the egress registers, so T32 fails a measurement that M19 passes and stays a trial. The next
-trial would keep the rule from M2 and restore the flat hold margin on ``pred_ready``.
+sign-off. The noise screen fell from 6 top nets above a third to 3, all scan enable branches (worst 0.507). The
+flow's finish report read +13.1 ps of setup and +1.1 ps of hold with 60,811 cells. With windows the top on the
+bank's views read -42.2 and -9.6 ps (M19 -40.2 and -7.7) and flat -109.1 and -20.3 ps (M19 -114.8 and -14.3).
+The flat top missed hold without coupling by 1.0 ps at FF, on ``pred_ready`` into the egress registers, so T32
+fails a measurement that M19 passes and stays a trial. The next trial would keep the rule from M2 and restore
+the flat hold margin on ``pred_ready``.
 
 What stays open
 ---------------
