@@ -85,7 +85,8 @@ commit 2cfc77e (release run R3, release 1.2). `signoff/pending` is empty. `make 
 layouts, `measure-idle-gate` and the crosstalk analysis included, and so do the flow and floorplan checks. The
 bank meets the crosstalk-aware setup aim (+11.4 ps with windows) and passes the noise screen. The router leaves
 no marker at either level. `make handoff` builds every view of both levels with a manifest, the SPEF with
-couplings included. `.ci/run` passed on a fresh clone of 2cfc77e with an empty home folder, 23 of 23 steps.
+couplings included. `.ci/run` passed on fresh clones with an empty home folder, 23 of 23 steps, on 2cfc77e and again on 120a013,
+after which only run records and this README changed.
 
 Open: nothing against the specification's targets. Our aim of slack 0 or more with coupling counted is missed
 at the top, and the known weaknesses are listed in doc/design_review.rst, doc/verification.rst and the run
