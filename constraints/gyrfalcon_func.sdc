@@ -50,7 +50,13 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-set core_outside [at_mean_arrival clk]
+# Budgets count from the mean clock arrival at the top's own registers. A flat analysis, which sees the banks'
+# registers too, names the top register to count from in clock_reference_pin.
+if {[info exists ::clock_reference_pin]} {
+    set core_outside [list -clock clk -reference_pin [get_pins $::clock_reference_pin]]
+} else {
+    set core_outside [at_mean_arrival clk]
+}
 # The layout flow sets input_hold_margin. Flat timing across both levels counts input delays from the mean clock
 # arrival over the banks' registers as well, which lies about 10 ps ahead of the top's own at FF, so the flow's
 # hold repair takes every input on clk that much earlier and a few ps more. Without the flow it is 0.

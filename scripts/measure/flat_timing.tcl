@@ -1,4 +1,4 @@
-# Flat timing of the top with each bank's final netlist and parasitics: setup at SS and hold at FF in every mode
+# Flat timing of the top with each bank's final netlist and parasitics: setup and hold at SS and FF in every mode
 
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set failed_result "flat timing: not measured (%s), limit 0 ps of negative slack: FAIL"
@@ -52,15 +52,24 @@ proc measure {} {
     }
 
     # Constraints
-    # The SDC times ports against the mean arrival of the built tree. The SRAM has a typical view only, so it
-    # gets twice the cells' derate, as in the bank's own constraints.
+    # The SDC times ports against the mean arrival of the built tree, at the top's own registers: it is read once
+    # to propagate the clocks, and again once the top's reference is known. The SRAM has a typical view only, so
+    # it gets twice the cells' derate, as in the bank's own constraints.
     set ::clock_tree_built 1
-    foreach {mode file} $mode_files {
-        set_mode $mode
-        read_sdc $file
-        set_propagated_clock [all_clocks]
-        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+    unset -nocomplain ::clock_reference_pin
+    foreach pass {clocks reference} {
+        foreach {mode file} $mode_files {
+            set_mode $mode
+            read_sdc $file
+            set_propagated_clock [all_clocks]
+            set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+            set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+        }
+        if {$pass eq "clocks"} {
+            set first [lindex $mode_files 0]
+            set reference [top_reference_pin [list ${first}_slow ${first}_fast] $banks]
+            set ::clock_reference_pin [lindex $reference 0]
+        }
     }
 
     # Boundary pins of the banks
@@ -79,45 +88,49 @@ proc measure {} {
 
     # Slack by scene
     set summary [open $report_folder/summary.txt w]
-    set worst_setup 1e30
-    set worst_hold 1e30
+    set worst {}
     set lines {}
+    lappend lines "top reference $::clock_reference_pin"
+    foreach entry [lrange $reference 1 end] {
+        lassign $entry scene arrival mean
+        lappend lines [format "top reference at %s: %.1f ps, mean over the top's registers %.1f ps" \
+            [string map {_slow " SS" _fast " FF"} $scene] $arrival $mean]
+    }
     foreach {mode file} $mode_files {
-        set slow ${mode}_slow
-        set fast ${mode}_fast
-        set setup [worst_slack -max -scene $slow]
-        set setup_total [total_negative_slack -max -scene $slow]
-        set hold [worst_slack -min -scene $fast]
-        set hold_total [total_negative_slack -min -scene $fast]
-        set slow_hold [worst_slack -min -scene $slow]
-        set slow_hold_total [total_negative_slack -min -scene $slow]
-
-        set boundary {}
-        foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
-            foreach {delay scene} [list max $slow min $fast] {
-                set ends [find_timing_paths -through $pins -path_delay $delay -scene $scene -group_path_count 1]
-                set slack none
-                if {[llength $ends]} {
-                    set slack [format %.1f [get_property [lindex $ends 0] slack]]
+        foreach {corner tag} {slow SS fast FF} {
+            set scene ${mode}_$corner
+            set setup [worst_slack -max -scene $scene]
+            set setup_total [total_negative_slack -max -scene $scene]
+            set hold [worst_slack -min -scene $scene]
+            set hold_total [total_negative_slack -min -scene $scene]
+            foreach {check slack} [list setup $setup hold $hold] {
+                if {![dict exists $worst $check $tag] || $slack < [dict get $worst $check $tag]} {
+                    dict set worst $check $tag $slack
                 }
-                dict set boundary $direction $delay $slack
             }
-        }
 
-        lappend lines [format "%-6s setup (SS) WNS %8.1f ps TNS %10.1f ps, hold (FF) WNS %8.1f ps TNS %10.1f ps" \
-            $mode $setup $setup_total $hold $hold_total]
-        lappend lines [format "%-6s across the bank edge: into the banks setup %s ps hold %s ps, out of the banks setup %s ps hold %s ps" \
-            $mode [dict get $boundary into max] [dict get $boundary into min] \
-            [dict get $boundary out_of max] [dict get $boundary out_of min]]
-        lappend lines [format "%-6s hold (SS) WNS %8.1f ps TNS %10.1f ps, for information" $mode $slow_hold $slow_hold_total]
-        set worst_setup [expr {min($worst_setup, $setup)}]
-        set worst_hold [expr {min($worst_hold, $hold)}]
+            set boundary {}
+            foreach {direction pins} [list into $bank_inputs out_of $bank_outputs] {
+                foreach delay {max min} {
+                    set ends [find_timing_paths -through $pins -path_delay $delay -scene $scene -group_path_count 1]
+                    set slack none
+                    if {[llength $ends]} {
+                        set slack [format %.1f [get_property [lindex $ends 0] slack]]
+                    }
+                    dict set boundary $direction $delay $slack
+                }
+            }
 
-        # Reports of the worst paths, one file a corner: the judged check first, then the other
-        foreach {scene tag checks} [list $slow SS {max min} $fast FF {min max}] {
+            lappend lines [format "%-6s %s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
+                $mode $tag $setup $setup_total $hold $hold_total]
+            lappend lines [format "%-6s %s across the bank edge: into the banks setup %s ps hold %s ps, out of the banks setup %s ps hold %s ps" \
+                $mode $tag [dict get $boundary into max] [dict get $boundary into min] \
+                [dict get $boundary out_of max] [dict get $boundary out_of min]]
+
+            # Worst paths of each check, overall and across the bank edge in each direction
             set report $report_folder/${mode}_$tag.txt
             close [open $report w]
-            foreach delay $checks {
+            foreach delay {max min} {
                 report_checks -path_delay $delay -scene $scene -group_path_count $path_count -digits 1 >> $report
                 foreach pins [list $bank_inputs $bank_outputs] {
                     report_checks -through $pins -path_delay $delay -scene $scene -group_path_count $path_count \
@@ -131,9 +144,15 @@ proc measure {} {
     set hold_buffers [llength [get_cells -quiet hold*]]
     lappend lines "top hold buffers $hold_buffers"
 
-    set verdict [expr {$worst_setup >= 0 && $worst_hold >= 0 ? "PASS" : "FAIL"}]
-    set result [format "flat timing: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF over %d banks, limit 0 ps: %s" \
-        $worst_setup $worst_hold [llength $banks] $verdict]
+    set verdict PASS
+    dict for {check corners} $worst {
+        dict for {tag slack} $corners {
+            if {$slack < 0} { set verdict FAIL }
+        }
+    }
+    set result [format "flat timing: setup WNS %.1f ps at SS and %.1f ps at FF, hold WNS %.1f ps at SS and %.1f ps at FF over %d banks, limit 0 ps: %s" \
+        [dict get $worst setup SS] [dict get $worst setup FF] [dict get $worst hold SS] [dict get $worst hold FF] \
+        [llength $banks] $verdict]
     foreach line [concat $lines [list $result]] {
         puts $line
         puts $summary $line

@@ -46,6 +46,7 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 
 .PHONY: measure measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-scan \
 	measure-scan-bank measure-scan-top measure-latency-bad measure-xcheck-bad measure-vt-bad measure-flat-bad \
+	measure-flat-slow-hold-bad \
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
 	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
 	measure-idle-top-bad measure-idle-gate-top-bad measure-crosstalk measure-crosstalk-overlap measure-crosstalk-bad \
@@ -115,6 +116,9 @@ measure-flat:
 
 measure-flat-bad:
 	$(call measure_flat,flat_bad,func $(MEASURE_CASES)/flat_fast_clock.sdc)
+
+measure-flat-slow-hold-bad:
+	$(call measure_flat,flat_slow_hold_bad,func $(MEASURE_CASES)/flat_slow_hold.sdc)
 
 # Models of the kit's cells for netlist simulation
 MEASURE_CELLS := $(MEASURE_BUILD)/cells/cells.v
