@@ -45,14 +45,15 @@ proc read_parasitics {spef bank_spef banks options} {
     }
 }
 
-# Functional mode at SS and FF, on the flow's hand-off parasitics, with the SRAM's derates. The SDC counts port
-# delays from the register whose clock arrival is nearest the mean, picked on the parasitics read before it, so
-# readings on other parasitics later time the ports from the same register.
+# Functional mode at each corner of the views (SS and FF), on the flow's hand-off parasitics, with the SRAM's
+# derates. The SDC counts port delays from the register whose clock arrival is nearest the mean, picked on the
+# parasitics read before it, so readings on other parasitics later time the ports from the same register.
 proc read_functional_mode {views spef bank_spef banks sdc} {
     upvar sram_master sram_master
     set_mode func
-    define_scene slow -mode func -liberty [dict get $views slow]
-    define_scene fast -mode func -liberty [dict get $views fast]
+    dict for {corner files} $views {
+        define_scene $corner -mode func -liberty $files
+    }
     read_parasitics $spef $bank_spef $banks {}
     set ::clock_tree_built 1
     read_sdc $sdc

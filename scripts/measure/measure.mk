@@ -49,10 +49,10 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
 	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
 	measure-idle-top-bad measure-idle-gate-top-bad measure-crosstalk measure-crosstalk-overlap measure-crosstalk-bad \
-	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad
+	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad measure-bank-views measure-bank-views-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan \
-	measure-crosstalk
+	measure-crosstalk measure-bank-views
 
 # Bank read latency
 # $(1) name, $(2) files ahead of the RTL folders
@@ -413,6 +413,33 @@ measure-liberty:
 # reg_clk is a clock pin, which no data path leaves.
 measure-liberty-bad:
 	$(call measure_liberty,liberty_bad,srs_valid reg_clk)
+
+# The bank's timing views against flat timing at the bank pins, a guard report
+# Each side and corner runs in a session of its own, views first, and the last session compares them.
+# $(1) name, $(2) bank pins
+MEASURE_BANK_VIEW_PINS ?= xbi_* xbo_* fill_* rst_n
+define measure_bank_views
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	for side in views flat; do for corner in slow fast; do \
+		$(call measure_timer,$(MEASURE_DIR)/bank_views_check.tcl,$(MEASURE_BUILD)/$(1)/$${side}_$$corner.log,BANK_VIEWS_SIDE=$$side \
+			BANK_VIEWS_CORNER=$$corner BANK_VIEWS_PINS="$(2)" BANK_VIEWS_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+			BANK_VIEWS_TOP_SPEF=$(MEASURE_TOP_SPEF) BANK_VIEWS_SDC=$(MEASURE_TOP_SDC) BANK_VIEWS_SS=$(word 1,$(MEASURE_BANK_VIEWS)) \
+			BANK_VIEWS_FF=$(word 2,$(MEASURE_BANK_VIEWS)) BANK_VIEWS_BANK_NETLIST=$(MEASURE_BANK_NETLIST) \
+			BANK_VIEWS_BANK_SPEF=$(MEASURE_BANK_SPEF) BANK_VIEWS_REPORTS=$(MEASURE_BUILD)/$(1)) \
+		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/$${side}_$$corner.log || echo "bank views check: $$side at $$corner failed: FAIL"; exit 1; }; \
+	done; done
+	$(call measure_timer,$(MEASURE_DIR)/bank_views_check.tcl,$(MEASURE_BUILD)/$(1)/compare.log,BANK_VIEWS_SIDE=compare \
+		BANK_VIEWS_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^(xbi|xbo|fill|stop|other) ' $(MEASURE_BUILD)/$(1)/compare.log; \
+	$(call measure_report_verdict,$(MEASURE_BUILD)/$(1)/compare.log,$$status)
+endef
+
+measure-bank-views:
+	$(call measure_bank_views,bank_views,$(MEASURE_BANK_VIEW_PINS))
+
+# The top ties bank_id, so no path crosses it.
+measure-bank-views-bad:
+	$(call measure_bank_views,bank_views_bad,xbi_* bank_id*)
 
 # Report files that other rules take, each remade where it is missing or older than what it rests on. A
 # measurement that fails leaves its report out, so those rules stop there.
