@@ -84,6 +84,17 @@ the model lies within 1.0 ps of flat timing on setup and within 0.4 ps on hold. 
 timing exceptions that name ``-through`` or ``-to`` points (the bounds between ``reg_clk`` and ``clk``), so
 it can be tighter than the constraints there, and the register port, scan and reset pins are not compared.
 
+The bank's models are compared with flat timing in the same way, at the 287 crossbar, fill and reset pins of each
+bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional SDC on both
+sides. On the layouts of run M19 they agree with flat timing at the bank outputs to within 2.0 ps. At every bank
+input they are optimistic, by 15.6 to 25.2 ps on setup and 17.5 to 21.2 ps on hold at SS, and by 9.2 to 15.0 ps
+and 10.5 to 12.6 ps at FF. An input's setup and hold arcs hold the bank's own path from the pin to its register
+and the bank's clock tree, and the top's derates apply to the models' delay arcs but not to these checks, so that
+part of the path goes without the 5% on-chip variation. Timing of the top on the bank's models therefore
+overstates the slack into the banks by up to 25 ps. Flat timing still has 46.7 ps of setup slack at SS and
+74.5 ps of hold slack at FF at these inputs. Anyone who times the top on the bank's models should time the paths
+into the banks flat as well, or keep that margin, since a derate on the checks alone cannot restore it.
+
 The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
 counts a port budget from the mean clock arrival at the level's registers. A chip team that times without that
 command can replace each such delay with the same budget plus the level's mean clock arrival, which is given for

@@ -652,6 +652,81 @@ crossbar's wires into ``u_bank4`` still limit setup and the top's clock root and
 
 Coupling is 22.2% of the wire capacitance of the bank and 22.0% flat in M19.
 
+Bank timing views
+-----------------
+
+The top's flow and its sign-off see each bank through the bank's Liberty models (``bank_SS.lib``,
+``bank_FF.lib``). ``make measure-bank-views`` compares the slack at every bank pin through these models with flat
+timing of the same pin. It is a guard report without a limit, and ``make measure`` runs it.
+
+``bank_views_check.tcl`` times the top's final netlist and SPEF in the functional mode (``gyrfalcon_func.sdc``)
+twice, once with the bank's model of the corner in all eight instances and once flat, with the bank's final
+netlist and its SPEF read with ``-path`` for each instance, as in the flat timing. The timer gives a pin's slack
+over all scenes together, so each side and corner runs in a session of its own with one scene, and setup and hold
+are both read at SS and at FF. Through the models a pin's figure is the slack at the model's pin. Flat, the bank
+pin is hierarchical and has no timing node, so its figure is the worst slack at the leaf loads on its far side,
+which are the bank's cells behind an input and the top's cells behind an output.
+
+``MEASURE_BANK_VIEW_PINS`` names the pins, by default ``xbi_*``, ``xbo_*``, ``fill_*`` and ``rst_n``, which
+makes 287 pins in each bank. The scan pins are left out, because their paths start or end at the top's scan
+ports, and the SDC counts port delays from the mean clock arrival over the top's registers with the models but
+over all registers flat. ``bank_id`` is tied at the top and carries no path. The report
+``build/measure/bank_views/bank_views.txt`` lists each pin's slack both ways and the difference, the models'
+slack less the flat one, so a positive difference means that the models are optimistic. It gives the range by
+class (crossbar inputs, crossbar outputs, fill inputs, the two stop signals and ``rst_n``) and the largest
+difference by bank and class. A run fails when a file is missing, a pattern matches no pin, a pin has no path on
+either side, or a line of figures cannot be read.
+
+On the layouts of run M19 the models are optimistic at every input pin and agree with flat timing at the outputs
+to within 2 ps. The run took 26 seconds with 4 threads.
+
+.. list-table:: Run M19, the models' slack less flat slack, ps
+   :header-rows: 1
+
+   * - Pins
+     - Setup (SS)
+     - Hold (SS)
+     - Setup (FF)
+     - Hold (FF)
+   * - ``xbi_*`` inputs, 568
+     - +19.6 to +25.2
+     - +18.8 to +21.2
+     - +11.4 to +15.0
+     - +10.9 to +12.6
+   * - ``fill_*``, 1,136
+     - +15.6 to +19.9
+     - +17.5 to +21.1
+     - +9.2 to +12.3
+     - +10.5 to +12.4
+   * - ``xbo_stop``, 8
+     - +24.0 to +24.4
+     - +18.7 to +19.1
+     - +14.1 to +14.3
+     - +10.9 to +11.1
+   * - ``rst_n``, 8
+     - +23.8 to +24.1
+     - +19.1 to +19.4
+     - +13.6 to +13.8
+     - +11.4 to +11.6
+   * - ``xbo_*`` outputs, 568
+     - -2.0 to -0.4
+     - -0.3 to +1.1
+     - -1.0 to +0.4
+     - -0.8 to +0.4
+   * - ``xbi_stop``, 8
+     - -1.9 to -0.5
+     - -0.1 to +0.7
+     - -0.9 to -0.3
+     - -0.1 to +0.4
+
+The cause lies in the models' check arcs. An input's setup and hold arcs hold the bank's own path from the pin to
+its register and the bank's clock tree up to that register, at their nominal delays. The top's derates of 0.95
+and 1.05 apply to delay arcs, such as an output's clock-to-output arc, but not to setup and hold arcs, so that
+part of an input path misses the 5% on-chip variation on both sides. On ``u_bank1/xbi_data[5]`` at SS, for
+example, the path inside the bank takes 214.7 ps and the bank's clock tree 243.9 ps, and 5% of the two is the
+22.9 ps by which the models' setup slack (202.1 ps) exceeds the flat one (179.2 ps). The worst flat slacks at
+these inputs, 46.7 ps of setup at SS and 74.5 ps of hold at FF, cover the difference.
+
 Failing inputs
 --------------
 
@@ -713,6 +788,9 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
    * - ``measure-sram-bad``
      - ``sram_inputs_untimed.sdc``, the bank's constraints with a false path to every SRAM input
      - no SRAM-captured path, FAIL
+   * - ``measure-bank-views-bad``
+     - the pins ``xbi_*`` and ``bank_id*``, which the top ties
+     - no path through the models at 48 checks of ``bank_id``, FAIL
    * - ``measure-noise-bad``
      - ``noise_clock_coupled.v``, ``.spef`` and ``.sdc``, a small bank whose clock net beside a data input has
        3.0 fF of coupling against 1.2 fF to ground
@@ -742,6 +820,7 @@ netlists carry them only through the sign-off command's equivalence check of eac
 compare points by proof and the rest by random cycles. ``make measure`` took 44 minutes after the two sign-off
 runs, most of it in ``measure-idle-gate``. ``make measure-noise`` ran after it in the same clone, on the
 extraction with coupling that ``make measure-crosstalk`` had written, and took under two minutes.
+``make measure-bank-views`` ran on its own on the layouts of run M19.
 
 .. list-table::
    :header-rows: 1
@@ -767,6 +846,10 @@ extraction with coupling that ``make measure-crosstalk`` had written, and took u
      - M19
    * - crosstalk with switching windows
      - bank +11.4 and -2.0 ps, top on the bank's views -40.2 and -7.7 ps, flat -114.8 and -14.3 ps, REPORTED
+     - M19
+   * - bank timing views, ``make measure-bank-views``
+     - the models' slack less flat slack -2.0 to +25.2 ps on setup and -0.8 to +21.2 ps on hold, optimistic at
+       every input, REPORTED
      - M19
    * - noise screen, ``make measure-noise``
      - bank 0 of 732 nets and top 6 of 2,157 above a third, worst 0.183 and 0.558, FAIL
