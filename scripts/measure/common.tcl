@@ -45,22 +45,23 @@ proc read_parasitics {spef bank_spef banks options} {
     }
 }
 
-# Functional mode at SS and FF, on the flow's hand-off parasitics, with the SRAM's derates. The SDC counts port
-# delays from the register whose clock arrival is nearest the mean, picked on the parasitics read before it, so
-# readings on other parasitics later time the ports from the same register. With the banks' netlists read, that
-# register is the top's own reference.
+# Functional mode at each corner of the views (SS and FF), on the flow's hand-off parasitics, with the SRAM's
+# derates. The SDC counts port delays from the register whose clock arrival is nearest the mean, picked on the
+# parasitics read before it, so readings on other parasitics later time the ports from the same register. With the
+# banks' netlists read, that register is the top's own reference, picked at the corners read.
 proc read_functional_mode {views spef bank_spef banks sdc} {
     upvar sram_master sram_master
     set_mode func
-    define_scene slow -mode func -liberty [dict get $views slow]
-    define_scene fast -mode func -liberty [dict get $views fast]
+    dict for {corner files} $views {
+        define_scene $corner -mode func -liberty $files
+    }
     read_parasitics $spef $bank_spef $banks {}
     set ::clock_tree_built 1
     unset -nocomplain ::clock_reference_pin
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     if {[llength $banks]} {
-        set ::clock_reference_pin [lindex [top_reference_pin {slow fast} $banks] 0]
+        set ::clock_reference_pin [lindex [top_reference_pin [dict keys $views] $banks] 0]
         read_sdc $sdc
         set_propagated_clock [all_clocks]
     }
