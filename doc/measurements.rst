@@ -667,10 +667,10 @@ are both read at SS and at FF. Through the models a pin's figure is the slack at
 pin is hierarchical and has no timing node, so its figure is the worst slack at the leaf loads on its far side,
 which are the bank's cells behind an input and the top's cells behind an output.
 
-``MEASURE_BANK_VIEW_PINS`` names the pins, by default ``xbi_*``, ``xbo_*``, ``fill_*`` and ``rst_n``, which
-makes 287 pins in each bank. The scan pins are left out, because their paths start or end at the top's scan
-ports, and the SDC counts port delays from the mean clock arrival over the top's registers with the models but
-over all registers flat. ``bank_id`` is tied at the top and carries no path. The report
+``MEASURE_BANK_VIEW_PINS`` names the pins, by default ``xbi_*``, ``xbo_*``, ``fill_*``, ``rst_n``, ``scan_in*``
+and ``scan_out*``, which makes 297 pins in each bank. Flat, the SDC counts the top's port budgets from the top's
+own reference register (see Flat timing), so the scan pins, whose paths start or end at the top's scan ports, are
+compared on the same budgets both ways. ``bank_id`` is tied at the top and carries no path. The report
 ``build/measure/bank_views/bank_views.txt`` lists each pin's slack both ways and the difference, the models'
 slack less the flat one, so a positive difference means that the models are optimistic. It gives the range by
 class (crossbar inputs, crossbar outputs, fill inputs, the two stop signals and ``rst_n``) and the largest

@@ -421,7 +421,7 @@ measure-liberty-bad:
 # The bank's timing views against flat timing at the bank pins, a guard report
 # Each side and corner runs in a session of its own, views first, and the last session compares them.
 # $(1) name, $(2) bank pins
-MEASURE_BANK_VIEW_PINS ?= xbi_* xbo_* fill_* rst_n
+MEASURE_BANK_VIEW_PINS ?= xbi_* xbo_* fill_* rst_n scan_in* scan_out*
 define measure_bank_views
 	mkdir -p $(MEASURE_BUILD)/$(1)
 	for side in views flat; do for corner in slow fast; do \
