@@ -93,7 +93,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_r
 views_dir = $(FLOW_BUILD)/$(1)/views
 views_files = $(call views_dir,$(1))/$(1).lef $(foreach tag,SS FF TT,$(call views_dir,$(1))/$(1)_$(tag).lib \
 	$(if $(filter bank,$(1)),$(call views_dir,$(1))/$(1)_$(tag)_port_latency.txt) \
-	$(if $(filter gyrfalcon,$(1)),$(call views_dir,$(1))/$(1)_$(tag)_arrivals.txt)) \
+	$(if $(filter gyrfalcon,$(1)),$(call views_dir,$(1))/$(1)_$(tag)_arrivals.txt \
+		$(call views_dir,$(1))/$(1)_$(tag)_plain.lib)) \
 	$(call views_dir,$(1))/$(1)_port_budgets.txt
 inputs_views = $(call result_finish,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/budgets.tcl \
 	$(FLOW_ROOT)/constraints/$(1)_shift.sdc \

@@ -118,4 +118,85 @@ if {$level eq "gyrfalcon"} {
             [tcl::mathfunc::max {*}$values]]
     }
     close $arrivals
+
+    # Reset recovery without clock latency
+    # The constraints bound rst_n and reg_rst_n from their pins with -ignore_clock_latency, but the model's recovery
+    # arcs count from the clock pin and so credit the reset with the clock's insertion delay. A second model with
+    # ideal clocks, at the clock slew of each reset's worst synchronizer, gives the recovery margins without it,
+    # and its tables of the two reset pins replace those of the first. The first stays beside it as _plain.lib.
+    set model $build/views/${top}_$tag.lib
+    set plain $build/views/${top}_${tag}_plain.lib
+    set ideal $build/views/${top}_${tag}_ideal.lib
+    file rename -force $model $plain
+    foreach {reset clock} {rst_n clk reg_rst_n reg_clk} {
+        set path [lindex [find_timing_paths -from [get_ports $reset] -path_delay max -sort_by_slack] 0]
+        set_clock_transition [get_property [get_property $path endpoint_clock_pin] slew_max_rise] [get_clocks $clock]
+    }
+    unset_propagated_clock [all_clocks]
+    write_timing_model -corner $views_corner -library_name ${top}_$tag -cell_name $top $ideal
+
+    proc liberty_lines {file} {
+        set channel [open $file]
+        set lines [split [read $channel] \n]
+        close $channel
+        return $lines
+    }
+
+    # Tables of a pin: group, template, first and last line of the values
+    proc pin_tables {lines pin} {
+        set first [lsearch -exact $lines "    pin(\"$pin\") \{"]
+        set last [lsearch -exact -start [expr {max($first, 0)}] $lines "    \}"]
+        if {$first < 0 || $last < 0} {
+            error "views: no pin $pin in the model"
+        }
+        set tables {}
+        for {set index $first} {$index < $last} {incr index} {
+            if {[regexp {^\s*(\w+)\((\w+)\) \{$} [lindex $lines $index] -> group template]} {
+                lappend tables [list $group $template [expr {$index + 1}] \
+                    [lsearch -regexp -start $index $lines {\);$}]]
+            }
+        }
+        return $tables
+    }
+
+    # A template without its first index, the clock pin's slew
+    proc template_body {lines name} {
+        set first [lsearch -exact $lines "  lu_table_template($name) \{"]
+        set last [lsearch -exact -start [expr {max($first, 0)}] $lines "  \}"]
+        if {$first < 0 || $last < 0} {
+            error "views: no template $name in the model"
+        }
+        return [lsearch -all -inline -not -regexp [lrange $lines $first+1 $last-1] {^\s*index_1\(}]
+    }
+
+    # Each row of a plain table takes the ideal table's row, which the clock pin's slew no longer moves.
+    set lines [liberty_lines $plain]
+    set ideal_lines [liberty_lines $ideal]
+    foreach pin {rst_n reg_rst_n} {
+        set tables [pin_tables $lines $pin]
+        set ideal_tables [pin_tables $ideal_lines $pin]
+        if {![llength $tables] || [llength $tables] != [llength $ideal_tables]} {
+            error "views: $pin has [llength $tables] tables in the plain model, [llength $ideal_tables] in the ideal"
+        }
+        foreach table $tables ideal_table $ideal_tables {
+            lassign $table group template first last
+            lassign $ideal_table ideal_group ideal_template ideal_first ideal_last
+            set rows {}
+            foreach line [lrange $ideal_lines $ideal_first $ideal_last] {
+                lappend rows [lindex [regexp -inline {"[^"]*"} $line] 0]
+            }
+            set body [template_body $lines $template]
+            if {$group ne $ideal_group || $body ne [template_body $ideal_lines $ideal_template]
+                || [llength [lsort -unique $rows]] != 1} {
+                error "views: $pin $group of the ideal model does not fit the plain one"
+            }
+            for {set index $first} {$index <= $last} {incr index} {
+                lset lines $index [regsub {"[^"]*"} [lindex $lines $index] [lindex $rows 0]]
+            }
+        }
+    }
+    set channel [open $model w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    file delete $ideal
 }
