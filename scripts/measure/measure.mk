@@ -28,8 +28,10 @@ MEASURE_GATE_CYCLES ?=
 MEASURE_JOBS ?= 2
 MEASURE_XCHECK_SEEDS ?= 1 2 3
 MEASURE_TOP_MODELS ?= $(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_SS.lib $(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_FF.lib
+MEASURE_TOP_PLAIN_MODELS ?= $(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_SS_plain.lib \
+	$(MEASURE_LAYOUTS)/gyrfalcon/views/gyrfalcon_FF_plain.lib
 MEASURE_LIBERTY_PORTS ?= srs_valid srs_last srs_data[0] srs_data[127] srs_ready pred_ready pred_valid pred_last \
-	pred_data[0] pred_data[127]
+	pred_data[0] pred_data[127] reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* rst_n reg_rst_n
 
 # Result lines of logs $(1); passes only where every log holds a PASS line and status $(2) is 0
 measure_verdict = for log in $(1); do grep -hE ': (PASS|FAIL)$$' $$log || echo "$$log: no result line: FAIL"; done; \
@@ -391,28 +393,28 @@ measure-sram:
 measure-sram-bad:
 	$(call measure_sram,sram_bad,$(MEASURE_CASES)/sram_inputs_untimed.sdc)
 
-# The top's Liberty model against flat timing on a few port paths, a guard report
-# $(1) name, $(2) ports
+# The top's Liberty model against flat timing on the stream, register port and reset pins
+# $(1) name, $(2) ports or port patterns, $(3) models at SS and FF
 define measure_liberty
 	mkdir -p $(MEASURE_BUILD)/$(1)
 	$(call measure_timer,$(MEASURE_DIR)/liberty_check.tcl,$(MEASURE_BUILD)/$(1)/model.log,LIBERTY_SIDE=model \
-		LIBERTY_PORTS="$(2)" LIBERTY_TOP_NETLIST=$(MEASURE_TOP_NETLIST) LIBERTY_MODEL_SS=$(word 1,$(MEASURE_TOP_MODELS)) \
-		LIBERTY_MODEL_FF=$(word 2,$(MEASURE_TOP_MODELS)) LIBERTY_REPORTS=$(MEASURE_BUILD)/$(1)) \
+		LIBERTY_PORTS="$(2)" LIBERTY_TOP_NETLIST=$(MEASURE_TOP_NETLIST) LIBERTY_MODEL_SS=$(word 1,$(3)) \
+		LIBERTY_MODEL_FF=$(word 2,$(3)) LIBERTY_REPORTS=$(MEASURE_BUILD)/$(1)) \
 		|| { grep -h ': FAIL$$' $(MEASURE_BUILD)/$(1)/model.log || echo "liberty check: model side failed: FAIL"; exit 1; }
 	$(call measure_timer,$(MEASURE_DIR)/liberty_check.tcl,$(MEASURE_BUILD)/$(1)/flat.log,LIBERTY_SIDE=flat \
 		LIBERTY_PORTS="$(2)" LIBERTY_TOP_NETLIST=$(MEASURE_TOP_NETLIST) LIBERTY_TOP_SPEF=$(MEASURE_TOP_SPEF) \
 		LIBERTY_BANK_NETLIST=$(MEASURE_BANK_NETLIST) LIBERTY_BANK_SPEF=$(MEASURE_BANK_SPEF) \
 		LIBERTY_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
-	grep -E '^largest' $(MEASURE_BUILD)/$(1)/flat.log; \
-	$(call measure_report_verdict,$(MEASURE_BUILD)/$(1)/flat.log,$$status)
+	grep -E '^(largest|beyond)' $(MEASURE_BUILD)/$(1)/flat.log; \
+	$(call measure_verdict,$(MEASURE_BUILD)/$(1)/flat.log,$$status)
 endef
 
 measure-liberty:
-	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS))
+	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS),$(MEASURE_TOP_MODELS))
 
-# reg_clk is a clock pin, which no data path leaves.
+# The models as the timer writes them, whose reset arcs count from the clock pin
 measure-liberty-bad:
-	$(call measure_liberty,liberty_bad,srs_valid reg_clk)
+	$(call measure_liberty,liberty_bad,$(MEASURE_LIBERTY_PORTS),$(MEASURE_TOP_PLAIN_MODELS))
 
 # Report files that other rules take, each remade where it is missing or older than what it rests on. A
 # measurement that fails leaves its report out, so those rules stop there.
@@ -451,4 +453,4 @@ $(MEASURE_BUILD)/scan_top/chain_table.txt: $(MEASURE_TOP_NETLIST) $(MEASURE_BANK
 MEASURE_LIBERTY_REPORT := $(MEASURE_BUILD)/liberty/liberty_check.txt
 $(MEASURE_LIBERTY_REPORT): $(MEASURE_LAYOUT_FILES) $(MEASURE_TOP_MODELS) $(MEASURE_DIR)/liberty_check.tcl \
 		$(MEASURE_SOURCES)
-	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS))
+	$(call measure_liberty,liberty,$(MEASURE_LIBERTY_PORTS),$(MEASURE_TOP_MODELS))
