@@ -77,12 +77,72 @@ the finished database and its SPEF, propagates the clocks and reads the function
 the level above derates the model's arcs as it does its own cells. The model keeps the clock tree path and with it
 the insertion delay of its corner. The LEF abstract is written in the SS session.
 
-``liberty_check.txt`` compares the top's model with flat timing of both levels on ten stream ports
-(``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``, ``pred_valid``,
-``pred_last``, ``pred_data[0]``, ``pred_data[127]``) at SS and FF. On the layouts of run M19 (release run R3)
-the model lies within 1.0 ps of flat timing on setup and within 0.4 ps on hold. The model leaves out the
-timing exceptions that name ``-through`` or ``-to`` points (the bounds between ``reg_clk`` and ``clk``), so
-it can be tighter than the constraints there, and the register port, scan and reset pins are not compared.
+A Liberty model holds timing arcs and no exceptions, so the top's models carry those of the functional SDC as
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception in the functional SDC
+     - In the top's models
+   * - ``set_max_delay`` of one ``clk`` period with ``-ignore_clock_latency`` and ``set_false_path -hold``
+       between ``reg_clk`` and ``clk``, both ways
+     - nothing to carry, because no port path crosses between the clocks. Every ``reg_`` pin has arcs to
+       ``reg_clk`` alone, every stream pin to ``clk`` alone and each scan pin to its chain's clock. The crossings
+       lie inside the macro.
+   * - ``set_false_path -hold`` from ``rst_n`` and ``reg_rst_n``
+     - no removal arc on either pin
+   * - ``set_max_delay`` with ``-ignore_clock_latency`` from ``rst_n`` (678.168 ps) and from ``reg_rst_n``
+       (4,000 ps)
+     - a recovery arc (``setup_rising``, rising edge) to ``clk`` or ``reg_clk`` that holds the macro's share of the
+       bound: the reset's delay to its synchronizers and their recovery time, without clock latency
+
+The timer writes a recovery arc as it writes a setup arc, from the clock pin, and so credits the reset with the
+insertion delay behind that pin. Under a bound that ignores clock latency there is no such credit, and the timer's
+own arc for ``rst_n`` at SS reads -253.1 ps where the macro needs 274.0 ps. The top's views step therefore writes
+a second model with ideal clocks, at the clock slew of each reset's worst synchronizer, and takes the tables of
+the two reset pins from it. Every other arc is the timer's own, and the timer's model stays beside the result as
+``gyrfalcon_SS_plain.lib`` (and TT, FF) in ``build/gyrfalcon/views/``, outside the hand-off. The falling edge
+asserts the resets through the synchronizers' asynchronous clear and has no arc. The share at a sharp edge on
+both pins is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``rst_n``
+     - 273.8 ps
+     - 199.7 ps
+     - 156.3 ps
+   * - ``reg_rst_n``
+     - 84.4 ps
+     - 66.5 ps
+     - 55.8 ps
+
+A timer reads these arcs as recovery checks against the clock edge at the pin, since Liberty cannot mark an arc
+as a bound. The chip's SDC must therefore carry the two bounds itself, for each instance of the macro
+(``u_gyrfalcon`` here)::
+
+    set_max_delay 678.168 -ignore_clock_latency -to [get_pins u_gyrfalcon/rst_n]
+    set_max_delay 4000 -ignore_clock_latency -to [get_pins u_gyrfalcon/reg_rst_n]
+
+The timer then subtracts the model's share from the bound on the rising edge, so that the chip's reset path to
+the pin and the share inside together stay within one period of the pin's clock. That is the macro's own bound
+with the chip's wiring counted in. Without these lines a reset from an unclocked source is not timed, and one
+launched by a register is timed as a synchronous recovery check. No hold line is needed, because the models have
+no removal arcs.
+
+``liberty_check.txt`` compares the top's models with flat timing of both levels at SS and FF on 91 ports: ten
+stream ports (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``,
+``pred_valid``, ``pred_last``, ``pred_data[0]``, ``pred_data[127]``), all 79 pins of the register port and both
+resets. Its constraints carry the functional SDC's exceptions between the clocks and on the resets, so an arc
+that misses one of them shows as a difference. On the layouts of run M19 (release run R3), with the views and
+check of commit d4973a2, the models lie within 1.0 ps of flat timing on setup and 0.4 ps on hold, and the timer's
+own models miss the reset bounds by 527.1 ps at SS. :doc:`measurements` describes the check. The scan pins are not
+compared.
 
 The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
 counts a port budget from the mean clock arrival at the level's registers. A chip team that times without that
@@ -191,7 +251,8 @@ so that budget has little room on the inside.
      - ``reg_clk``
      - 1.8 ns, 0 ns
 
-The assertion of ``rst_n`` is bounded at one ``clk`` period and that of ``reg_rst_n`` at one ``reg_clk`` period.
+The constraints bound ``rst_n`` at one ``clk`` period and ``reg_rst_n`` at one ``reg_clk`` period, from the pin
+to the synchronizers, and the chip's SDC must carry both bounds (section Views).
 
 Clock
 -----

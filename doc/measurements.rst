@@ -1,9 +1,10 @@
 Measurements
 ============
 
-The sign-off command judges most of Gyrfalcon-CHP. Seven short checks of our own cover what it leaves out: the bank
+The sign-off command judges most of Gyrfalcon-CHP. Eight short checks of our own cover what it leaves out: the bank
 read latency, control outputs after reset, the threshold-voltage mix, flat timing across both levels, the idle-power
-ratio, a scan shift through every chain and a noise screen of the nets on which a glitch is a failure. Each is a
+ratio, a scan shift through every chain, a noise screen of the nets on which a glitch is a failure and the top's
+Liberty models against flat timing. Each is a
 make target that prints a result line for each of its figures, with the limit and PASS or FAIL. A target exits with
 an error on a miss, and also when it cannot run, for example on a missing file, a line it cannot read, a crash or a
 time-out.
@@ -51,8 +52,14 @@ time-out.
      - coupling as a share of the total capacitance of every clock, reset, scan enable and synchronizer input net
      - one third
      - parasitics with coupling, final netlists, functional SDC
+   * - ``measure-liberty``
+     - the top's Liberty models against flat timing of both levels, on the stream, register port and reset pins, at
+       SS and FF
+     - 5 ps
+     - the top's views, final netlists, SPEF
 
-The limits are the specification's, apart from the noise screen's, whose reason is given in its section. Every input
+The limits are the specification's, apart from those of the noise screen and the Liberty check, whose reasons are
+given in their sections. Every input
 is a make variable (``MEASURE_BANK_NETLIST``, ``MEASURE_TOP_SPEF`` and so on, in ``scripts/measure/measure.mk``),
 and the logs and reports go to ``build/measure``. The simulator and layout-tool command lines are in
 ``tools/measure.mk``.
@@ -435,6 +442,27 @@ next buffer of a tree. The top can route on M7 over the banks, whose abstract bl
 extraction sees a top wire above a bank's own wires, so that coupling is missing at both levels, and the bank wires
 of a top net that enters a bank are screened in the bank run only.
 
+Liberty models
+--------------
+
+The chip times the macro on the top's Liberty models, so ``make measure-liberty`` holds them to flat timing of
+both levels, port by port. ``liberty_check.tcl`` times one instance of the SS and FF models in a wrapper with the
+top's ports, and then the top's final netlist with the bank's netlist and SPEF in each bank instance, under the
+same constraints of its own. Both clocks run at 1 ns from their ports, each port's delay is 0 ps from its clock's
+edge (``reg_clk`` for the register port and ``reg_rst_n``, ``clk`` for the rest), outputs carry 5 fF, and there is
+no derate, uncertainty or driver. The functional SDC's exceptions apply, with 1 ns as each bound: the maximum delays
+and false hold paths between ``reg_clk`` and ``clk`` and those on ``rst_n`` and ``reg_rst_n``. For each port,
+corner and check the worst path gives a figure that the period does not move. An input gets the setup and hold
+time it needs at the pin, or on a bounded path the share of the bound inside the macro, and an output its latest
+and earliest change. The ports are the ten stream ports, the 79 pins of the register port and both resets
+(``MEASURE_LIBERTY_PORTS``, which takes patterns).
+
+The check fails where a model figure lies more than 5 ps from the flat one, where a check has a path on one side
+only, or where a port has no path at all. The limit is ours. The models' tables interpolate the pin's slew and
+load, which leaves about 1 ps, while a model that misses an exception is off by the insertion delay of the clock
+behind the pin, 85 to 527 ps here. ``make measure`` leaves the check out, and ``make handoff`` runs it for the
+hand-off's ``liberty_check.txt``. :doc:`integration` gives what the models carry for each exception.
+
 Guard reports
 -------------
 
@@ -717,6 +745,10 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - ``noise_clock_coupled.v``, ``.spef`` and ``.sdc``, a small bank whose clock net beside a data input has
        3.0 fF of coupling against 1.2 fF to ground
      - ratio 0.615 on the clock net ``clock_leaf``, FAIL
+   * - ``measure-liberty-bad``
+     - ``gyrfalcon_SS_plain.lib`` and ``gyrfalcon_FF_plain.lib``, the models as the timer writes them, whose reset
+       arcs count from the clock pin
+     - ``rst_n`` setup -527.1 ps at SS and -317.4 ps at FF, ``reg_rst_n`` -136.2 and -84.7 ps, FAIL
 
 ``measure-idle-bad`` and the two top cases ran on the layouts of run M18 with the scripts of commit cb12e94,
 the other two idle-power bad inputs on the layouts of run M17 (commit 3048eca) with the scripts of commit
@@ -742,6 +774,8 @@ netlists carry them only through the sign-off command's equivalence check of eac
 compare points by proof and the rest by random cycles. ``make measure`` took 44 minutes after the two sign-off
 runs, most of it in ``measure-idle-gate``. ``make measure-noise`` ran after it in the same clone, on the
 extraction with coupling that ``make measure-crosstalk`` had written, and took under two minutes.
+``make measure-liberty measure-liberty-bad`` ran on the layouts of run M19 with the top's views written by the
+views step of commit d4973a2, and took under 20 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +805,9 @@ extraction with coupling that ``make measure-crosstalk`` had written, and took u
    * - noise screen, ``make measure-noise``
      - bank 0 of 732 nets and top 6 of 2,157 above a third, worst 0.183 and 0.558, FAIL
      - M19
+   * - Liberty models, ``make measure-liberty``
+     - within 1.0 ps of flat timing on setup and 0.4 ps on hold on 91 ports, PASS
+     - M19, views of commit d4973a2
    * - idle power, propagated
      - drained idle and stalled fill 3.3% of full load (12.7 of 383.1 mW), PASS, an estimate
      - M19

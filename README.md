@@ -122,7 +122,8 @@ records:
   different clock branches, and 579 delay buffers that balance those branches.
 - The bank is 42,405 cells against the plan's 35,000, and the chip 385,089 against 315,000. The specification
   gives the measured counts and where they go.
-- The top's Liberty model leaves out the exceptions between `reg_clk` and `clk`.
+- Liberty has no bounds, so the top's models carry the macro's share of the bounds on `rst_n` and `reg_rst_n`
+  as recovery arcs, and the chip's SDC must carry the two bounds itself (doc/integration.rst gives the lines).
 
 The RTL was frozen at commit b3331e2. Since then three changes have gone in: the sequencer's transform hold of
 commit 98ea73e, for review C6 and the failing bench run `one_bank`, the checks of commit 89696de, which
