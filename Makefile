@@ -181,7 +181,7 @@ $(NOISE_REPORTS) &:
 .PHONY: picture
 picture: gyrfalcon-finish
 	mkdir -p doc/images
-	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/gyrfalcon/finish/final.def,$(BUILD)/gyrfalcon/finish/readme.png,$(BUILD)/bank/views/bank.lef)
+	IMAGE_PIXELS=480 IMAGE_SUPPLY=0 $(call run_image,$(BUILD)/gyrfalcon/finish/final.def,$(BUILD)/gyrfalcon/finish/readme.png,$(BUILD)/bank/views/bank.lef)
 	cp $(BUILD)/gyrfalcon/finish/readme.png doc/images/gyrfalcon.png
 	IMAGE_PIXELS=480 $(call run_image,$(BUILD)/bank/finish/final.def,$(BUILD)/bank/finish/readme.png,$(KIT)/lef/fakeram_256x64.lef)
 	cp $(BUILD)/bank/finish/readme.png doc/images/bank.png

@@ -8,4 +8,11 @@ source $flow/image_read.tcl
 set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1000}]
 set box [[ord::get_db_block] getBBox]
 set longer [expr {max([$box getDX], [$box getDY]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / double($pixels)}] $::env(IMAGE_FILE)
+set options {}
+
+# Supply nets
+# IMAGE_SUPPLY=0 leaves the supply nets out, for a level whose upper straps would cover its floorplan.
+if {[info exists ::env(IMAGE_SUPPLY)] && !$::env(IMAGE_SUPPLY)} {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image -resolution [expr {$longer / double($pixels)}] {*}$options $::env(IMAGE_FILE)
