@@ -1,5 +1,5 @@
-# Top clock: a trunk down the centre channel, an H along the spine to the bank pins, and the top's registers on a
-# tree of their own behind a delay that lines them up with the banks' port registers
+# Top clock: a trunk down the centre channel, an H along the spine to the bank pins, and the top's registers on
+# short branches below a tap, lined up with each other and with the banks' port registers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,17 +81,89 @@ set tap [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $reg
     -location [list $tap_x $spine_y] -buffer_name clock_top -net_name clock_top]
 lappend clock_cells $tap
 
+# Port registers
+# The registers behind the top's ports on clk form branches of their own, so that their arrival can be set to the
+# reference that the port budgets count from. Without that, those behind deep gated branches lay some 50 ps
+# behind it at SS.
+set core_inputs [get_ports -filter "direction == input" {srs_* pred_ready scan_in*}]
+set core_outputs [get_ports -filter "direction == output" {srs_ready pred_* scan_out*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $core_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $core_outputs -startpoints_only -only_cells]] {
+    dict set port_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+# Gate clones
+# A clone takes the gate's clock, enable and test enable and drives the given registers from their centre. Each
+# gate's port registers get a clone, and a gate with more than clock_gate_registers others gets one for every
+# such share, split along the spine, so that no wide branch sets the top's latency. The clone's net takes a name of
+# its own, since the sign-off's parasitics reader mistook a net for the clone of the same name.
+proc clone_gate {gate terms name} {
+    global block dbu
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    [$clone findITerm GCLK] connect $branch
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $term disconnect
+        $term connect $branch
+    }
+    $clone setLocation [expr {int($sum_x / [llength $terms])}] [expr {int($sum_y / [llength $terms])}]
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+set clone_count 0
+set port_clone_count 0
+foreach term [[output_net $tap] getITerms] {
+    set gate [$term getInst]
+    if {![$term isInputSignal] || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set ports {}
+    set others {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        if {[dict exists $port_registers [[$sink getInst] getName]]} {
+            lappend ports $sink
+        } else {
+            lappend others $sink
+        }
+    }
+    if {[llength $ports] && [llength $others]} {
+        clone_gate $gate $ports clock_port_gate_[incr port_clone_count]
+    }
+    set shares [expr {int(ceil([llength $others] / double($clock_gate_registers)))}]
+    if {$shares < 2} continue
+    set others [lsort -real -index 0 [lmap sink $others { list [lindex [term_xy $sink] 0] $sink }]]
+    set size [expr {int(ceil([llength $others] / double($shares)))}]
+    for {set share 1} {$share < $shares} {incr share} {
+        set terms [lmap entry [lrange $others [expr {$share * $size}] [expr {($share + 1) * $size - 1}]] { lindex $entry 1 }]
+        clone_gate $gate $terms clock_gate_clone_[incr clone_count]
+    }
+}
+puts "clock: $clone_count gate clones by region and $port_clone_count for port registers"
+
 # Gated branches
-# The clock gates hang on the tap, and the free registers behind a buffer of their own, so that every branch below
-# the tap starts with one cell. The tree builder builds a tree only on the nets it is given, so every branch joins
+# The clock gates hang on the tap, and the free registers and the free port registers behind a buffer each, so that
+# every branch below the tap starts with one cell. The tree builder builds a tree only on the nets it is given, so every branch joins
 # the list.
 set free_pins {}
+set free_port_pins {}
 set gates {}
 foreach term [[output_net $tap] getITerms] {
     if {![$term isInputSignal]} continue
     set inst [$term getInst]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
         lappend gates $inst
+    } elseif {[dict exists $port_registers [$inst getName]]} {
+        lappend free_port_pins $term
     } else {
         lappend free_pins $term
     }
@@ -101,10 +173,19 @@ set free [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $fr
 lappend clock_cells $free
 set branches [list [list [input_pin $free] $free_pins]]
 set tree_nets [list [output_net $tap] [output_net $free]]
+if {[llength $free_port_pins]} {
+    set ports_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins $free_port_pins] \
+        -location [list $tap_x $spine_y] -buffer_name clock_ports -net_name clock_ports]
+    lappend clock_cells $ports_buffer
+    lappend branches [list [input_pin $ports_buffer] $free_port_pins]
+    lappend tree_nets [output_net $ports_buffer]
+}
+set gated_pins {}
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     set pins [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
     lappend branches [list [sta::db_to_sta_pin [$gate findITerm CLK]] $pins]
+    lappend gated_pins {*}$pins
     lappend tree_nets $net
 }
 set flop_pins [concat {*}[lmap branch $branches { lindex $branch 1 }]]
@@ -187,49 +268,70 @@ proc alignment {corner} {
     expr {[mean_arrival $sample $corner] - $ports}
 }
 
+# A delay buffer stays only where it brings the alignment closer to its aim. Otherwise it is taken out again and
+# the chain ends, since one buffer ahead of the H moved the banks by 40 ps past the aim in trial T36.
+proc take_back {buffer} {
+    set cell [sta::sta_to_db_inst $buffer]
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    foreach term [$output getITerms] {
+        if {![$term isInputSignal]} continue
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
 set chain_head [input_pin $tap]
-set step 0.0
-set gap [expr {$clock_alignment - [alignment slow]}]
-while {$gap > $step / 2} {
+set tap_delay_count 0
+while {[alignment slow] < $clock_alignment} {
     set before [alignment slow]
     set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $chain_head \
         -location [list $tap_x $spine_y] -buffer_name clock_delay -net_name clock_delay]
-    lappend clock_cells $buffer
-    set chain_head [input_pin $buffer]
     estimate_parasitics -placement
     set after [alignment slow]
-    set step [expr {$after - $before}]
-    set gap [expr {$clock_alignment - $after}]
+    if {abs($after - $clock_alignment) >= abs($before - $clock_alignment)} {
+        take_back $buffer
+        break
+    }
+    lappend clock_cells $buffer
+    incr tap_delay_count
+    set chain_head [input_pin $buffer]
 }
 
 # Delay to the banks
 # Where the latest branch leaves the top's registers more than clock_alignment behind the banks' port registers,
 # buffers go between root and both halves of the H instead, until the banks catch up. They are as strong as the
 # H's own, since a delay buffer there moved the banks by 86 ps at once.
-set step 0.0
-set gap [expr {[alignment slow] - $clock_alignment}]
 set bank_delay_count 0
-while {$gap > $step / 2} {
+while {[alignment slow] > $clock_alignment} {
     set before [alignment slow]
     set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $half_pins \
         -location [list $centre_x $spine_y] -buffer_name clock_bank_delay -net_name clock_bank_delay]
+    estimate_parasitics -placement
+    set after [alignment slow]
+    if {$after >= $before} { error "clock: a delay buffer ahead of the banks moved them by [expr {$before - $after}] ps" }
+    if {abs($after - $clock_alignment) >= abs($before - $clock_alignment)} {
+        take_back $buffer
+        break
+    }
     lappend clock_cells $buffer
     incr bank_delay_count
     set half_pins [list [input_pin $buffer]]
-    estimate_parasitics -placement
-    set after [alignment slow]
-    set step [expr {$before - $after}]
-    set gap [expr {$after - $clock_alignment}]
-    if {$step <= 0} { error "clock: a delay buffer ahead of the banks moved them by $step ps" }
 }
-puts "clock: $bank_delay_count buffers ahead of the banks"
+puts "clock: $tap_delay_count delay buffers ahead of the tap and $bank_delay_count ahead of the banks"
 set_dont_touch $clock_cells
 puts [format "clock: %d cells on the trunk, the H and the delay" [llength $clock_cells]]
 set free_sample [branch_sample $free_pins]
-set gated_sample [branch_sample [lrange $flop_pins [llength $free_pins] end]]
+set gated_sample [branch_sample $gated_pins]
+set port_pins [sta_pins [lmap term $flop_pins { expr {[dict exists $port_registers [[$term getInst] getName]] ? $term : [continue]} }]]
 foreach corner {slow fast} {
     puts [format "clock: at %s the top's registers lie %.1f ps behind the banks' port registers" \
         $corner [alignment $corner]]
     puts [format "clock: at %s the gated registers lie %.1f ps behind the free ones" \
         $corner [expr {[mean_arrival $gated_sample $corner] - [mean_arrival $free_sample $corner]}]]
+    puts [format "clock: at %s the %d port registers lie %.1f ps behind the top's registers" $corner \
+        [llength $port_pins] [expr {[mean_arrival $port_pins $corner] - [mean_arrival $sample $corner]}]]
 }
