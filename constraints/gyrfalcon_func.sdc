@@ -57,9 +57,7 @@ if {[info exists ::clock_reference_pin]} {
 } else {
     set core_outside [at_mean_arrival clk]
 }
-# The layout flow sets input_hold_margin. Flat timing across both levels counts input delays from the mean clock
-# arrival over the banks' registers as well, which lies about 10 ps ahead of the top's own at FF, so the flow's
-# hold repair takes every input on clk that much earlier and a few ps more. Without the flow it is 0.
+# The layout flow sets input_hold_margin, an extra hold margin on every input on clk. Without the flow it is 0.
 set core_input_min [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
 set register_outside [at_mean_arrival reg_clk]
 

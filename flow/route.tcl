@@ -21,7 +21,8 @@ if {[info exists spaced_ports]} {
 # Coupling on a clock net moves the clock edge, and on a long net it grows with the run, which its driver must
 # charge twice over when a neighbour switches against it. Every clock net keeps a free track on each side on the
 # layers of spaced_clock_layers, and every signal net whose pins span more than spaced_length on those of
-# spaced_layers.
+# spaced_layers. Where a level spaces only the clock nets named in spaced_trunk_nets, on spaced_trunk_layers,
+# these are the ones that every register shares.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {[info exists spaced_clock_layers]} {
@@ -32,6 +33,21 @@ if {[info exists spaced_clock_layers]} {
         if {$net ne "NULL"} { $net setNonDefaultRule $clock_rule }
     }
     puts "spacing: [llength $clock_nets] clock nets"
+}
+if {[info exists spaced_trunk_nets]} {
+    create_ndr -name trunk_spacing -spacing [list $spaced_trunk_layers *2]
+    set trunk_rule [$block findNonDefaultRule trunk_spacing]
+    set trunk_count 0
+    foreach net [$block getNets] {
+        foreach pattern $spaced_trunk_nets {
+            if {[string match $pattern [$net getName]]} {
+                $net setNonDefaultRule $trunk_rule
+                incr trunk_count
+                break
+            }
+        }
+    }
+    puts "spacing: $trunk_count clock trunk nets"
 }
 if {[info exists spaced_length]} {
     create_ndr -name long_spacing -spacing [list $spaced_layers *2]

@@ -47,12 +47,15 @@ set spaced_ports {scan_in* scan_out*}
 # Clock
 # Trunk buffers stand trunk_step apart in the centre channel. The top's registers are lined up clock_alignment
 # behind the banks' port registers at SS. At FF they then lie about 10 ps ahead, because the delay buffers slow
-# down more from FF to SS than the bank's tree with its gates and longer wires.
+# down more from FF to SS than the bank's tree with its gates and longer wires. A clock gate with more registers
+# than clock_gate_registers is cloned by region. The fill bus column gate, with 564 registers over 340 um, had
+# set the latency of every top register on run M19.
 set trunk_step 45.0
 set trunk_pin_gap 3.0
 set clock_tap_offset 4.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_alignment 15.0
+set clock_gate_registers 96
 set clock_sample_step 10
 
 # Power
@@ -72,12 +75,12 @@ set m9_fingers 5
 # Placement times the clock as ideal and misses the skew and derates of the built tree, whose latency is about
 # 550 ps at SS. Its repair therefore aims 30 ps past the period, and pays area for speed, of which the spine has
 # plenty. Routed repair keeps 10 ps of setup and 3 ps of hold in hand, as the bank does. The inputs on clk take
-# more hold, because flat timing reads their hold about 10 ps lower than the top's constraints do.
+# no more hold than that, now that flat timing counts them from the top's own reference as the constraints do.
 set place_density 0.70
 set setup_margin 30
 set route_setup_margin 10
 set hold_margin 3
-set input_hold_margin 15
+set input_hold_margin 0
 set area_per_period 10
 
 # Scan
@@ -88,8 +91,16 @@ set scan_by_branch 1
 # Crosstalk
 # The quiet nets keep a free track on each side, and so do the nets that repair adds to their trees. On run M18
 # the noise screen found 34 top nets with over a third of their capacitance in coupling, 29 of them behind
-# repair's buffers. Spacing rules on clocks and long nets at the top cost plain timing (runs T19, T23, T24).
+# repair's buffers. Spacing rules on clocks and long nets at the top cost plain timing (runs T19, T23, T24). The
+# quiet rule starts at M2, where most of the coupling of the six nets left on run M19 lay.
 set quiet_ports {scan_en rst_n reg_rst_n}
 set quiet_registers {*_sync.stage* u_reset_release.*}
-set quiet_layers M3:M7
+set quiet_layers M2:M7
 set quiet_after_repair 1
+
+# The clock's trunk and root net feed the top's registers and the banks alike, so a free track on each side of
+# them moves both the same way and leaves the alignment of the clock stage as it was. On a rebuild of run M19 they
+# were the worst victims of the hold analysis with switching windows. Spacing rules on every clock net (T19, T23,
+# T24, T31) moved the bank pins alone and cost the flat timing.
+set spaced_trunk_nets {clk clock_spine* clock_trunk*}
+set spaced_trunk_layers M4:M7
