@@ -23,11 +23,14 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # Port buffers
 # Each port buffer moves to the nearest row straight in from its port. At the top, only the centre channel has
 # rows near the north edge, and the placer crowds the buffers of ports above the banks into it, whose wires then
-# run along the edge where there is no room. Straight in, their wires drop on M7 across the north banks. The
-# port's own net is kept as it is, since repair would put its new buffers back at the nearest rows.
+# run along the edge where there is no room. Straight in, their wires drop on M7 across the north banks. A row
+# that ends within port_row_reach of the port's line also counts, with the sideways step added to the distance,
+# so that a port just beside the centre channel is buffered there and not 180 um away in the spine. The port's
+# own net is kept as it is, since repair would put its new buffers back at the nearest rows.
 set block [ord::get_db_block]
 set rows [lmap row [$block getRows] { $row getBBox }]
 set die [$block getDieArea]
+set reach [expr {round($port_row_reach * [$block getDbUnitsPerMicron])}]
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
@@ -39,9 +42,10 @@ foreach port [$block getBTerms] {
     set best ""
     foreach row $rows {
         if {[$box yMax] == [$die yMax] || [$box yMin] == [$die yMin]} {
-            if {$x < [$row xMin] || $x > [$row xMax]} continue
-            set distance [expr {abs([$row yMin] - $y)}]
-            set place [list $x [$row yMin]]
+            set along [expr {min(max($x, [$row xMin]), [$row xMax] - [[$buffer getMaster] getWidth])}]
+            if {abs($along - $x) > $reach} continue
+            set distance [expr {abs([$row yMin] - $y) + abs($along - $x)}]
+            set place [list $along [$row yMin]]
         } else {
             if {$y < [$row yMin] || $y > [$row yMax]} continue
             set edge [expr {abs([$row xMin] - $x) < abs([$row xMax] - $x) ? [$row xMin] : [$row xMax]}]

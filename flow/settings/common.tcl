@@ -50,6 +50,7 @@ set tap_distance 25
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx2_ASAP7_75t_L
+set port_row_reach 5.0
 set hold_buffer BUFx2_ASAP7_75t_L
 set fill_cells {}
 foreach flavor $flavors {
