@@ -145,9 +145,30 @@ proc rtl_name {cell} {
     return [list [string map {. /} $name] $register]
 }
 
-# Activity of the registers, clock gates and SRAM outputs, from the RTL bits of the same names
+# Net that drives a clock gate's enable, traced back through buffers and inverters
+proc enable_source {cell} {
+    set net [get_nets -of_objects [get_pins [get_full_name $cell]/ENA]]
+    while {1} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} break
+        set driver [get_cells -of_objects $drivers]
+        if {![regexp {^(BUF|INV)} [get_property $driver ref_name]]} break
+        set net [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+    }
+    return [get_full_name $net]
+}
+
+# Activity of the registers, clock gates and SRAM outputs, from the RTL bits of the same names. The top's clock
+# stage clones some gates, with the same clock and enable. A clone has no RTL name, so it takes the activity of
+# the named gate whose enable comes from the same net.
 proc annotate {table} {
     set counts [dict create registers 0 registers_named 0 gates 0 gates_named 0 pins {} ports {}]
+    set gate_names {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set name [lindex [rtl_name $cell] 0]
+        if {![dict exists $table $name/GCLK]} continue
+        dict set gate_names [enable_source $cell] $name
+    }
     foreach cell [get_cells -hierarchical *] {
         set master [get_property $cell ref_name]
         if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -162,6 +183,12 @@ proc annotate {table} {
         lassign [rtl_name $cell] name register
         if {$kind ne "macro"} {
             dict incr counts $kind
+        }
+        if {$kind eq "gates" && ![dict exists $table $name/GCLK]} {
+            set enable [enable_source $cell]
+            if {[dict exists $gate_names $enable]} {
+                set name [dict get $gate_names $enable]
+            }
         }
         set named 0
         foreach pin [get_pins -of_objects $cell] {
