@@ -6,8 +6,9 @@ requirements and the plan. Each finding below comes with the case that fails, th
 plan or the specification, and the test or run that covers it. Findings R1 to R9 come from the first review.
 C1 to C4 come from a second reading of the plan against the requirements. C5 to C15 come from a review of the
 design as changed since, and C16 records the change that put a register at every SRAM input. C17 to C21 come
-from a review of the clock gates added to the top after release 1.0, and C22 to C25 from the crosstalk
-analysis of release 1.1 and the runs that followed it (``runs/crosstalk.rst``).
+from a review of the clock gates added to the top after release 1.0, C22 to C25 from the crosstalk
+analysis of release 1.1 and the runs that followed it (``runs/crosstalk.rst``), and C26 to C34 from the records
+of release 1.2 and the runs for release 1.3 (``runs/top_clock_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +253,60 @@ analysis of release 1.1 and the runs that followed it (``runs/crosstalk.rst``).
      - medium
      - The ECO stage pads each marked cell, legalizes and routes the moved cells' nets again.
      - sign-off ``routing``, runs T29 and M19
+   * - C26
+     - Flat timing judged hold at FF only, and counted the top's port budgets from the mean over every register,
+       the banks' included, 80 ps ahead of the top's own mean at SS. At SS it read -7.6 ps of hold on
+       ``scan_in[40]`` and ``pred_ready`` (release 1.2).
+     - high
+     - Flat timing judges setup and hold at SS and FF in both modes, and every analysis counts the top's ports
+       from the top's own reference register (the budgets document). M19 then reads +16.3 ps at SS.
+     - ``measure-flat``, ``measure-flat-slow-hold-bad``, runs M19 rebuilt and M20
+   * - C27
+     - The fill bus column gate's branch, 564 registers over 340 um, set the top's clock latency, 545 ps at SS
+       in the flat analysis, and a buffer ahead of the H delayed the banks to match it.
+     - medium
+     - Gates with more than 96 registers get a clone for each share by region.
+     - the clock stage's report, runs T33 to T39 and M20
+   * - C28
+     - The registers behind the top's ports lay at the ends of deep gated branches, those of the two failing
+       paths of C26 38 and 43 ps behind the top's mean, where each port budget loses that much on one side.
+     - medium
+     - The port registers get branches of their own (gate clones and a buffer), within 10 ps of the mean at
+       both corners.
+     - the clock stage's report, runs T34, T37 and M20
+   * - C29
+     - One delay buffer ahead of the H moved the banks 20 to 40 ps past the clock stage's aim.
+     - low
+     - A delay buffer ahead of the tap or the H stays only where it brings the alignment closer to its aim.
+     - the clock stage's report, runs T36, T37 and M20
+   * - C30
+     - The port buffer of ``reg_wdata[1]`` stood 184 um from its pin, and its slew read 330.5 ps against the
+       limit of 320 ps in trial T37 (just under it in M19).
+     - medium
+     - A row that ends within 5 um of a port's line counts as straight in from the port.
+     - sign-off ``electrical``, runs T39 and M20
+   * - C31
+     - The long links lose most of their setup margin to coupling: with windows the flat top of release 1.2
+       reads -114.8 ps, on the crossbar links of the outer banks and the fill bus, and its clock root and trunk
+       limit hold.
+     - high
+     - The clock trunk and root net are spaced, which brings windowed hold to -0.6 ps flat. The setup miss stays
+       open after three plans (link budget and repeaters, trunk spacing, strong link drivers).
+     - ``measure-crosstalk``, runs T37 to T40 and M20
+   * - C32
+     - The bank's timing views are optimistic at every bank input, by up to 25 ps of setup at SS, because the
+       top's derate applies to the views' delay arcs but not to their check arcs.
+     - medium
+     - Reported by a guard report, and stated in the integration notes. Flat timing covers these paths.
+     - ``measure-bank-views`` and its bad input
+   * - C33
+     - The top's Liberty models credited the reset pins with the macro's clock insertion delay, which the
+       constraints' bound on ``rst_n`` and ``reg_rst_n`` ignores, so a chip was allowed 85 to 527 ps too much.
+     - medium
+     - The reset pins' arcs are written with ideal clocks, and the integration notes give the chip's bounds.
+     - ``measure-liberty`` and ``measure-liberty-bad``
+   * - C34
+     - The noise screen's nets above a third lay on M1 and M2, where the quiet rule added no spacing.
+     - low
+     - The quiet rule starts at M2. Nets stay above the screen, see the release notes.
+     - ``measure-noise``, runs T37 and M20

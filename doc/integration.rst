@@ -269,17 +269,20 @@ Clock
 -----
 
 ``clk`` enters at the north edge above the centre channel, between bank columns 1 and 2. A trunk of buffers runs
-down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and a
-chain of delay buffers feeds the tap of the top's own registers. The tap drives the top's 76 clock gates and one
-buffer for its 691 free registers, each with a tree of its own, and delay buffers ahead of the early branches
-line the branches up with each other. The chain lines the top's registers up with the banks' port registers.
-Where the latest branch leaves them later than that, a buffer goes between root and H instead and delays the
-banks. In M19 one such buffer stands there, and at the clock tree stage the top's registers lay 25.1 ps behind
-the banks' port registers at SS and 3.5 ps ahead of them at FF. ``reg_clk`` enters beside ``clk`` and has a
-small tree of its own. It is asynchronous to ``clk`` and needs no balance with it.
+down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and the
+tap of the top's own registers hangs beside the root. The tap drives 156 clock gates, each with a tree of its
+own: the RTL's 76 gates, 67 clones that split the gates of more than 96 registers by region, and 13 clones that
+take the registers behind the top's ports off their gate. One buffer drives the 551 free registers and another
+the 140 free registers behind the ports. Delay buffers ahead of the early branches line the branches up with
+each other. A delay ahead of the tap, or else ahead of the H, lines the top's registers up with the banks' port
+registers, and it stays only where it brings them closer. In M20 neither is needed: at the clock tree stage the
+top's registers lay 19.3 ps behind the banks' port registers at SS and 10.6 ps ahead of them at FF, and the
+registers behind the ports 2.2 ps ahead of the top's mean at SS and 3.7 ps behind it at FF. The trunk and the
+root net keep a free track on each side on M4 to M7. ``reg_clk`` enters beside ``clk`` and has a small tree of
+its own. It is asynchronous to ``clk`` and needs no balance with it.
 
-The bank clock pins and the free branch are never gated, so a bank sees its clock whatever the top's gates do.
-On the finished top of M19 with its extracted wires and without derates, the clock arrives as below
+The bank clock pins and the free branches are never gated, so a bank sees its clock whatever the top's gates
+do. On the finished top of M20 with its extracted wires and without derates, the clock arrives as below
 (``gyrfalcon_SS_arrivals.txt`` and the others, written with the top's views). Only the top's own gates and the
 registers behind them depend on the gating.
 
@@ -291,32 +294,35 @@ registers behind them depend on the gating.
      - TT
      - FF
    * - the eight bank clock pins
-     - 242.1 ps (239.8 to 244.3)
-     - 185.1 ps (183.4 to 186.8)
-     - 153.2 ps (151.8 to 154.7)
-   * - the top's clock gates
-     - 443.8 ps (274.0 to 493.2)
-     - 332.0 ps (205.1 to 366.5)
-     - 267.2 ps (165.7 to 292.5)
+     - 221.6 ps (220.5 to 222.8)
+     - 169.6 ps (168.6 to 170.5)
+     - 140.4 ps (139.5 to 141.3)
+   * - the top's 156 clock gates
+     - 428.5 ps (361.6 to 486.1)
+     - 316.8 ps (267.3 to 358.8)
+     - 252.8 ps (213.8 to 286.4)
    * - the top's 11,079 gated registers
-     - 532.5 ps (511.6 to 551.9)
-     - 396.4 ps (381.1 to 410.0)
-     - 317.9 ps (306.9 to 329.6)
+     - 504.2 ps (482.2 to 524.2)
+     - 372.1 ps (356.2 to 386.0)
+     - 296.7 ps (283.2 to 307.6)
    * - the top's 691 free registers
-     - 533.6 ps (526.1 to 540.2)
-     - 397.9 ps (393.7 to 403.6)
-     - 320.1 ps (315.6 to 325.3)
+     - 506.5 ps (489.6 to 513.0)
+     - 374.2 ps (364.0 to 379.4)
+     - 299.6 ps (292.6 to 304.6)
    * - ``reg_clk`` at the register port's 90 registers
-     - 138.1 ps (136.9 to 139.6)
-     - 104.2 ps (102.9 to 105.5)
-     - 85.1 ps (83.7 to 86.5)
+     - 115.6 ps (114.4 to 116.8)
+     - 89.2 ps (88.1 to 90.5)
+     - 74.5 ps (73.4 to 75.7)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
-mean clock arrival at the registers behind the pin. The chip's tree should therefore bring ``clk`` to the
-macro's pin earlier than to the registers of the estimator and the precoder by that arrival (532.6 ps at SS
-over all 11,770 top registers), which is to say it should balance the pin as a sink with this insertion delay.
-The same holds for ``reg_clk`` and the register host. The top's Liberty models carry these delays in their
-clock tree paths. A chip tree balanced to release 1.1's figures must be balanced again to these.
+mean clock arrival at the top's own registers, at every corner and in every analysis of ours: the top's
+sign-off, flat timing, the crosstalk analysis and the Liberty models (the budgets document gives the reason).
+The chip's tree should therefore bring ``clk`` to the macro's pin earlier than to the registers of the
+estimator and the precoder by that arrival (504.3 ps at SS over all 11,770 top registers), which is to say it
+should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the register
+host. The top's Liberty models carry these delays in their clock tree paths. With the constraints' BUFx2
+driver on ``clk``, as in the sign-off and flat timing, the mean reads about 13 ps later at SS (517.0 ps flat on
+M20). A chip tree balanced to release 1.2's figures (532.6 ps at SS) must be balanced again to these.
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +332,19 @@ clock tree paths. A chip tree balanced to release 1.1's figures must be balanced
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 532.6 ps
-     - 396.5 ps
-     - 318.0 ps
+     - 504.3 ps
+     - 372.2 ps
+     - 296.9 ps
    * - ``reg_clk`` at the register port
-     - 138.1 ps
-     - 104.2 ps
-     - 85.1 ps
+     - 115.6 ps
+     - 89.2 ps
+     - 74.5 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
      - 240.8 ps
      - 180.5 ps
      - 146.2 ps
 
-The top's figures are from its views of M19, without derates. The bank's are the mean over its port
+The top's figures are from its views of M20, without derates. The bank's are the mean over its port
 registers, written with its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads
 them to line its registers up. ``bank_SS_latency.txt`` and the others give the whole bank tree's span.
 

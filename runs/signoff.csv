@@ -31,16 +31,16 @@ gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
 gyrfalcon,bench_workload_end_ns,29929
 gyrfalcon,bench_workload_start_ns,576
-gyrfalcon,cell_area_um2,8719.86
+gyrfalcon,cell_area_um2,8659.16
 gyrfalcon,core_area_um2,168386
 gyrfalcon,die_area_um2,170164
 gyrfalcon,excepted_endpoints,336
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.0086
+gyrfalcon,hold_slack_ns,0.008809
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,591.991
-gyrfalcon,setup_slack_ns,0.023096
+gyrfalcon,power_mw,593.139
+gyrfalcon,setup_slack_ns,0.020727
 gyrfalcon,synth_cells,45849
-gyrfalcon,timed_endpoints,51492
-gyrfalcon,wire_length_um,539949
+gyrfalcon,timed_endpoints,51652
+gyrfalcon,wire_length_um,539688
