@@ -126,3 +126,21 @@ than the bank's tree, which holds gates and longer wires. Every top register han
 those at the bank pins. Lining up only the stations and leaving the rest of the top about 250 ps earlier fails on the
 paths from the stations into port 8's capture station and the refine engine, which have 35 to 65 ps of slack
 with ideal clocks. The run records of the top's clock structure give the trials.
+
+Top port reference
+------------------
+
+The top's own ports (the SRS and prediction streams, ``pred_ready`` and the scan data of the ``clk`` chains)
+have budgets that count from one reference at each corner: the mean clock arrival at the top's own registers.
+That is what ``at_mean_arrival`` gives in the top's sign-off, which sees the banks as blocks, what the top's
+Liberty models carry as their clock tree path, and what the integration notes ask the chip to balance the
+``clk`` pin to. A flat analysis would average the banks' registers as well, which see the clock some 80 ps
+earlier at SS, so flat timing, the crosstalk analysis and the bank views check name the top's own reference
+register instead (see the measurement plan, Flat timing). On a rebuild of run M19 the flat analysis with the
+all-register mean read -7.6 ps of hold at SS on ``scan_in[40]`` and ``pred_ready``. Against the top's own
+reference the same layouts read +16.3 ps.
+
+The registers behind those ports form clock branches of their own in the top's clock stage, so that they see
+the clock at that reference and not at the end of a deep gated branch. Each clock gate with port registers
+among its loads gets a clone with the same enable for them, and the free port registers share one buffer on the
+tap. The stage prints how far they lie from the top's mean at SS and FF.

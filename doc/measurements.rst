@@ -106,14 +106,24 @@ Flat timing
 
 ``flat_timing.tcl`` runs in the layout tool. It reads the top's and the bank's final netlists, links the top, and
 reads the top's SPEF and, for each bank instance, the bank's SPEF with ``-path``. Each mode gets two scenes, one
-on the slow libraries for setup and one on the fast libraries for hold, and its own top SDC with propagated
-clocks. The SRAM gets a 10% derate on top of the SDC's 5%, as in the bank's own constraints, since it has a
-typical view only. The kit has one set of extraction rules, so each level's one SPEF serves both corners.
+on the slow libraries and one on the fast libraries, and its own top SDC with propagated clocks. Setup and hold
+are both judged at SS and at FF in every mode, functional and shift, as the sign-off judges each level. The SRAM
+gets a 10% derate on top of the SDC's 5%, as in the bank's own constraints, since it has a typical view only. The
+kit has one set of extraction rules, so each level's one SPEF serves both corners.
+
+The top's port budgets count from one reference in every analysis: the mean clock arrival at the top's own
+registers, at each corner. The top's sign-off sees the banks as blocks, so ``at_mean_arrival`` there averages the
+top's registers alone. Flat, it would also average the banks' 73,500 registers, whose clock arrives some 80 ps
+earlier at SS, and every input would lose that much hold margin against the budget that the chip is given. The
+script therefore reads the constraints once to propagate the clocks, picks the top register nearest the mean
+over the top's registers at both corners, as ``at_mean_arrival`` picks it, and reads the constraints again with
+``clock_reference_pin`` naming it. The crosstalk analysis and the bank views check pick their reference the same
+way. The summary gives the reference pin, its arrival and the top's mean at each corner.
 
 The script prints the worst and total negative slack per mode and corner, the worst setup and hold paths into and
 out of the banks (through the bank instances' pins), and the number of hold buffers at the top (cells named
-``hold*``). Reports of the worst paths are written per mode. Crosstalk is not analysed. The SDC's port budgets
-count from the mean clock arrival of all registers, which here includes the banks' own.
+``hold*``). Reports of the worst paths are written per mode and corner. Crosstalk is not analysed here. The check
+fails where any of the four worst slacks is negative.
 
 Idle power
 ----------
@@ -777,7 +787,10 @@ Each check has been seen to fail on a bad input kept in ``tests/cases``, and a t
      - 57.1%, FAIL
    * - ``measure-flat-bad``
      - ``flat_fast_clock.sdc``, the core clock at 300 ps
-     - setup WNS -421 ps, FAIL
+     - setup WNS -357.3 ps at SS and -222.6 ps at FF, FAIL (M19 rebuilt, -421 ps before the top's own reference)
+   * - ``measure-flat-slow-hold-bad``
+     - ``flat_slow_hold.sdc``, the SS cells' early data delays halved
+     - hold WNS -27.4 ps at SS, +3.6 ps at FF, setup +20.8 ps at SS, FAIL on hold at SS alone (M19 rebuilt)
    * - ``measure-idle-bad``
      - ``idle_gate_open.sv``, a bank root clock gate that never closes
      - drained idle and stalled fill both 26.0% of full load (94.0 of 361.3 mW), FAIL
