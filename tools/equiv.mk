@@ -41,10 +41,14 @@ $(EQUIV_BUILD)/$(1)/in/ref.v: $(EQUIV_BUILD)/$(1)/in/ref.key
 	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(EQUIV_BOXES_$(1)) --remove-port scan_out \
 		--findings $$@.findings -o $$@ $(EQUIV_RTL) > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 
-# The scan outputs leave the netlist too, as the reference has them tied low.
-$(EQUIV_BUILD)/$(1)/in/net.v: $(EQUIV_FLOW)/$(1)/finish/final.v $(EQUIV_TEMPLATES)/remove_ports.py
+# The scan outputs leave the netlist too, as the reference has them tied low, and the clock stage's gate clones
+# hang their loads back on the RTL gates they copy.
+$(EQUIV_BUILD)/$(1)/in/net.v: $(EQUIV_FLOW)/$(1)/finish/final.v $(EQUIV_TEMPLATES)/remove_ports.py \
+		$(EQUIV_TEMPLATES)/fold_clones.py
 	mkdir -p $$(@D)
-	$(EQUIV_PYTHON) $(EQUIV_TEMPLATES)/remove_ports.py $$< $$@ --top $(1) --port scan_out
+	$(EQUIV_PYTHON) $(EQUIV_TEMPLATES)/remove_ports.py $$< $$@.ports --top $(1) --port scan_out
+	$(EQUIV_PYTHON) $(EQUIV_TEMPLATES)/fold_clones.py $$@.ports $$@
+	rm $$@.ports
 
 $(EQUIV_BUILD)/$(1)/in/stages/hints.lec: $(EQUIV_FLOW)/$(1)/synth/stages/hints.lec
 	rm -rf $$(@D) && mkdir -p $$(dir $$(@D)) && cp -r $$(<D) $$(@D)
@@ -82,3 +86,10 @@ equiv-case: $(EQUIV_BUILD)/bank/verdict.txt
 
 equiv-force:
 .PHONY: equiv-force
+
+# A netlist with a clock gate clone on another enable than its RTL gate's, which the clone folding must refuse
+equiv-fold-bad:
+	mkdir -p $(EQUIV_BUILD)/fold-bad
+	@if $(EQUIV_PYTHON) $(EQUIV_TEMPLATES)/fold_clones.py $(EQUIV_ROOT)/tests/cases/fold_clone_bad.v \
+		$(EQUIV_BUILD)/fold-bad/net.v; then echo "the clone on another enable was folded"; exit 1; fi
+.PHONY: equiv-fold-bad
