@@ -19,7 +19,7 @@ include tests/tests.mk
 # Steps of CI, in order; every step runs, and the summary line counts them
 TEST_STEPS := model-test cases function test-xbar test-bank-jobs test-top-gates test-top-gates-bad measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
 	early-bank early-gyrfalcon bank-check gyrfalcon-check check-floorplan-case check-flow-bank check-flow-gyrfalcon \
-	check-flow-case equiv-bank equiv-gyrfalcon equiv-case
+	check-flow-case equiv-bank equiv-gyrfalcon equiv-case equiv-fold-bad
 
 .PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
 
