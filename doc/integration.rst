@@ -4,8 +4,8 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M19 (commit 9dd592c), whose sign-off
-passed at both levels and which release 1.2 shares, unless they name another source. Where a figure still comes
+specified in :doc:`interface`. The figures below come from layout run M20 (the settings of commit 2bf53ea), whose sign-off
+passed at both levels and which release 1.3 shares, unless they name another source. Where a figure still comes
 from an earlier run, it says so.
 
 Views
@@ -139,20 +139,20 @@ no removal arcs.
 stream ports (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``,
 ``pred_valid``, ``pred_last``, ``pred_data[0]``, ``pred_data[127]``), all 79 pins of the register port and both
 resets. Its constraints carry the functional SDC's exceptions between the clocks and on the resets, so an arc
-that misses one of them shows as a difference. On the layouts of run M19 (release run R3), with the views and
-check of commit d4973a2, the models lie within 1.0 ps of flat timing on setup and 0.4 ps on hold, and the timer's
-own models miss the reset bounds by 527.1 ps at SS. :doc:`measurements` describes the check. The scan pins are not
+that misses one of them shows as a difference. On the layouts of run M20 the models lie within 0.7 ps of flat
+timing on setup and 0.6 ps on hold (within 1.0 and 0.4 ps on M19 with the check of commit d4973a2), and the
+timer's own models missed the reset bounds of M19 by 527.1 ps at SS. :doc:`measurements` describes the check. The scan pins are not
 compared.
 
-The bank's models are compared with flat timing in the same way, at the 287 crossbar, fill and reset pins of each
-bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional SDC on both
-sides. On the layouts of run M19 they agree with flat timing at the bank outputs to within 2.0 ps. At every bank
-input they are optimistic, by 15.6 to 25.2 ps on setup and 17.5 to 21.2 ps on hold at SS, and by 9.2 to 15.0 ps
-and 10.5 to 12.6 ps at FF. An input's setup and hold arcs hold the bank's own path from the pin to its register
+The bank's models are compared with flat timing in the same way, at the 297 crossbar, fill, reset and scan data
+pins of each bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional
+SDC on both sides and the top's own reference for its ports. On the layouts of run M20 they agree with flat
+timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.5 to
+24.9 ps on setup and 17.4 to 21.6 ps on hold at SS, and by 9.2 to 14.8 ps and 10.5 to 12.6 ps at FF. An input's setup and hold arcs hold the bank's own path from the pin to its register
 and the bank's clock tree, and the top's derates apply to the models' delay arcs but not to these checks, so that
 part of the path goes without the 5% on-chip variation. Timing of the top on the bank's models therefore
-overstates the slack into the banks by up to 25 ps. Flat timing still has 46.7 ps of setup slack at SS and
-74.5 ps of hold slack at FF at these inputs. Anyone who times the top on the bank's models should time the paths
+overstates the slack into the banks by up to 25 ps. Flat timing still has 46.6 ps of setup slack at SS and
+62.8 ps of hold slack at FF across the bank edge into the banks (M20). Anyone who times the top on the bank's models should time the paths
 into the banks flat as well, or keep that margin, since a derate on the checks alone cannot restore it.
 
 The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
@@ -401,8 +401,8 @@ Scan
 
 There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
 branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
-therefore inverts. The table comes from tracing the M19 netlists (release run R3) with
-``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs, and equals that of M18.
+therefore inverts. The table comes from tracing the M20 netlists with
+``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs, and equals that of M19.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +504,11 @@ own list.
      - 72.7 mW
    * - ``gyrfalcon``
      - 2%
-     - 1.23% (8.60 mV)
+     - 1.23% (8.61 mV)
      - 1.37% (9.61 mV)
-     - 592.0 mW, each bank at 72.7 mW
+     - 593.1 mW, each bank at 72.7 mW
 
-The figures are static drops from the sign-off of each level in release run R3, with the power of the bench's
+The figures are static drops from the sign-off of each level in run M20, with the power of the bench's
 workload run. The bank
 is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
 
@@ -532,12 +532,13 @@ estimates.
 The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
 The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
 couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
-(:doc:`measurements`). Release 1.2 does not meet timing with coupling counted at the top. Our analysis with
-switching windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -40.2 ps and -7.7 ps at the top on the
-bank's views, and -114.8 ps and -14.3 ps on the top flat with its banks (run M19, ``runs/crosstalk.rst``). The
-worst victims are the crossbar's wires into the outer banks and the fill bus for setup, and the top's clock root
-and trunk for hold. In the noise screen no bank net and 6 top nets (four scan enable branches and two
-synchronizer inputs) have more than a third of their capacitance in coupling. The chip's own crosstalk analysis
+(:doc:`measurements`). Release 1.3 does not meet timing with coupling counted at the top. Our analysis with
+switching windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -53.1 ps and -0.5 ps at the top on the
+bank's views, and -76.4 ps and -0.6 ps on the top flat with its banks (run M20, ``runs/top_clock_1_3.rst``). The
+worst victims are the crossbar's links to and from the outer banks and the fill bus for setup. In the noise
+screen no bank net and 5 top nets (three scan enable branches and two synchronizer inputs) have more than a
+third of their capacitance in coupling. The top's ports count from the top's own reference in this analysis
+too, so a chip analysis that counts them from another reference reads other figures at the ports. The chip's own crosstalk analysis
 must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:
 
 - the coupling between the top's wires on M7 and the bank's own wires below them, since each level was extracted

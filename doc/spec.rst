@@ -34,9 +34,11 @@ Levels and units
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
 a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
-top on the bank's views of run M19 gives the top 45,849, SRAMs and banks aside, so the chip holds 385,089 before
-layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells and the top to 60,385 (run
-M19), of which 6,026 are hold buffers and 579 the delay buffers that balance the top's clock branches. Most of the difference lies in
+top on the bank's views of run M20 gives the top 45,849, SRAMs and banks aside, so the chip holds 385,089 before
+layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells and the top to 59,624 (run
+M20), of which 5,090 are hold buffers, 727 the delay buffers that balance the top's clock branches and 80 clones
+of the top's clock gates, which split the widest gates by region and give the registers behind the ports
+branches of their own. Most of the difference lies in
 registers, which the table counts by unit.
 
 .. list-table::
@@ -579,10 +581,13 @@ which the word stands at the register's input, so the register takes the word at
 the gate. The data path latencies of the tables above (bank read latency, transform, prediction) are therefore
 the same as without gates.
 
-The clock stage hangs the gates and one buffer for the free registers on the top's tap, builds a tree below each
-of them, and then puts delay buffers ahead of each early branch until the mean clock arrival of every branch lies
-within half a buffer of the latest one at SS. The delay between root and tap then lines the top's registers up
-with the banks' port registers as before.
+The clock stage first clones gates, each clone a copy of the kit's gate with the same clock, enable and test
+enable, so that the function stays the RTL's. A gate with more than 96 registers gets a clone for each share
+along the spine, and a gate with registers behind the top's ports among its loads gets a clone for them. It hangs
+the gates, one buffer for the free registers and one for the free port registers on the top's tap, builds a tree
+below each of them, and then puts delay buffers ahead of each early branch until the mean clock arrival of every
+branch lies within half a buffer of the latest one at SS. A delay ahead of the tap, or else ahead of the H, then
+lines the top's registers up with the banks' port registers, where it brings them closer.
 
 Power
 -----

@@ -434,6 +434,17 @@ banks.
      - 0
      - 49,549 and 60,385
      - 66.0% and 25.7%
+   * - M20
+     - both
+     - finished, trial T39's build of the settings of commit 2bf53ea: the top's clock with gate clones and port
+       register branches, the spaced clock trunk, the quiet rule from M2, no extra input hold
+     - bank +23.7 ps, top +19.8 ps
+     - 0.0 ns
+     - bank +4.9 ps, top +9.4 ps
+     - bank as M19, top 200 entries in the congestion report (119 on M19 rebuilt), routed with no marker
+     - 0
+     - 49,549 and 59,624
+     - 66.0% and 25.6%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -464,7 +475,13 @@ they are not in the table above. M19 built T30's settings (commit 9dd592c) in a 
 byte for byte, and passed the whole sign-off of both levels with ``--record`` (bank setup +28.2 ps and hold
 +5.0 ps, top +23.1 ps and +8.6 ps), as did ``make measure``. Release run R3 built commit 2cfc77e in a clean
 clone from an empty build folder, gave M19's cell counts and cell areas, and ran the whole sign-off of both
-levels with the release bars, see :doc:`release_1_2`.
+levels with the release bars, see :doc:`release_1_2`. The layouts of M19 were built again at the start of the
+work on release 1.3 and came out with M19's stage reports. On them the flat check, which now judges both corners
+against the top's own reference, reads +16.3 ps of hold at SS. T33 to T40 changed the top's clock stage and tried
+three plans against coupling on the long links, see :doc:`top_clock_1_3`; they are not in the table above. M20 is
+T39's build, from an empty build folder. Its bank came out as M19's, figure for figure, and its whole sign-off
+passed at both levels with ``--record`` (top setup +20.7 ps and hold +8.8 ps). Release run R4 built commit
+ec170a6 in a clean clone, see :doc:`release_1_3`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -500,6 +517,9 @@ Records of the runs that decided something:
 - :doc:`crosstalk` (M18, T18 to T32, M19): crosstalk on release 1.1, the hardening plans tried, and the layouts of
   release 1.2.
 - :doc:`release_1_2` (R3): the release run of commit 2cfc77e.
+- :doc:`top_clock_1_3` (M19 rebuilt, T33 to T40, M20): flat timing at both corners, the top's clock and the long
+  links.
+- :doc:`release_1_3` (R4): the release run of commit ec170a6.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged

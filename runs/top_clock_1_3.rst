@@ -204,8 +204,12 @@ Noise screen
 
 T37, with the quiet rule from M2 on the new clock, left 8 of 2,502 top nets above a third of their capacitance
 in coupling, worst 0.518 on a scan enable branch: four scan enable branches, ``clknet_0_reg_clk``, a leaf of a
-port gate clone, one reset net and one synchronizer input. M19 left 6 of 2,157. The screen now counts the
-clones' nets among the clocks.
+port gate clone, one reset net and one synchronizer input. M20 (T39) left 5 of 2,618, three scan enable
+branches (worst 0.575) and two synchronizer inputs (worst 0.522), and no clock or reset net. M19 left 6 of
+2,157. The screen now counts the clones' nets among the clocks. The bank passes as before, 0 of 732.
+
+The spine of M20 with the worst crossbar and fill bus victims of the flat analysis (green) and their aggressors
+(magenta) is ``doc/images/gyrfalcon_buses.png`` (``make picture-buses``).
 
 What failed or was not run
 --------------------------
