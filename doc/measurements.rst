@@ -171,7 +171,9 @@ runs end at the windows' edges and ``activity_table.py`` takes the difference of
 the activity of each register output from the RTL bit of the same name (synthesis keeps the RTL name and adds a
 suffix, and a ``QN`` output takes the inverted duty), of each clock gate's ``ENA`` and ``GCLK`` pins and of each
 SRAM output from the RTL pins of the same instance, and of the top's data inputs. The layout tool propagates the
-rest through the logic and the clock trees. A run fails unless 99% of the registers and every clock gate are
+rest through the logic and the clock trees. The top's clock stage clones some gates, with the gate's clock and
+enable, and a clone has no RTL name, so it takes the activity of the gate whose enable comes from the same net,
+traced back through buffers and inverters. A run fails unless 99% of the registers and every clock gate are
 named by the activity. Standard-cell power is the total less the macros, and each line gives it for the banks and
 the top apart.
 
@@ -857,17 +859,15 @@ Every check also fails when its input files are missing.
 What has been run
 -----------------
 
-The last run of ``make measure`` is release run R3's on the layouts of run M19 (commit 2cfc77e, which builds
-the layouts of commit 9dd592c), and it passed. ``make measure-coupling measure-sram`` ran on those of commit
-d028023 (run M15), whose record is ``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18 and
-M19 (``runs/crosstalk.rst``). The bank read latency and the control outputs are measured on the RTL. The final
-netlists carry them only through the sign-off command's equivalence check of each level, which settles most
-compare points by proof and the rest by random cycles. ``make measure`` took 44 minutes after the two sign-off
-runs, most of it in ``measure-idle-gate``. ``make measure-noise`` ran after it in the same clone, on the
-extraction with coupling that ``make measure-crosstalk`` had written, and took under two minutes.
-``make measure-bank-views`` ran on its own on the layouts of run M19. ``make measure-liberty measure-liberty-bad``
-ran on the layouts of run M19 with the top's views written by the views step of commit d4973a2, and took under 20
-seconds.
+The last run of ``make measure`` is release run R4's on the layouts of run M20 (commit ec170a6), which R4
+rebuilt byte for byte. The figures below come from the same measurements run on M20's own build folder before
+R4, and R4's ``make measure`` gave them again. ``make measure-coupling measure-sram`` ran on the layouts of
+commit d028023 (run M15), whose record is ``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18
+and M19 (``runs/crosstalk.rst``). The bank read latency and the control outputs are measured on the RTL. The
+final netlists carry them only through the equivalence checks of each level. ``make measure-noise`` ran on the
+extraction with coupling that ``make measure-crosstalk`` had written, and took under two minutes. Release 1.2's
+layouts (M19, rebuilt) were measured again with the flat check, the crosstalk analysis, the bank views check and
+the propagated idle power of this release, see ``runs/top_clock_1_3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -882,38 +882,38 @@ seconds.
      - 0 unknown in about 8,300 samples a seed, PASS
      - RTL, seeds 1 to 3
    * - Vt mix
-     - bank 3.0% and top 0.0% SLVT, PASS
-     - M19
+     - bank 3.0% and top 2.1% SLVT, PASS
+     - M20
    * - scan shift
      - bank 5 chains of up to 1,836 flops, top 49 chains of 88 to 1,836 flops, 0 mismatches, PASS
-     - M19
+     - M20
    * - flat timing
-     - setup WNS +12.1 ps at SS, hold WNS +1.5 ps at FF, 6,026 hold buffers at the top, PASS; hold at SS -7.6 ps,
-       for information
-     - M19
+     - setup WNS +16.3 ps at SS and +151.0 ps at FF, hold WNS +16.3 ps at SS and +5.0 ps at FF, both modes,
+       5,090 hold buffers at the top, PASS
+     - M20
    * - crosstalk with switching windows
-     - bank +11.4 and -2.0 ps, top on the bank's views -40.2 and -7.7 ps, flat -114.8 and -14.3 ps, REPORTED
-     - M19
+     - bank +11.4 and -2.0 ps, top on the bank's views -53.1 and -0.5 ps, flat -76.4 and -0.6 ps, REPORTED
+     - M20
    * - bank timing views, ``make measure-bank-views``
-     - the models' slack less flat slack -2.0 to +25.2 ps on setup and -0.8 to +21.2 ps on hold, optimistic at
-       every input, REPORTED
-     - M19
+     - the models' slack less flat slack -2.1 to +24.9 ps on setup and -1.0 to +21.6 ps on hold, optimistic at
+       every crossbar and fill input, REPORTED
+     - M20
    * - noise screen, ``make measure-noise``
-     - bank 0 of 732 nets and top 6 of 2,157 above a third, worst 0.183 and 0.558, FAIL
-     - M19
+     - bank 0 of 732 nets and top 5 of 2,618 above a third, worst 0.183 and 0.575, FAIL
+     - M20
    * - Liberty models, ``make measure-liberty``
-     - within 1.0 ps of flat timing on setup and 0.4 ps on hold on 91 ports, PASS
-     - M19, views of commit d4973a2
+     - within 0.7 ps of flat timing on setup and 0.6 ps on hold on 91 ports, PASS
+     - M20
    * - idle power, propagated
-     - drained idle and stalled fill 3.3% of full load (12.7 of 383.1 mW), PASS, an estimate
-     - M19
+     - drained idle and stalled fill 3.6% of full load (13.7 of 384.2 mW), PASS, an estimate
+     - M20
    * - idle power, recorded
-     - drained idle 6.6% and stalled fill 6.7% of full load (12.7 of 190.7 mW), PASS, every gate closed, an
+     - drained idle and stalled fill 7.2% of full load (13.7 of 191.8 mW), PASS, every gate closed, an
        estimate
-     - M19
+     - M20
 
-Across the bank edge the flat run of M19 found setup slack of 46.7 ps into the banks and 73.2 ps out of them,
-and hold slack of 58.6 ps and 28.5 ps, so its worst paths lie inside the levels.
+Across the bank edge the flat run of M20 found setup slack of 46.6 ps into the banks and 79.1 ps out of them at
+SS, and hold slack of 62.8 ps and 43.4 ps at FF, so its worst paths lie inside the levels.
 
 Flow checks
 -----------

@@ -1,3 +1,169 @@
+Release 1.3
+===========
+
+Release 1.3 of Gyrfalcon-CHP is commit ec170a6. It judges flat timing across both levels at SS and FF against
+the top's own clock reference, shortens the top's clock and puts the registers behind the top's ports at that
+reference, spaces the clock trunk against coupling, and mends the top's Liberty models at the resets. The RTL, the
+interface, the die areas, the partition outline, the floorplan and the bank's layout are those of release 1.2.
+Its layouts are those of run M20, whose whole sign-off passed at both levels with ``--record``
+(``runs/top_clock_1_3.rst``). Release run R4 ran ``make signoff`` with the release bars in a clean clone of the
+commit (``runs/release_1_3.rst``).
+
+What changed
+------------
+
+- Flat timing: ``make measure-flat`` judges setup and hold at SS and FF in the functional and shift modes, and
+  counts the top's port budgets from the top register nearest the mean over the top's own registers, as the
+  top's sign-off and Liberty models do. The crosstalk analysis and the new bank views check count from the same
+  reference (``doc/budgets.rst``, Top port reference). ``measure-flat-slow-hold-bad`` fails on hold at SS alone.
+- The top's clock: clock gates with more than 96 registers get a clone for each share along the spine, with the
+  same clock, enable and test enable. The registers behind the top's ports get clones of their gates and a
+  buffer of their own, and lie within 4 ps of the top's mean at both corners at the clock stage. A delay buffer ahead of the tap or
+  the H stays only where it brings the top's registers closer to their aim, so no buffer delays the banks any
+  more. The clock's port net, root net and trunk keep a free track on each side on M4 to M7.
+- The top's other settings: the quiet rule starts at M2, the inputs take no extra hold margin, and a port buffer
+  may stand in a row that ends within 5 um of its port's line, which brings the buffer of ``reg_wdata[1]`` from
+  184 um away to beside its pin.
+- Views and checks: the top's Liberty models carry the reset pins' recovery arcs without clock latency, so that
+  they agree with the constraints' bounds, and the Liberty check covers 91 ports with a limit of 5 ps. ``make
+  measure-bank-views`` compares the bank's models with flat timing at every crossbar, fill, reset and scan data
+  pin. The idle-power measurement gives a cloned gate the activity of the gate whose enable it shares. The
+  README's picture of the top leaves the supply straps out.
+
+Figures
+-------
+
+Release 1.2 is run M19, and its flat and crosstalk figures were measured again on a rebuild of its layouts with
+the checks of this release. Release 1.3 is run M20. The bank is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2
+     - Release 1.3
+   * - sign-off, setup at SS and hold at FF, bank
+     - 0 or more
+     - +28.2 ps, +5.0 ps
+     - +28.2 ps, +5.0 ps
+   * - sign-off, setup at SS and hold at FF, top
+     - 0 or more
+     - +23.1 ps, +8.6 ps
+     - +20.7 ps, +8.8 ps
+   * - flat timing, release 1.2's check: setup at SS, hold at FF, hold at SS for information
+     - 0 or more at FF
+     - +12.1 ps, +1.5 ps, -7.6 ps
+     -
+   * - flat timing, setup at SS and FF
+     - 0 or more
+     - +20.8 ps, +155.6 ps
+     - +16.3 ps, +151.0 ps
+   * - flat timing, hold at SS and FF
+     - 0 or more
+     - +16.3 ps, +3.6 ps
+     - +16.3 ps, +5.0 ps
+   * - mean clock arrival at the top's registers, views without driver, SS, TT, FF
+     -
+     - 532.6, 396.5, 318.0 ps
+     - 504.3, 372.2, 296.9 ps
+   * - mean clock arrival at the bank clock pins, SS and FF
+     -
+     - 242.1 ps, 153.2 ps
+     - 221.6 ps, 140.4 ps
+   * - registers behind the top's ports against the top's mean, SS and FF (clock stage)
+     -
+     - 38 and 43 ps behind at SS on the two failing paths (flat)
+     - 2.2 ps ahead, 3.7 ps behind
+   * - bound with coupling (own estimate), setup at SS and hold at FF: bank; top on views; flat
+     -
+     - +9.6, -3.1; -40.2, -8.3; -115.3, -8.3 ps
+     - +9.6, -3.1; -53.8, -1.3; -77.7, -1.3 ps
+   * - switching windows (own estimate), setup at SS and hold at FF: bank; top on views; flat
+     - 0 or more, an aim
+     - +11.4, -2.0; -40.2, -7.7; -114.8, -7.7 ps
+     - +11.4, -2.0; -53.1, -0.5; -76.4, -0.6 ps
+   * - noise screen, nets above a third (own check): bank; top
+     - none
+     - 0 of 732; 6 of 2,157
+     - 0 of 732; 5 of 2,618
+   * - top cells, finished; hold buffers; balance buffers; gate clones
+     -
+     - 60,385; 6,026; 579 and one ahead of the H; none
+     - 59,624; 5,090; 727; 80
+   * - top cell area; wire length; SLVT
+     - SLVT 28%
+     - 8,719.9 um2; 539,949 um; 0.0%
+     - 8,659.2 um2; 539,688 um; 2.1%
+   * - power at full load, TT: top with its banks; the top's clock cells alone (propagated activity)
+     -
+     - 592.0 mW; 4.6 mW
+     - 593.1 mW; 5.9 mW
+   * - idle power, propagated activity, drained idle (an estimate)
+     - 15% of full load
+     - 3.3% (12.7 of 383.1 mW)
+     - 3.6% (13.7 of 384.2 mW)
+   * - idle power, recorded activity, drained idle and stalled fill (an estimate)
+     - 15% of full load
+     - 6.6%, 6.7%
+     - 7.2%, 7.2%
+   * - static IR drop at the top (3 mW per SRAM, an estimate)
+     - 2%
+     - 1.37%
+     - 1.37%
+
+The flat check of release 1.2 counted the top's ports from the mean over every register, the banks' included,
+and judged hold at FF alone. Measured as this release measures it, release 1.2's layouts pass too, so the
+difference between the two releases' flat figures lies in the layouts, not the check. The clock clones and the
+new port branches cost 148 more balance buffers than release 1.2 and 1.3 mW more clock power at full load, which
+lifts idle power on recorded activity from 6.6% to 7.2% of full load. The
+sign-off reads the top's mean clock arrival with the constraints' BUFx2 on ``clk``, 517.0 ps at SS against 545.3
+ps before.
+
+Open items and weaknesses
+-------------------------
+
+Those of release 1.2 stay, but for flat hold at SS, the fill bus gate's branch that set the top's clock, the
+delay ahead of the banks, and the reset pins of the top's Liberty models, which are closed. Changed or added:
+
+- The crosstalk-aware setup aim is missed at the top: -76.4 ps flat and -53.1 ps on the bank's views, on the
+  crossbar's links to and from the outer banks and then the fill bus. Hold with windows is -0.6 ps flat, and the
+  bank misses hold by 2.0 ps on its fill inputs. For this release three plans were tried on top of the new
+  clock: a 60 ps transition budget at the bank's link inputs with repeaters on nets over 100 um (T38), the
+  spaced clock trunk (T39, kept, for hold), and strong last drivers on every link (T40). The first and the last
+  made setup with windows worse. A routed repair that reads the windowed analysis was not written, and no relay
+  station on the outer banks' links was proposed.
+- The noise screen fails at the top: 5 nets above a third, three scan enable branches and two synchronizer
+  inputs, worst 0.575. Their causes were not moved or spaced one by one.
+- The bank's timing models are optimistic at every crossbar and fill input, by up to 24.9 ps of setup at SS,
+  because the top's derates do not reach the models' check arcs. Flat timing covers these paths, and the
+  integration notes say so.
+- The top's clock stage judges its branches on estimated wires: in the finished top of M20 the gated and free
+  registers' means lie within 3 ps of each other, but the clock came out 13 ps longer than in trial T37, whose
+  placement differed only by the port buffer rule.
+- Liberty has no bounds, so the chip's SDC must carry the bounds on ``rst_n`` and ``reg_rst_n`` itself (the
+  integration notes give the lines).
+- CI failed one step on the release commit: the top's equivalence ended without an answer, since the
+  registers behind the clock stage's gate clones found no partner in the reference. Commit 0a850a8 folds the
+  clones back onto their RTL gates before the comparison, and CI passed on 6f59992, 24 of 24 steps in 40
+  minutes beside the release run, against an aim of about 30.
+
+Rebuilding the release
+----------------------
+
+Check out commit ec170a6 and run, from an empty build folder::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 14"
+    make measure-noise THREADS=8
+    make handoff THREADS=8
+
+The first command builds both levels, runs the whole sign-off of each with the release bars and then ``make
+measure``. The second writes the noise screen's reports, which the hand-off carries; it exits with a failure,
+since 5 top nets stay above the screen's threshold. The third gathers the views in ``build/handoff/`` with a
+manifest. The layouts were made at 8 threads; other thread counts were not tried for this release and may give
+other layouts. In release run R4 on 15 cores, beside two CI runs, the first command took 137 minutes, 57 of
+them in ``make measure``.
+
 Release 1.2
 ===========
 
