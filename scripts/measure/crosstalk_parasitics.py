@@ -516,6 +516,97 @@ class Analysis:
         return [f"victims {len(lines)}"]
 
 
+    def links(self, paths_path, output_path):
+        """Top wire length, coupling and main aggressors of each link's worst path, and its cells' places"""
+        located = {net["name"]: index for index, net in enumerate(self.top.nets)}
+        per_net = {}
+        for pair, (first, second) in enumerate(self.top.pair_nets):
+            per_net.setdefault(first, []).append((pair, second))
+            per_net.setdefault(second, []).append((pair, first))
+        paths = []
+        cells = set()
+        with open(paths_path) as listing:
+            for line in listing:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] != "link" or len(fields) < 3 or "nets" not in fields or "cells" not in fields:
+                    raise ValueError(f"{paths_path}: cannot read line {line.strip()}")
+                nets_at = fields.index("nets")
+                cells_at = fields.index("cells")
+                name = fields[1]
+                nets = fields[nets_at + 1:cells_at]
+                path_cells = fields[cells_at + 1:]
+                for net in nets:
+                    if net not in located:
+                        raise ValueError(f"net {net} of link {name} is not in {self.top.path}")
+                cells.update(path_cells)
+                paths.append((name, nets, path_cells))
+        if not paths:
+            raise ValueError(f"{paths_path} names no link")
+        if not self.definitions["top"]:
+            raise ValueError("no routed DEF of the top for the wire lengths")
+        wires, gaps = read_routes(self.definitions["top"], {net for _, nets, _ in paths for net in nets})
+        units = next(iter(gaps.values()))[1]
+        places = read_places(self.definitions["top"], cells)
+        factors = self.factors.get("top", {}).get("slow")
+        lines = []
+        for name, nets, path_cells in paths:
+            length = 0.0
+            total = 0.0
+            active = 0.0
+            aggressors = []
+            own = {located[net] for net in nets}
+            for net in nets:
+                if net not in wires:
+                    raise ValueError(f"net {net} of link {name} has no route in {self.definitions['top']}")
+                length += sum(high - low for _, _, _, low, high in merge_pieces(wires[net])) / units
+                for pair, other in per_net.get(located[net], []):
+                    if other in own:
+                        continue
+                    cap = self.top.pair_caps[pair]
+                    switching = factors is None or factors[pair] == 2
+                    total += cap
+                    active += cap if switching else 0.0
+                    aggressors.append((cap, self.top.nets[other]["name"], net, switching))
+            aggressors.sort(reverse=True)
+            text = ", ".join(f"{other} {1e3 * cap:.2f} fF on {net}{'' if switching else ' quiet'}"
+                             for cap, other, net, switching in aggressors[:3])
+            lines.append(f"link {name} nets {len(nets)} wire {length:.1f} coupling {1e3 * total:.2f} "
+                         f"switching {1e3 * active:.2f} aggressors {text or 'none'}")
+            for cell in path_cells:
+                if cell not in places:
+                    raise ValueError(f"cell {cell} of link {name} has no place in {self.definitions['top']}")
+                lines.append(f"place {name} {cell} {places[cell][0]:.3f} {places[cell][1]:.3f}")
+        with open(output_path, "w") as output:
+            output.write("\n".join(lines) + "\n")
+        return [f"links {len(paths)}"]
+
+
+def read_places(path, names):
+    """Placed origin of the named instances in um"""
+    places = {}
+    units = None
+    in_components = False
+    with open(path) as definition:
+        for line in definition:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "UNITS":
+                units = float(fields[3])
+            elif fields[0] == "COMPONENTS":
+                in_components = True
+            elif fields[0] == "END" and len(fields) > 1 and fields[1] == "COMPONENTS":
+                break
+            elif in_components and fields[0] == "-" and plain_name(fields[1]) in names:
+                for marker in ("PLACED", "FIXED"):
+                    if marker in fields:
+                        at = fields.index(marker)
+                        places[plain_name(fields[1])] = (int(fields[at + 2]) / units, int(fields[at + 3]) / units)
+    return places
+
+
 def read_routes(path, names):
     """Wire pieces of the named nets, by layer and direction, and the track gaps of each layer"""
     wires = {}
@@ -631,6 +722,8 @@ def serve(arguments):
                 replies = analysis.derive(fields[1], fields[2])
             elif fields[0] == "report" and len(fields) == 4:
                 replies = analysis.report(fields[1], fields[2], int(fields[3]))
+            elif fields[0] == "links" and len(fields) == 3:
+                replies = analysis.links(fields[1], fields[2])
             elif fields[0] == "quit":
                 break
             else:

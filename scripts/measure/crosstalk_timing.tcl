@@ -193,6 +193,82 @@ proc write_victims {file count} {
     close $victims
 }
 
+# Crossbar and fill links of each bank, by name patterns of the RTL hierarchy. Each entry gives the link's name
+# and its find_timing_paths options. The bank pins are through points, except the top's inbound ones, which end
+# paths at the bank's timing view.
+proc link_classes {level patterns} {
+    set classes {}
+    set fill [get_cells -quiet [dict get $patterns fill]]
+    if {[llength $fill] == 0} {
+        error "no fill register matches [dict get $patterns fill]"
+    }
+    for {set bank 0} {$bank < 8} {incr bank} {
+        set instance [format [dict get $patterns bank] $bank]
+        set input [get_cells -quiet [format [dict get $patterns input] $bank]]
+        set output [get_cells -quiet [format [dict get $patterns output] $bank]]
+        set outbound [get_pins -quiet $instance/[dict get $patterns outbound]]
+        set inbound [get_pins -quiet $instance/[dict get $patterns inbound]]
+        set fill_pins [get_pins -quiet $instance/[dict get $patterns fill_pins]]
+        foreach {name objects} [list input $input output $output outbound $outbound inbound $inbound \
+                fill_pins $fill_pins] {
+            if {[llength $objects] == 0} {
+                error "bank $bank: no $name object matches [format [dict get $patterns $name] $bank]"
+            }
+        }
+        set end [expr {$level eq "top" ? "-to" : "-through"}]
+        lappend classes "bank$bank.to_switch" [list -through $outbound -to $input]
+        lappend classes "bank$bank.from_switch" [list -from $output $end $inbound]
+        lappend classes "bank$bank.fill" [list -from $fill $end $fill_pins]
+    }
+    return $classes
+}
+
+# Worst setup slack at SS and hold at FF of each link, failing endpoints of each and its worst setup path
+proc link_slacks {classes} {
+    set result {}
+    foreach {name options} $classes {
+        set row {}
+        foreach {scene delay} {slow max fast min} {
+            set ends [find_timing_paths {*}$options -path_delay $delay -scene $scene -group_path_count 2000 \
+                -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $ends] == 0} {
+                error "link $name finds no path at $scene"
+            }
+            set worst [lindex $ends 0]
+            set failing {}
+            foreach end $ends {
+                if {[get_property $end slack] < 0} {
+                    dict set failing [get_full_name [get_property $end endpoint]] 1
+                }
+            }
+            lappend row [get_property $worst slack] [dict size $failing]
+            if {$delay eq "max"} {
+                set path $worst
+            }
+        }
+        dict set result $name [list {*}$row $path]
+    }
+    return $result
+}
+
+# Top nets and cells of a path, for the wire lengths and places
+proc path_top_objects {path} {
+    set nets {}
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [sta::Path_pin $point]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [string first / [get_full_name $net]] < 0} {
+            lappend nets [get_full_name $net]
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[string first / $cell] < 0} {
+            lappend cells $cell
+        }
+    }
+    return [list [lsort -unique $nets] [lsort -unique $cells]]
+}
+
 proc step {name} {
     global step_started
     set now [clock milliseconds]
@@ -288,6 +364,25 @@ proc measure {} {
 
     step "constraints read"
 
+    # Link table objects, checked before the long steps
+    set link_patterns {
+        bank u_bank%d
+        input u_xbar.g_input[%d].*
+        output u_xbar.g_output[%d].*
+        fill u_fill_bus.column_*
+        outbound xbo_*
+        inbound xbi_*
+        fill_pins fill_*
+    }
+    # A changed pattern shows that a link which matches nothing fails.
+    if {[info exists ::env(CROSSTALK_LINK_PATTERNS)]} {
+        source [input_file $::env(CROSSTALK_LINK_PATTERNS)]
+    }
+    set links {}
+    if {$level ne "bank"} {
+        set links [link_classes $level $link_patterns]
+    }
+
     # Parasitics writer
     set options [list --level $level --spef $coupled --output $report_folder]
     if {$level eq "bank"} {
@@ -320,6 +415,7 @@ proc measure {} {
     # Plain reading, every coupling grounded once by the timer
     read_parasitics $coupled $bank_coupled $banks {}
     set plain [slacks]
+    set plain_links [link_slacks $links]
 
     step "plain timing"
 
@@ -400,10 +496,63 @@ proc measure {} {
     }
     write_victims $report_folder/victims.txt $path_count
     ask $writer "report $report_folder/victims.txt $report_folder/victims_table.txt $victim_count"
-    puts $writer quit
-    close $writer
 
     step "victims"
+
+    # Link table
+    if {[llength $links]} {
+        set windowed_links [link_slacks $links]
+        set listing [open $report_folder/links_paths.txt w]
+        sta::redirect_file_begin $report_folder/links_worst.txt
+        dict for {name row} $windowed_links {
+            set path [lindex $row 4]
+            lassign [path_top_objects $path] nets cells
+            puts $listing "link $name nets [join $nets] cells [join $cells]"
+            puts "link $name"
+            report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] \
+                -path_delay max -scene slow -fields {input_pins slew cap} -digits 1
+        }
+        sta::redirect_file_end
+        close $listing
+        ask $writer "links $report_folder/links_paths.txt $report_folder/links_wires.txt"
+        set link_wires [dict create]
+        set places [open $report_folder/links_places.txt w]
+        set source [open $report_folder/links_wires.txt]
+        foreach line [split [string trimright [read $source]] \n] {
+            if {[regexp {^link (\S+) nets \d+ wire (\S+) coupling (\S+) switching (\S+) aggressors (.*)$} $line \
+                    -> name length total active aggressors]} {
+                dict set link_wires $name [list $length $total $active $aggressors]
+            } elseif {[string match "place *" $line]} {
+                puts $places $line
+            } else {
+                error "links_wires.txt: cannot read line $line"
+            }
+        }
+        close $source
+        close $places
+        set table [open $report_folder/links.txt w]
+        set header [format "%-18s %9s %9s %5s %9s %9s %5s %8s %8s %8s  %s" link "setup SS" windowed fail \
+            "hold FF" windowed fail "wire um" "cc fF" "sw fF" "worst windowed setup path: top 3 aggressors"]
+        set link_lines [list $header]
+        dict for {name row} $windowed_links {
+            lassign [dict get $plain_links $name] plain_setup plain_setup_count plain_hold plain_hold_count
+            lassign $row setup setup_count hold hold_count
+            if {![dict exists $link_wires $name]} {
+                error "no wire figures for link $name"
+            }
+            lassign [dict get $link_wires $name] length total active aggressors
+            lappend link_lines [format "%-18s %9.1f %9.1f %5d %9.1f %9.1f %5d %8.1f %8.2f %8.2f  %s" $name \
+                $plain_setup $setup $setup_count $plain_hold $hold $hold_count $length $total $active $aggressors]
+        }
+        foreach line $link_lines {
+            puts $table $line
+            puts "$level link $line"
+        }
+        close $table
+        step "links"
+    }
+    puts $writer quit
+    close $writer
 
     # Summary
     set lines {}

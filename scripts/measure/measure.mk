@@ -52,7 +52,7 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
 	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
 	measure-idle-top-bad measure-idle-gate-top-bad measure-crosstalk measure-crosstalk-overlap measure-crosstalk-bad \
-	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad measure-bank-views measure-bank-views-bad
+	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad measure-crosstalk-links-bad measure-bank-views measure-bank-views-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan \
 	measure-crosstalk measure-bank-views
@@ -350,7 +350,7 @@ define measure_crosstalk
 			CROSSTALK_TOP_SDC=$(MEASURE_TOP_SDC) CROSSTALK_BANK_VIEW_SS=$(word 1,$(MEASURE_BANK_VIEWS)) \
 			CROSSTALK_BANK_VIEW_FF=$(word 2,$(MEASURE_BANK_VIEWS)) CROSSTALK_PYTHON=$(MEASURE_PYTHON) \
 			CROSSTALK_REPORTS=$(MEASURE_BUILD)/$(1)/$$level $(4)) || status=1; \
-		grep -E '^(bank|top|flat) [a-z]+ (WNS|TNS)|^iteration ' $(MEASURE_BUILD)/$(1)/$$level.log; \
+		grep -E '^(bank|top|flat) [a-z]+ (WNS|TNS)|^iteration |^(top|flat) link ' $(MEASURE_BUILD)/$(1)/$$level.log; \
 	done; $(call measure_report_verdict,$(foreach level,$(2),$(MEASURE_BUILD)/$(1)/$(level).log),$$status)
 endef
 
@@ -375,6 +375,11 @@ measure-crosstalk-overlap-bad: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
 # The flow's hand-off parasitics hold no couplings.
 measure-crosstalk-bad:
 	$(call measure_crosstalk,crosstalk_bad,bank,$(MEASURE_BANK_SPEF),)
+
+# The link table with the input stations under a name that the top does not have
+measure-crosstalk-links-bad: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
+	$(measure_coupled_current)
+	$(call measure_crosstalk,crosstalk_links_bad,top,$(MEASURE_COUPLED_BANK),CROSSTALK_LINK_PATTERNS=$(MEASURE_CASES)/links_station_renamed.tcl)
 
 # A grounded copy at twice the coupling must differ from the timer's plain reading.
 measure-crosstalk-ground-bad: $(MEASURE_COUPLED_BANK) $(MEASURE_COUPLED_TOP)
