@@ -52,7 +52,8 @@ measure_rtl_list = mkdir -p $(dir $(3)) && printf '%s\n' $(MEASURE_ROOT)/rtl/gyr
 	measure-idle-bad measure-scan-bad measure-coupling measure-coupling-bad measure-sram measure-sram-bad \
 	measure-liberty measure-liberty-bad measure-idle-gate measure-idle-gate-bad measure-idle-edges-bad \
 	measure-idle-top-bad measure-idle-gate-top-bad measure-crosstalk measure-crosstalk-overlap measure-crosstalk-bad \
-	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad measure-bank-views measure-bank-views-bad
+	measure-crosstalk-overlap-bad measure-crosstalk-ground-bad measure-bank-views measure-bank-views-bad \
+	measure-hold-buffers measure-hold-buffers-bad
 
 measure: measure-latency measure-xcheck measure-vt measure-flat measure-idle measure-idle-gate measure-scan \
 	measure-crosstalk measure-bank-views
@@ -121,6 +122,29 @@ measure-flat-bad:
 
 measure-flat-slow-hold-bad:
 	$(call measure_flat,flat_slow_hold_bad,func $(MEASURE_CASES)/flat_slow_hold.sdc)
+
+# Hold buffers of the top by the class of path they serve and the modes and corners that need each, a guard
+# report. It times the top on the bank's views, with the layout flow's hooks, as the repair that added them did.
+MEASURE_HOLD_SDC ?= func $(MEASURE_ROOT)/constraints/gyrfalcon_func.sdc shift $(MEASURE_ROOT)/constraints/gyrfalcon_shift.sdc
+MEASURE_HOLD_PATTERN ?= hold*
+
+# $(1) name, $(2) modes and their SDC files
+define measure_hold_buffers
+	mkdir -p $(MEASURE_BUILD)/$(1)
+	$(call measure_timer,$(MEASURE_DIR)/hold_buffers.tcl,$(MEASURE_BUILD)/$(1)/hold.log,HOLD_NETLIST=$(MEASURE_TOP_NETLIST) \
+		HOLD_SPEF=$(MEASURE_TOP_SPEF) HOLD_BANK_VIEWS="$(MEASURE_BANK_VIEWS)" HOLD_SDC="$(2)" \
+		HOLD_PATTERN='$(MEASURE_HOLD_PATTERN)' HOLD_HOOKS=$(PNR_HOOKS) HOLD_REPORTS=$(MEASURE_BUILD)/$(1)) ; status=$$?; \
+	grep -E '^(hold buffers: [0-9]+ cells|class|scan|into_banks|out_of_banks|ports|spine|worst|unclassified) ' \
+		$(MEASURE_BUILD)/$(1)/hold.log; \
+	$(call measure_report_verdict,$(MEASURE_BUILD)/$(1)/hold.log,$$status)
+endef
+
+measure-hold-buffers:
+	$(call measure_hold_buffers,hold_buffers,$(MEASURE_HOLD_SDC))
+
+# Without port delays the buffers on the port paths serve no timed path.
+measure-hold-buffers-bad:
+	$(call measure_hold_buffers,hold_buffers_bad,func $(MEASURE_CASES)/hold_ports_untimed.sdc)
 
 # Models of the kit's cells for netlist simulation
 MEASURE_CELLS := $(MEASURE_BUILD)/cells/cells.v
