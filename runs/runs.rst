@@ -520,6 +520,7 @@ Records of the runs that decided something:
 - :doc:`top_clock_1_3` (M19 rebuilt, T33 to T40, M20): flat timing at both corners, the top's clock and the long
   links.
 - :doc:`release_1_3` (R4): the release run of commit ec170a6.
+- :doc:`hold_buffers_1_3` (M20, T41): the top's hold buffers by class, and hold repair without padding.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
