@@ -44,11 +44,12 @@ inputs_eco = $(call result_route,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/ec
 	$(sort $(wildcard $(FLOW_ROOT)/eco/$(1)/*.tcl))
 inputs_finish = $(call result_eco,$(1)) $(call flow_settings,$(1)) $(FLOW_DIR)/finish.tcl
 
-# Key of a stage from the contents of its inputs
+# Key of a stage from the contents of its inputs. The new key goes to a file of its own first, because the
+# steps of make test read the same keys side by side.
 define flow_key
 	@mkdir -p $(@D)
-	@cat $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@key=$$(mktemp $@.XXXXXX) && cat $(1) | sha256sum > $$key && \
+		if cmp -s $$key $@; then rm $$key; else mv $$key $@; fi
 endef
 
 define level_rules
