@@ -16,10 +16,54 @@ include murphi/model.mk
 include tools/tests.mk
 include tests/tests.mk
 
-# Steps of CI, in order; every step runs, and the summary line counts them
+# Steps of CI; every step runs, and the summary line counts them
 TEST_STEPS := model-test cases function test-xbar test-bank-jobs test-top-gates test-top-gates-bad measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
 	early-bank early-gyrfalcon bank-check gyrfalcon-check check-floorplan-case check-flow-bank check-flow-gyrfalcon \
 	check-flow-case equiv-bank equiv-gyrfalcon equiv-case equiv-fold-bad
+
+# Steps run side by side, each in a make of its own with its output in build/test/STEP.log. A layout step starts
+# once the steps whose files it reads have passed, and counts as failed without starting when one of them failed.
+# bank-place and gyrfalcon-place let the early checks start before routing; they are not counted, and their
+# failure fails the steps that wait for them. TEST_EXTRA_STEPS adds steps, such as a -bad target.
+TEST_JOBS ?= 4
+TEST_EXTRA_STEPS ?=
+TEST_LOGS := $(FLOW_BUILD)/test
+test_all_steps := $(TEST_STEPS) $(TEST_EXTRA_STEPS)
+
+test_needs_bank-finish := bank-place
+test_needs_early-bank := bank-place
+test_needs_bank-check := bank-place
+test_needs_bank-views := bank-finish
+test_needs_check-flow-bank := bank-finish
+test_needs_equiv-bank := bank-finish
+test_needs_equiv-case := equiv-bank
+test_needs_check-floorplan-case := bank-views
+test_needs_gyrfalcon-place := bank-views
+test_needs_gyrfalcon-finish := gyrfalcon-place
+test_needs_early-gyrfalcon := gyrfalcon-place
+test_needs_gyrfalcon-check := gyrfalcon-place
+test_needs_check-flow-gyrfalcon := gyrfalcon-finish
+test_needs_equiv-gyrfalcon := gyrfalcon-finish
+
+# Every step that the counted ones wait for, and the uncounted among them
+test_closure = $(if $(1),$(1) $(call test_closure,$(sort $(foreach step,$(1),$(test_needs_$(step))))))
+test_waited := $(sort $(call test_closure,$(test_all_steps)))
+test_uncounted := $(filter-out $(test_all_steps),$(test_waited))
+
+$(foreach step,$(test_waited),\
+	$(eval $(TEST_LOGS)/$(step).status: $(patsubst %,$(TEST_LOGS)/%.status,$(test_needs_$(step)))))
+
+# A status file holds the step's exit code and its start and end in seconds.
+$(TEST_LOGS)/%.status:
+	@start=$$(date +%s); blocked=; \
+	for need in $(test_needs_$*); do \
+	  [ "$$(cut -d' ' -f1 $(TEST_LOGS)/$$need.status)" = 0 ] || blocked="$$blocked $$need"; \
+	done; \
+	if [ -n "$$blocked" ]; then echo "not started, since$$blocked failed" > $(TEST_LOGS)/$*.log; status=1; \
+	else $(MAKE) --no-print-directory -j1 -Onone $* > $(TEST_LOGS)/$*.log 2>&1; status=$$?; fi; \
+	echo "$$status $$start $$(date +%s)" > $@; \
+	if [ $$status = 0 ]; then echo "step $*: PASS"; \
+	else echo "step $*: FAIL, the end of $(TEST_LOGS)/$*.log:"; tail -n 20 $(TEST_LOGS)/$*.log; fi
 
 .PHONY: help test model-test cases function early-bank early-gyrfalcon signoff signoff-bank signoff-gyrfalcon
 
@@ -32,12 +76,26 @@ help:
 	@echo "make measure    the project's own measurements on the finished layouts"
 	@echo "make handoff    views of both levels, the measurements' reports, pin tables and a manifest in build/handoff"
 
+# The bank's placement comes first, so that the flow starts at once and the simulation steps run beside it
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: PASS"; \
-		else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@echo "steps side by side: $(TEST_JOBS) jobs, $(THREADS) threads a layout run, logs in $(TEST_LOGS)"
+	@-$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=target \
+		$(patsubst %,$(TEST_LOGS)/%.status,$(test_uncounted) $(test_all_steps))
+	@first=$$(cat $(TEST_LOGS)/*.status 2>/dev/null | cut -d' ' -f2 | sort -n | head -1); first=$${first:-0}; \
+	passed=0; failed=0; \
+	printf '%-24s %-7s %9s %9s\n' step verdict "start min" "took min"; \
+	for step in $(test_uncounted) $(test_all_steps); do \
+	  read status start end 2>/dev/null < $(TEST_LOGS)/$$step.status || { status=1; start=$$first; end=$$first; }; \
+	  if [ "$$status" = 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  case " $(test_all_steps) " in \
+	    *" $$step "*) if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi;; \
+	    *) verdict="$$verdict*";; \
+	  esac; \
+	  awk -v s="$$step" -v v="$$verdict" -v a=$$((start - first)) -v b=$$((end - start)) \
+	    'BEGIN { printf "%-24s %-7s %9.1f %9.1f\n", s, v, a / 60, b / 60 }'; \
 	done; \
+	$(if $(test_uncounted),echo "* not counted: a stage or step that a counted step waits for";) \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
