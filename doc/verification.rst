@@ -475,6 +475,60 @@ only opens that gate more often. The branch coverage fell because of the new che
      - 98.3% (878 of 893)
      - 96.9% (895 of 924)
 
+Continuous integration
+----------------------
+
+``make test`` runs the 24 steps of CI side by side (``TEST_JOBS``, 4 in ``.ci/run``), each in a make of its own
+with its log in ``build/test/STEP.log``. The bank's flow starts first and the simulation steps run beside it. A
+layout step starts once the steps whose files it reads have passed, and a step whose input step failed counts
+as failed without starting. The summary gives each step's verdict, start and duration and the count of passed
+and failed steps, and the run fails on any failure. ``.ci/run`` gives the layout runs 8 threads on a machine of
+12 cores or more.
+
+Most of the time goes to the two layouts and to the bench and mutant runs of ``function``. The table compares
+``make test THREADS=3`` on commit feb5190, one step after another in a clean build (1-minute load 0.1 to 12.7),
+with ``.ci/run`` with ``CI_THREADS=3`` on a fresh clone of commit f696b7b with an empty home folder, beside
+other layout runs (load 8.2 to 33.3, mean 17.2 on 15 cores). The second run passed 24 of 24 steps in 36 minutes,
+against 44 for the first. Its layouts were slowed by the mutant runs beside them and by the other jobs. The
+layout figures at 3 threads equal run M20's (bank +23.7 ps and +4.9 ps, top +19.8 ps and +9.4 ps). CI at
+8 threads has not been timed since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One after another (min)
+     - Side by side (min, start)
+   * - ``function`` (bank 2.7, top 10.4 one after another)
+     - 13.0
+     - 20.6 at 0.0
+   * - ``bank-finish`` (route 5.3, ECO 8.2 one after another)
+     - 15.5
+     - 25.4 at 0.0, placement included
+   * - ``bank-views``
+     - 0.3
+     - 0.3 at 25.4
+   * - ``gyrfalcon-finish`` (clock tree 6.4 one after another)
+     - 9.9
+     - 10.1 at 25.7, placement included
+   * - ``early-bank``, ``early-gyrfalcon``
+     - 1.1, 1.3
+     - 2.3 at 2.1, 1.6 at 26.7
+   * - ``equiv-bank``, ``equiv-gyrfalcon``, ``equiv-case``
+     - 0.3, 0.5, 1.2
+     - 0.3 at 25.4, 0.5 at 35.8, 1.4 at 25.7
+   * - the other 15 steps
+     - 0.9
+     - 1.8 at 2.1 (``bank-check``), the rest under 0.3
+   * - whole run
+     - 44.0
+     - 36.3
+
+The longest path is now the bank's layout, its views, the top's layout and the top's equivalence. A run with a
+failing step was seen once: ``make test`` with ``RTL_DIR`` set to an empty folder and
+``TEST_EXTRA_STEPS=test-bank-jobs-bad``, ``function`` left out, gave 10 passed and 14 failed, with the bank's
+synthesis failing, every layout step counted as failed without starting, and exit status 2.
+
 Not checked
 -----------
 
