@@ -521,6 +521,9 @@ Records of the runs that decided something:
   links.
 - :doc:`release_1_3` (R4): the release run of commit ec170a6.
 - :doc:`hold_buffers_1_3` (M20, T41): the top's hold buffers by class, and hold repair without padding.
+- :doc:`top_noise_nets` (T42): the noise screen's five top nets, spaced past the extraction's coupling range.
+- :doc:`stations_1_4` (T43): the link table, the estimate and review of wire stations, and a top with stations on
+  banks 0 and 4.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged
