@@ -93,7 +93,14 @@ records:
   transition budget with repeaters (T38) and strong link drivers (T40) made setup worse, and the spaced clock
   trunk (T39) brought hold from -14.0 to -0.6 ps (`runs/top_clock_1_3.rst`); the earlier plans are in
   `runs/crosstalk.rst`. A routed repair that reads our own windowed analysis has not been written, and no relay
-  station on the outer banks' links has been proposed.
+  station on the outer banks' links has been proposed. Since the release, a link table in the crosstalk
+  analysis and an estimate place the misses on banks 0 and 4 and the fill into banks 2 and 6. Trial T43, not on
+  main, put a wire station each way on banks 0 and 4, halfway along their links, and the fill columns between
+  their banks: the windowed top went from -53.1 to -14.5 ps and flat from -76.4 to -40.1 ps, now limited by
+  bank 0's inbound link inside the bank, while its global route has more overflow than M20's
+  (`runs/stations_1_4.rst`). Trial T42 spaced the five noisy nets, which then passed, but two clock nets rose
+  above a third (`runs/top_noise_nets.rst`), and T41 halved the hold buffers but lost the setup margin
+  (`runs/hold_buffers_1_3.rst`). None of these changes the flow on main, whose layouts are still release 1.3's.
 - The noise screen leaves 5 top nets above a third, three scan enable branches and two synchronizer inputs.
 - The bank's timing models are optimistic by up to 24.9 ps at its crossbar and fill inputs, since the top's
   derates do not reach their check arcs (`make measure-bank-views`); flat timing covers these paths.
