@@ -126,7 +126,8 @@ records:
   as recovery arcs, and the chip's SDC must carry the two bounds itself (doc/integration.rst gives the lines).
 - CI took 40 minutes on 6f59992 beside the release run, against an aim of about 30. Its steps now run side by
   side, and `.ci/run` passed 24 of 24 steps in 36 minutes on f696b7b at 3 layout threads on a loaded machine
-  (44 minutes one step after another, doc/verification.rst). It has not been timed at its own 8 threads.
+  (44 minutes one step after another, doc/verification.rst). On 3e1184b, a fresh clone with an empty home folder
+  passed 24 of 24 steps in 22.5 minutes at its own 8 layout threads on an otherwise idle machine.
 
 The RTL was frozen at commit b3331e2. Since then three changes have gone in: the sequencer's transform hold of
 commit 98ea73e, for review C6 and the failing bench run `one_bank`, the checks of commit 89696de, which
