@@ -105,8 +105,11 @@ of release 1.2 and the runs for release 1.3 (``runs/top_clock_1_3.rst``).
        the write is repeated or the port hangs.
      - medium
      - A core-reset flag crosses to the register port, which completes the open access with data 0 and holds
-       new accesses until the core is out of reset.
-     - bench run ``reset_core``
+       new accesses until the core is out of reset. The flag clears only after a round trip to the ``reg_clk``
+       side, a probe and an answer each through a synchronizer, so a request that side raised before it saw the
+       flag has ended or been withdrawn first, however short the reset (:doc:`top`, section "Register port").
+     - bench run ``reset_core``, with twelve core resets of one to five ``clk`` cycles that meet a write of
+       ``TARGET_SLOT``, on the RTL and on the netlists (gate-level bench)
    * - C5
      - If the sequencer sent ``OP_REBUILD`` when an extraction ends and the bank ran jobs oldest first, the
        rebuild would sit between passes 6 and 7 and ``TRANSFORM_CYCLES`` would reach 9,390 in steady state, and

@@ -250,10 +250,20 @@ request, and the ``clk`` side lowers its acknowledge. ``reg_ack`` falls when the
 new access starts only after the acknowledge has been seen low. The read data stay in a register without reset
 from the end of the access to the next one, so the ``reg_clk`` side never samples them while they change.
 
-A core reset sets a flag on the ``clk`` side that holds until the ``clk`` side sees the request low. While the
-``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read data of
-an access that is already acknowledged, and starts no new one. The ``clk`` side carries out no request while the
-flag stands, so a request left from before the reset is never carried out a second time.
+A core reset sets a flag on the ``clk`` side, which clears only after a round trip to the ``reg_clk`` side. Two
+more levels cross for it, each through a two-stage synchronizer: a probe from the ``clk`` side and an answer from
+the ``reg_clk`` side. The probe is 0 through the core reset and rises once the ``clk`` side sees the answer at 0.
+The ``reg_clk`` side raises its answer when it sees the flag and the probe with its own request low, and lowers
+it when it sees either fall; its own reset holds the answer at 0. The ``clk`` side clears the flag when it sees
+the answer at 1 and the request low. Since the probe rises only after the answer has been seen at 0, an answer
+left from an earlier reset does not clear the flag, and the flag therefore lasts until the ``reg_clk`` side has
+seen it, however short the core reset and however slow ``reg_clk``. It clears about four ``reg_clk`` cycles after
+the spine leaves reset. A core reset that falls before the flag of an earlier one has cleared extends that flag.
+
+While the ``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read
+data of an access that is already acknowledged, and starts no new one. A request that it raised before it saw
+the flag has thus ended or been withdrawn by the time it answers. The ``clk`` side carries out no request while
+the flag stands, so a request left from before the reset is never carried out after it.
 
 The flag is set at the second ``clk`` edge after ``rst_n`` falls and reaches the ``reg_clk`` side through a
 two-stage synchronizer, so that side acts at the third or fourth rising edge of ``reg_clk`` after the fall. Until

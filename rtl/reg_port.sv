@@ -1,8 +1,8 @@
 // Register port. The reg_clk side takes an access from the host and hands it to the clk side with a four-phase
 // request and acknowledge through synchronizers, while the address, data and read data wait in registers that
-// only change between accesses. A core reset raises a flag that the clk side holds until it sees the request
-// low, so the reg_clk side ends an open access with read data 0, clears the read data of an acknowledged one and
-// starts none while the flag stands.
+// only change between accesses. A core reset raises a flag that the clk side holds until the reg_clk side has
+// answered it, so the reg_clk side ends an open access with read data 0, clears the read data of an acknowledged
+// one and starts none while the flag stands.
 module reg_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
@@ -47,12 +47,16 @@ module reg_port (
   logic [31:0] held_write_data;
   logic        acknowledge_seen;
   logic        core_reset_seen;
+  logic        reset_probe_seen;
+  logic        reset_answer;
   logic        ack;
   logic [31:0] read_data;
 
   core_state_t core_state;
   logic        request_seen;
   logic        core_reset_flag;
+  logic        reset_probe;
+  logic        reset_answer_seen;
   logic        acknowledge;
   logic        request_dropped;
   logic        access_enable;
@@ -146,6 +150,24 @@ module reg_port (
     .data_out (core_reset_seen)
   );
 
+  sync_bit u_reset_probe_sync (
+    .clk      (reg_clk),
+    .data_in  (reset_probe),
+    .data_out (reset_probe_seen)
+  );
+
+  // Answer to the core reset flag
+  // Raised once this side sees the flag and the probe with its own request low, and lowered when either falls.
+  // By then an access raised before this side saw the flag has ended with read data 0 or been withdrawn, and no
+  // new one starts while the flag is seen.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      reset_answer <= 1'b0;
+    end else begin
+      reset_answer <= core_reset_seen && reset_probe_seen && !request;
+    end
+  end
+
   // Core side
   sync_bit u_request_sync (
     .clk      (clk),
@@ -153,14 +175,29 @@ module reg_port (
     .data_out (request_seen)
   );
 
+  sync_bit u_reset_answer_sync (
+    .clk      (clk),
+    .data_in  (reset_answer),
+    .data_out (reset_answer_seen)
+  );
+
   // Core reset flag
-  // It is set throughout a core reset and clears once the request is seen low, so a request left over from
-  // before the reset is never carried out.
+  // It is set throughout a core reset and clears only after a round trip to the reg_clk side. The probe is low
+  // through the reset and rises once the answer is seen low, so an answer left from an earlier reset is not taken;
+  // the flag then clears when the answer is seen high with the request low. A request raised before the reg_clk
+  // side saw the flag is thus ended or withdrawn before the flag clears, and is never carried out after the reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       core_reset_flag <= 1'b1;
-    end else if (!request_seen) begin
-      core_reset_flag <= 1'b0;
+      reset_probe <= 1'b0;
+    end else if (core_reset_flag) begin
+      if (!reset_probe) begin
+        if (!reset_answer_seen) begin
+          reset_probe <= 1'b1;
+        end
+      end else if (reset_answer_seen && !request_seen) begin
+        core_reset_flag <= 1'b0;
+      end
     end
   end
 

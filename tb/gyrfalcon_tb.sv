@@ -1368,11 +1368,38 @@ module gyrfalcon_tb;
     end
   endtask
 
+  // Core reset of one to five clk cycles, falling after reg_req rises and before the port has passed the write
+  // to the core.  The write may or may not be carried out before the reset, and TARGET_SLOT then holds its
+  // reset value in either case.
+  task automatic short_reset_access_sweep();
+    reg_result_t open_result;
+    for (int i = 0; i < 12; i++) begin
+      real pulse_ns;
+      pulse_ns = period_ns * (1.0 + 0.4 * real'(i));
+      reg_write(REG_TARGET_SLOT, 32'h0000_0100 + 32'(i));
+      fork
+        reg_access(1'b1, REG_TARGET_SLOT, 32'h0000_4100 + 32'(i), open_result);
+        begin
+          wait (reg_req === 1'b1);
+          #(0.2 + 0.15 * real'(i % 6));
+          rst_n = 1'b0;
+          #(pulse_ns);
+          rst_n = 1'b1;
+        end
+      join
+      check(!open_result.aborted, "a write open at a short core reset was cut");
+      wait_cycles(16);
+      reg_expect(REG_TARGET_SLOT, TARGET_SLOT_RESET,
+                 $sformatf("TARGET_SLOT after a %0.2f ns core reset that met a write", pulse_ns));
+    end
+  endtask
+
   task automatic run_reset_core();
     int workload;
     watchdog_cycles = 110000;
     load_case("workload", workload);
     reset_access_sweep();
+    short_reset_access_sweep();
     configure();
     plan_segments = {grid_segment(workload, 0), grid_segment(workload, 1)};
 
