@@ -385,13 +385,15 @@ When ``rst_n`` falls, ``srs_ready`` and ``pred_valid`` drop at once through sync
 and east ports. The core reset then fans out through registers on ``clk``, as :doc:`top` lists. The deepest flops,
 in banks 0, 3, 4 and 7, take the reset at the fourth rising edge of ``clk`` after the fall. When ``rst_n`` rises,
 the banks leave reset first, and the spine units run from the ninth rising edge on. ``srs_ready`` then stays 0 until
-``CONTROL.enable`` is written. A register access made during the core reset waits and is carried out afterwards.
+``CONTROL.enable`` is written. A register access made after the second rising edge of ``reg_clk`` after ``rst_n``
+fell, while the core is in reset, waits and is carried out afterwards. One made before that edge may instead end
+with ``reg_ack`` and ``reg_rdata`` 0, and is then not carried out.
 
 When ``reg_rst_n`` falls, ``reg_ack`` drops at once and the register port takes the reset at the next rising edge
 of ``reg_clk``. After the release it takes a new access only once it has seen ``reg_req`` low. :doc:`interface`
 gives the outcome of an access that meets either reset.
 
-At power-up, hold both resets low for at least 24 ``clk`` cycles (about four ``reg_clk`` cycles) with both clocks
+At power-up, hold both resets low for at least 24 ``clk`` cycles and four ``reg_clk`` cycles with both clocks
 running. That is what the four-state check applies (``make measure-xcheck``), and no control output is then
 unknown. Then release the resets, set ``PATHS`` and ``TARGET_SLOT`` if their reset values do not suit, and set
 ``CONTROL.enable``.

@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - register port clock, 4 ns, asynchronous to ``clk``
+     - register port clock, a period of 4 ns or more, asynchronous to ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -103,11 +103,12 @@ next grid boundary.
 A prediction is 512 beats in the same order over antennas and subbands, for the target slot. ``pred_last``
 marks beat 511 and is 0 whenever ``pred_valid`` is 0. ``pred_data`` is undefined while ``pred_valid`` is 0.
 Predictions leave in the order in which their grids arrived. ``pred_valid`` may drop between
-beats, and ``pred_ready`` may stay low for any time without loss.
+beats, and ``pred_ready`` may stay low for any time without loss. Once ``pred_valid`` is 1, it stays 1 and
+``pred_data`` and ``pred_last`` stay unchanged until the beat is taken, except at a core reset.
 
 A grid whose ``srs_last`` is not on its beat 4,095 is discarded and sets ``ERROR.framing``. If ``srs_last`` comes
-early, counting restarts at the next beat. If beat 4,095 lacks ``srs_last``, the beats up to and including the
-next ``srs_last`` are dropped, and counting restarts after it.
+early, counting restarts at the next beat. If beat 4,095 lacks ``srs_last``, ``ERROR.framing`` is set at that
+beat, the beats up to and including the next ``srs_last`` are dropped, and counting restarts after it.
 
 Register port
 -------------
@@ -116,8 +117,9 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 ``reg_wdata`` stable. The device raises ``reg_ack`` with ``reg_rdata`` valid (for a read) once the access has been
 carried out in the core. The host then lowers ``reg_req``, and the device lowers ``reg_ack``. For a write,
 ``reg_rdata`` is 0. ``reg_ack`` and ``reg_rdata`` change only after rising edges of ``reg_clk``, except that
-``reg_ack`` falls at once with ``reg_rst_n``. Addresses are byte addresses of 32-bit registers. A read of an
-address that is not in the map returns 0 and a write there has no effect.
+``reg_ack`` falls at once with ``reg_rst_n``. Addresses are byte addresses of 32-bit registers, and an address
+that is not a multiple of 4 is outside the map. A read of an address that is not in the map returns 0 and a
+write there has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ address that is not in the map returns 0 and a write there has no effect.
      - ``PATHS``
      - RW
      - 16
-     - bits [4:0] K, the number of paths to extract (0 to 16). A write above 16 stores 16.
+     - bits [4:0] K, the number of paths to extract (0 to 16). A write of any 32-bit value above 16 stores 16.
    * - 0x00C
      - ``TARGET_SLOT``
      - RW
@@ -151,7 +153,8 @@ address that is not in the map returns 0 and a write there has no effect.
      - ``STATUS``
      - R
      - 0
-     - bit 0 filling, bit 1 transforming, bit 2 extracting, bit 3 rebuilding, bit 4 page (the frozen page)
+     - bit 0 filling (a grid's first beat has been taken and its beat 4,095 has not, and no beats are being
+       dropped), bit 1 transforming, bit 2 extracting, bit 3 rebuilding, bit 4 page (the frozen page)
    * - 0x014
      - ``SATURATIONS``
      - R, write clears
@@ -181,22 +184,25 @@ address that is not in the map returns 0 and a write there has no effect.
      - ``PATH_GEOMETRY[k]``
      - R
      - 0
-     - frozen page, path k: bits [31:21] delay, [20:9] angle, [8:0] Doppler
+     - frozen page, entry k + 1 (bits [31:21] delay, [20:9] angle, [8:0] Doppler)
    * - 0x104 + 16k
      - ``PATH_AMPLITUDE_I[k]``
      - R
      - 0
-     - frozen page, path k: amplitude I, 18 bits sign-extended
+     - frozen page, entry k + 1 (amplitude I, 18 bits sign-extended)
    * - 0x108 + 16k
      - ``PATH_AMPLITUDE_Q[k]``
      - R
      - 0
-     - frozen page, path k: amplitude Q, 18 bits sign-extended
+     - frozen page, entry k + 1 (amplitude Q, 18 bits sign-extended)
    * - 0x10C + 16k
      - ``PATH_COUNT``
      - R
      - 0
      - K of the frozen page (the same value at every k)
+
+In the path registers, k = 0 to 15, and path k is entry k + 1 of the frozen page (:doc:`arithmetic` numbers
+the entries from 1 to K).
 
 ``PATHS`` and ``TARGET_SLOT`` are sampled when an extraction starts, and frozen with its page when it ends. A
 write while the design is busy therefore applies from the next extraction on.
@@ -205,7 +211,8 @@ A write to ``SATURATIONS`` sets the count to the saturations that arrive in the 
 carried out, so a saturation in that cycle is counted once and none is lost. A framing error in the cycle of a
 write that clears ``ERROR.framing`` leaves the bit set. ``GRIDS`` counts the grids that end on their beat 4,095
 with ``srs_last``, so a discarded grid is not counted. ``PREDICTIONS`` counts the predictions whose last beat has
-been taken on ``pred_``.
+been taken on ``pred_``. A read of ``GRIDS`` or ``PREDICTIONS`` includes every grid and prediction completed
+before its ``reg_req`` rose.
 
 Resets
 ------
@@ -230,8 +237,9 @@ after a rising edge, the host always takes a whole word.
        edges, ``reg_rdata`` changes from the value to 0 there and stays 0 until the access ends.
    * - still open at the fourth rising edge after the fall
      - completes with ``reg_ack`` and ``reg_rdata`` 0
-   * - made while the core is in reset
-     - waits, and is carried out once the core has left reset
+   * - made after the second rising edge of ``reg_clk`` after the fall, while the core is in reset
+     - waits, and is carried out once the core has left reset. One made before that edge may instead end like an
+       open access, with ``reg_ack`` and ``reg_rdata`` 0, and is then not carried out.
 
 A write that was open when ``rst_n`` fell may or may not have been carried out before the reset, and the reset
 returns every register to its reset value in either case. A completed access is never repeated.

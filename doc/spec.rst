@@ -498,7 +498,8 @@ leaves on the east edge, each 131 pins on M4 within the spine's height, about 0.
 Clocks and resets
 -----------------
 
-``clk`` runs the core at 678.168 ps. ``reg_clk`` runs the register port at 4 ns and is asynchronous to ``clk``.
+``clk`` runs the core at 678.168 ps. ``reg_clk`` runs the register port at 4 ns, and the port is designed for a
+period of 4 ns or more; ``reg_clk`` is asynchronous to ``clk``.
 In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 5 ns.
 
 ``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through a synchronizer in their

@@ -277,9 +277,8 @@ therefore lower it before its next access. The ``clk`` side finishes an access w
 while it ran without raising the acknowledge, so a write that had reached it is carried out once.
 
 The outcomes at the port are those of :doc:`interface`, section "Resets". Two ``reg_rst_n`` pulses that leave the
-port no ``reg_clk`` edge out of reset in between count as one reset. The crossing assumes that ``clk`` is faster
-than ``reg_clk``, as the specification's clocks are, so the ``clk`` side sees every level of the request that
-lasts a ``reg_clk`` cycle.
+port no ``reg_clk`` edge out of reset in between count as one reset. The crossing is designed for a ``reg_clk``
+period of 4 ns or more, with ``clk`` at 678.168 ps; the bench runs it at 4 ns.
 
 Registers
 ~~~~~~~~~
