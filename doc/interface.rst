@@ -240,9 +240,13 @@ after a rising edge, the host always takes a whole word.
    * - made after the second rising edge of ``reg_clk`` after the fall, while the core is in reset
      - waits, and is carried out once the core has left reset. One made before that edge may instead end like an
        open access, with ``reg_ack`` and ``reg_rdata`` 0, and is then not carried out.
+   * - waiting for an earlier core reset that the port still holds
+     - waits on, and is carried out once the core has left the later reset
 
 A write that was open when ``rst_n`` fell may or may not have been carried out before the reset, and the reset
-returns every register to its reset value in either case. A completed access is never repeated.
+returns every register to its reset value in either case, unless the write was waiting for an earlier core
+reset. The port holds a core reset for up to nine rising edges of ``reg_clk`` after ``rst_n`` rises (with the
+specification's clocks), and a core reset that falls in that time counts as part of the earlier one. A completed access is never repeated.
 
 A register port reset (``reg_rst_n``) alone lowers ``reg_ack`` and ends any open access. The core keeps running.
 A write that was open when ``reg_rst_n`` fell is carried out once or dropped, and it is never acknowledged. It is

@@ -250,19 +250,28 @@ request, and the ``clk`` side lowers its acknowledge. ``reg_ack`` falls when the
 new access starts only after the acknowledge has been seen low. The read data stay in a register without reset
 from the end of the access to the next one, so the ``reg_clk`` side never samples them while they change.
 
-A core reset sets a flag on the ``clk`` side, which clears only after a round trip to the ``reg_clk`` side. Two
-more levels cross for it, each through a two-stage synchronizer: a probe from the ``clk`` side and an answer from
-the ``reg_clk`` side. The probe is 0 through the core reset and rises once the ``clk`` side sees the answer at 0.
-The ``reg_clk`` side raises its answer when it sees the flag and the probe with its own request low, and lowers
-it when it sees either fall; its own reset holds the answer at 0. The ``clk`` side clears the flag when it sees
-the answer at 1 and the request low. Since the probe rises only after the answer has been seen at 0, an answer
-left from an earlier reset does not clear the flag, and the flag therefore lasts until the ``reg_clk`` side has
-seen it, however short the core reset and however slow ``reg_clk``. It clears about four ``reg_clk`` cycles after
-the spine leaves reset. A core reset that falls before the flag of an earlier one has cleared extends that flag.
+A core reset sets a flag on the ``clk`` side, which clears only after a round trip to the ``reg_clk`` side. Three
+more levels cross for it, each through a two-stage synchronizer: a probe from the ``clk`` side, and an answer and
+a tick from the ``reg_clk`` side. The tick changes at every ``reg_clk`` edge at which that side sees the flag. The
+probe is 0 through the core reset. Once the spine is out of reset, the ``clk`` side counts four ticks and then
+raises the probe if it sees the answer at 0. The ``reg_clk`` side raises its answer when it sees the flag and the
+probe with its own request low, and lowers it when it sees either fall. The ``clk`` side clears the flag when it
+sees the answer at 1 and the request low. An answer that was on its way when the probe fell has crossed by the
+fourth tick, so only an answer to this reset's probe clears the flag. The flag therefore lasts until the
+``reg_clk`` side has seen it, however short the core reset and however slow ``reg_clk``. It clears six to eight
+``reg_clk`` cycles after the spine leaves reset. The port's own reset holds the answer and the tick, so the flag
+waits for the end of a ``reg_rst_n`` reset.
+
+A core reset that falls while the flag of an earlier one still stands extends that flag, and the ``reg_clk``
+side sees the two as one. An access that was waiting for the earlier reset waits on and is carried out after the
+later one.
 
 While the ``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read
-data of an access that is already acknowledged, and starts no new one. A request that it raised before it saw
-the flag has thus ended or been withdrawn by the time it answers. The ``clk`` side carries out no request while
+data of an access that is already acknowledged, and starts no new one. The host can raise an access while that
+side still closes the previous one or recovers from its own reset. Such an access is marked if the flag is not
+yet seen, and if the flag comes before the access is taken, it ends with ``reg_ack`` and read data 0 as well. A
+request that the ``reg_clk`` side raised before it saw the flag has thus ended or been withdrawn by the time it
+answers. The ``clk`` side carries out no request while
 the flag stands, so a request left from before the reset is never carried out after it.
 
 The flag is set at the second ``clk`` edge after ``rst_n`` falls and reaches the ``reg_clk`` side through a

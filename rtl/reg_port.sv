@@ -42,6 +42,8 @@ module reg_port (
   logic        request_in;
   logic        request_released;
   logic        request;
+  logic        request_early;
+  logic        request_cut;
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_write_data;
@@ -49,6 +51,7 @@ module reg_port (
   logic        core_reset_seen;
   logic        reset_probe_seen;
   logic        reset_answer;
+  logic        reset_tick;
   logic        ack;
   logic [31:0] read_data;
 
@@ -57,6 +60,9 @@ module reg_port (
   logic        core_reset_flag;
   logic        reset_probe;
   logic        reset_answer_seen;
+  logic        reset_tick_seen;
+  logic        reset_tick_last;
+  logic [2:0]  tick_count;
   logic        acknowledge;
   logic        request_dropped;
   logic        access_enable;
@@ -85,7 +91,11 @@ module reg_port (
           end
         end
         HOST_IDLE: begin
-          if (request_in && !core_reset_seen) begin
+          if (request_in && request_cut) begin
+            host_state <= HOST_DONE;
+            ack <= 1'b1;
+            read_data <= '0;
+          end else if (request_in && !core_reset_seen) begin
             host_state <= HOST_BUSY;
             request <= 1'b1;
           end
@@ -124,6 +134,24 @@ module reg_port (
     end
   end
 
+  // Access raised before the port can take it
+  // The host may raise an access while the port still closes the previous one or recovers from its own reset.
+  // If the port then sees a core reset flag before it takes the access, the access ends with read data 0, as an
+  // access open at the reset does, and is not carried out after the reset.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n || !request_in) begin
+      request_early <= 1'b0;
+      request_cut <= 1'b0;
+    end else begin
+      if ((host_state == HOST_CLOSING || (host_state == HOST_RECOVER && request_released)) && !core_reset_seen) begin
+        request_early <= 1'b1;
+      end
+      if (request_early && core_reset_seen) begin
+        request_cut <= 1'b1;
+      end
+    end
+  end
+
   // The access is taken from the pins, which the host holds while reg_req is high
   always_ff @(posedge reg_clk) begin
     if (host_state == HOST_IDLE && request_in && !core_reset_seen) begin
@@ -159,12 +187,15 @@ module reg_port (
   // Answer to the core reset flag
   // Raised once this side sees the flag and the probe with its own request low, and lowered when either falls.
   // By then an access raised before this side saw the flag has ended with read data 0 or been withdrawn, and no
-  // new one starts while the flag is seen.
+  // new one starts while the flag is seen. The tick changes at every edge while the flag is seen, so the clk
+  // side can count this side's edges.
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       reset_answer <= 1'b0;
+      reset_tick <= 1'b0;
     end else begin
       reset_answer <= core_reset_seen && reset_probe_seen && !request;
+      reset_tick <= reset_tick ^ core_reset_seen;
     end
   end
 
@@ -181,18 +212,31 @@ module reg_port (
     .data_out (reset_answer_seen)
   );
 
+  sync_bit u_reset_tick_sync (
+    .clk      (clk),
+    .data_in  (reset_tick),
+    .data_out (reset_tick_seen)
+  );
+
   // Core reset flag
   // It is set throughout a core reset and clears only after a round trip to the reg_clk side. The probe is low
-  // through the reset and rises once the answer is seen low, so an answer left from an earlier reset is not taken;
-  // the flag then clears when the answer is seen high with the request low. A request raised before the reg_clk
-  // side saw the flag is thus ended or withdrawn before the flag clears, and is never carried out after the reset.
+  // through the reset and rises only after four ticks of the reg_clk side and with the answer seen low. An answer
+  // that was on its way before the probe fell has arrived by the fourth tick, so it cannot clear the flag. The
+  // flag then clears when the answer is seen high with the request low. A request raised before the reg_clk side
+  // saw the flag is thus ended or withdrawn before the flag clears, and is never carried out after the reset.
   always_ff @(posedge clk) begin
+    reset_tick_last <= reset_tick_seen;
     if (!reset_n) begin
       core_reset_flag <= 1'b1;
       reset_probe <= 1'b0;
+      tick_count <= '0;
     end else if (core_reset_flag) begin
       if (!reset_probe) begin
-        if (!reset_answer_seen) begin
+        if (tick_count != 3'd4) begin
+          if (reset_tick_seen != reset_tick_last) begin
+            tick_count <= tick_count + 3'd1;
+          end
+        end else if (!reset_answer_seen) begin
           reset_probe <= 1'b1;
         end
       end else if (reset_answer_seen && !request_seen) begin

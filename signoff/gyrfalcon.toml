@@ -47,11 +47,11 @@ scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_reset_flag"]
 reason = "request, acknowledge and the core-reset flag of the four-phase handshake, each through a two-stage synchronizer"
 
-# The core-reset flag clears only after a round trip: a probe to the reg_clk side and that side's answer
+# The core-reset flag clears only after a round trip: a probe to the reg_clk side, that side's answer and its tick
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.reset_probe", "u_reg_port.reset_answer"]
-reason = "probe and answer of the core-reset flag's round trip, single levels each through a two-stage synchronizer, so the flag clears only once the reg_clk side has seen it with its request low"
+from = ["u_reg_port.reset_probe", "u_reg_port.reset_answer", "u_reg_port.reset_tick"]
+reason = "probe, answer and tick of the core-reset flag's round trip, single levels each through a two-stage synchronizer, so the flag clears only once the reg_clk side has seen it with its request low"
 
 [[crossing]]
 scheme = "qualified"
