@@ -17,7 +17,7 @@ include tools/tests.mk
 include tests/tests.mk
 
 # Steps of CI; every step runs, and the summary line counts them
-TEST_STEPS := model-test cases function test-xbar test-bank-jobs test-top-gates test-top-gates-bad measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
+TEST_STEPS := model-test cases function test-xbar test-bank-jobs test-top-gates test-top-gates-bad test-reg-port test-reg-port-bad measure-latency measure-xcheck bank-finish bank-views gyrfalcon-finish \
 	early-bank early-gyrfalcon bank-check gyrfalcon-check check-floorplan-case check-flow-bank check-flow-gyrfalcon \
 	check-flow-case equiv-bank equiv-gyrfalcon equiv-case equiv-fold-bad
 

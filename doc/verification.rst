@@ -381,6 +381,40 @@ Every one of the 372 gates (296 in the banks, 76 at the top) closed in both stal
 tests/cases/top_gate_open.sv, a station whose gate enable is stuck at 1, and passes only when the bench fails
 on that gate's enable check and on its closed run. Both tests take about 6 s in the four-state simulator.
 
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The design's bench meets the register port's crossing at a few chosen points. ``reg_port_tb``
+(tests/reg_port_tb.sv, sources in tests/reg_port.f) drives ``reg_port`` alone with random accesses and 20,000
+random scenarios a run: core resets of one ``clk`` cycle to several ``reg_clk`` cycles at any phase of an access,
+two or three core resets in quick succession, resets at chosen phases of the flag's round trip, a core reset as
+the host raises its next access while the port still closes the last one, port resets alone, twice in a row and
+together with core resets. A model of the core carries out each access after a random delay. The checks follow
+:doc:`interface`, section "Resets", and :doc:`top`, section "Register port":
+
+- a request that the ``reg_clk`` side raised before the fourth rising edge of ``reg_clk`` after a core reset fell
+  is never carried out after that reset, nor is an access whose ``reg_req`` rose before the fall, unless it was
+  waiting for an earlier core reset that the port still held;
+- an access is carried out at most once, in order, as the host made it, and never after its ``reg_ack``; a write
+  is acknowledged with ``reg_rdata`` 0, a read with the value carried out or, after a core reset, with 0;
+- ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges, ``reg_ack`` is low in a port reset, and an
+  access open at a port reset is never acknowledged;
+- every access ends within 40 ``reg_clk`` cycles and 60 ``clk`` cycles of its ``reg_req`` or of the last reset,
+  and no output or state of the crossing is unknown after power-up.
+
+``make test-reg-port`` runs seeds 1 to 4 with the wrapper's two-stage synchronizer, at ``reg_clk`` periods of 4,
+9.7, 41.3 and 59.8 ns, and seeds 5 to 7 at 4, 9.7 and 41.3 ns with tests/cases/sync_bit_late.sv in its place,
+whose first stage takes a change that comes less than 0.3 ns before an edge at that edge or the next. The seven
+runs take about 15 s. ``make test-reg-port-bad`` runs seed 1 on tests/cases/reg_port_one_way.sv, a port whose
+flag clears at the first ``clk`` edge after the reset with the request seen low, and passes only when the bench
+fails on a request carried out after the core reset that it raced.
+
+The bench leaves some cases out. The host never raises ``reg_req`` while a port reset is asserted, and two port
+resets always have a ``reg_clk`` edge out of reset between them. The port's hold of a core reset, up to nine
+``reg_clk`` edges after ``rst_n`` rises, is bounded only by the access limit above. The bench reads about 25
+internal signals of ``reg_port`` (request, flag, probe, answer and the state in the unknown-value check), and
+the late synchronizer model never gives an unknown value. Its coverage is not measured.
+
 Mutants out of reach
 --------------------
 

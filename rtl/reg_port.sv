@@ -40,6 +40,7 @@ module reg_port (
 
   host_state_t host_state;
   logic        request_in;
+  logic        host_reset_last;
   logic        request_released;
   logic        request;
   logic        request_early;
@@ -71,10 +72,13 @@ module reg_port (
   // Host side
   // After its own reset the host side waits until reg_req has been seen low and the clk side has closed any
   // access it was still carrying out, so that no access is taken twice. reg_req is sampled throughout the reset
-  // for this, and the record of a low request starts with the first reset cycle.
+  // for this, and the record of a low request starts anew at the first edge of every reset, also of one that
+  // falls while the host side still recovers from the last.
   always_ff @(posedge reg_clk) begin
     request_in <= reg_req;
-    request_released <= (host_state == HOST_RECOVER) && (request_released || !request_in);
+    host_reset_last <= reg_reset_n;
+    request_released <= (host_state == HOST_RECOVER) && (reg_reset_n || !host_reset_last)
+                        && (request_released || !request_in);
   end
 
   always_ff @(posedge reg_clk) begin

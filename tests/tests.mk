@@ -7,13 +7,18 @@ BANK_JOBS_SEEDS ?= 1 2
 BANK_JOBS_FILES ?= tests/bank_jobs.f
 TOP_GATES_FILES ?= tests/top_gates.f
 TOP_GATES_SEED ?= 1
+REG_PORT_FILES ?= tests/reg_port.f
+REG_PORT_SEEDS ?= 1 2 3 4
+REG_PORT_LATE_SEEDS ?= 5 6 7
+REG_PORT_BAD_SEED ?= 1
+REG_PORT_SCENARIOS ?= 20000
 
 # Runs of the top gate bench, each with the closed run that every gate must reach in its stall: a few hundred
 # cycles under the stall of 1,500 cycles and the idle spell of 2,000
 TOP_GATES_RUNS ?= stalled_fill:1200 drained:1700
 TOP_GATES_DRAINED_CLOSED = $(patsubst drained:%,%,$(filter drained:%,$(TOP_GATES_RUNS)))
 
-.PHONY: test-xbar test-bank-jobs test-bank-jobs-bad test-top-gates test-top-gates-bad
+.PHONY: test-xbar test-bank-jobs test-bank-jobs-bad test-top-gates test-top-gates-bad test-reg-port test-reg-port-bad
 
 # Crossbar slot order and port 8 traffic, and a bank's response queue.  A run passes only when its log
 # ends with BENCH PASS.
@@ -84,4 +89,42 @@ test-top-gates-bad:
 	else \
 	  tail -n 20 $$log; \
 	  echo "test-top-gates-bad: the drained run did not fail on the stuck enable, see $$log" >&2; exit 1; \
+	fi
+
+# Register port crossing under host traffic, core resets and port resets. Seeds 1 to 4 give reg_clk periods of 4,
+# 9.7 and 41.3 ns and one drawn from 4 to 60 ns, and so on in turn. The runs of REG_PORT_LATE_SEEDS put a
+# synchronizer model ahead of the RTL whose first stage may take a late change one edge later. A run passes only
+# when its log ends with BENCH PASS.
+# $(1) file list, $(2) seed, $(3) run name
+reg_port_run = list=$(UNIT_BUILD)/$(3).f; log=$(UNIT_BUILD)/$(3).log; \
+  printf '%s\n' "-f $(1)" +scenarios=$(REG_PORT_SCENARIOS) > $$list; \
+  $(call unit_bench,reg_port_tb,$$list,$(2),$$log)
+
+test-reg-port:
+	@mkdir -p $(UNIT_BUILD)
+	@printf '%s\n' tests/cases/sync_bit_late.sv '-f $(REG_PORT_FILES)' > $(UNIT_BUILD)/reg_port_late.f
+	@for run in $(addprefix two_stage:,$(REG_PORT_SEEDS)) $(addprefix late:,$(REG_PORT_LATE_SEEDS)); do \
+	  model=$${run%%:*}; seed=$${run##*:}; files=$(REG_PORT_FILES); \
+	  if [ $$model = late ]; then files=$(UNIT_BUILD)/reg_port_late.f; fi; \
+	  $(call reg_port_run,$$files,$$seed,reg_port_tb.$$model.seed$$seed) || \
+	    { tail -n 20 $$log; echo "test-reg-port: $$model seed $$seed failed, see $$log" >&2; exit 1; }; \
+	  if grep -q "BENCH FAIL\|BENCH ERROR" $$log || [ "$$(grep -v '^$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    tail -n 20 $$log; echo "test-reg-port: $$model seed $$seed failed, see $$log" >&2; exit 1; \
+	  fi; \
+	  echo "test-reg-port: $$model seed $$seed passed, $$(grep -o 'reg_clk period [0-9.]* ns' $$log)"; \
+	done
+
+# Must fail: a core reset flag that clears at the first clk edge after the reset with the request seen low. The
+# target passes only when the run fails on a request raised before the port could see a core reset and carried
+# out after it.
+test-reg-port-bad:
+	@mkdir -p $(UNIT_BUILD)
+	@printf '%s\n' tests/cases/reg_port_one_way.sv '-f $(REG_PORT_FILES)' > $(UNIT_BUILD)/reg_port_bad.f
+	@$(call reg_port_run,$(UNIT_BUILD)/reg_port_bad.f,$(REG_PORT_BAD_SEED),reg_port_tb.bad); \
+	if grep -q "^BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log \
+	   && grep -q "before the fourth reg_clk edge after the core reset at .*, carried out after that reset" $$log; then \
+	  echo "test-reg-port-bad: the run failed on a request carried out after the core reset that it raced"; \
+	else \
+	  tail -n 20 $$log; \
+	  echo "test-reg-port-bad: the run did not fail on the one-way core reset flag, see $$log" >&2; exit 1; \
 	fi

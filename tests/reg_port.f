@@ -1,0 +1,4 @@
+-y rtl
+-y tb
++libext+.sv
+tests/reg_port_tb.sv

@@ -139,7 +139,7 @@ to C21). Release 1.3 changes no RTL; its clock gate clones are copies of the RTL
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file (`gyrfalcon`, `bank` and their units) |
-| `tb/`, `tests/` | self-checking testbench, unit benches of the crossbar, of a bank's job queue and of the top's clock gates, reference model tests, case files and their generators |
+| `tb/`, `tests/` | self-checking testbench, unit benches of the crossbar, of a bank's job queue, of the top's clock gates and of the register port crossing, reference model tests, case files and their generators |
 | `model/` | bit-exact reference model in Python |
 | `murphi/` | protocol models of the links, port 8 and the corner turn (`make model`, outside CI) |
 | `constraints/` | SDC of each level in the functional and shift modes |
