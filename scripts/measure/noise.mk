@@ -10,7 +10,8 @@ MEASURE_NOISE_TOP_COUPLED ?= $(MEASURE_BUILD)/coupling/top_coupled.spef
 # from the top's reset release as data, through a register of its own.
 MEASURE_NOISE_TOP_RESET_SYNCHRONIZERS ?= u_core_reset_sync u_srs_reset_sync u_pred_reset_sync u_reg_reset_sync
 MEASURE_NOISE_TOP_BIT_SYNCHRONIZERS ?= u_reg_port.u_acknowledge_sync u_reg_port.u_core_reset_sync \
-	u_reg_port.u_request_sync
+	u_reg_port.u_request_sync u_reg_port.u_reset_probe_sync u_reg_port.u_reset_answer_sync \
+	u_reg_port.u_reset_tick_sync
 MEASURE_NOISE_TOP_RESET_REGISTERS ?= u_reset_release.*
 MEASURE_NOISE_BANK_RESET_REGISTERS ?= reset_n
 
