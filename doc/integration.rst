@@ -4,9 +4,10 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M20 (the settings of commit 2bf53ea), whose sign-off
-passed at both levels and which release 1.3 shares, unless they name another source. Where a figure still comes
-from an earlier run, it says so.
+specified in :doc:`interface`. The figures below come from layout run M21 (commit 81d186d), whose sign-off passed
+at both levels, unless they name another source. M21 laid out the top anew, and its bank came out as that of run
+M20 (the settings of commit 2bf53ea), so the bank's figures are M20's. Where a figure still comes from an earlier
+run, it says so.
 
 Views
 -----
@@ -99,7 +100,7 @@ below.
 
 The timer writes a recovery arc as it writes a setup arc, from the clock pin, and so credits the reset with the
 insertion delay behind that pin. Under a bound that ignores clock latency there is no such credit, and the timer's
-own arc for ``rst_n`` at SS reads -253.1 ps where the macro needs 274.0 ps. The top's views step therefore writes
+own arc for ``rst_n`` at SS reads -281.5 ps where the macro needs 216.0 ps. The top's views step therefore writes
 a second model with ideal clocks, at the clock slew of each reset's worst synchronizer, and takes the tables of
 the two reset pins from it. Every other arc is the timer's own, and the timer's model stays beside the result as
 ``gyrfalcon_SS_plain.lib`` (and TT, FF) in ``build/gyrfalcon/views/``, outside the hand-off. The falling edge
@@ -114,13 +115,13 @@ both pins is:
      - TT
      - FF
    * - ``rst_n``
-     - 273.8 ps
-     - 199.7 ps
-     - 156.3 ps
+     - 216.0 ps
+     - 158.5 ps
+     - 126.5 ps
    * - ``reg_rst_n``
-     - 84.4 ps
-     - 66.5 ps
-     - 55.8 ps
+     - 132.0 ps
+     - 93.6 ps
+     - 72.1 ps
 
 A timer reads these arcs as recovery checks against the clock edge at the pin, since Liberty cannot mark an arc
 as a bound. The chip's SDC must therefore carry the two bounds itself, for each instance of the macro
@@ -139,21 +140,23 @@ no removal arcs.
 stream ports (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``,
 ``pred_valid``, ``pred_last``, ``pred_data[0]``, ``pred_data[127]``), all 79 pins of the register port and both
 resets. Its constraints carry the functional SDC's exceptions between the clocks and on the resets, so an arc
-that misses one of them shows as a difference. On the layouts of run M20 the models lie within 0.7 ps of flat
-timing on setup and 0.6 ps on hold (within 1.0 and 0.4 ps on M19 with the check of commit d4973a2), and the
-timer's own models missed the reset bounds of M19 by 527.1 ps at SS. :doc:`measurements` describes the check. The scan pins are not
-compared.
+that misses one of them shows as a difference. On the layouts of run M21 the models lie within 0.8 ps of flat
+timing on setup and 0.8 ps on hold (within 0.7 and 0.6 ps on M20, and 1.0 and 0.4 ps on M19 with the check
+of commit d4973a2), and the timer's own models missed the reset bounds of M19 by 527.1 ps at SS.
+:doc:`measurements` describes the check. The scan pins are not compared.
 
 The bank's models are compared with flat timing in the same way, at the 297 crossbar, fill, reset and scan data
 pins of each bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional
-SDC on both sides and the top's own reference for its ports. On the layouts of run M20 they agree with flat
+SDC on both sides and the top's own reference for its ports. On the layouts of run M21 they agree with flat
 timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.5 to
-24.9 ps on setup and 17.4 to 21.6 ps on hold at SS, and by 9.2 to 14.8 ps and 10.5 to 12.6 ps at FF. An input's setup and hold arcs hold the bank's own path from the pin to its register
+25.0 ps on setup and 17.5 to 21.4 ps on hold at SS, and by 9.2 to 14.9 ps and 10.4 to 12.5 ps at FF. An input's
+setup and hold arcs hold the bank's own path from the pin to its register
 and the bank's clock tree, and the top's derates apply to the models' delay arcs but not to these checks, so that
 part of the path goes without the 5% on-chip variation. Timing of the top on the bank's models therefore
-overstates the slack into the banks by up to 25 ps. Flat timing still has 46.6 ps of setup slack at SS and
-62.8 ps of hold slack at FF across the bank edge into the banks (M20). Anyone who times the top on the bank's models should time the paths
-into the banks flat as well, or keep that margin, since a derate on the checks alone cannot restore it.
+overstates the slack into the banks by up to 25 ps. Flat timing of M21 still has 27.3 ps of setup slack at SS
+and 61.6 ps of hold slack at FF across the bank edge into the banks (46.6 and 62.8 ps in M20). Anyone who times
+the top on the bank's models should time the paths into the banks flat as well, or keep that margin, since a
+derate on the checks alone cannot restore it.
 
 The SDC files are in ps and fF. Each one sources the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
 counts a port budget from the mean clock arrival at the level's registers. A chip team that times without that
@@ -218,13 +221,13 @@ scan pins are on M7 along the north edge.
      - x = 406.038, y = 234.732, 235.116, 235.500
    * - ``clk``, ``reg_clk``
      - north, M7
-     - y = 419.005, x = 203.152 and 203.088
+     - y = 419.005, x = 203.152 and 203.216
    * - ``rst_n``, ``reg_rst_n``
      - north, M7
-     - y = 419.005, x = 194.640 and 202.832
+     - y = 419.005, x = 215.888 and 203.856
    * - ``reg_`` port (79 pins) and ``scan_en``
      - north, M7
-     - y = 419.005, x = 194.768 to 205.392
+     - y = 419.005, x = 195.280 to 206.032
    * - ``scan_in`` and ``scan_out`` of banks p and p + 4
      - north, M7
      - above the column of those two banks
@@ -233,12 +236,14 @@ scan pins are on M7 along the north edge.
      - between and beside the bank columns
 
 ``pins/`` in the hand-off holds the two stream orders and the table of all 444 signal pins, which the finish stage
-writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``).
+writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``). The north edge differs from M20's:
+``rst_n`` lies 21.2 um further east, and ``reg_clk``, ``reg_rst_n`` and the span of the register port moved east by
+up to 1.0 um, so the chip's wiring to that edge must follow the table of M21.
 
 The constraints take each input as driven by a ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF. The
 budgets below are the share of a path that lies outside the macro, counted from the mean clock arrival at the
-top's registers. The functional mode's worst setup path at SS starts at ``pred_ready`` and has 21.5 ps of slack,
-so that budget has little room on the inside.
+top's registers. The functional mode's worst setup path at SS in the sign-off of M21 starts at ``pred_ready`` and
+has 21.0 ps of slack, so that budget has little room on the inside.
 
 .. list-table::
    :header-rows: 1
@@ -272,17 +277,17 @@ Clock
 down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and the
 tap of the top's own registers hangs beside the root. The tap drives 156 clock gates, each with a tree of its
 own: the RTL's 76 gates, 67 clones that split the gates of more than 96 registers by region, and 13 clones that
-take the registers behind the top's ports off their gate. One buffer drives the 551 free registers and another
-the 140 free registers behind the ports. Delay buffers ahead of the early branches line the branches up with
+take the registers behind the top's ports off their gate. One buffer drives the 561 free registers and another
+the 139 free registers behind the ports. Delay buffers ahead of the early branches line the branches up with
 each other. A delay ahead of the tap, or else ahead of the H, lines the top's registers up with the banks' port
-registers, and it stays only where it brings them closer. In M20 neither is needed: at the clock tree stage the
-top's registers lay 19.3 ps behind the banks' port registers at SS and 10.6 ps ahead of them at FF, and the
-registers behind the ports 2.2 ps ahead of the top's mean at SS and 3.7 ps behind it at FF. The trunk and the
+registers, and it stays only where it brings them closer. In M21 neither is needed: at the clock tree stage the
+top's registers lay 18.4 ps behind the banks' port registers at SS and 12.5 ps ahead of them at FF, and the 412
+registers behind the ports 8.2 ps and 0.8 ps ahead of the top's mean at SS and FF. The trunk and the
 root net keep a free track on each side on M4 to M7. ``reg_clk`` enters beside ``clk`` and has a small tree of
 its own. It is asynchronous to ``clk`` and needs no balance with it.
 
 The bank clock pins and the free branches are never gated, so a bank sees its clock whatever the top's gates
-do. On the finished top of M20 with its extracted wires and without derates, the clock arrives as below
+do. On the finished top of M21 with its extracted wires and without derates, the clock arrives as below
 (``gyrfalcon_SS_arrivals.txt`` and the others, written with the top's views). Only the top's own gates and the
 registers behind them depend on the gating.
 
@@ -294,35 +299,36 @@ registers behind them depend on the gating.
      - TT
      - FF
    * - the eight bank clock pins
-     - 221.6 ps (220.5 to 222.8)
-     - 169.6 ps (168.6 to 170.5)
-     - 140.4 ps (139.5 to 141.3)
+     - 222.4 ps (220.9 to 224.3)
+     - 170.3 ps (169.0 to 171.9)
+     - 141.2 ps (140.0 to 142.5)
    * - the top's 156 clock gates
-     - 428.5 ps (361.6 to 486.1)
-     - 316.8 ps (267.3 to 358.8)
-     - 252.8 ps (213.8 to 286.4)
+     - 427.8 ps (343.6 to 477.5)
+     - 315.2 ps (253.8 to 352.5)
+     - 250.6 ps (203.0 to 281.5)
    * - the top's 11,079 gated registers
-     - 504.2 ps (482.2 to 524.2)
-     - 372.1 ps (356.2 to 386.0)
-     - 296.7 ps (283.2 to 307.6)
-   * - the top's 691 free registers
-     - 506.5 ps (489.6 to 513.0)
-     - 374.2 ps (364.0 to 379.4)
-     - 299.6 ps (292.6 to 304.6)
-   * - ``reg_clk`` at the register port's 90 registers
-     - 115.6 ps (114.4 to 116.8)
-     - 89.2 ps (88.1 to 90.5)
-     - 74.5 ps (73.4 to 75.7)
+     - 504.3 ps (481.1 to 522.4)
+     - 371.0 ps (355.0 to 382.8)
+     - 294.9 ps (283.3 to 303.7)
+   * - the top's 700 free registers
+     - 507.9 ps (496.8 to 516.4)
+     - 374.1 ps (367.3 to 380.8)
+     - 298.6 ps (294.6 to 304.4)
+   * - ``reg_clk`` at the register port's 97 registers
+     - 162.7 ps (159.4 to 166.9)
+     - 123.9 ps (121.2 to 128.0)
+     - 102.0 ps (99.3 to 105.6)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
 mean clock arrival at the top's own registers, at every corner and in every analysis of ours: the top's
 sign-off, flat timing, the crosstalk analysis and the Liberty models (the budgets document gives the reason).
 The chip's tree should therefore bring ``clk`` to the macro's pin earlier than to the registers of the
-estimator and the precoder by that arrival (504.3 ps at SS over all 11,770 top registers), which is to say it
+estimator and the precoder by that arrival (504.5 ps at SS over all 11,779 top registers), which is to say it
 should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the register
 host. The top's Liberty models carry these delays in their clock tree paths. With the constraints' BUFx2
-driver on ``clk``, as in the sign-off and flat timing, the mean reads about 13 ps later at SS (517.0 ps flat on
-M20). A chip tree balanced to release 1.2's figures (532.6 ps at SS) must be balanced again to these.
+driver on ``clk``, as in the sign-off and flat timing, the mean reads about 13 ps later at SS (517.3 ps flat on
+M21). A chip tree balanced to release 1.2's figures (532.6 ps at SS) must be balanced again to these, and so must
+a ``reg_clk`` tree balanced to M20's 115.6 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +338,19 @@ M20). A chip tree balanced to release 1.2's figures (532.6 ps at SS) must be bal
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 504.3 ps
-     - 372.2 ps
-     - 296.9 ps
+     - 504.5 ps
+     - 371.2 ps
+     - 295.1 ps
    * - ``reg_clk`` at the register port
-     - 115.6 ps
-     - 89.2 ps
-     - 74.5 ps
+     - 162.7 ps
+     - 123.9 ps
+     - 102.0 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
      - 240.8 ps
      - 180.5 ps
      - 146.2 ps
 
-The top's figures are from its views of M20, without derates. The bank's are the mean over its port
+The top's figures are from its views of M21, without derates. The bank's are the mean over its port
 registers, written with its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads
 them to line its registers up. ``bank_SS_latency.txt`` and the others give the whole bank tree's span.
 
@@ -403,8 +409,9 @@ Scan
 
 There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
 branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
-therefore inverts. The table comes from tracing the M20 netlists with
-``scripts/measure/scan_chains.py``, the tracer that ``make measure-scan`` runs, and equals that of M19.
+therefore inverts. The table comes from tracing the M21 netlists with ``scripts/measure/scan_chains.py``, the
+tracer that ``make measure-scan`` runs. The top's chains differ from M20's, which held 1,471 flops (40 to 46),
+1,467 (47) and 88 (48), so that 40 to 46 inverted and 48 did not. Patterns made for M20 do not fit M21.
 
 .. list-table::
    :header-rows: 1
@@ -423,18 +430,18 @@ therefore inverts. The table comes from tracing the M20 netlists with
      - yes
    * - 40 to 46, top
      - ``clk``
-     - 1,471
-     - yes
+     - 1,472
+     - no
    * - 47, top
      - ``clk``
-     - 1,467
+     - 1,469
      - yes
    * - 48, top
      - ``reg_clk``
-     - 88
-     - no
+     - 95
+     - yes
 
-That makes 85,268 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
+That makes 85,284 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
 
 .. list-table::
    :header-rows: 1
@@ -501,18 +508,19 @@ own list.
      - Power in the analysis (TT)
    * - ``bank``
      - 1%
-     - 0.43% (2.99 mV)
+     - 0.43% (2.98 mV)
      - 0.42% (2.93 mV)
-     - 72.7 mW
+     - 72.6 mW
    * - ``gyrfalcon``
      - 2%
-     - 1.23% (8.61 mV)
+     - 1.23% (8.60 mV)
      - 1.37% (9.61 mV)
-     - 593.1 mW, each bank at 72.7 mW
+     - 592.9 mW, each bank at 72.6 mW
 
-The figures are static drops from the sign-off of each level in run M20, with the power of the bench's
-workload run. The bank
-is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
+The figures are static drops from the sign-off of each level in run M21, with the power of the bench's
+workload run, and they are estimates because each SRAM counts at 3 mW (see below). The bank's layout is M20's,
+and its power reads 72.63 mW against M20's 72.67 mW from the workload's activity alone. The bank is fed at its M6
+pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
 
 What the views leave out
 ------------------------
@@ -534,11 +542,13 @@ estimates.
 The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
 The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
 couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
-(:doc:`measurements`). Release 1.3 does not meet timing with coupling counted at the top. Our analysis with
-switching windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -53.1 ps and -0.5 ps at the top on the
-bank's views, and -76.4 ps and -0.6 ps on the top flat with its banks (run M20, ``runs/top_clock_1_3.rst``). The
-worst victims are the crossbar's links to and from the outer banks and the fill bus for setup. In the noise
-screen no bank net and 5 top nets (three scan enable branches and two synchronizer inputs) have more than a
+(:doc:`measurements`). M21 does not meet timing with coupling counted at the top. Our analysis with switching
+windows reads +11.4 ps of setup and -2.0 ps of hold in the bank (M20's bank), -69.8 ps and -7.3 ps at the top on
+the bank's views, and -138.4 ps and -7.3 ps on the top flat with its banks (run M21, ``runs/reg_port_reset.rst``).
+M20 read -53.1 ps and -0.5 ps on the bank's views and -76.4 ps and -0.6 ps flat. The worst setup victims are the
+crossbar's links from the switch to banks 3, 7 and 2 and the fill bus into banks 2 and 6. The worst hold victims
+are the register port's inputs (``reg_req``, ``reg_wdata``) and the ``reg_clk`` tree. In the noise screen no bank
+net and 2 top nets (a scan enable branch and a leaf net of the clock tree below a gate clone) have more than a
 third of their capacitance in coupling. The top's ports count from the top's own reference in this analysis
 too, so a chip analysis that counts them from another reference reads other figures at the ports. The chip's own crosstalk analysis
 must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:

@@ -34,12 +34,12 @@ Levels and units
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
 a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
-top on the bank's views of run M20 gives the top 45,849, SRAMs and banks aside, so the chip holds 385,089 before
-layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells and the top to 59,624 (run
-M20), of which 5,090 are hold buffers, 727 the delay buffers that balance the top's clock branches and 80 clones
-of the top's clock gates, which split the widest gates by region and give the registers behind the ports
-branches of their own. Most of the difference lies in
-registers, which the table counts by unit.
+top on the bank's views in run M21 (commit 81d186d) gives the top 46,484, SRAMs and banks aside, so the chip holds
+385,724 before layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells (run M20, whose
+bank M21 repeats) and the top to 61,716 (run M21), of which 5,027 are hold buffers, 673 the delay buffers that
+balance the top's clock branches and 80 clones of the top's clock gates, which split the widest gates by region
+and give the registers behind the ports branches of their own. Most of the difference lies in registers, which
+the table counts by unit in the synthesized netlists of run M21.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +50,9 @@ registers, which the table counts by unit.
      - peak search 4,015 (the power keys of the running maxima), path store 1,120, ``bank_ctrl`` 813, SRAM
        input and output registers 736, two lanes 1,194, rebuild phase 536, rebuild 180, link 286, fill port 140,
        access port 125, pass control 63
-   * - top (11,860)
+   * - top (11,876)
      - refine 5,233, crossbar stations 2,808, egress 2,379, fill bus 568, sequencer 299, ingest 292, register
-       port and registers 265, reset logic 14, others 2
+       port and registers 281, reset logic 14, others 2
 
 Data flow
 ---------
@@ -568,11 +568,11 @@ logic at most, because a gate's clock arrives ahead of its registers' clock. No 
      - 3
      - a register access or reset; a status word, a saturation or an access; the synchronized request with the
        core side idle
-     - read data, configuration and saturation counts, access word, 163 of 264 flops
+     - read data, configuration and saturation counts, access word, 163 of 281 flops
 
 The unit gated least is the ingest. Its beat register (129 flops) loads every cycle, because putting
 ``srs_valid`` on its enable would put a port onto a gate's enable. The ``reg_clk`` side of the register port and
-every synchronizer stay ungated. In all, 11,079 of the top's 11,860 flops sit behind 76 gates in the synthesized
+every synchronizer stay ungated. In all, 11,079 of the top's 11,876 flops sit behind 76 gates in the synthesized
 netlist, and in idle every one of these gates is closed. Registers that pass a word straight from one to the next
 share a gate where they can (a station's two registers, the four fill bus columns), so that the link between them
 stays on one clock branch.

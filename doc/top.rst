@@ -287,7 +287,8 @@ while it ran without raising the acknowledge, so a write that had reached it is 
 
 The outcomes at the port are those of :doc:`interface`, section "Resets". Two ``reg_rst_n`` pulses that leave the
 port no ``reg_clk`` edge out of reset in between count as one reset. The crossing is designed for a ``reg_clk``
-period of 4 ns or more, with ``clk`` at 678.168 ps; the bench runs it at 4 ns.
+period of 4 ns or more, with ``clk`` at 678.168 ps. The design's bench runs it at 4 ns and the register
+port's unit bench at 4 to 59.8 ns (:doc:`verification`).
 
 Registers
 ~~~~~~~~~

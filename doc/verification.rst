@@ -512,7 +512,7 @@ only opens that gate more often. The branch coverage fell because of the new che
 Continuous integration
 ----------------------
 
-``make test`` runs the 24 steps of CI side by side (``TEST_JOBS``, 4 in ``.ci/run``), each in a make of its own
+``make test`` runs the 26 steps of CI side by side (``TEST_JOBS``, 4 in ``.ci/run``), each in a make of its own
 with its log in ``build/test/STEP.log``. The bank's flow starts first and the simulation steps run beside it. A
 layout step starts once the steps whose files it reads have passed, and a step whose input step failed counts
 as failed without starting. The summary gives each step's verdict, start and duration and the count of passed
@@ -524,8 +524,9 @@ Most of the time goes to the two layouts and to the bench and mutant runs of ``f
 with ``.ci/run`` with ``CI_THREADS=3`` on a fresh clone of commit f696b7b with an empty home folder, beside
 other layout runs (load 8.2 to 33.3, mean 17.2 on 15 cores). The second run passed 24 of 24 steps in 36 minutes,
 against 44 for the first. Its layouts were slowed by the mutant runs beside them and by the other jobs. The
-layout figures at 3 threads equal run M20's (bank +23.7 ps and +4.9 ps, top +19.8 ps and +9.4 ps). CI at
-8 threads has not been timed since.
+layout figures at 3 threads equal run M20's (bank +23.7 ps and +4.9 ps, top +19.8 ps and +9.4 ps). On commit
+e80d4d3, with the register port's unit bench and its bad input added, ``.ci/run`` on a fresh clone with an empty
+home folder passed 26 of 26 steps in 20 minutes at 8 layout threads, whose finished top DEF is byte for byte that of run M21.
 
 .. list-table::
    :header-rows: 1

@@ -155,7 +155,10 @@ stage's own report reads 12 ps lower, on paths into the egress's output stage. G
 entries in the congestion report against 200 on M20, and the router left no marker. The crosstalk estimate,
 which is not a sign-off check, is worse: the worst link is now bank 3's from the switch (-138.4 ps flat, 233 um
 of wire with 28.6 fF of coupling), where M20's was bank 0's to the switch. The noise screen, on the other hand,
-fails on 2 nets where M20 failed on 5. The bench's other figures (transform 7,468 cycles, grid interval 9,588,
+fails on 2 nets where M20 failed on 5. The reset and register port pins, which the pin placer orders within
+their stretch of the north edge, moved too (``rst_n`` by 21.2 um, the register port's by up to 1.0 um), the register port's clock now
+arrives 162.7 ps after its pin at SS against 115.6 ps, and the scan chains' lengths changed, so a chip's ``reg_clk``
+balance and scan patterns made for M20 must be made again (``doc/integration.rst``). The bench's other figures (transform 7,468 cycles, grid interval 9,588,
 prediction latency 18,462, ``one_bank`` 7,700, bank read latency 7) did not change; the extraction of 16 paths
 reads 6,608 cycles against 6,614.
 
