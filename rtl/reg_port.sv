@@ -139,11 +139,14 @@ module reg_port (
   end
 
   // Access raised before the port can take it
-  // The host may raise an access while the port still closes the previous one or recovers from its own reset.
-  // If the port then sees a core reset flag before it takes the access, the access ends with read data 0, as an
-  // access open at the reset does, and is not carried out after the reset.
+  // The host may raise an access while the port is in its own reset, recovers from it or still closes the
+  // previous access. If the port then sees a core reset flag before it takes the access, the access ends with
+  // read data 0, as an access open at the reset does, and is not carried out after the reset. The marks clear
+  // only with a low request, so that one made during the port's own reset stands when the reset ends; the record
+  // of a low request restarts with every port reset, so the port cannot leave its reset before reg_req has been
+  // low, and with it these marks.
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n || !request_in) begin
+    if (!request_in) begin
       request_early <= 1'b0;
       request_cut <= 1'b0;
     end else begin

@@ -433,6 +433,7 @@ module gyrfalcon_tb;
   int reg_issued = 0;
   int reg_completed = 0;
   int host_timeout = 400;
+  bit host_raise_in_port_reset = 1'b0;
 
   always @(posedge reg_clk) begin : host
     reg_edge_ns = $realtime;
@@ -442,9 +443,9 @@ module gyrfalcon_tb;
       fourth_edge_ns = $realtime;
     if (reg_armed && $isunknown(reg_ack))
       fail("reg_ack is unknown");
-    if (!reg_rst_n) begin
-      if (reg_armed && reg_ack !== 1'b0)
-        fail($sformatf("reg_ack is %b while reg_rst_n is low", reg_ack));
+    if (!reg_rst_n && reg_armed && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b while reg_rst_n is low", reg_ack));
+    if (!reg_rst_n && !host_raise_in_port_reset) begin
       if (host_state != HOST_IDLE) begin
         if (host_state == HOST_WAIT_ACK) begin
           host_result.aborted = 1'b1;
@@ -1394,12 +1395,53 @@ module gyrfalcon_tb;
     end
   endtask
 
+  // A write raised while the register port is in its own reset, after reg_req was low at the reset's first
+  // edge, and a core reset that falls before the port is released.  The write was open when rst_n fell, so
+  // TARGET_SLOT holds its reset value after both resets.
+  task automatic port_reset_access_sweep();
+    reg_result_t open_result;
+    for (int i = 0; i < 8; i++) begin
+      real core_hold_ns;
+      core_hold_ns = period_ns * real'(1 + 4 * (i % 4) * (i % 4));
+      reg_write(REG_TARGET_SLOT, 32'h0000_0200 + 32'(i));
+      @(posedge reg_clk);
+      #(0.9);
+      reg_rst_n = 1'b0;
+      wait_reg_cycles(1 + i % 2);
+      host_raise_in_port_reset = 1'b1;
+      fork
+        reg_access(1'b1, REG_TARGET_SLOT, 32'h0000_4200 + 32'(i), open_result);
+        begin
+          wait (reg_req === 1'b1);
+          #(0.3 + 0.45 * real'(i));
+          rst_n = 1'b0;
+          #(core_hold_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_cycles(2 + i % 4);
+          #(1.1);
+          reg_rst_n = 1'b1;
+          host_raise_in_port_reset = 1'b0;
+        end
+      join
+      check(!open_result.aborted, "a write raised during a register port reset was cut");
+      wait (rst_n === 1'b1 && reg_rst_n === 1'b1);
+      wait_cycles(16);
+      reg_expect(REG_TARGET_SLOT, TARGET_SLOT_RESET,
+                 $sformatf("TARGET_SLOT after a %0.2f ns core reset that fell after a write was raised in a register port reset",
+                           core_hold_ns));
+    end
+  endtask
+
   task automatic run_reset_core();
     int workload;
     watchdog_cycles = 110000;
     load_case("workload", workload);
     reset_access_sweep();
     short_reset_access_sweep();
+    port_reset_access_sweep();
     configure();
     plan_segments = {grid_segment(workload, 0), grid_segment(workload, 1)};
 
