@@ -109,7 +109,9 @@ of release 1.2 and the runs for release 1.3 (``runs/top_clock_1_3.rst``).
        side, a probe and an answer each through a synchronizer, so a request that side raised before it saw the
        flag has ended or been withdrawn first, however short the reset (:doc:`top`, section "Register port").
      - bench run ``reset_core``, with twelve core resets of one to five ``clk`` cycles that meet a write of
-       ``TARGET_SLOT``, on the RTL and on the netlists (gate-level bench); the register port unit bench
+       ``TARGET_SLOT``, and eight writes of ``TARGET_SLOT`` raised during a ``reg_rst_n`` reset that a core
+       reset of 1 to 37 ``clk`` cycles follows before the port is released, on the RTL and on the netlists
+       (gate-level bench); the register port unit bench
        (``make test-reg-port``) with random core and port resets at ``reg_clk`` periods of 4 to 60 ns
    * - C5
      - If the sequencer sent ``OP_REBUILD`` when an extraction ends and the bank ran jobs oldest first, the

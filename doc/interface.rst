@@ -117,7 +117,9 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 ``reg_wdata`` stable. The device raises ``reg_ack`` with ``reg_rdata`` valid (for a read) once the access has been
 carried out in the core. The host then lowers ``reg_req``, and the device lowers ``reg_ack``. For a write,
 ``reg_rdata`` is 0. ``reg_ack`` and ``reg_rdata`` change only after rising edges of ``reg_clk``, except that
-``reg_ack`` falls at once with ``reg_rst_n``. Addresses are byte addresses of 32-bit registers, and an address
+``reg_ack`` falls at once with ``reg_rst_n``. The host drives ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` from ``reg_clk`` (:doc:`integration` gives their input delays), so each level of ``reg_req`` lasts
+over at least one rising edge of ``reg_clk``. Addresses are byte addresses of 32-bit registers, and an address
 that is not a multiple of 4 is outside the map. A read of an address that is not in the map returns 0 and a
 write there has no effect.
 
@@ -253,7 +255,15 @@ A write that was open when ``reg_rst_n`` fell is carried out once or dropped, an
 carried out if the port had passed it to the core, which the port does at the second rising edge of ``reg_clk``
 with ``reg_req`` high once the previous access has closed. A write that the core has carried out stays, and none
 is repeated. After the reset the port takes a new access only once it has seen ``reg_req`` low, so a host that
-keeps ``reg_req`` high through the reset must lower it first.
+keeps ``reg_req`` high through the reset must lower it first. An access raised while ``reg_rst_n`` is low, after
+the port has seen ``reg_req`` low in that reset, waits for the release. If ``rst_n`` falls before the port takes
+it, it ends with ``reg_ack`` and ``reg_rdata`` 0 once the port is released, as an access open at a core reset
+does, and it is not carried out. Two ``reg_rst_n`` pulses that leave the port no rising edge of ``reg_clk`` out of
+reset in between count as one reset, and the rules above then fail for an access raised between them: the port
+may carry it out and acknowledge it after the release, and if the host lowers ``reg_req`` without an acknowledge,
+the port may take it with the pins as they are then. A host that raises ``reg_req`` only after the fourth rising
+edge of ``reg_clk`` after ``reg_rst_n`` rises never meets this case, since the port has then had an edge out of
+reset.
 
 Scan
 ----

@@ -268,8 +268,10 @@ later one.
 
 While the ``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read
 data of an access that is already acknowledged, and starts no new one. The host can raise an access while that
-side still closes the previous one or recovers from its own reset. Such an access is marked if the flag is not
-yet seen, and if the flag comes before the access is taken, it ends with ``reg_ack`` and read data 0 as well. A
+side is in its own reset, recovers from it or still closes the previous access. Such an access is marked if the
+flag is not yet seen, and if the flag comes before the access is taken, it ends with ``reg_ack`` and read data 0
+as well. The marks clear only when ``reg_req`` is seen low, so a mark made during a ``reg_rst_n`` reset stands
+when the reset ends. A
 request that the ``reg_clk`` side raised before it saw the flag has thus ended or been withdrawn by the time it
 answers. The ``clk`` side carries out no request while
 the flag stands, so a request left from before the reset is never carried out after it.
@@ -286,7 +288,11 @@ therefore lower it before its next access. The ``clk`` side finishes an access w
 while it ran without raising the acknowledge, so a write that had reached it is carried out once.
 
 The outcomes at the port are those of :doc:`interface`, section "Resets". Two ``reg_rst_n`` pulses that leave the
-port no ``reg_clk`` edge out of reset in between count as one reset. The crossing is designed for a ``reg_clk``
+port no ``reg_clk`` edge out of reset in between count as one reset. An access that the host raises between the
+two pulses is then one raised during that reset, which the port takes after the release if it saw ``reg_req``
+low before. A host that lowers ``reg_req`` after the second pulse without an acknowledge can meet the port
+taking the access from its last sampled request, with whatever the pins hold then, and raising ``reg_ack`` while
+``reg_req`` is low. This is not mended. The crossing is designed for a ``reg_clk``
 period of 4 ns or more, with ``clk`` at 678.168 ps. The design's bench runs it at 4 ns and the register
 port's unit bench at 4 to 59.8 ns (:doc:`verification`).
 

@@ -163,7 +163,10 @@ Verilator build of the bench (17 seconds in its build for mutants). The bank's s
        repeated. Then ``rst_n`` in mid-fill (the estimator goes on with the rest of the grid, which must be
        discarded with ``ERROR.framing``), in the turn pass, in mid-extraction and in mid-gather. After each, the
        first ``reg_clk`` cycle brings a ``CONTROL`` write, so that the held SRS beat can enter at once, and
-       the registers read their reset values. Finally two grids are checked in full.
+       the registers read their reset values. Then eight writes of ``TARGET_SLOT`` raised while ``reg_rst_n`` is
+       low, after the port has seen ``reg_req`` low in that reset, with a core reset of 1 to 37 ``clk`` cycles
+       falling 0.3 to 3.5 ns after ``reg_req`` and the port released two to five ``reg_clk`` edges after
+       ``reg_req``: ``TARGET_SLOT`` reads its reset value after each. Finally two grids are checked in full.
      - R7, C3, C4
      - workload
    * - ``reset_reg``
@@ -409,7 +412,8 @@ runs take about 15 s. ``make test-reg-port-bad`` runs seed 1 on tests/cases/reg_
 flag clears at the first ``clk`` edge after the reset with the request seen low, and passes only when the bench
 fails on a request carried out after the core reset that it raced.
 
-The bench leaves some cases out. The host never raises ``reg_req`` while a port reset is asserted, and two port
+The bench leaves some cases out. The host never raises ``reg_req`` while a port reset is asserted (the design's
+bench run ``reset_core`` holds eight such writes, at ``reg_clk`` 4 ns), and two port
 resets always have a ``reg_clk`` edge out of reset between them. The port's hold of a core reset, up to nine
 ``reg_clk`` edges after ``rst_n`` rises, is bounded only by the access limit above. The bench reads about 25
 internal signals of ``reg_port`` (request, flag, probe, answer and the state in the unknown-value check), and
