@@ -1,5 +1,5 @@
-Register port at a core reset (M21)
-===================================
+Register port at a core reset (M21, M22)
+========================================
 
 The register port ends an access that is open at a core reset with ``reg_ack`` and read data 0, and the reset
 returns every register to its reset value. On release 1.3 a write raised just before a short core reset could
@@ -162,6 +162,137 @@ balance and scan patterns made for M20 must be made again (``doc/integration.rst
 prediction latency 18,462, ``one_bank`` 7,700, bank read latency 7) did not change; the extraction of 16 paths
 reads 6,608 cycles against 6,614.
 
+An access raised in the port's own reset (M22)
+----------------------------------------------
+
+The marks of an access raised before the port can take it (``request_early`` and ``request_cut``, from
+2a11b82) were cleared while ``reg_reset_n`` was low. An access that the host raised during a ``reg_rst_n`` reset,
+after the port had seen ``reg_req`` low in it, was therefore never marked. When the port left its reset it
+already saw the core reset flag of an ``rst_n`` that had fallen after the access rose, so the access waited like
+one made during the core reset and was carried out once the flag cleared. Commit 20bfd01 clears the marks only
+when ``reg_req`` is seen low. The port cannot leave a reset before it has seen ``reg_req`` low after the reset's
+first edge, which clears them, so no mark from before a port reset outlives it.
+
+.. list-table:: Benches on the RTL before and after 20bfd01
+   :header-rows: 1
+
+   * - Bench
+     - 81d186d
+     - 20bfd01
+   * - locked bench, run ``reset_core`` (task ``port_reset_access_sweep``: eight writes of ``TARGET_SLOT`` raised
+       in a port reset, core resets of 1 to 37 ``clk`` cycles), ``reg_clk`` 4 ns
+     - 8 of 8 writes carried out after the core reset, on seeds 1, 2, 3 and the design's seed 6
+     - pass on seeds 1 to 9; the design's 14 bench runs pass
+   * - ``make test-reg-port``, 7 runs at 4 to 59.8 ns, and ``make test-reg-port-bad``
+     - 7 pass, the bad input fails
+     - 7 pass, the bad input fails
+   * - random bench of the port, outside the repository: 40,000 trials a run at ``reg_clk`` 4 to 60 ns, port
+       resets (single and back to back), zero to two core resets of 1 to 40 ``clk`` cycles, ``reg_req`` raised
+       before, during and after the port reset
+     - 1,226 and 1,078 accesses carried out that were raised before ``rst_n`` fell and not taken (seeds 21 and
+       22)
+     - none in six runs, 240,000 trials (seeds 11 to 14, 21 and 22), no hang, no ``reg_ack`` in a port reset
+
+The random bench failed 125 to 171 trials of 40,000 on the new RTL for other reasons. Every failing trial that
+was read traced to two ``reg_rst_n`` pulses that leave the port no ``reg_clk`` edge out of reset in between,
+which the port counts as one reset. An access that the host raised between the pulses is then one raised during
+the reset: the port carries it out and acknowledges it after the release, and a host that lowers ``reg_req``
+after the second pulse, as after a port reset, can meet the port taking the access from its last sampled
+request with the pins as they are then, and raising ``reg_ack`` while ``reg_req`` is low. The RTL before the
+change does the same, so 20bfd01 did not bring it. It is documented, not mended (``doc/interface.rst``,
+section "Resets", gives host timing that avoids it). One more trial kept a mark that 20bfd01 now keeps: the host
+lowered ``reg_req`` after a cut access for 3.6 ns with no ``reg_clk`` edge inside and raised the next access,
+which then ended with ``reg_ack`` and 0 instead of waiting. A host that drives ``reg_req`` from ``reg_clk``, as the
+interface now states, cannot make such a pulse.
+
+M22 laid the top out again in M21's build folder, at 8 threads, on the RTL of commit 20bfd01. The bank's
+synthesis ran again and gave the same cell count, its layout stages did not run, and its GDS was streamed again
+from the same database. The first whole sign-off of the top failed only on ``levels``, since no run of the
+bank's own had judged the new RTL; after the bank's run (SIGNOFF PASS, 28 checks, every recorded figure as M21's)
+the top's second run gave::
+
+    SIGNOFF PASS bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gyrfalcon: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top, M21 against M22 (sign-off, stage reports and ``make measure``)
+   :header-rows: 1
+
+   * - Figure
+     - M21
+     - M22
+   * - setup at SS, functional mode, sign-off (estimate)
+     - +21.0 ps
+     - +30.2 ps
+   * - hold at FF, sign-off
+     - +8.5 ps
+     - +6.8 ps
+   * - setup at TT and FF, hold at SS and TT, sign-off
+     - +108.7, +156.2, +16.5 and +11.7 ps
+     - +116.2, +162.7, +18.2 and +14.4 ps
+   * - finish stage report, setup and hold
+     - +7.7 ps, +9.1 ps
+     - +17.6 ps, +9.2 ps
+   * - synthesized cells (sign-off ``size``)
+     - 46,484
+     - 46,373
+   * - finished cells, taps and fill left out
+     - 61,716
+     - 60,129
+   * - cell area
+     - 8,804.8 um2
+     - 8,674.3 um2
+   * - wire length
+     - 563,449 um
+     - 542,703 um
+   * - congestion report entries after global routing
+     - 323
+     - 100
+   * - power at TT with the banks' own runs
+     - 592.9 mW
+     - 592.8 mW
+   * - static IR drop, VDD and VSS
+     - 1.23% and 1.37%
+     - 1.23% and 1.37%
+   * - mutants caught (all, control), lines and branches covered
+     - 100%, 95%, 98.9%, 96.6%
+     - 100%, 95%, 99.2%, 96.8%
+   * - flat setup at SS and FF, hold at SS and FF
+     - +15.4, +154.3, +16.3, +5.0 ps
+     - +23.9, +159.1, +16.3, +5.0 ps
+   * - idle power, recorded activity (propagated)
+     - 7.1% (3.6%)
+     - 7.1% (3.6%)
+   * - crosstalk, windowed setup and hold, top on the bank's views
+     - -69.8 ps, -7.3 ps
+     - -23.8 ps, -7.2 ps
+   * - crosstalk, windowed setup and hold, flat
+     - -138.4 ps, -7.3 ps
+     - -83.8 ps, -7.2 ps
+   * - bank views less flat slack, setup and hold
+     - -2.2 to +25.0 ps and -0.9 to +21.4 ps
+     - -2.2 to +25.0 ps and -0.8 to +21.4 ps
+   * - noise screen at the top
+     - 2 of 2,662 nets (worst 0.413)
+     - 7 of 2,626 nets (worst 0.428, a scan enable branch; three are ``rst_n``'s buffered nets to the
+       reset synchronizers)
+   * - top scan chains
+     - 49 chains of 95 to 1,836 flops
+     - the same
+   * - hold and balance buffers at the top
+     - 5,027 and 673
+     - 4,706 and 681
+
+The change to the port is two flops' reset term, but the top's synthesis and placement came out differently
+throughout. The sign-off's setup slack rose by 9.2 ps and its hold slack fell by 1.7 ps, on the same paths
+(``pred_ready`` into the egress's output stage). Global routing left 100 congestion entries, and the router no
+marker. The crosstalk estimate, which is not a sign-off check, is better than M21's: its worst link is bank 0's
+from the switch (-83.8 ps flat, 193.4 um of wire with 22.9 fF of coupling), and hold is limited by ``reg_req``
+into the port (-7.2 ps). The noise screen, on the other hand, fails on 7 nets where M21 failed on 2. The pin
+placer moved 77 pins within the register port's stretch of the north edge: ``reg_clk`` lies 4.9 um further west,
+and the other register port pins, ``scan_en``, ``scan_out[44]`` and ``scan_out[48]`` moved by up to 10.5 um;
+``clk``, ``rst_n``, the streams and the other scan pins stayed. The top's scan chains are M21's. The bench's
+figures did not change.
+
 Not checked
 -----------
 
@@ -175,4 +306,10 @@ Not checked
   bench at 100 ns fails for reasons that have nothing to do with the crossing (its host reads the frozen page too
   slowly); the unit bench covers the crossing up to 59.8 ns and the stress bench ran up to 100 ns.
 - No formal proof covers the crossing; the sign-off's ``crossings`` check judges only its structure.
-- The crosstalk regression of M21 was not traced further. No run tried to bring it back.
+- The crosstalk regression of M21 was not traced further; M22 reads better without a change aimed at it.
+- The random bench of 20bfd01 ran outside the repository and is not kept. It counted up to 12 ``reg_clk`` edges
+  from ``rst_n`` rising to the port seeing the flag clear, where the interface gives up to nine edges for the
+  port's hold of a core reset; the two were not reconciled, and the bench took either outcome for a core reset
+  that fell in edges 9 to 12.
+- The committed unit bench still raises no ``reg_req`` during a port reset; the locked bench's eight writes at
+  ``reg_clk`` 4 ns and the random bench above cover that case.

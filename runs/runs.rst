@@ -455,6 +455,17 @@ banks.
      - 0
      - 49,549 and 61,716
      - 66.0% and 26.0%
+   * - M22
+     - both
+     - finished, commit 20bfd01: an access raised during the register port's own reset is marked, the bank as
+       M20
+     - bank +23.7 ps, top +17.6 ps
+     - 0.0 ns
+     - bank +4.9 ps, top +9.2 ps
+     - bank as M20, top 100 entries in the congestion report, routed with no marker
+     - 0
+     - 49,549 and 60,129
+     - 66.0% and 25.6%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -494,7 +505,11 @@ passed at both levels with ``--record`` (top setup +20.7 ps and hold +8.8 ps). R
 ec170a6 in a clean clone, see :doc:`release_1_3`. M21 rebuilt both levels from an empty build folder on commit
 81d186d, which changes the register port alone. The bank came out as M20's, and the top, laid out anew, passed
 the whole sign-off of both levels with ``--record`` (top setup +21.0 ps and hold +8.5 ps), as did ``make measure``,
-see :doc:`reg_port_reset`.
+see :doc:`reg_port_reset`. M22 laid the top out again in M21's build folder on commit 20bfd01, which changes the
+register port alone. The bank's synthesis ran again, since it reads every RTL file, and gave the same cell
+count; its layout stages did not run again, and its GDS was streamed again from the same database, since that
+step follows the files' dates. Both levels passed the whole sign-off with
+``--record`` (top setup +30.2 ps and hold +6.8 ps), as did ``make measure``, see :doc:`reg_port_reset`.
 
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
@@ -537,7 +552,7 @@ Records of the runs that decided something:
 - :doc:`top_noise_nets` (T42): the noise screen's five top nets, spaced past the extraction's coupling range.
 - :doc:`stations_1_4` (T43): the link table, the estimate and review of wire stations, and a top with stations on
   banks 0 and 4.
-- :doc:`reg_port_reset` (M21): the register port at a core reset, its benches, and the top laid out again.
+- :doc:`reg_port_reset` (M21, M22): the register port at a core reset, its benches, and the top laid out again.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged

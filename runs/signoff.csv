@@ -31,16 +31,16 @@ gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
 gyrfalcon,bench_workload_end_ns,29953
 gyrfalcon,bench_workload_start_ns,601
-gyrfalcon,cell_area_um2,8804.75
+gyrfalcon,cell_area_um2,8674.33
 gyrfalcon,core_area_um2,168386
 gyrfalcon,die_area_um2,170164
 gyrfalcon,excepted_endpoints,348
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.008458
+gyrfalcon,hold_slack_ns,0.006813
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,592.936
-gyrfalcon,setup_slack_ns,0.021006
-gyrfalcon,synth_cells,46484
+gyrfalcon,power_mw,592.815
+gyrfalcon,setup_slack_ns,0.030242
+gyrfalcon,synth_cells,46373
 gyrfalcon,timed_endpoints,51716
-gyrfalcon,wire_length_um,563449
+gyrfalcon,wire_length_um,542703
