@@ -4,10 +4,10 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M21 (commit 81d186d), whose sign-off passed
-at both levels, unless they name another source. M21 laid out the top anew, and its bank came out as that of run
-M20 (the settings of commit 2bf53ea), so the bank's figures are M20's. Where a figure still comes from an earlier
-run, it says so.
+specified in :doc:`interface`. The figures below come from layout run M22 (commit 20bfd01), whose sign-off passed
+at both levels, unless they name another source. M22 laid out the top anew, and its bank is that of run M20 (the
+settings of commit 2bf53ea), so the bank's figures are M20's. Where a figure still comes from an earlier run, it
+says so.
 
 Views
 -----
@@ -140,21 +140,21 @@ no removal arcs.
 stream ports (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``,
 ``pred_valid``, ``pred_last``, ``pred_data[0]``, ``pred_data[127]``), all 79 pins of the register port and both
 resets. Its constraints carry the functional SDC's exceptions between the clocks and on the resets, so an arc
-that misses one of them shows as a difference. On the layouts of run M21 the models lie within 0.8 ps of flat
-timing on setup and 0.8 ps on hold (within 0.7 and 0.6 ps on M20, and 1.0 and 0.4 ps on M19 with the check
-of commit d4973a2), and the timer's own models missed the reset bounds of M19 by 527.1 ps at SS.
+that misses one of them shows as a difference. On the layouts of run M22 the models lie within 1.2 ps of flat
+timing on setup and 0.6 ps on hold. The timer's own models, without the recovery arcs, missed the reset bounds
+by 527.1 ps at SS on the layouts of run M19.
 :doc:`measurements` describes the check. The scan pins are not compared.
 
 The bank's models are compared with flat timing in the same way, at the 297 crossbar, fill, reset and scan data
 pins of each bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional
-SDC on both sides and the top's own reference for its ports. On the layouts of run M21 they agree with flat
-timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.5 to
-25.0 ps on setup and 17.5 to 21.4 ps on hold at SS, and by 9.2 to 14.9 ps and 10.4 to 12.5 ps at FF. An input's
+SDC on both sides and the top's own reference for its ports. On the layouts of run M22 they agree with flat
+timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.2 to
+25.0 ps on setup and 17.6 to 21.4 ps on hold at SS, and by 9.1 to 14.9 ps and 10.5 to 12.6 ps at FF. An input's
 setup and hold arcs hold the bank's own path from the pin to its register
 and the bank's clock tree, and the top's derates apply to the models' delay arcs but not to these checks, so that
 part of the path goes without the 5% on-chip variation. Timing of the top on the bank's models therefore
-overstates the slack into the banks by up to 25 ps. Flat timing of M21 still has 27.3 ps of setup slack at SS
-and 61.6 ps of hold slack at FF across the bank edge into the banks (46.6 and 62.8 ps in M20). Anyone who times
+overstates the slack into the banks by up to 25 ps. Flat timing of M22 still has 38.5 ps of setup slack at SS
+and 67.8 ps of hold slack at FF across the bank edge into the banks. Anyone who times
 the top on the bank's models should time the paths into the banks flat as well, or keep that margin, since a
 derate on the checks alone cannot restore it.
 
@@ -221,13 +221,13 @@ scan pins are on M7 along the north edge.
      - x = 406.038, y = 234.732, 235.116, 235.500
    * - ``clk``, ``reg_clk``
      - north, M7
-     - y = 419.005, x = 203.152 and 203.216
+     - y = 419.005, x = 203.152 and 198.352
    * - ``rst_n``, ``reg_rst_n``
      - north, M7
-     - y = 419.005, x = 215.888 and 203.856
+     - y = 419.005, x = 215.888 and 203.728
    * - ``reg_`` port (79 pins) and ``scan_en``
      - north, M7
-     - y = 419.005, x = 195.280 to 206.032
+     - y = 419.005, x = 195.536 to 206.288
    * - ``scan_in`` and ``scan_out`` of banks p and p + 4
      - north, M7
      - above the column of those two banks
@@ -236,14 +236,14 @@ scan pins are on M7 along the north edge.
      - between and beside the bank columns
 
 ``pins/`` in the hand-off holds the two stream orders and the table of all 444 signal pins, which the finish stage
-writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``). The north edge differs from M20's:
-``rst_n`` lies 21.2 um further east, and ``reg_clk``, ``reg_rst_n`` and the span of the register port moved east by
-up to 1.0 um, so the chip's wiring to that edge must follow the table of M21.
+writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``). The pin placer orders the register
+port, ``reg_clk``, ``reg_rst_n``, ``scan_en`` and some scan pins within their stretch of the north edge anew in
+each layout, so the chip's wiring to that edge must follow the table of M22.
 
 The constraints take each input as driven by a ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF. The
 budgets below are the share of a path that lies outside the macro, counted from the mean clock arrival at the
-top's registers. The functional mode's worst setup path at SS in the sign-off of M21 starts at ``pred_ready`` and
-has 21.0 ps of slack, so that budget has little room on the inside.
+top's registers. The functional mode's worst setup path at SS in the sign-off of M22 starts at ``pred_ready`` and
+has 30.2 ps of slack, so that budget has little room on the inside.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +280,14 @@ own: the RTL's 76 gates, 67 clones that split the gates of more than 96 register
 take the registers behind the top's ports off their gate. One buffer drives the 561 free registers and another
 the 139 free registers behind the ports. Delay buffers ahead of the early branches line the branches up with
 each other. A delay ahead of the tap, or else ahead of the H, lines the top's registers up with the banks' port
-registers, and it stays only where it brings them closer. In M21 neither is needed: at the clock tree stage the
-top's registers lay 18.4 ps behind the banks' port registers at SS and 12.5 ps ahead of them at FF, and the 412
-registers behind the ports 8.2 ps and 0.8 ps ahead of the top's mean at SS and FF. The trunk and the
+registers, and it stays only where it brings them closer. In M22 two delay buffers stand ahead of the tap. At
+the clock tree stage the top's registers lay 23.5 ps behind the banks' port registers at SS and 5.5 ps ahead of
+them at FF, and the 413 registers behind the ports 1.5 ps and 6.8 ps behind the top's mean at SS and FF. The trunk and the
 root net keep a free track on each side on M4 to M7. ``reg_clk`` enters beside ``clk`` and has a small tree of
 its own. It is asynchronous to ``clk`` and needs no balance with it.
 
 The bank clock pins and the free branches are never gated, so a bank sees its clock whatever the top's gates
-do. On the finished top of M21 with its extracted wires and without derates, the clock arrives as below
+do. On the finished top of M22 with its extracted wires and without derates, the clock arrives as below
 (``gyrfalcon_SS_arrivals.txt`` and the others, written with the top's views). Only the top's own gates and the
 registers behind them depend on the gating.
 
@@ -299,36 +299,36 @@ registers behind them depend on the gating.
      - TT
      - FF
    * - the eight bank clock pins
-     - 222.4 ps (220.9 to 224.3)
-     - 170.3 ps (169.0 to 171.9)
-     - 141.2 ps (140.0 to 142.5)
+     - 215.7 ps (215.1 to 216.3)
+     - 164.7 ps (164.0 to 165.2)
+     - 136.1 ps (135.3 to 136.6)
    * - the top's 156 clock gates
-     - 427.8 ps (343.6 to 477.5)
-     - 315.2 ps (253.8 to 352.5)
-     - 250.6 ps (203.0 to 281.5)
+     - 438.1 ps (355.1 to 487.3)
+     - 325.9 ps (263.7 to 364.4)
+     - 262.0 ps (212.1 to 294.3)
    * - the top's 11,079 gated registers
-     - 504.3 ps (481.1 to 522.4)
-     - 371.0 ps (355.0 to 382.8)
-     - 294.9 ps (283.3 to 303.7)
+     - 513.6 ps (489.7 to 527.5)
+     - 381.1 ps (363.9 to 392.2)
+     - 305.8 ps (290.9 to 316.4)
    * - the top's 700 free registers
-     - 507.9 ps (496.8 to 516.4)
-     - 374.1 ps (367.3 to 380.8)
-     - 298.6 ps (294.6 to 304.4)
+     - 504.0 ps (497.1 to 509.1)
+     - 375.1 ps (371.7 to 380.6)
+     - 302.6 ps (297.9 to 310.2)
    * - ``reg_clk`` at the register port's 97 registers
-     - 162.7 ps (159.4 to 166.9)
-     - 123.9 ps (121.2 to 128.0)
-     - 102.0 ps (99.3 to 105.6)
+     - 133.9 ps (129.6 to 143.9)
+     - 102.1 ps (98.3 to 111.0)
+     - 84.0 ps (80.6 to 92.3)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
 mean clock arrival at the top's own registers, at every corner and in every analysis of ours: the top's
 sign-off, flat timing, the crosstalk analysis and the Liberty models (the budgets document gives the reason).
 The chip's tree should therefore bring ``clk`` to the macro's pin earlier than to the registers of the
-estimator and the precoder by that arrival (504.5 ps at SS over all 11,779 top registers), which is to say it
+estimator and the precoder by that arrival (513.0 ps at SS over all 11,779 top registers), which is to say it
 should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the register
 host. The top's Liberty models carry these delays in their clock tree paths. With the constraints' BUFx2
-driver on ``clk``, as in the sign-off and flat timing, the mean reads about 13 ps later at SS (517.3 ps flat on
-M21). A chip tree balanced to release 1.2's figures (532.6 ps at SS) must be balanced again to these, and so must
-a ``reg_clk`` tree balanced to M20's 115.6 ps at SS.
+driver on ``clk``, as in the sign-off and flat timing, the mean reads about 14 ps later at SS (526.7 ps flat on
+M22). The arrivals change with each layout of the top, so a chip tree, for ``clk`` and for ``reg_clk``, is
+balanced to the figures of the layout that it receives.
 
 .. list-table::
    :header-rows: 1
@@ -338,19 +338,19 @@ a ``reg_clk`` tree balanced to M20's 115.6 ps at SS.
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 504.5 ps
-     - 371.2 ps
-     - 295.1 ps
+     - 513.0 ps
+     - 380.7 ps
+     - 305.6 ps
    * - ``reg_clk`` at the register port
-     - 162.7 ps
-     - 123.9 ps
-     - 102.0 ps
+     - 133.9 ps
+     - 102.1 ps
+     - 84.0 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
      - 240.8 ps
      - 180.5 ps
      - 146.2 ps
 
-The top's figures are from its views of M21, without derates. The bank's are the mean over its port
+The top's figures are from its views of M22, without derates. The bank's are the mean over its port
 registers, written with its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads
 them to line its registers up. ``bank_SS_latency.txt`` and the others give the whole bank tree's span.
 
@@ -409,9 +409,9 @@ Scan
 
 There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
 branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
-therefore inverts. The table comes from tracing the M21 netlists with ``scripts/measure/scan_chains.py``, the
-tracer that ``make measure-scan`` runs. The top's chains differ from M20's, which held 1,471 flops (40 to 46),
-1,467 (47) and 88 (48), so that 40 to 46 inverted and 48 did not. Patterns made for M20 do not fit M21.
+therefore inverts. The table comes from tracing the M22 netlists with ``scripts/measure/scan_chains.py``, the
+tracer that ``make measure-scan`` runs. The top's chains can change with each layout of the top, so patterns are
+made from the netlists of the layout that the chip receives.
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +515,11 @@ own list.
      - 2%
      - 1.23% (8.60 mV)
      - 1.37% (9.61 mV)
-     - 592.9 mW, each bank at 72.6 mW
+     - 592.8 mW, each bank at 72.6 mW
 
-The figures are static drops from the sign-off of each level in run M21, with the power of the bench's
-workload run, and they are estimates because each SRAM counts at 3 mW (see below). The bank's layout is M20's,
-and its power reads 72.63 mW against M20's 72.67 mW from the workload's activity alone. The bank is fed at its M6
-pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
+The figures are static drops from the sign-off of each level in run M22, with the power of the bench's
+workload run, and they are estimates because each SRAM counts at 3 mW (see below). The bank's layout is
+M20's. The bank is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
 
 What the views leave out
 ------------------------
@@ -542,14 +541,13 @@ estimates.
 The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
 The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
 couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
-(:doc:`measurements`). M21 does not meet timing with coupling counted at the top. Our analysis with switching
-windows reads +11.4 ps of setup and -2.0 ps of hold in the bank (M20's bank), -69.8 ps and -7.3 ps at the top on
-the bank's views, and -138.4 ps and -7.3 ps on the top flat with its banks (run M21, ``runs/reg_port_reset.rst``).
-M20 read -53.1 ps and -0.5 ps on the bank's views and -76.4 ps and -0.6 ps flat. The worst setup victims are the
-crossbar's links from the switch to banks 3, 7 and 2 and the fill bus into banks 2 and 6. The worst hold victims
-are the register port's inputs (``reg_req``, ``reg_wdata``) and the ``reg_clk`` tree. In the noise screen no bank
-net and 2 top nets (a scan enable branch and a leaf net of the clock tree below a gate clone) have more than a
-third of their capacitance in coupling. The top's ports count from the top's own reference in this analysis
+(:doc:`measurements`). M22 does not meet timing with coupling counted at the top. Our analysis with switching
+windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -23.8 ps and -7.2 ps at the top on the bank's
+views, and -83.8 ps and -7.2 ps on the top flat with its banks (run M22, ``runs/reg_port_reset.rst``). The worst
+setup victims are the crossbar's links from the switch to banks 0 and 4 and the fill bus into banks 2 and 6. The
+worst hold victim is the register port's input ``reg_req``. In the noise screen no bank net and 7 top nets (four
+scan enable branches and three of ``rst_n``'s buffered nets to the reset synchronizers) have more than a third of
+their capacitance in coupling. The top's ports count from the top's own reference in this analysis
 too, so a chip analysis that counts them from another reference reads other figures at the ports. The chip's own crosstalk analysis
 must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:
 

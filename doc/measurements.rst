@@ -859,64 +859,53 @@ Every check also fails when its input files are missing.
 What has been run
 -----------------
 
-The last run of ``make measure`` is that of run M21 (commit 81d186d), whose top was laid out anew and whose bank
-came out as M20's. ``make measure-noise`` ran after it on the extraction with coupling that ``make
-measure-crosstalk`` had written, and ``make handoff`` ran ``make measure-liberty`` on the same layouts.
-``make measure-coupling measure-sram`` ran on the layouts of commit d028023 (run M15), whose record is
-``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18 and M19 (``runs/crosstalk.rst``). The bank
-read latency and the control outputs are measured on the RTL. The final netlists carry them only through the
-equivalence checks of each level. Release 1.2's layouts (M19, rebuilt) were measured again with the flat check,
-the crosstalk analysis, the bank views check and the propagated idle power of release 1.3, see
-``runs/top_clock_1_3.rst``. The record of M21 is ``runs/reg_port_reset.rst``.
+The last run of ``make measure`` is that of run M22 (commit 20bfd01), whose top was laid out anew and whose bank
+is M20's. Its crosstalk step first refused the extraction with coupling, which was older than the new layout;
+``make measure-coupling`` extracted it again, and ``make measure-crosstalk measure-bank-views`` then ran the two
+remaining steps. ``make measure-noise`` ran after it on that extraction, and ``make handoff`` ran ``make
+measure-liberty`` on the same layouts. ``make measure-coupling measure-sram`` ran on the layouts of commit d028023
+(run M15), whose record is ``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18 and M19
+(``runs/crosstalk.rst``). The bank read latency and the control outputs are measured on the RTL. The final
+netlists carry them only through the equivalence checks of each level. The record of M22 is
+``runs/reg_port_reset.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - M21
-     - M20
+     - M22
    * - bank read latency, on the RTL, ``single`` and ``edges``
      - 7 cycles in every bank, farthest banks 3 and 7, PASS
-     - the same
    * - control outputs after reset, on the RTL, seeds 1 to 3
      - 0 unknown in 8,260 to 8,360 samples a seed, PASS
-     - 0 unknown in about 8,300 samples a seed, PASS
    * - Vt mix
      - bank 3.0% and top 0.0% SLVT, PASS
-     - bank 3.0% and top 2.1%, PASS
    * - scan shift
      - bank 5 chains of up to 1,836 flops, top 49 chains of 95 to 1,836 flops, 0 mismatches, PASS
-     - top 49 chains of 88 to 1,836 flops, 0 mismatches, PASS
    * - flat timing
-     - setup WNS +15.4 ps at SS and +154.3 ps at FF, hold WNS +16.3 ps at SS and +5.0 ps at FF, both modes,
-       5,027 hold buffers at the top, PASS
-     - +16.3, +151.0, +16.3 and +5.0 ps, 5,090 hold buffers, PASS
+     - setup WNS +23.9 ps at SS and +159.1 ps at FF, hold WNS +16.3 ps at SS and +5.0 ps at FF, both modes,
+       4,706 hold buffers at the top, PASS
    * - crosstalk with switching windows, setup at SS and hold at FF
-     - bank +11.4 and -2.0 ps, top on the bank's views -69.8 and -7.3 ps, flat -138.4 and -7.3 ps, REPORTED
-     - bank the same, top on the bank's views -53.1 and -0.5 ps, flat -76.4 and -0.6 ps, REPORTED
+     - bank +11.4 and -2.0 ps, top on the bank's views -23.8 and -7.2 ps, flat -83.8 and -7.2 ps, REPORTED
    * - bank timing views, ``make measure-bank-views``
-     - the models' slack less flat slack -2.2 to +25.0 ps on setup and -0.9 to +21.4 ps on hold, optimistic at
+     - the models' slack less flat slack -2.2 to +25.0 ps on setup and -0.8 to +21.4 ps on hold, optimistic at
        every crossbar and fill input, REPORTED
-     - -2.1 to +24.9 ps and -1.0 to +21.6 ps, REPORTED
    * - noise screen, ``make measure-noise``
-     - bank 0 of 732 nets and top 2 of 2,662 above a third, worst 0.183 and 0.413, FAIL
-     - bank 0 of 732 and top 5 of 2,618, worst 0.183 and 0.575, FAIL
+     - bank 0 of 732 nets and top 7 of 2,626 above a third, worst 0.183 and 0.428, FAIL
    * - Liberty models, ``make measure-liberty``
-     - within 0.8 ps of flat timing on setup and 0.8 ps on hold on 91 ports, PASS (run by ``make handoff``)
-     - within 0.7 ps of flat timing on setup and 0.6 ps on hold on 91 ports, PASS
+     - within 1.2 ps of flat timing on setup and 0.6 ps on hold on 91 ports, PASS (run by ``make handoff``)
    * - idle power, propagated
-     - drained idle and stalled fill 3.6% of full load (13.7 of 384.3 mW), PASS, an estimate
-     - 3.6% (13.7 of 384.2 mW), PASS, an estimate
+     - drained idle 3.6% and stalled fill 3.5% of full load (13.6 of 384.2 mW), PASS, an estimate
    * - idle power, recorded
-     - drained idle and stalled fill 7.1% of full load (13.7 of 191.9 mW), PASS, every gate closed, an estimate
-     - 7.2% (13.7 of 191.8 mW), PASS, every gate closed, an estimate
+     - drained idle and stalled fill 7.1% of full load (13.6 of 191.8 mW), PASS, every gate closed, an estimate
 
-Across the bank edge the flat run of M21 found setup slack of 27.3 ps into the banks and 90.1 ps out of them at
-SS, and hold slack of 61.6 ps and 52.0 ps at FF, so its worst paths lie inside the levels. M20 had 46.6, 79.1,
-62.8 and 43.4 ps. Flat setup is limited by ``pred_ready`` into the egress's output stage, and flat hold by the
-bank's own paths. With coupling, the crossbar's link from the switch to bank 3 limits setup (-138.4 ps flat) and
-the register port's inputs limit hold (-7.3 ps on ``reg_req``). The top's noise screen fails on a scan enable
-branch (0.413) and a leaf net of the clock tree below a gate clone (0.354).
+Across the bank edge the flat run of M22 found setup slack of 38.5 ps into the banks and 77.9 ps out of them at
+SS, and hold slack of 67.8 ps and 36.2 ps at FF, so its worst paths lie inside the levels: flat setup is limited
+by the banks' own peak search (+23.9 ps at SS), and flat hold by the banks' own paths into their link input
+registers (+5.0 ps at FF). With coupling, the
+crossbar's link from the switch to bank 0 limits setup (-83.8 ps flat) and the register port's input ``reg_req``
+limits hold (-7.2 ps). The top's noise screen fails on four scan enable branches (worst 0.428) and on three of
+``rst_n``'s buffered nets to the reset synchronizers (worst 0.404).
 
 Flow checks
 -----------

@@ -34,12 +34,12 @@ Levels and units
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
 a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
-top on the bank's views in run M21 (commit 81d186d) gives the top 46,484, SRAMs and banks aside, so the chip holds
-385,724 before layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells (run M20, whose
-bank M21 repeats) and the top to 61,716 (run M21), of which 5,027 are hold buffers, 673 the delay buffers that
+top on the bank's views in run M22 (commit 20bfd01) gives the top 46,373, SRAMs and banks aside, so the chip holds
+385,613 before layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells (run M20, whose
+bank M22 repeats) and the top to 60,129 (run M22), of which 4,706 are hold buffers, 681 the delay buffers that
 balance the top's clock branches and 80 clones of the top's clock gates, which split the widest gates by region
 and give the registers behind the ports branches of their own. Most of the difference lies in registers, which
-the table counts by unit in the synthesized netlists of run M21.
+the table counts by unit in the synthesized netlists of run M22.
 
 .. list-table::
    :header-rows: 1
