@@ -53,6 +53,7 @@ module reg_port (
   logic        reset_probe_seen;
   logic        reset_answer;
   logic        reset_tick;
+  logic        core_in_reset_seen;
   logic        ack;
   logic [31:0] read_data;
 
@@ -64,6 +65,7 @@ module reg_port (
   logic        reset_tick_seen;
   logic        reset_tick_last;
   logic [2:0]  tick_count;
+  logic        core_in_reset;
   logic        acknowledge;
   logic        request_dropped;
   logic        access_enable;
@@ -191,17 +193,28 @@ module reg_port (
     .data_out (reset_probe_seen)
   );
 
+  sync_bit u_core_in_reset_sync (
+    .clk      (reg_clk),
+    .data_in  (core_in_reset),
+    .data_out (core_in_reset_seen)
+  );
+
   // Answer to the core reset flag
   // Raised once this side sees the flag and the probe with its own request low, and lowered when either falls.
   // By then an access raised before this side saw the flag has ended with read data 0 or been withdrawn, and no
   // new one starts while the flag is seen. The tick changes at every edge while the flag is seen, so the clk
-  // side can count this side's edges.
+  // side can count this side's edges. Both go on through a register port reset, in which the request is low, so
+  // that a port reset does not lengthen the hold of a core reset: the flag of a core reset that ends during a
+  // port reset clears as it would without one, and an access raised later in the port reset is marked. The tick
+  // takes its defined value 0 while this side sees both resets, which the power-up reset holds for four reg_clk
+  // cycles. The clk side counts no ticks while the core is in reset, and this side sees the core leave its reset
+  // two edges later, so a port reset over that release holds the ticks back by up to those two edges. The answer
+  // follows from registers that are defined once the power-up reset has been seen.
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n) begin
-      reset_answer <= 1'b0;
+    reset_answer <= core_reset_seen && reset_probe_seen && !request;
+    if (!reg_reset_n && core_in_reset_seen) begin
       reset_tick <= 1'b0;
     end else begin
-      reset_answer <= core_reset_seen && reset_probe_seen && !request;
       reset_tick <= reset_tick ^ core_reset_seen;
     end
   end
@@ -231,8 +244,10 @@ module reg_port (
   // that was on its way before the probe fell has arrived by the fourth tick, so it cannot clear the flag. The
   // flag then clears when the answer is seen high with the request low. A request raised before the reg_clk side
   // saw the flag is thus ended or withdrawn before the flag clears, and is never carried out after the reset.
+  // core_in_reset tells the reg_clk side that the core is in reset, when no tick counts.
   always_ff @(posedge clk) begin
     reset_tick_last <= reset_tick_seen;
+    core_in_reset <= !reset_n;
     if (!reset_n) begin
       core_reset_flag <= 1'b1;
       reset_probe <= 1'b0;

@@ -47,11 +47,12 @@ scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_reset_flag"]
 reason = "request, acknowledge and the core-reset flag of the four-phase handshake, each through a two-stage synchronizer"
 
-# The core-reset flag clears only after a round trip: a probe to the reg_clk side, that side's answer and its tick
+# The core-reset flag clears only after a round trip: a probe to the reg_clk side, that side's answer and its tick,
+# and the core's reset state, while which the reg_clk side may give its tick a defined value
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.reset_probe", "u_reg_port.reset_answer", "u_reg_port.reset_tick"]
-reason = "probe, answer and tick of the core-reset flag's round trip, single levels each through a two-stage synchronizer, so the flag clears only once the reg_clk side has seen it with its request low"
+from = ["u_reg_port.reset_probe", "u_reg_port.reset_answer", "u_reg_port.reset_tick", "u_reg_port.core_in_reset"]
+reason = "probe, answer and tick of the core-reset flag's round trip, and the core's reset state that lets the reg_clk side hold its tick at 0, single levels each through a two-stage synchronizer, so the flag clears only once the reg_clk side has seen it with its request low"
 
 [[crossing]]
 scheme = "qualified"

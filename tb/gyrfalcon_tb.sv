@@ -1435,6 +1435,62 @@ module gyrfalcon_tb;
     end
   endtask
 
+  // A register port reset that spans the release of a core reset, a write raised in the port reset more than
+  // nine reg_clk edges after rst_n rose, and a second core reset that falls before the port is released.  The
+  // write was open when the second core reset fell and waited for no earlier one, so TARGET_SLOT holds its reset
+  // value after the resets.
+  task automatic port_reset_core_release_sweep();
+    reg_result_t open_result;
+    for (int i = 0; i < 8; i++) begin
+      real second_hold_ns;
+      second_hold_ns = period_ns * real'(1 + 4 * (i % 4) * (i % 4));
+      reg_write(REG_TARGET_SLOT, 32'h0000_0300 + 32'(i));
+      @(posedge reg_clk);
+      #(0.9);
+      rst_n = 1'b0;
+      if (i % 2 == 0) begin
+        wait_reg_cycles(2);
+        #(0.7);
+        reg_rst_n = 1'b0;
+        wait_reg_cycles(2);
+        #(0.5);
+        rst_n = 1'b1;
+      end else begin
+        wait_cycles(20);
+        #(period_ns * 0.29);
+        rst_n = 1'b1;
+        wait_reg_cycles(i % 4 - 1);
+        #(1.3);
+        reg_rst_n = 1'b0;
+      end
+      wait_reg_cycles(12 + 2 * i);
+      host_raise_in_port_reset = 1'b1;
+      fork
+        reg_access(1'b1, REG_TARGET_SLOT, 32'h0000_4300 + 32'(i), open_result);
+        begin
+          wait (reg_req === 1'b1);
+          #(0.3 + 0.45 * real'(i));
+          rst_n = 1'b0;
+          #(second_hold_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          wait (reg_req === 1'b1);
+          wait_reg_cycles(2 + i % 4);
+          #(1.1);
+          reg_rst_n = 1'b1;
+          host_raise_in_port_reset = 1'b0;
+        end
+      join
+      check(!open_result.aborted, "a write raised during a register port reset was cut");
+      wait (rst_n === 1'b1 && reg_rst_n === 1'b1);
+      wait_cycles(16);
+      reg_expect(REG_TARGET_SLOT, TARGET_SLOT_RESET,
+                 $sformatf("TARGET_SLOT after a %0.2f ns core reset that fell after a write was raised in a register port reset that spanned an earlier core release",
+                           second_hold_ns));
+    end
+  endtask
+
   task automatic run_reset_core();
     int workload;
     watchdog_cycles = 110000;
@@ -1442,6 +1498,7 @@ module gyrfalcon_tb;
     reset_access_sweep();
     short_reset_access_sweep();
     port_reset_access_sweep();
+    port_reset_core_release_sweep();
     configure();
     plan_segments = {grid_segment(workload, 0), grid_segment(workload, 1)};
 

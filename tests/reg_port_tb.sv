@@ -13,6 +13,7 @@ module reg_port_tb;
   localparam int ACCESS_LIMIT_REG_CYCLES = 40;
   localparam int ACCESS_LIMIT_CLK_CYCLES = 60;
   localparam int ACK_FALL_LIMIT = 8;
+  localparam int HOLD_LIMIT_EDGES = 12;
 
   // Design under test
   logic clk = 1'b0;
@@ -182,6 +183,43 @@ module reg_port_tb;
     if (held && reset_n && !dut.core_reset_flag && !dut.core_reset_seen)
       held = 1'b0;
   end
+
+  // Hold of a core reset: the port must see the flag clear within HOLD_LIMIT_EDGES rising edges of reg_clk after
+  // reset_n rises, also when a port reset falls in that time, so that a port reset cannot lengthen the hold.
+  // A later core reset restarts the count.
+  int hold_edges = -1;
+  bit hold_port = 1'b0;
+  int hold_max [2] = '{0, 0};
+  int hold_count [2] = '{0, 0};
+
+  always @(posedge reset_n) begin
+    hold_edges = 0;
+    hold_port = !reg_reset_n;
+  end
+
+  always @(negedge reset_n)
+    hold_edges = -1;
+
+  always @(posedge reg_clk)
+    if (hold_edges >= 0) begin
+      hold_edges++;
+      if (!reg_reset_n)
+        hold_port = 1'b1;
+      if (hold_edges > HOLD_LIMIT_EDGES) begin
+        fail($sformatf("the port still sees the flag of a core reset %0d rising edges of reg_clk after reset_n rose%s",
+                       hold_edges, hold_port ? ", with a port reset in that time" : ""));
+        hold_edges = -1;
+      end
+    end
+
+  always @(negedge dut.core_reset_seen)
+    if (hold_edges >= 0) begin
+      checks++;
+      hold_count[hold_port]++;
+      if (hold_edges > hold_max[hold_port])
+        hold_max[hold_port] = hold_edges;
+      hold_edges = -1;
+    end
 
   // An access made while the port held an earlier core reset waits for it, and the port may carry it out
   // after any later core reset that joins that one.
@@ -453,11 +491,11 @@ module reg_port_tb;
                      access_valid));
     if ($isunknown({dut.host_state, dut.request, dut.ack, dut.request_in, dut.request_released,
                     dut.request_early, dut.request_cut, dut.acknowledge_seen, dut.core_reset_seen,
-                    dut.reset_probe_seen, dut.reset_answer, dut.reset_tick}))
+                    dut.reset_probe_seen, dut.reset_answer, dut.reset_tick, dut.core_in_reset_seen}))
       fail($sformatf("unknown reg_clk side state at %s", side));
     if ($isunknown({dut.core_state, dut.request_seen, dut.core_reset_flag, dut.reset_probe, dut.reset_answer_seen,
                     dut.reset_tick_seen, dut.reset_tick_last, dut.tick_count, dut.acknowledge,
-                    dut.request_dropped}))
+                    dut.request_dropped, dut.core_in_reset}))
       fail($sformatf("unknown clk side state at %s", side));
   endfunction
 
@@ -687,6 +725,8 @@ module reg_port_tb;
              core_resets, port_resets, scenario_count[0], scenario_count[1], scenario_count[2], scenario_count[3],
              scenario_count[4], scenario_count[5], scenario_count[6], scenario_count[7], scenario_count[8],
              scenario_count[9], scenario_count[10]);
+    $display("reg_port_tb: hold of a core reset, at most %0d reg_clk edges from reset_n rising to the port seeing the flag clear (%0d holds), %0d with a port reset in that time (%0d holds)",
+             hold_max[0], hold_count[0], hold_max[1], hold_count[1]);
     if (errors == 0 && checks > 0) begin
       $display("reg_port_tb: %0d checks passed", checks);
       $display("BENCH PASS");

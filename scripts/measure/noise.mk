@@ -11,7 +11,7 @@ MEASURE_NOISE_TOP_COUPLED ?= $(MEASURE_BUILD)/coupling/top_coupled.spef
 MEASURE_NOISE_TOP_RESET_SYNCHRONIZERS ?= u_core_reset_sync u_srs_reset_sync u_pred_reset_sync u_reg_reset_sync
 MEASURE_NOISE_TOP_BIT_SYNCHRONIZERS ?= u_reg_port.u_acknowledge_sync u_reg_port.u_core_reset_sync \
 	u_reg_port.u_request_sync u_reg_port.u_reset_probe_sync u_reg_port.u_reset_answer_sync \
-	u_reg_port.u_reset_tick_sync
+	u_reg_port.u_reset_tick_sync u_reg_port.u_core_in_reset_sync
 MEASURE_NOISE_TOP_RESET_REGISTERS ?= u_reset_release.*
 MEASURE_NOISE_BANK_RESET_REGISTERS ?= reset_n
 

@@ -54,6 +54,7 @@ module reg_port (
   logic        reset_probe_seen;
   logic        reset_answer;
   logic        reset_tick;
+  logic        core_in_reset_seen;
   logic        ack;
   logic [31:0] read_data;
 
@@ -65,6 +66,7 @@ module reg_port (
   logic        reset_tick_seen;
   logic        reset_tick_last;
   logic [2:0]  tick_count;
+  logic        core_in_reset;
   logic        acknowledge;
   logic        request_dropped;
   logic        access_enable;
@@ -140,11 +142,14 @@ module reg_port (
   end
 
   // Access raised before the port can take it
-  // The host may raise an access while the port still closes the previous one or recovers from its own reset.
-  // If the port then sees a core reset flag before it takes the access, the access ends with read data 0, as an
-  // access open at the reset does, and is not carried out after the reset.
+  // The host may raise an access while the port is in its own reset, recovers from it or still closes the
+  // previous access. If the port then sees a core reset flag before it takes the access, the access ends with
+  // read data 0, as an access open at the reset does, and is not carried out after the reset. The marks clear
+  // only with a low request, so that one made during the port's own reset stands when the reset ends; the record
+  // of a low request restarts with every port reset, so the port cannot leave its reset before reg_req has been
+  // low, and with it these marks.
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n || !request_in) begin
+    if (!request_in) begin
       request_early <= 1'b0;
       request_cut <= 1'b0;
     end else begin
@@ -189,17 +194,28 @@ module reg_port (
     .data_out (reset_probe_seen)
   );
 
+  sync_bit u_core_in_reset_sync (
+    .clk      (reg_clk),
+    .data_in  (core_in_reset),
+    .data_out (core_in_reset_seen)
+  );
+
   // Answer to the core reset flag
   // Raised once this side sees the flag and the probe with its own request low, and lowered when either falls.
   // By then an access raised before this side saw the flag has ended with read data 0 or been withdrawn, and no
   // new one starts while the flag is seen. The tick changes at every edge while the flag is seen, so the clk
-  // side can count this side's edges.
+  // side can count this side's edges. Both go on through a register port reset, in which the request is low, so
+  // that a port reset does not lengthen the hold of a core reset: the flag of a core reset that ends during a
+  // port reset clears as it would without one, and an access raised later in the port reset is marked. The tick
+  // takes its defined value 0 while this side sees both resets, which the power-up reset holds for four reg_clk
+  // cycles. The clk side counts no ticks while the core is in reset, and this side sees the core leave its reset
+  // two edges later, so a port reset over that release holds the ticks back by up to those two edges. The answer
+  // follows from registers that are defined once the power-up reset has been seen.
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n) begin
-      reset_answer <= 1'b0;
+    reset_answer <= core_reset_seen && reset_probe_seen && !request;
+    if (!reg_reset_n && core_in_reset_seen) begin
       reset_tick <= 1'b0;
     end else begin
-      reset_answer <= core_reset_seen && reset_probe_seen && !request;
       reset_tick <= reset_tick ^ core_reset_seen;
     end
   end
@@ -227,6 +243,7 @@ module reg_port (
   // It is set throughout a core reset and clears at the first clk edge after it with the request seen low.
   always_ff @(posedge clk) begin
     reset_tick_last <= reset_tick_seen;
+    core_in_reset <= !reset_n;
     if (!reset_n) begin
       core_reset_flag <= 1'b1;
       reset_probe <= 1'b0;
