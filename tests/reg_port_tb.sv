@@ -191,6 +191,8 @@ module reg_port_tb;
   bit hold_port = 1'b0;
   int hold_max [2] = '{0, 0};
   int hold_count [2] = '{0, 0};
+  int clear_min = 1000;
+  int clear_max = 0;
 
   always @(posedge reset_n) begin
     hold_edges = 0;
@@ -210,6 +212,14 @@ module reg_port_tb;
                        hold_edges, hold_port ? ", with a port reset in that time" : ""));
         hold_edges = -1;
       end
+    end
+
+  always @(negedge dut.core_reset_flag)
+    if (hold_edges >= 0 && reset_n) begin
+      if (hold_edges < clear_min)
+        clear_min = hold_edges;
+      if (hold_edges > clear_max)
+        clear_max = hold_edges;
     end
 
   always @(negedge dut.core_reset_seen)
@@ -727,6 +737,8 @@ module reg_port_tb;
              scenario_count[9], scenario_count[10]);
     $display("reg_port_tb: hold of a core reset, at most %0d reg_clk edges from reset_n rising to the port seeing the flag clear (%0d holds), %0d with a port reset in that time (%0d holds)",
              hold_max[0], hold_count[0], hold_max[1], hold_count[1]);
+    $display("reg_port_tb: the clk side clears the flag %0d to %0d reg_clk edges after reset_n rises", clear_min,
+             clear_max);
     if (errors == 0 && checks > 0) begin
       $display("reg_port_tb: %0d checks passed", checks);
       $display("BENCH PASS");
