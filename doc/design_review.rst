@@ -110,9 +110,12 @@ of release 1.2 and the runs for release 1.3 (``runs/top_clock_1_3.rst``).
        flag has ended or been withdrawn first, however short the reset (:doc:`top`, section "Register port").
      - bench run ``reset_core``, with twelve core resets of one to five ``clk`` cycles that meet a write of
        ``TARGET_SLOT``, and eight writes of ``TARGET_SLOT`` raised during a ``reg_rst_n`` reset that a core
-       reset of 1 to 37 ``clk`` cycles follows before the port is released, on the RTL and on the netlists
-       (gate-level bench); the register port unit bench
-       (``make test-reg-port``) with random core and port resets at ``reg_clk`` periods of 4 to 60 ns
+       reset of 1 to 37 ``clk`` cycles follows before the port is released, and eight writes raised 12 to 26
+       ``reg_clk`` edges after ``rst_n`` rose, in a ``reg_rst_n`` reset that began in that core reset or up to
+       two edges after its release, that a second core reset of 1 to 37 ``clk`` cycles follows, on the RTL and
+       on the netlists (gate-level bench); the register port unit bench (``make test-reg-port``) with random
+       core and port resets at ``reg_clk`` periods of 4 to 60 ns, which checks that the port sees the flag clear
+       within 12 ``reg_clk`` edges of the spine's release, also with a port reset in that time
    * - C5
      - If the sequencer sent ``OP_REBUILD`` when an extraction ends and the bank ran jobs oldest first, the
        rebuild would sit between passes 6 and 7 and ``TRANSFORM_CYCLES`` would reach 9,390 in steady state, and

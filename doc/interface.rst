@@ -243,12 +243,19 @@ after a rising edge, the host always takes a whole word.
      - waits, and is carried out once the core has left reset. One made before that edge may instead end like an
        open access, with ``reg_ack`` and ``reg_rdata`` 0, and is then not carried out.
    * - waiting for an earlier core reset that the port still holds
-     - waits on, and is carried out once the core has left the later reset
+     - waits on, and is carried out once the core has left the later reset, unless the port has already taken
+       it (below): it then ends like an access open at the later reset
 
 A write that was open when ``rst_n`` fell may or may not have been carried out before the reset, and the reset
 returns every register to its reset value in either case, unless the write was waiting for an earlier core
-reset. The port holds a core reset for up to nine rising edges of ``reg_clk`` after ``rst_n`` rises (with the
-specification's clocks), and a core reset that falls in that time counts as part of the earlier one. A completed access is never repeated.
+reset. The port holds a core reset until it sees the reset's flag clear, at the latest at the 14th rising edge
+of ``reg_clk`` after ``rst_n`` rises (with the specification's clocks), and a ``reg_rst_n`` reset in that time
+does not lengthen the hold. A core reset that falls while the port holds an earlier one may count as part of
+it. One that falls by the sixth rising edge after ``rst_n`` rises always does, and an access that waits for the
+earlier reset is then carried out after the later one. One that falls later may instead find that access taken,
+and the access then ends with ``reg_ack`` and ``reg_rdata`` 0 and is not carried out, or, if the core carried it
+out before the fall, like any access open at a core reset. ``runs/reg_port_reset.rst`` gives the runs that
+measured these edge counts. A completed access is never repeated.
 
 A register port reset (``reg_rst_n``) alone lowers ``reg_ack`` and ends any open access. The core keeps running.
 A write that was open when ``reg_rst_n`` fell is carried out once or dropped, and it is never acknowledged. It is
@@ -258,7 +265,9 @@ is repeated. After the reset the port takes a new access only once it has seen `
 keeps ``reg_req`` high through the reset must lower it first. An access raised while ``reg_rst_n`` is low, after
 the port has seen ``reg_req`` low in that reset, waits for the release. If ``rst_n`` falls before the port takes
 it, it ends with ``reg_ack`` and ``reg_rdata`` 0 once the port is released, as an access open at a core reset
-does, and it is not carried out. Two ``reg_rst_n`` pulses that leave the port no rising edge of ``reg_clk`` out of
+does, and it is not carried out. This holds also when the port reset began during an earlier core reset or
+while the port still held it, unless the access was raised while the port held that earlier reset and the later
+one counts as part of it, as above. Two ``reg_rst_n`` pulses that leave the port no rising edge of ``reg_clk`` out of
 reset in between count as one reset, and the rules above then fail for an access raised between them: the port
 may carry it out and acknowledge it after the release, and if the host lowers ``reg_req`` without an acknowledge,
 the port may take it with the pins as they are then. A host that raises ``reg_req`` only after the fourth rising

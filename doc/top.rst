@@ -250,21 +250,27 @@ request, and the ``clk`` side lowers its acknowledge. ``reg_ack`` falls when the
 new access starts only after the acknowledge has been seen low. The read data stay in a register without reset
 from the end of the access to the next one, so the ``reg_clk`` side never samples them while they change.
 
-A core reset sets a flag on the ``clk`` side, which clears only after a round trip to the ``reg_clk`` side. Three
-more levels cross for it, each through a two-stage synchronizer: a probe from the ``clk`` side, and an answer and
-a tick from the ``reg_clk`` side. The tick changes at every ``reg_clk`` edge at which that side sees the flag. The
+A core reset sets a flag on the ``clk`` side, which clears only after a round trip to the ``reg_clk`` side. Four
+more levels cross for it, each through a two-stage synchronizer: a probe and the core's reset state
+(``core_in_reset``) from the ``clk`` side, and an answer and a tick from the ``reg_clk`` side. The tick changes at every ``reg_clk`` edge at which that side sees the flag. The
 probe is 0 through the core reset. Once the spine is out of reset, the ``clk`` side counts four ticks and then
 raises the probe if it sees the answer at 0. The ``reg_clk`` side raises its answer when it sees the flag and the
 probe with its own request low, and lowers it when it sees either fall. The ``clk`` side clears the flag when it
 sees the answer at 1 and the request low. An answer that was on its way when the probe fell has crossed by the
 fourth tick, so only an answer to this reset's probe clears the flag. The flag therefore lasts until the
-``reg_clk`` side has seen it, however short the core reset and however slow ``reg_clk``. It clears six to eight
-``reg_clk`` cycles after the spine leaves reset. The port's own reset holds the answer and the tick, so the flag
-waits for the end of a ``reg_rst_n`` reset.
+``reg_clk`` side has seen it, however short the core reset and however slow ``reg_clk``. The answer and the tick
+go on through the port's own reset, in which the request is low, so a ``reg_rst_n`` reset does not lengthen the
+round trip. The tick is held at 0 only while the ``reg_clk`` side sees both resets, which gives it a defined value
+after power-up; a port reset over the spine's release holds the ticks back by up to the two edges in which that
+side still sees the core in reset. In the unit bench's seven runs (``make test-reg-port``, ``reg_clk`` 4 to
+59.8 ns) the flag clears 6 to 10 rising edges of ``reg_clk`` after the spine leaves reset, and the ``reg_clk``
+side sees it clear by the 12th, with or without a port reset in that time; the bench checks the 12.
 
 A core reset that falls while the flag of an earlier one still stands extends that flag, and the ``reg_clk``
 side sees the two as one. An access that was waiting for the earlier reset waits on and is carried out after the
-later one.
+later one. A core reset that falls after the flag has cleared, but before the ``reg_clk`` side has seen it clear,
+is either seen as part of the earlier one or meets the waiting access taken, which then ends as an access open
+at a core reset does.
 
 While the ``reg_clk`` side sees the flag, it ends an open access with ``reg_ack`` and read data 0, clears the read
 data of an access that is already acknowledged, and starts no new one. The host can raise an access while that

@@ -166,7 +166,11 @@ Verilator build of the bench (17 seconds in its build for mutants). The bank's s
        the registers read their reset values. Then eight writes of ``TARGET_SLOT`` raised while ``reg_rst_n`` is
        low, after the port has seen ``reg_req`` low in that reset, with a core reset of 1 to 37 ``clk`` cycles
        falling 0.3 to 3.5 ns after ``reg_req`` and the port released two to five ``reg_clk`` edges after
-       ``reg_req``: ``TARGET_SLOT`` reads its reset value after each. Finally two grids are checked in full.
+       ``reg_req``: ``TARGET_SLOT`` reads its reset value after each. Then eight more such writes, raised 12 to
+       26 ``reg_clk`` edges after ``rst_n`` rose in a ``reg_rst_n`` reset that began in that core reset or up
+       to two edges after its release, with a second core reset of 1 to 37 ``clk`` cycles falling 0.3 to 3.5 ns
+       after ``reg_req``: ``TARGET_SLOT`` reads its reset value after each. Finally two grids are checked in
+       full.
      - R7, C3, C4
      - workload
    * - ``reset_reg``
@@ -403,7 +407,12 @@ together with core resets. A model of the core carries out each access after a r
 - ``reg_ack`` and ``reg_rdata`` change only at ``reg_clk`` edges, ``reg_ack`` is low in a port reset, and an
   access open at a port reset is never acknowledged;
 - every access ends within 40 ``reg_clk`` cycles and 60 ``clk`` cycles of its ``reg_req`` or of the last reset,
-  and no output or state of the crossing is unknown after power-up.
+  and no output or state of the crossing is unknown after power-up;
+- the port sees a core reset's flag clear within 12 rising edges of ``reg_clk`` after the spine's ``reset_n``
+  rises, also with a port reset in that time, since the bench takes the stretch in which the port holds a core
+  reset from the port's own flag. The run reports the largest count with and without a port reset, and the edges
+  at which the ``clk`` side clears the flag. On the RTL before commit 1724fa8, which held the round trip through a
+  port reset, this check fails in all seven runs (up to 23 edges with a port reset).
 
 ``make test-reg-port`` runs seeds 1 to 4 with the wrapper's two-stage synchronizer, at ``reg_clk`` periods of 4,
 9.7, 41.3 and 59.8 ns, and seeds 5 to 7 at 4, 9.7 and 41.3 ns with tests/cases/sync_bit_late.sv in its place,
@@ -414,8 +423,8 @@ fails on a request carried out after the core reset that it raced.
 
 The bench leaves some cases out. The host never raises ``reg_req`` while a port reset is asserted (the design's
 bench run ``reset_core`` holds eight such writes, at ``reg_clk`` 4 ns), and two port
-resets always have a ``reg_clk`` edge out of reset between them. The port's hold of a core reset, up to nine
-``reg_clk`` edges after ``rst_n`` rises, is bounded only by the access limit above. The bench reads about 25
+resets always have a ``reg_clk`` edge out of reset between them. The port reset lasts two to six edges, so a
+long port reset over a core reset's release is not drawn. The bench reads about 25
 internal signals of ``reg_port`` (request, flag, probe, answer and the state in the unknown-value check), and
 the late synchronizer model never gives an unknown value. Its coverage is not measured.
 
