@@ -466,6 +466,28 @@ banks.
      - 0
      - 49,549 and 60,129
      - 66.0% and 25.6%
+   * - M23
+     - both
+     - finished, commit 1724fa8: the register port's round trip goes on through a port reset, the bank as M20
+     - bank +23.7 ps, top +0.0 ps
+     - 0.0 ns
+     - bank +4.9 ps, top +9.1 ps
+     - bank as M20, top 240 entries in the congestion report, routed with no marker
+     - 0
+     - 49,549 and 61,699
+     - 66.0% and 26.2%
+   * - M24
+     - top
+     - finished, commit cccf27c: M23's routed top through the ECO stage again, with a threshold swap on its late
+       paths ahead of the routed repair
+     - top +19.7 ps
+     - 0.0 ns
+     - top +9.1 ps
+     - as M23; the routed repair after the swap resized or moved 24 cells and routed their nets again, with
+       no marker
+     - 0
+     - 61,699, of which 21 SLVT
+     - 26.2%
 
 M11 rebuilt the top with the final power grid, the scan ports' setup false paths removed, and the other
 inputs' hold margin. Its whole sign-off (``build/signoff/gyrfalcon``) read setup +27.0 ps and hold +8.2 ps, IR
@@ -511,6 +533,16 @@ count; its layout stages did not run again, and its GDS was streamed again from 
 step follows the files' dates. Both levels passed the whole sign-off with
 ``--record`` (top setup +30.2 ps and hold +6.8 ps), as did ``make measure``, see :doc:`reg_port_reset`.
 
+M23 laid the top out again in the same build folder on commit 1724fa8, which changes the register port alone
+(one ``clk`` flop and a two-stage synchronizer more). As for M22, the bank's synthesis ran again with the same cell
+count and its GDS was streamed again from the same database; its layout stages did not run. Both levels
+passed the whole sign-off with ``--record`` (top setup +4.0 ps and hold +8.8 ps), but flat timing across both
+levels (``make measure-flat``) read -4.5 ps of setup at SS, from ``pred_ready`` into the egress's output stage.
+M24 took M23's routed top through the ECO stage again with a new script, ``eco/gyrfalcon/threshold_swap.tcl``,
+which gives the cells of the paths that miss 20 ps their SLVT twin before the routed repair: 21 cells swapped, in
+place. The routed repair then resized or moved a few cells near them and routed their nets again. The top's whole sign-off passed again with ``--record``, and ``make measure``
+passed, see :doc:`reg_port_reset`.
+
 M5, the first run with the new reading of timing, was stopped when the SRAM input registers landed, and M6 took
 its place. M6 and M7 placed the bank at +20.0 and +22.0 ps and the top at +49.6 and +52.8 ps. M8 changed only
 the GDS step, which left the bank's layout as it was, and gave the top's hold repair a margin on its stream
@@ -552,7 +584,8 @@ Records of the runs that decided something:
 - :doc:`top_noise_nets` (T42): the noise screen's five top nets, spaced past the extraction's coupling range.
 - :doc:`stations_1_4` (T43): the link table, the estimate and review of wire stations, and a top with stations on
   banks 0 and 4.
-- :doc:`reg_port_reset` (M21, M22): the register port at a core reset, its benches, and the top laid out again.
+- :doc:`reg_port_reset` (M21 to M24): the register port at a core reset, its benches, and the top laid out
+  again.
 
 The pictures of the last run's bank and top are ``doc/images/bank.png`` and ``doc/images/gyrfalcon.png`` (``make
 picture``), and the top's pin order is in ``build/gyrfalcon/finish/pin_order.txt``. The whole sign-off has judged

@@ -31,16 +31,16 @@ gyrfalcon,bench_prediction_stream_cycles,2408
 gyrfalcon,bench_transform_cycles,7468
 gyrfalcon,bench_workload_end_ns,29953
 gyrfalcon,bench_workload_start_ns,601
-gyrfalcon,cell_area_um2,8674.33
+gyrfalcon,cell_area_um2,8861.34
 gyrfalcon,core_area_um2,168386
 gyrfalcon,die_area_um2,170164
-gyrfalcon,excepted_endpoints,348
+gyrfalcon,excepted_endpoints,352
 gyrfalcon,exceptions,14
-gyrfalcon,hold_slack_ns,0.006813
+gyrfalcon,hold_slack_ns,0.00876
 gyrfalcon,max_delays_ns,9.67817
 gyrfalcon,period_ns,0.678168
-gyrfalcon,power_mw,592.815
-gyrfalcon,setup_slack_ns,0.030242
-gyrfalcon,synth_cells,46373
-gyrfalcon,timed_endpoints,51716
-gyrfalcon,wire_length_um,542703
+gyrfalcon,power_mw,593.045
+gyrfalcon,setup_slack_ns,0.021302
+gyrfalcon,synth_cells,46495
+gyrfalcon,timed_endpoints,51724
+gyrfalcon,wire_length_um,571136
