@@ -4,8 +4,8 @@ Integration notes
 Gyrfalcon-CHP reaches the chip as one hard macro, ``gyrfalcon``, 406.08 x 419.04 um, which the chip places three
 times, once per sector. Inside it, eight copies of the hardened partition ``bank`` (92.664 x 181.44 um) sit in two
 rows around the spine, and each bank holds eight ``fakeram_256x64`` SRAMs. The ports and their protocol are
-specified in :doc:`interface`. The figures below come from layout run M22 (commit 20bfd01), whose sign-off passed
-at both levels, unless they name another source. M22 laid out the top anew, and its bank is that of run M20 (the
+specified in :doc:`interface`. The figures below come from layout run M24 (commit cccf27c), whose sign-off passed
+at both levels, unless they name another source. M24 laid out the top anew, and its bank is that of run M20 (the
 settings of commit 2bf53ea), so the bank's figures are M20's. Where a figure still comes from an earlier run, it
 says so.
 
@@ -140,21 +140,21 @@ no removal arcs.
 stream ports (``srs_valid``, ``srs_last``, ``srs_data[0]``, ``srs_data[127]``, ``srs_ready``, ``pred_ready``,
 ``pred_valid``, ``pred_last``, ``pred_data[0]``, ``pred_data[127]``), all 79 pins of the register port and both
 resets. Its constraints carry the functional SDC's exceptions between the clocks and on the resets, so an arc
-that misses one of them shows as a difference. On the layouts of run M22 the models lie within 1.2 ps of flat
+that misses one of them shows as a difference. On the layouts of run M24 the models lie within 1.2 ps of flat
 timing on setup and 0.6 ps on hold. The timer's own models, without the recovery arcs, missed the reset bounds
 by 527.1 ps at SS on the layouts of run M19.
 :doc:`measurements` describes the check. The scan pins are not compared.
 
 The bank's models are compared with flat timing in the same way, at the 297 crossbar, fill, reset and scan data
 pins of each bank (``make measure-bank-views``, :doc:`measurements`), with the top's netlist, SPEF and functional
-SDC on both sides and the top's own reference for its ports. On the layouts of run M22 they agree with flat
-timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.2 to
-25.0 ps on setup and 17.6 to 21.4 ps on hold at SS, and by 9.1 to 14.9 ps and 10.5 to 12.6 ps at FF. An input's
+SDC on both sides and the top's own reference for its ports. On the layouts of run M24 they agree with flat
+timing at the bank outputs to within 2.2 ps. At every crossbar and fill input they are optimistic, by 15.5 to
+24.9 ps on setup and 17.5 to 21.5 ps on hold at SS, and by 9.2 to 14.9 ps and 10.5 to 12.6 ps at FF. An input's
 setup and hold arcs hold the bank's own path from the pin to its register
 and the bank's clock tree, and the top's derates apply to the models' delay arcs but not to these checks, so that
 part of the path goes without the 5% on-chip variation. Timing of the top on the bank's models therefore
-overstates the slack into the banks by up to 25 ps. Flat timing of M22 still has 38.5 ps of setup slack at SS
-and 67.8 ps of hold slack at FF across the bank edge into the banks. Anyone who times
+overstates the slack into the banks by up to 25 ps. Flat timing of M24 still has 36.5 ps of setup slack at SS
+and 73.6 ps of hold slack at FF across the bank edge into the banks. Anyone who times
 the top on the bank's models should time the paths into the banks flat as well, or keep that margin, since a
 derate on the checks alone cannot restore it.
 
@@ -238,12 +238,12 @@ scan pins are on M7 along the north edge.
 ``pins/`` in the hand-off holds the two stream orders and the table of all 444 signal pins, which the finish stage
 writes from the final layout (``build/gyrfalcon/finish/pin_order.txt``). The pin placer orders the register
 port, ``reg_clk``, ``reg_rst_n``, ``scan_en`` and some scan pins within their stretch of the north edge anew in
-each layout, so the chip's wiring to that edge must follow the table of M22.
+each layout, so the chip's wiring to that edge must follow the table of M24.
 
 The constraints take each input as driven by a ``BUFx2_ASAP7_75t_L`` and each output as loaded with 5 fF. The
 budgets below are the share of a path that lies outside the macro, counted from the mean clock arrival at the
-top's registers. The functional mode's worst setup path at SS in the sign-off of M22 starts at ``pred_ready`` and
-has 30.2 ps of slack, so that budget has little room on the inside.
+top's registers. The functional mode's worst setup path at SS in the sign-off of M24 starts at ``pred_ready`` and
+has 21.3 ps of slack, so that budget has little room on the inside.
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +275,20 @@ Clock
 
 ``clk`` enters at the north edge above the centre channel, between bank columns 1 and 2. A trunk of buffers runs
 down the channel to the spine centre. From there an H along the spine drives the eight bank clock pins, and the
-tap of the top's own registers hangs beside the root. The tap drives 156 clock gates, each with a tree of its
-own: the RTL's 76 gates, 67 clones that split the gates of more than 96 registers by region, and 13 clones that
-take the registers behind the top's ports off their gate. One buffer drives the 561 free registers and another
+tap of the top's own registers hangs beside the root. The tap drives 154 clock gates, each with a tree of its
+own: the RTL's 76 gates, 67 clones that split the gates of more than 96 registers by region, and 11 clones that
+take the registers behind the top's ports off their gate. One buffer drives the 562 free registers and another
 the 139 free registers behind the ports. Delay buffers ahead of the early branches line the branches up with
 each other. A delay ahead of the tap, or else ahead of the H, lines the top's registers up with the banks' port
-registers, and it stays only where it brings them closer. In M22 two delay buffers stand ahead of the tap. At
-the clock tree stage the top's registers lay 23.5 ps behind the banks' port registers at SS and 5.5 ps ahead of
-them at FF, and the 413 registers behind the ports 1.5 ps and 6.8 ps behind the top's mean at SS and FF. The trunk and the
+registers, and it stays only where it brings them closer. In M24, whose clock tree is M23's, no delay buffer
+stands ahead of the tap or the H. At the clock tree stage the top's registers lay 16.1 ps behind the banks' port
+registers at SS and 11.9 ps ahead of them at FF, and the 412 registers behind the ports 1.2 ps ahead of the top's
+mean at SS and 3.6 ps behind it at FF. The trunk and the
 root net keep a free track on each side on M4 to M7. ``reg_clk`` enters beside ``clk`` and has a small tree of
 its own. It is asynchronous to ``clk`` and needs no balance with it.
 
 The bank clock pins and the free branches are never gated, so a bank sees its clock whatever the top's gates
-do. On the finished top of M22 with its extracted wires and without derates, the clock arrives as below
+do. On the finished top of M24 with its extracted wires and without derates, the clock arrives as below
 (``gyrfalcon_SS_arrivals.txt`` and the others, written with the top's views). Only the top's own gates and the
 registers behind them depend on the gating.
 
@@ -299,35 +300,35 @@ registers behind them depend on the gating.
      - TT
      - FF
    * - the eight bank clock pins
-     - 215.7 ps (215.1 to 216.3)
-     - 164.7 ps (164.0 to 165.2)
-     - 136.1 ps (135.3 to 136.6)
-   * - the top's 156 clock gates
-     - 438.1 ps (355.1 to 487.3)
-     - 325.9 ps (263.7 to 364.4)
-     - 262.0 ps (212.1 to 294.3)
+     - 219.5 ps (217.4 to 221.7)
+     - 167.4 ps (165.7 to 169.3)
+     - 138.3 ps (136.8 to 140.0)
+   * - the top's 154 clock gates
+     - 433.6 ps (359.9 to 484.6)
+     - 321.8 ps (271.1 to 363.4)
+     - 257.7 ps (220.6 to 293.5)
    * - the top's 11,079 gated registers
-     - 513.6 ps (489.7 to 527.5)
-     - 381.1 ps (363.9 to 392.2)
-     - 305.8 ps (290.9 to 316.4)
-   * - the top's 700 free registers
-     - 504.0 ps (497.1 to 509.1)
-     - 375.1 ps (371.7 to 380.6)
-     - 302.6 ps (297.9 to 310.2)
-   * - ``reg_clk`` at the register port's 97 registers
-     - 133.9 ps (129.6 to 143.9)
-     - 102.1 ps (98.3 to 111.0)
-     - 84.0 ps (80.6 to 92.3)
+     - 509.8 ps (490.7 to 528.4)
+     - 377.6 ps (365.0 to 391.3)
+     - 301.8 ps (290.2 to 315.2)
+   * - the top's 701 free registers
+     - 495.8 ps (493.0 to 499.6)
+     - 366.8 ps (362.9 to 372.0)
+     - 294.1 ps (288.9 to 299.9)
+   * - ``reg_clk`` at the register port's 99 registers
+     - 143.3 ps (142.1 to 144.3)
+     - 108.8 ps (107.7 to 109.6)
+     - 89.3 ps (88.3 to 90.2)
 
 The constraints define both clocks at their ports with no source latency, and the port budgets count from the
 mean clock arrival at the top's own registers, at every corner and in every analysis of ours: the top's
 sign-off, flat timing, the crosstalk analysis and the Liberty models (the budgets document gives the reason).
 The chip's tree should therefore bring ``clk`` to the macro's pin earlier than to the registers of the
-estimator and the precoder by that arrival (513.0 ps at SS over all 11,779 top registers), which is to say it
+estimator and the precoder by that arrival (509.0 ps at SS over all 11,780 top registers), which is to say it
 should balance the pin as a sink with this insertion delay. The same holds for ``reg_clk`` and the register
 host. The top's Liberty models carry these delays in their clock tree paths. With the constraints' BUFx2
-driver on ``clk``, as in the sign-off and flat timing, the mean reads about 14 ps later at SS (526.7 ps flat on
-M22). The arrivals change with each layout of the top, so a chip tree, for ``clk`` and for ``reg_clk``, is
+driver on ``clk``, as in the sign-off and flat timing, the mean reads about 13 ps later at SS (521.8 ps flat on
+M24). The arrivals change with each layout of the top, so a chip tree, for ``clk`` and for ``reg_clk``, is
 balanced to the figures of the layout that it receives.
 
 .. list-table::
@@ -338,19 +339,19 @@ balanced to the figures of the layout that it receives.
      - TT
      - FF
    * - ``clk`` at the top's registers
-     - 513.0 ps
-     - 380.7 ps
-     - 305.6 ps
+     - 509.0 ps
+     - 377.0 ps
+     - 301.3 ps
    * - ``reg_clk`` at the register port
-     - 133.9 ps
-     - 102.1 ps
-     - 84.0 ps
+     - 143.3 ps
+     - 108.8 ps
+     - 89.3 ps
    * - ``clk`` at a bank's port registers, behind the bank's own pin
      - 240.8 ps
      - 180.5 ps
      - 146.2 ps
 
-The top's figures are from its views of M22, without derates. The bank's are the mean over its port
+The top's figures are from its views of M24, without derates. The bank's are the mean over its port
 registers, written with its views (``bank_SS_port_latency.txt`` and the others), and the top's clock stage reads
 them to line its registers up. ``bank_SS_latency.txt`` and the others give the whole bank tree's span.
 
@@ -409,7 +410,7 @@ Scan
 
 There are 49 chains, each on one clock, stitched by location after placement, and at the top each clock gate's
 branch in a run of its own. The scan flops are SDFH cells, whose only output is QN, and a chain of odd length
-therefore inverts. The table comes from tracing the M22 netlists with ``scripts/measure/scan_chains.py``, the
+therefore inverts. The table comes from tracing the M24 netlists with ``scripts/measure/scan_chains.py``, the
 tracer that ``make measure-scan`` runs. The top's chains can change with each layout of the top, so patterns are
 made from the netlists of the layout that the chip receives.
 
@@ -434,14 +435,14 @@ made from the netlists of the layout that the chip receives.
      - no
    * - 47, top
      - ``clk``
-     - 1,469
-     - yes
+     - 1,470
+     - no
    * - 48, top
      - ``reg_clk``
-     - 95
+     - 97
      - yes
 
-That makes 85,284 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
+That makes 85,287 flops. The shift mode (``constraints/gyrfalcon_shift.sdc``) sets the following:
 
 .. list-table::
    :header-rows: 1
@@ -515,9 +516,9 @@ own list.
      - 2%
      - 1.23% (8.60 mV)
      - 1.37% (9.61 mV)
-     - 592.8 mW, each bank at 72.6 mW
+     - 593.0 mW, each bank at 72.6 mW
 
-The figures are static drops from the sign-off of each level in run M22, with the power of the bench's
+The figures are static drops from the sign-off of each level in run M24, with the power of the bench's
 workload run, and they are estimates because each SRAM counts at 3 mW (see below). The bank's layout is
 M20's. The bank is fed at its M6 pins and the top at the bump points. Added together, the worst drops stay under 1.8%.
 
@@ -541,13 +542,13 @@ estimates.
 The SPEF files ``bank.spef`` and ``gyrfalcon.spef`` hold no coupling capacitance, and the timing views count none.
 The hand-off adds ``bank_coupled.spef`` and ``gyrfalcon_coupled.spef``, the same layouts extracted with their
 couplings kept as pairs of nets, with the reports of our crosstalk analysis and noise screen
-(:doc:`measurements`). M22 does not meet timing with coupling counted at the top. Our analysis with switching
-windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -23.8 ps and -7.2 ps at the top on the bank's
-views, and -83.8 ps and -7.2 ps on the top flat with its banks (run M22, ``runs/reg_port_reset.rst``). The worst
-setup victims are the crossbar's links from the switch to banks 0 and 4 and the fill bus into banks 2 and 6. The
-worst hold victim is the register port's input ``reg_req``. In the noise screen no bank net and 7 top nets (four
-scan enable branches and three of ``rst_n``'s buffered nets to the reset synchronizers) have more than a third of
-their capacitance in coupling. The top's ports count from the top's own reference in this analysis
+(:doc:`measurements`). M24 does not meet timing with coupling counted at the top. Our analysis with switching
+windows reads +11.4 ps of setup and -2.0 ps of hold in the bank, -48.5 ps and -3.7 ps at the top on the bank's
+views, and -103.0 ps and -3.7 ps on the top flat with its banks (run M24, ``runs/reg_port_reset.rst``). The worst
+setup victims are the crossbar's link from the switch to bank 3 and the fill bus into bank 2. The worst hold
+victims are fill bus nets. In the noise screen no bank net and 7 top nets (four scan enable branches, one buffered
+net each of ``rst_n`` and ``reg_rst_n`` to the reset synchronizers and one gated clock leaf) have more than a third
+of their capacitance in coupling. The top's ports count from the top's own reference in this analysis
 too, so a chip analysis that counts them from another reference reads other figures at the ports. The chip's own crosstalk analysis
 must therefore time the block with its coupled SPEF, and it must also cover what neither of our extractions sees:
 

@@ -859,53 +859,53 @@ Every check also fails when its input files are missing.
 What has been run
 -----------------
 
-The last run of ``make measure`` is that of run M22 (commit 20bfd01), whose top was laid out anew and whose bank
-is M20's. Its crosstalk step first refused the extraction with coupling, which was older than the new layout;
-``make measure-coupling`` extracted it again, and ``make measure-crosstalk measure-bank-views`` then ran the two
-remaining steps. ``make measure-noise`` ran after it on that extraction, and ``make handoff`` ran ``make
-measure-liberty`` on the same layouts. ``make measure-coupling measure-sram`` ran on the layouts of commit d028023
-(run M15), whose record is ``runs/timing_guards.rst``, and ``make measure-coupling`` again on M18 and M19
-(``runs/crosstalk.rst``). The bank read latency and the control outputs are measured on the RTL. The final
-netlists carry them only through the equivalence checks of each level. The record of M22 is
-``runs/reg_port_reset.rst``.
+The last run of ``make measure`` is that of run M24 (commit cccf27c), whose top is M23's laid out anew on commit
+1724fa8 and taken through the ECO stage again, and whose bank is M20's. ``make measure-coupling`` extracted the
+new layout with coupling first, then ``make measure`` ran whole, and ``make measure-noise`` after it on that
+extraction; ``make handoff`` ran ``make measure-liberty`` on the same layouts. On M23, before the ECO stage ran
+again, ``make measure`` had stopped at flat timing (setup -4.5 ps at SS). ``make measure-coupling measure-sram``
+ran on the layouts of commit d028023 (run M15), whose record is ``runs/timing_guards.rst``, and ``make
+measure-coupling`` again on M18 and M19 (``runs/crosstalk.rst``). The bank read latency and the control outputs
+are measured on the RTL. The final netlists carry them only through the equivalence checks of each level. The
+record of M23 and M24 is ``runs/reg_port_reset.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - M22
+     - M24
    * - bank read latency, on the RTL, ``single`` and ``edges``
      - 7 cycles in every bank, farthest banks 3 and 7, PASS
    * - control outputs after reset, on the RTL, seeds 1 to 3
      - 0 unknown in 8,260 to 8,360 samples a seed, PASS
    * - Vt mix
-     - bank 3.0% and top 0.0% SLVT, PASS
+     - bank 3.0% and top 0.0% SLVT (21 cells), PASS
    * - scan shift
-     - bank 5 chains of up to 1,836 flops, top 49 chains of 95 to 1,836 flops, 0 mismatches, PASS
+     - bank 5 chains of up to 1,836 flops, top 49 chains of 97 to 1,836 flops, 0 mismatches, PASS
    * - flat timing
-     - setup WNS +23.9 ps at SS and +159.1 ps at FF, hold WNS +16.3 ps at SS and +5.0 ps at FF, both modes,
-       4,706 hold buffers at the top, PASS
+     - setup WNS +15.1 ps at SS and +152.5 ps at FF, hold WNS +16.3 ps at SS and +4.0 ps at FF, both modes,
+       5,038 hold buffers at the top, PASS
    * - crosstalk with switching windows, setup at SS and hold at FF
-     - bank +11.4 and -2.0 ps, top on the bank's views -23.8 and -7.2 ps, flat -83.8 and -7.2 ps, REPORTED
+     - bank +11.4 and -2.0 ps, top on the bank's views -48.5 and -3.7 ps, flat -103.0 and -3.7 ps, REPORTED
    * - bank timing views, ``make measure-bank-views``
-     - the models' slack less flat slack -2.2 to +25.0 ps on setup and -0.8 to +21.4 ps on hold, optimistic at
+     - the models' slack less flat slack -2.2 to +24.9 ps on setup and -0.8 to +21.5 ps on hold, optimistic at
        every crossbar and fill input, REPORTED
    * - noise screen, ``make measure-noise``
-     - bank 0 of 732 nets and top 7 of 2,626 above a third, worst 0.183 and 0.428, FAIL
+     - bank 0 of 732 nets and top 7 of 2,670 above a third, worst 0.183 and 0.529, FAIL
    * - Liberty models, ``make measure-liberty``
      - within 1.2 ps of flat timing on setup and 0.6 ps on hold on 91 ports, PASS (run by ``make handoff``)
    * - idle power, propagated
-     - drained idle 3.6% and stalled fill 3.5% of full load (13.6 of 384.2 mW), PASS, an estimate
+     - drained idle and stalled fill 3.6% of full load (13.8 of 384.5 mW), PASS, an estimate
    * - idle power, recorded
-     - drained idle and stalled fill 7.1% of full load (13.6 of 191.8 mW), PASS, every gate closed, an estimate
+     - drained idle and stalled fill 7.2% of full load (13.8 of 192.1 mW), PASS, every gate closed, an estimate
 
-Across the bank edge the flat run of M22 found setup slack of 38.5 ps into the banks and 77.9 ps out of them at
-SS, and hold slack of 67.8 ps and 36.2 ps at FF, so its worst paths lie inside the levels: flat setup is limited
-by the banks' own peak search (+23.9 ps at SS), and flat hold by the banks' own paths into their link input
-registers (+5.0 ps at FF). With coupling, the
-crossbar's link from the switch to bank 0 limits setup (-83.8 ps flat) and the register port's input ``reg_req``
-limits hold (-7.2 ps). The top's noise screen fails on four scan enable branches (worst 0.428) and on three of
-``rst_n``'s buffered nets to the reset synchronizers (worst 0.404).
+Across the bank edge the flat run of M24 found setup slack of 36.5 ps into the banks and 79.2 ps out of them at
+SS, and hold slack of 73.6 ps and 48.8 ps at FF. Flat setup is limited by the top's input paths from
+``pred_ready`` into the egress (+15.1 ps at SS), and flat hold by a path inside the refine engine's estimator
+(+4.0 ps at FF), ahead of the banks' own paths into their link input registers (+5.0 ps). With coupling, the crossbar's link from the switch to bank 3 limits setup (-103.0 ps
+flat) and fill bus nets limit hold (-3.7 ps). The top's noise screen fails on four scan enable branches (worst
+0.529), on one buffered net each of ``rst_n`` and ``reg_rst_n`` to the reset synchronizers (0.433 and 0.441) and
+on one gated clock leaf (0.364).
 
 Flow checks
 -----------

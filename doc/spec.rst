@@ -34,12 +34,12 @@ Levels and units
 LANES is 2. LANES = 1 needs 14,336 butterfly cycles and misses the 8,192-cycle limit, so only 2 and 3 are
 allowed, and 2 gives the smaller bank (see the synthesis record in runs/). The plan estimated about 35,000 cells
 a level. Synthesis of commit 3048eca gives the bank 42,405 cells with its scan flops, and synthesis of the gated
-top on the bank's views in run M22 (commit 20bfd01) gives the top 46,373, SRAMs and banks aside, so the chip holds
-385,613 before layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells (run M20, whose
-bank M22 repeats) and the top to 60,129 (run M22), of which 4,706 are hold buffers, 681 the delay buffers that
-balance the top's clock branches and 80 clones of the top's clock gates, which split the widest gates by region
+top on the bank's views in run M23 (commit 1724fa8) gives the top 46,495, SRAMs and banks aside, so the chip holds
+385,735 before layout. Buffers, the clock tree and repair bring the finished bank to 49,549 cells (run M20, whose
+bank M24 repeats) and the top to 61,699 (run M24), of which 5,038 are hold buffers, 730 the delay buffers that
+balance the top's clock branches and 78 clones of the top's clock gates, which split the widest gates by region
 and give the registers behind the ports branches of their own. Most of the difference lies in registers, which
-the table counts by unit in the synthesized netlists of run M22.
+the table counts by unit in the synthesized netlists of run M23.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +50,9 @@ the table counts by unit in the synthesized netlists of run M22.
      - peak search 4,015 (the power keys of the running maxima), path store 1,120, ``bank_ctrl`` 813, SRAM
        input and output registers 736, two lanes 1,194, rebuild phase 536, rebuild 180, link 286, fill port 140,
        access port 125, pass control 63
-   * - top (11,876)
+   * - top (11,879)
      - refine 5,233, crossbar stations 2,808, egress 2,379, fill bus 568, sequencer 299, ingest 292, register
-       port and registers 281, reset logic 14, others 2
+       port and registers 284, reset logic 14, others 2
 
 Data flow
 ---------

@@ -538,9 +538,9 @@ with ``.ci/run`` with ``CI_THREADS=3`` on a fresh clone of commit f696b7b with a
 other layout runs (load 8.2 to 33.3, mean 17.2 on 15 cores). The second run passed 24 of 24 steps in 36 minutes,
 against 44 for the first. Its layouts were slowed by the mutant runs beside them and by the other jobs. The
 layout figures at 3 threads equal run M20's (bank +23.7 ps and +4.9 ps, top +19.8 ps and +9.4 ps). On commit
-f0f58cb, with the register port's unit bench and its bad input among the steps, ``.ci/run`` on a fresh clone with
-an empty home folder passed 26 of 26 steps in 19 minutes at 6 layout threads, and its finished top DEF is byte for
-byte that of run M22.
+cccf27c, with the register port's unit bench, its hold check and its bad input among the steps, ``.ci/run`` on a
+fresh clone with an empty home folder passed 26 of 26 steps in 24 minutes at 6 layout threads beside ``make
+measure``, and its finished bank and top DEFs are byte for byte those of run M24.
 
 .. list-table::
    :header-rows: 1
