@@ -50,8 +50,8 @@ threshold swap on its late paths (commit cccf27c). Both levels passed their whol
 Every figure comes from run M24 on commit cccf27c (the RTL of commit 1724fa8), recorded at commit d517844: the whole
 sign-off of each level with `--record`, whose figures `runs/signoff.csv` holds, the bench runs inside it, and
 `make measure` (its crosstalk step after `make measure-coupling`) and `make measure-noise` on the same layouts.
-The bank of M24 is that of M20 (release 1.3), with the same figures but for its power, which follows the bench. Figures that rest
-on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
+The bank of M24 is that of M20 (release 1.3), with the same figures but for its power, which follows the bench.
+Figures that rest on the SRAM's typical-only timing view or on its assumed 3 mW are estimates.
 
 | Target | Limit | Bank | Top | Source |
 |---|---|---|---|---|
